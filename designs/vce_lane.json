@@ -1,0 +1,51 @@
+{
+  "top": "vce_lane",
+  "files": [
+    "rtl/vce_clock_gate.v",
+    "rtl/vce_sram_128x64.v",
+    "rtl/vce_lane_input.v",
+    "rtl/vce_multiples.v",
+    "rtl/vce_term_gen.v",
+    "rtl/vce_correlate.v",
+    "rtl/vce_accumulate.v",
+    "rtl/vce_bank_ctrl.v",
+    "rtl/vce_lane_control.v",
+    "rtl/vce_lane.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "coquimbo_vce_tb",
+    "files": [
+      "rtl/vce_sync.v",
+      "rtl/vce_clock_mux.v",
+      "rtl/vce_rx_retime.v",
+      "rtl/vce_srt_select.v",
+      "rtl/vce_srt_divider.v",
+      "rtl/vce_readout.v",
+      "rtl/vce_coef_bank.v",
+      "rtl/vce_stream.v",
+      "rtl/vce_ring_node.v",
+      "rtl/vce_regs.v",
+      "rtl/vce_reset.v",
+      "rtl/coquimbo_vce.v",
+      "tb/coquimbo_vce_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/vce_model.py",
+  "macros": ["fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/vce_lane/config.mk", "sdc": ["constraints/vce_lane.sdc"]},
+  "goal": {"figure": "cell_area_um2", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

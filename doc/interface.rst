@@ -1,0 +1,452 @@
+..
+   ===========================================================================
+   interface.rst : ports, registers and cycle behaviour of both levels
+   ===========================================================================
+
+=====================================
+Coquimbo-VCE ports and registers
+=====================================
+
+1. Conventions
+==============
+
+All functional logic of the core domain runs on the rising edge of ``clk``
+and all ring logic on the rising edge of ``ring_clk``. "Sampled at edge n"
+means the value present at the port just before rising edge n. Cycle
+counts are in ``clk`` cycles unless stated. Every flop of both domains has
+a synchronous reset, except the synchronizer flops (``vce_sync``), which
+have none. Data outputs are zero while their valid is low, unless stated.
+
+Port timing budgets are referred to the mean clock arrival at the
+registers behind the port, not to the clock pin of the block.
+
+2. Top-level ports
+==================
+
+The ports of ``coquimbo_vce`` are listed below. L is the lane number, 0 to
+3, and each lane has its own copy of the lane and coefficient ports.
+
++-----------------------+-----+-------+-------+----------------------------------------------+
+| Port                  | Dir | Width | Clock | Function                                     |
++=======================+=====+=======+=======+==============================================+
+| ``clk``               | in  | 1     |       | core clock, 1.1 GHz                          |
++-----------------------+-----+-------+-------+----------------------------------------------+
+| ``rst_n``             | in  | 1     | async | core reset, active low                       |
++-----------------------+-----+-------+-------+----------------------------------------------+
+| ``rxL_valid``         | in  | 1     | clk   | lane word valid                              |
++-----------------------+-----+-------+-------+----------------------------------------------+
+| ``rxL_sample``        | in  | 128   | clk   | 16 signed 8-bit samples                      |
++-----------------------+-----+-------+-------+----------------------------------------------+
+| ``rxL_symbol``        | in  | 130   | clk   | 65 PAM4 decisions of 2 bits                  |
++-----------------------+-----+-------+-------+----------------------------------------------+
+| ``coefL_valid``       | out | 1     | clk   | coefficient beat valid                       |
++-----------------------+-----+-------+-------+----------------------------------------------+
+| ``coefL_first``       | out | 1     | clk   | beat 0 of a set                              |
++-----------------------+-----+-------+-------+----------------------------------------------+
+| ``coefL_last``        | out | 1     | clk   | beat 31 of a set                             |
++-----------------------+-----+-------+-------+----------------------------------------------+
+| ``coefL_data``        | out | 64    | clk   | four 16-bit coefficients                     |
++-----------------------+-----+-------+-------+----------------------------------------------+
+| ``coefL_ready``       | in  | 1     | clk   | equalizer accepts the beat                   |
++-----------------------+-----+-------+-------+----------------------------------------------+
+| ``ring_clk``          | in  | 1     |       | ring clock, 250 MHz, asynchronous to ``clk`` |
++-----------------------+-----+-------+-------+----------------------------------------------+
+| ``ring_rst_n``        | in  | 1     | async | ring reset, active low                       |
++-----------------------+-----+-------+-------+----------------------------------------------+
+| ``ring_in_valid``     | in  | 1     | ring  | ring slot occupied                           |
++-----------------------+-----+-------+-------+----------------------------------------------+
+| ``ring_in_data``      | in  | 48    | ring  | ring slot contents                           |
++-----------------------+-----+-------+-------+----------------------------------------------+
+| ``ring_out_valid``    | out | 1     | ring  | ring slot occupied                           |
++-----------------------+-----+-------+-------+----------------------------------------------+
+| ``ring_out_data``     | out | 48    | ring  | ring slot contents                           |
++-----------------------+-----+-------+-------+----------------------------------------------+
+| ``scan_en``           | in  | 1     | clk   | scan shift enable                            |
++-----------------------+-----+-------+-------+----------------------------------------------+
+| ``test_mode``         | in  | 1     | static| ring logic clocked from ``clk``              |
++-----------------------+-----+-------+-------+----------------------------------------------+
+| ``scan_in``           | in  | 8     | clk   | scan chain inputs                            |
++-----------------------+-----+-------+-------+----------------------------------------------+
+| ``scan_out``          | out | 8     | clk   | scan chain outputs                           |
++-----------------------+-----+-------+-------+----------------------------------------------+
+
+In functional operation ``scan_en`` and ``test_mode`` are held low.
+
+3. Lane input
+=============
+
+3.1 Word format
+---------------
+
+A lane word is taken when ``rxL_valid`` is sampled high. There is no
+backpressure, and words with ``rxL_valid`` low are ignored whatever their
+contents. Sample p (0 to 15) is ``rxL_sample[8p+7:8p]``, a two's complement
+integer. Decision s (0 to 64) is ``rxL_symbol[2s+1:2s]``, a code c from 0 to
+3 whose level is 2c-3. Decision s belongs to time n-49+s, so decision 49+p
+is aligned with sample p. A training pattern uses the same format.
+
+3.2 Kernel terms
+----------------
+
+For sample p the value of term t is computed from the decisions of its own
+word. Let D(k) be the level of decision 49+p-k, the decision k symbols
+before sample p.
+
+* Terms 0 to 49 are the linear lags, with value D(t).
+* Terms 50 to 127 are the products D(i) D(j) for 0 <= i <= j <= 11, in order
+  of i and then j. Term 50 is (0,0), term 51 is (0,1) and term 127 is (11,11).
+* A square (i = j) has 5 subtracted, so its value is -4 or +4.
+
+The term value w is therefore one of -9, -4, -3, -1, 1, 3, 4 or 9.
+
+3.3 Estimate
+------------
+
+An estimate of lane L gives for every term t a correlation C and an energy
+E, each summed over exactly 2,048 valid words and the 16 samples of each
+word.
+
+.. code-block:: text
+
+   C(t) = sum over words and p of  x(p) * w(t, p)
+   E(t) = sum over words and p of  w(t, p) * w(t, p)
+
+The array works on T terms at once (``TERMS_PER_PASS``, 16), in G =
+ceil(128/T) term groups (8). Column k (0 to T-1) of group g holds term
+gT + k, and a term index of 128 or more is idle. Counting valid words from
+0 at the start of an estimate, column k integrates group g over the words
+numbered 2048 g + k to 2048 g + k + 2047. An estimate therefore covers
+2048 G + T - 1 valid words, and the next estimate starts with the word
+numbered 2048 G, so that consecutive estimates overlap by T - 1 words and
+one estimate ends every 2,048 G valid words (16,384).
+
+An estimate starts with the first valid word sampled by the partition at or
+after the edge at which it first samples ``cfg_enable`` high. Because the
+lane and enable paths through the top have fixed latencies, a testbench
+that needs the window alignment should drive a pattern whose period in
+valid words divides 2,048. Every window of any alignment then gives the
+same result.
+
+3.4 Coefficient
+---------------
+
+The coefficient of term t is
+
+.. code-block:: text
+
+   q    = floor(512 * C / E)             (floor towards minus infinity)
+   coef = floor((q + 1) / 2)
+   coef = min(coef, 32767)
+
+as a signed Q8.8 number. A tie rounds upward. Since
+``|C| / E <= 128`` for every possible word, only the positive bound can
+saturate (all samples -128 against a term of -1 gives 32,768, which reads
+32,767). E lies between 2^15 and 2^22 for every finished term.
+
+4. Coefficient stream
+=====================
+
+4.1 Handshake
+-------------
+
+A beat is transferred at a rising edge at which ``coefL_valid`` and
+``coefL_ready`` are both sampled high. Once ``coefL_valid`` is high it stays
+high, with ``coefL_data``, ``coefL_first`` and ``coefL_last`` unchanged,
+until the beat is transferred. The only exception is a core reset, which
+clears ``coefL_valid`` at once. ``coefL_valid`` never depends on
+``coefL_ready`` in the same cycle, and all stream outputs come from flops.
+
+4.2 Sets
+--------
+
+A set is 32 beats. Beat b carries terms 4b to 4b+3, with term 4b+i in
+``coefL_data[16i+15:16i]``. ``coefL_first`` is high on beat 0 only and
+``coefL_last`` on beat 31 only. Every finished estimate of an enabled lane
+gives exactly one set, in the order of the estimates. Beats of a set may
+have gaps. A set begins only after the previous set has ended.
+
+A set cut short by a core reset or by a lane disable has no ``coefL_last``.
+The equalizer discards a set that is not closed by ``coefL_last`` before the
+next ``coefL_first``. After a cut, the next set of the lane starts at beat 0
+with ``coefL_first``.
+
+5. Ring
+=======
+
+5.1 Slot format
+---------------
+
+The ring is a slotted ring of nodes, each adding one register stage on
+``ring_clk``. ``ring_out_valid`` and ``ring_out_data`` come from flops. The
+fields of ``ring_in_data`` and ``ring_out_data`` are as follows.
+
++---------+----------+------------------------------------------------------+
+| Bits    | Field    | Meaning                                              |
++=========+==========+======================================================+
+| 47      | response | 0 request, 1 response                                |
++---------+----------+------------------------------------------------------+
+| 46      | write    | 1 write, 0 read; a response echoes its request's     |
++---------+----------+------------------------------------------------------+
+| 45:44   | status   | response only: 0 OK, 1 ERROR, 2 BUSY; 0 in requests  |
++---------+----------+------------------------------------------------------+
+| 43:40   | hop      | request: nodes still to pass; response: 0            |
++---------+----------+------------------------------------------------------+
+| 39:32   | address  | register address                                     |
++---------+----------+------------------------------------------------------+
+| 31:0    | data     | write data, or read data in a response               |
++---------+----------+------------------------------------------------------+
+
+5.2 Node behaviour
+------------------
+
+At every rising edge of ``ring_clk`` the node takes the slot at ``ring_in``
+and drives one slot on ``ring_out`` after that edge, as follows.
+
++-----------------------------------------+---------------------------------------------------+
+| Slot in                                 | Slot out                                          |
++=========================================+===================================================+
+| empty                                   | the node's pending response if it has one, else   |
+|                                         | empty                                             |
++-----------------------------------------+---------------------------------------------------+
+| response                                | the same slot                                     |
++-----------------------------------------+---------------------------------------------------+
+| request, hop > 0                        | the same request with hop less one                |
++-----------------------------------------+---------------------------------------------------+
+| request, hop = 0, node idle, core       | empty; the request is passed to the core          |
+| running                                 |                                                   |
++-----------------------------------------+---------------------------------------------------+
+| request, hop = 0, node busy             | BUSY response in the same slot                    |
++-----------------------------------------+---------------------------------------------------+
+| request, hop = 0, node idle, core in    | ERROR response in the same slot                   |
+| reset                                   |                                                   |
++-----------------------------------------+---------------------------------------------------+
+
+An immediate response carries the request's write bit and address, data
+zero and hop zero. The node is busy from the edge that absorbs a request
+until its response has left on ``ring_out`` and the core side of the
+handshake is idle again, so one request is outstanding at a time. A
+response waits for the first empty slot.
+
+The node passes an absorbed request to the core over a four-phase
+request and acknowledge handshake through two-flop synchronizers. The
+response is OK with the read data (zero for a write), or ERROR for an
+unmapped address or a write to a read-only register. Read data and status
+are held stable by the core while the acknowledge is high, and the
+address, write bit and write data by the node while the request is high.
+
+5.3 Registers
+-------------
+
+The registers lie on ``clk`` and are reached only through the ring.
+Addresses not listed give an ERROR response.
+
++---------+-----------------+--------+------------+---------------------------------------------+
+| Address | Name            | Access | Reset      | Function                                    |
++=========+=================+========+============+=============================================+
+| 0x00    | ``VCE_ID``      | RO     | 0x56434501 | block identifier                            |
++---------+-----------------+--------+------------+---------------------------------------------+
+| 0x01    | ``LANE_ENABLE`` | RW     | 0x0        | bit L enables lane L; bits 31:4 read 0      |
++---------+-----------------+--------+------------+---------------------------------------------+
+| 0x10+L  | ``SET_COUNT``   | RO     | 0x0        | bits 15:0 count the sets of lane L closed   |
+|         |                 |        |            | by ``coefL_last``, modulo 2^16; 31:16 read 0|
++---------+-----------------+--------+------------+---------------------------------------------+
+| 0x14+L  | ``DROP_COUNT``  | RO     | 0x0        | bits 15:0 count the estimates that          |
+|         |                 |        |            | partition L dropped (``est_dropped``),      |
+|         |                 |        |            | modulo 2^16; 31:16 read 0                   |
++---------+-----------------+--------+------------+---------------------------------------------+
+
+Writes to ``LANE_ENABLE`` write bits 3:0 and ignore the rest. A register is
+written at the core edge at which the access is performed, and the OK
+response follows it.
+
+6. Lane enable
+==============
+
+``LANE_ENABLE[L]`` drives ``cfg_enable`` of partition L through a fixed
+pipeline. Clearing it aborts the estimate being accumulated, and setting it
+starts a new estimate at term group 0.
+
+Bank ownership never changes with ``cfg_enable``. A partition holds its
+readout bank from its ``est_done`` until the top pulses ``est_release``,
+whatever the enable. The top keeps to the following rules for a lane that
+is disabled.
+
+* A finished estimate that is waiting to be read, or arrives later
+  (``est_done`` after the disable), is discarded and released at once.
+* An estimate being read is read to the end and released as usual, and
+  its coefficients are discarded.
+* A set that is written but not yet being sent is discarded.
+* A set being sent stops after the beat on the port is transferred, with no
+  ``coefL_last`` unless that beat was beat 31.
+
+An estimate that finishes after the lane is enabled again is handled
+normally, even while an older one is still being discarded.
+
+7. Resets
+=========
+
+7.1 Core reset
+--------------
+
+``rst_n`` may be asserted and released at any time, and must stay low for at
+least two ``clk`` cycles. It is taken through a two-flop synchronizer, so
+both its edges act synchronously. The core is in reset from the second
+``clk`` edge that samples ``rst_n`` low, and leaves reset 32 cycles after
+the second edge that samples it high. The partitions receive the reset
+through two further register stages. A reset of the core alone does the
+following.
+
+* ``coefL_valid``, ``coefL_first`` and ``coefL_last`` are low while in
+  reset, and a set in progress is cut.
+* All registers return to their reset values, so every lane is disabled,
+  and every lane input is ignored until its lane is enabled again.
+* The coefficient banks keep their contents, which are never sent again.
+* The ring keeps running. From the moment the node sees the core in reset
+  (at most three ``ring_clk`` edges after the core enters reset) every
+  request for this block, and every request already absorbed and waiting
+  for the core, is answered with ERROR, and the node drops its request to
+  the core.
+* After the reset the core performs a request only after it has seen the
+  request line low, so a request raised before or during the reset is never
+  performed.
+
+The core stays in reset for at least 32 cycles, about 29 ns, so the node
+always sees it. A request absorbed less than 34 ``clk`` cycles after
+``rst_n`` rises is answered with ERROR. A request absorbed more than 34
+``clk`` cycles plus four ``ring_clk`` cycles after it rises is served.
+Between the two the response is either.
+
+7.2 Ring reset
+--------------
+
+``ring_rst_n`` is taken through a two-flop synchronizer on ``ring_clk``.
+While the node is in reset, ``ring_out_valid`` is low, slots at ``ring_in``
+are dropped, any request or response held by the node is lost, and the
+request to the core is low, which returns the core side of the handshake
+to idle. A request that the core was already performing completes in the
+core, and its response is lost. ``ring_in`` is ignored at the first two
+rising edges of ``ring_clk`` at which ``ring_rst_n`` is sampled high, and
+taken from the third. Until the node then sees the acknowledge from the core
+low, it is busy and answers BUSY. The core domain is not affected by a ring
+reset.
+
+8. Partition ports
+==================
+
+8.1 Port list
+-------------
+
+Every functional port of ``vce_lane`` is registered inside the partition.
+``clk``, ``scan_en`` and the scan ports are not.
+
++-----------------+-----+-------+------------------------------------------------+
+| Port            | Dir | Width | Function                                       |
++=================+=====+=======+================================================+
+| ``clk``         | in  | 1     | core clock                                     |
++-----------------+-----+-------+------------------------------------------------+
+| ``rst_n``       | in  | 1     | synchronous reset from the top, active low     |
++-----------------+-----+-------+------------------------------------------------+
+| ``rx_valid``    | in  | 1     | lane word valid, retimed by the top            |
++-----------------+-----+-------+------------------------------------------------+
+| ``rx_sample``   | in  | 128   | samples                                        |
++-----------------+-----+-------+------------------------------------------------+
+| ``rx_symbol``   | in  | 130   | decisions                                      |
++-----------------+-----+-------+------------------------------------------------+
+| ``cfg_enable``  | in  | 1     | lane enable                                    |
++-----------------+-----+-------+------------------------------------------------+
+| ``rd_req``      | in  | 1     | readout bank read                              |
++-----------------+-----+-------+------------------------------------------------+
+| ``rd_addr``     | in  | 7     | term index                                     |
++-----------------+-----+-------+------------------------------------------------+
+| ``rd_valid``    | out | 1     | read data valid                                |
++-----------------+-----+-------+------------------------------------------------+
+| ``rd_data``     | out | 64    | correlation in 63:24, energy in 23:0           |
++-----------------+-----+-------+------------------------------------------------+
+| ``est_done``    | out | 1     | one-cycle pulse: the banks swapped             |
++-----------------+-----+-------+------------------------------------------------+
+| ``est_release`` | in  | 1     | one-cycle pulse: the top released the bank     |
++-----------------+-----+-------+------------------------------------------------+
+| ``est_dropped`` | out | 1     | one-cycle pulse: a finished estimate dropped   |
++-----------------+-----+-------+------------------------------------------------+
+| ``scan_en``     | in  | 1     | scan shift enable                              |
++-----------------+-----+-------+------------------------------------------------+
+| ``scan_in``     | in  | 8     | scan chain inputs                              |
++-----------------+-----+-------+------------------------------------------------+
+| ``scan_out``    | out | 8     | scan chain outputs                             |
++-----------------+-----+-------+------------------------------------------------+
+
+In the RTL ``scan_out`` is driven low and ``scan_in`` is unread. The chains
+are stitched during layout.
+
+8.2 Readout
+-----------
+
+A read sampled at edge n (``rd_req`` high, term index ``rd_addr``) returns
+``rd_valid`` high with ``rd_data`` sampled at edge n+3. Reads may be issued
+in every cycle and are returned in order. ``rd_data`` holds the correlation
+C(t) sign-extended to 40 bits in bits 63:24 and the energy E(t)
+zero-extended to 24 bits in bits 23:0. Reads are served only from the
+readout bank, so they never wait for accumulation writes. Between
+``est_done`` and the following ``est_release`` the readout bank holds the
+finished estimate. The data of a read at any other time is undefined.
+
+8.3 Bank swap
+-------------
+
+When an estimate ends, the partition swaps the banks if it does not hold a
+readout bank, and pulses ``est_done`` for one cycle. If it still holds one,
+the finished estimate is dropped, ``est_dropped`` pulses for one cycle, and
+the same bank accumulates the next estimate. A release sampled at the same
+edge as the end of an estimate counts, and the banks swap. The readout bank
+is free after reset.
+
+8.4 Partition reset
+-------------------
+
+``rst_n`` is sampled at the partition port and acts one edge later on the
+partition logic. In reset no estimate runs, no pulse is given, reads are
+not answered and the readout bank is free.
+
+9. Requests that meet
+=====================
+
+The outcome wherever two requests meet on one resource is given below.
+
++---------------------------------------------+----------------------------------------------+
+| Case                                        | Outcome                                      |
++=============================================+==============================================+
+| coefficient bank write and a stream read of | the write goes first, and the read waits     |
+| the same bank in one cycle                  |                                              |
++---------------------------------------------+----------------------------------------------+
+| stream reads of several lanes               | served round robin                           |
++---------------------------------------------+----------------------------------------------+
+| ``est_release`` at the end of an estimate   | the release counts, and the banks swap       |
++---------------------------------------------+----------------------------------------------+
+| reads against a bank swap                   | cannot meet, since the readout bank is held  |
+|                                             | until the release                            |
++---------------------------------------------+----------------------------------------------+
+| ring request at a busy node                 | BUSY response                                |
++---------------------------------------------+----------------------------------------------+
+| ring request against a core reset           | ERROR response, and the request is not       |
+|                                             | performed after the reset                    |
++---------------------------------------------+----------------------------------------------+
+| lane disable in mid-estimate                | the estimate is aborted                      |
++---------------------------------------------+----------------------------------------------+
+| lane disable in mid-set                     | the set is cut after the beat on the port    |
++---------------------------------------------+----------------------------------------------+
+| lane disable while an estimate is read or   | the estimate is discarded and released, see  |
+| waits                                       | section 6                                    |
++---------------------------------------------+----------------------------------------------+
+| several lanes finished at once              | the normalizer takes them in a free order;   |
+|                                             | each lane's sets stay in estimate order      |
++---------------------------------------------+----------------------------------------------+
+
+10. Scan
+========
+
+In scan shift ``test_mode`` and ``scan_en`` are high, ``clk`` runs at
+100 MHz, and the ring logic is clocked from ``clk``. Chain c runs from
+``scan_in[c]`` through chain c of ``u_lane0`` to ``u_lane3`` and the top's
+own segment c to ``scan_out[c]``. The scan flops hold inverted data on some
+links, so a chain may invert. Clock gates pass the clock while ``scan_en``
+is high.
