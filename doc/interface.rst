@@ -161,8 +161,9 @@ clears ``coefL_valid`` at once. ``coefL_valid`` never depends on
 
 A set is 32 beats. Beat b carries terms 4b to 4b+3, with term 4b+i in
 ``coefL_data[16i+15:16i]``. ``coefL_first`` is high on beat 0 only and
-``coefL_last`` on beat 31 only. Every finished estimate of an enabled lane
-gives exactly one set, in the order of the estimates. Beats of a set may
+``coefL_last`` on beat 31 only. Every estimate that partition L reports with
+``est_done`` while lane L is enabled gives exactly one set, in the order of
+the estimates. Beats of a set may
 have gaps. A set begins only after the previous set has ended.
 
 A set cut short by a core reset or by a lane disable has no ``coefL_last``.
@@ -215,10 +216,10 @@ and drives one slot on ``ring_out`` after that edge, as follows.
 | request, hop = 0, node idle, core       | empty; the request is passed to the core          |
 | running                                 |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| request, hop = 0, node busy             | BUSY response in the same slot                    |
+| request, hop = 0, node busy, core       | BUSY response in the same slot                    |
+| running                                 |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| request, hop = 0, node idle, core in    | ERROR response in the same slot                   |
-| reset                                   |                                                   |
+| request, hop = 0, core in reset         | ERROR response in the same slot                   |
 +-----------------------------------------+---------------------------------------------------+
 
 An immediate response carries the request's write bit and address, data
@@ -233,6 +234,9 @@ response is OK with the read data (zero for a write), or ERROR for an
 unmapped address or a write to a read-only register. Read data and status
 are held stable by the core while the acknowledge is high, and the
 address, write bit and write data by the node while the request is high.
+The core's read data and status registers are not cleared by a core reset,
+so a read performed just before a reset returns the value read, with OK, if
+the node has already seen the acknowledge.
 
 5.3 Registers
 -------------
@@ -293,7 +297,8 @@ least two ``clk`` cycles. It is taken through a two-flop synchronizer, so
 both its edges act synchronously. The core is in reset from the second
 ``clk`` edge that samples ``rst_n`` low, and leaves reset 32 cycles after
 the second edge that samples it high. The partitions receive the reset
-through two further register stages. A reset of the core alone does the
+through two register stages in the top and their own port register, so all
+four leave reset in the same cycle. A reset of the core alone does the
 following.
 
 * ``coefL_valid``, ``coefL_first`` and ``coefL_last`` are low while in

@@ -1,0 +1,171 @@
+..
+   ===========================================================================
+   design_review.rst : review findings on the plan and their outcome
+   ===========================================================================
+
+============================
+Coquimbo-VCE design review
+============================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across the
+boundaries and corners, the clock and power plans, and the hazards of the
+design itself. Only faults shown by a failing case were kept. Findings R1 to
+R10 come from the first review of the plan, and S1 to S3 from a second review
+of the revised plan.
+
+Each finding is listed below with its failing case, its severity, the fix or
+the reason for none, and the check that covers it. None of these checks has
+run yet.
+
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
+| ID  | Failing case                       | Severity   | Fix, or reason for none              | Covered by                 |
++=====+====================================+============+======================================+============================+
+| R1  | The correlate stage as first       | major      | The tree is registered as four rows  | Worst paths through        |
+|     | planned (a flop, the broadcast of  |            | after four adder levels (stage 3),   | ``vce_correlate`` at SS,   |
+|     | each sample over about 100 um,     |            | and stage 4 completes it. LVT flops  | and the SLVT share, on the |
+|     | select and sign, six full-adder    |            | and clock buffers, RVT recovery, and | first placement of         |
+|     | levels) takes about 1,010 ps at SS |            | SLVT only in timing repair.          | ``vce_lane`` at T = 16.    |
+|     | in LVT, over the 909 ps period.    |            |                                      |                            |
+|     | SLVT select cells would make about |            |                                      |                            |
+|     | 52% of the cells SLVT.             |            |                                      |                            |
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
+| R2  | 24,000 cells in 3,145 um2 means    | major      | The partition is planned at about    | ``cell_area_um2`` of the   |
+|     | 0.131 um2 a cell. Scan flops, full |            | 4,100 um2 of cells in 117 x 72 um,   | first placement and the    |
+|     | adders and select cells alone come |            | and the strip at 552 x 92 um.        | project's utilization      |
+|     | to about 3,760 um2, 63% of the     |            | Utilization is defined as the cells  | check.                     |
+|     | core then planned less its SRAMs,  |            | over the core less the SRAMs, on the |                            |
+|     | or 68% as sign-off counts it.      |            | final database. The outline is fixed |                            |
+|     |                                    |            | from the first placement.            |                            |
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
+| R3  | A level ``est_ready`` falls only   | major      | ``est_done`` pulses once at each     | A single-lane run and the  |
+|     | after the release has reached the  |            | swap, the readout keeps a pending    | sustained four-lane run,   |
+|     | partition, so the idle readout     |            | flag for each lane, and              | each checking one set for  |
+|     | sees the lane ready again and      |            | ``est_release`` pulses after the     | each estimate.             |
+|     | reads and sends one estimate       |            | last response.                       |                            |
+|     | twice.                             |            |                                      |                            |
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
+| R4  | ``rst_n`` falls, and a lane-enable | major      | The node sees the core reset through | A core reset one ring      |
+|     | write reaches the ring node 3 ns   |            | a synchronizer, answers ERROR for    | cycle after a write is     |
+|     | later, before the node can see the |            | every request of the block and drops | absorbed, expecting ERROR, |
+|     | reset. The core performs the write |            | its request to the core. The core    | the register at its reset  |
+|     | as it leaves reset, and the master |            | performs a request only after it has | value, and ERROR for a     |
+|     | gets OK for a transfer taken       |            | seen the request line low since its  | second request during the  |
+|     | during the reset.                  |            | reset.                               | reset.                     |
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
+| R5  | A core reset at beat 10 of a set,  | major      | ``coefL_first`` marks beat 0, and    | A core reset at beat 10 of |
+|     | with framing by ``coefL_last``     |            | the equalizer discards a set that is | a set, with the equalizer  |
+|     | alone, joins the cut set and the   |            | not closed by ``coefL_last`` before  | model checking that beat 0 |
+|     | next into one of 42 beats and      |            | the next ``coefL_first``.            | of the next set is term 0. |
+|     | moves every later coefficient by   |            |                                      |                            |
+|     | 40 terms. A lane disable does the  |            |                                      |                            |
+|     | same.                              |            |                                      |                            |
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
+| R6  | T is taken nearest to 24,000 cells | major      | T is chosen only among 12, 13, 15,   | The cell count of the      |
+|     | among 12 to 20. At 22,700 cells    |            | 16 and 19, and the estimate period   | first synthesis, and       |
+|     | for T = 16 this picks 17, a column |            | follows T as 2,048 G cycles.         | ``estimate_cycles`` of the |
+|     | more for no gain, and at 25,300 it |            |                                      | sustained run at the       |
+|     | picks 15, with 9 groups and 18,432 |            |                                      | chosen T.                  |
+|     | cycles against 16,384.             |            |                                      |                            |
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
+| R7  | A square term has E = 524,288 in   | minor      | The coefficient is floor((floor(512  | A directed run with C =    |
+|     | every dwell, so C = 1,024 gives    |            | C / E) + 1) / 2), so a tie rounds    | 1,024 and C = -3,072 on    |
+|     | exactly half a step. Rounding half |            | upward.                              | term 50, compared with the |
+|     | to even, half up and half away     |            |                                      | model.                     |
+|     | from zero disagree, and a          |            |                                      |                            |
+|     | bit-exact bench fails on about 9%  |            |                                      |                            |
+|     | of estimates, depending on the     |            |                                      |                            |
+|     | seed.                              |            |                                      |                            |
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
+| R8  | E is at least 32,768 for every     | minor      | The branch and the counter are       | The assertion in every     |
+|     | finished term, so the planned      |            | removed, and the divider asserts     | bench run, and the         |
+|     | zero-energy branch and its counter |            | 2^15 <= E < 2^22 at every start.     | coverage of the divider.   |
+|     | can never act, and their mutants   |            |                                      |                            |
+|     | survive.                           |            |                                      |                            |
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
+| R9  | A registered ``scan_en`` in the    | minor      | ``clk``, ``scan_en`` and the scan    | The scan shift simulation  |
+|     | partition either sits on a chain   |            | ports are not registered in the      | through all 8 chains, with |
+|     | or makes the partitions shift one  |            | partition, and ``vce_lane`` has no   | ``scan_en`` rising one     |
+|     | edge after the top. ``test_mode``  |            | ``test_mode`` port.                  | cycle before the first     |
+|     | has no load in ``vce_lane``, which |            |                                      | shift edge.                |
+|     | the structure check of sign-off    |            |                                      |                            |
+|     | reports as an unread input.        |            |                                      |                            |
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
+| R10 | A 25 fF SRAM clock pin added to a  | minor      | Each SRAM clock pin has a buffer of  | Clock-pin slew at TT and   |
+|     | BUFx4 leaf with 12 fF of flops     |            | its own, taken from the tree point   | the partition skew report, |
+|     | raises its SS delay from 67 to 105 |            | that puts the pin at the mean        | after the tree is built.   |
+|     | ps and its typical slew from 28 to |            | arrival of the flops.                |                            |
+|     | 88 ps, over the 60 ps clock slew   |            |                                      |                            |
+|     | limit.                             |            |                                      |                            |
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
+| S1  | A lane is disabled at read 60 of   | major      | Settled in the specification         | The bench's lane-enable    |
+|     | 128. Neither the partition rules   |            | (*Coquimbo-VCE ports and registers*, | run.                       |
+|     | nor the top rules said who owns    |            | section 6). ``cfg_enable`` never     |                            |
+|     | the readout bank then, so the top  |            | changes bank ownership. The top      |                            |
+|     | could stop reading and never       |            | discards and releases a pending or   |                            |
+|     | release it, and the lane would     |            | late estimate at once, reads an      |                            |
+|     | drop its estimates until the next  |            | estimate in progress to the end,     |                            |
+|     | core reset.                        |            | releases it and discards its         |                            |
+|     |                                    |            | coefficients, and discards a set not |                            |
+|     |                                    |            | yet being sent.                      |                            |
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
+| S2  | A reset synchronizer that asserts  | major      | Fixed in the plan. Every reset goes  | The bench's core-reset and |
+|     | asynchronously drives a            |            | through a plain two-flop             | ring-request-against-reset |
+|     | synchronous reset, so its output   |            | synchronizer, so both its edges are  | runs, and the crossing     |
+|     | can change inside the setup window |            | synchronous, and the core reset      | check of sign-off.         |
+|     | of running flops. Part of the ring |            | lasts 32 core cycles after its       |                            |
+|     | logic then takes the reset a cycle |            | release, so that the ring node       |                            |
+|     | later than the rest, and a         |            | always sees it (*Coquimbo-VCE ports  |                            |
+|     | response can be lost.              |            | and registers*, section 7).          |                            |
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
+| S3  | With port budgets taken from the   | none, does | None needed. The port budgets count  | The port timing checks of  |
+|     | clock pin, 400 ps of clock         | not hold   | from the mean clock arrival at the   | sign-off at SS and FF,     |
+|     | insertion breaks hold on all 1,036 |            | port registers, as the sign-off      | with figures from the      |
+|     | lane inputs.                       |            | limits count them and as the SDC     | first timed layout.        |
+|     |                                    |            | sets them with ``at_mean_arrival``,  |                            |
+|     |                                    |            | so the insertion is not part of the  |                            |
+|     |                                    |            | port hold or setup checks.           |                            |
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
+
+2. Notes
+========
+
+2.1 R1
+------
+
+Stage 3 keeps the broadcast, the select and four adder levels, and stage 4 the
+last two levels, the count of negated products and the accumulate adder.
+Keeping the sign corrections out of the tree also avoids the seventh adder
+level that they would add, which would take even a tree of SLVT cells to about
+965 ps.
+
+2.2 R2
+------
+
+The cell area was recomputed from the kit's cells, 0.365 um2 for a scan flop,
+0.204 um2 for a full adder and about 0.13 um2 for a select cell. The planned
+4,100 um2, the outline and the 57% that the sign-off command reads for a
+partition at 53% are derived in *Coquimbo-VCE specification*, section 8.5.
+
+2.3 R6
+------
+
+The allowed values are the smallest T for each number of term groups. The
+specification's limit on the estimate period is 16,384 cycles, the value at T
+= 16. T = 19 also meets it, while 12, 13 and 15 would need a new limit
+(*Coquimbo-VCE specification*, section 3.2).
+
+2.4 S3
+------
+
+The retiming registers are clocked about 400 ps (planned) after the block
+clock pin. Counted from the pin, lane data that may change right after the pin
+edge would reach them about 400 ps before their own edge and fail hold by
+about as much on every one of the 1,036 inputs. Counted from the mean arrival
+at those registers, as sign-off counts it, the same budget contains no
+insertion. The chip integrator therefore times the lane data against the
+block's internal clock arrival, which *Coquimbo-VCE budget sheet* gives for
+each port group.

@@ -1,0 +1,950 @@
+..
+   ===========================================================================
+   spec.rst : Coquimbo-VCE design specification and plan
+   ===========================================================================
+
+==========================
+Coquimbo-VCE specification
+==========================
+
+1. Design
+=========
+
+Coquimbo-VCE estimates the linear and second-order Volterra channel of four
+PAM4 line lanes in a 1.6T optical DSP. The chip holds two instances, one for
+each group of four 200G lanes. Each lane has a hardened partition
+(``vce_lane``, placed as ``u_lane0`` to ``u_lane3``) that correlates the
+received samples of its lane against 128 kernel terms and keeps the sums in
+two SRAM banks. The top level (``coquimbo_vce``) retimes the lane buses, reads
+each finished estimate, divides every correlation by its term energy in one
+shared normalizer, and sends 16-bit coefficients to the nonlinear equalizer
+over one valid/ready stream per lane. Control and status registers are reached
+over a slotted register ring.
+
+The block is implemented in ASAP7 for a core clock of 909 ps (1.1 GHz). It is
+placed as a strip of 6:1 aspect between the lane receive DSP on the north side
+and the nonlinear equalizer on the south side, and holds about 110,000 cells
+and 10 SRAMs as placed.
+
+The ports, the registers and the cycle rules seen at the ports are specified
+in *Coquimbo-VCE ports and registers*, called the port specification below.
+This document refers to it by section and does not repeat it. Where the two
+differ, the port specification holds.
+
+Bit widths and the cycle counts of the data path follow from the design. Every
+area, delay, power and cell count in this document is planned. These figures
+are derived from the cell estimates given here and from the sizes of the kit's
+cells, and none of them has been measured yet.
+
+1.1 Names
+---------
+
+The levels, clocks and modes carry the following names throughout the project.
+
++-------------+----------------------------+----------------------------------------------+
+| Item        | Name                       | Notes                                        |
++=============+============================+==============================================+
+| Top level   | ``coquimbo_vce``           | two instances on the chip                    |
++-------------+----------------------------+----------------------------------------------+
+| Partition   | ``vce_lane``               | placed as ``u_lane0`` to ``u_lane3``,        |
+|             |                            | orientation R0                               |
++-------------+----------------------------+----------------------------------------------+
+| Core clock  | ``clk``                    | 909 ps in ``func``, 10 ns in ``shift``       |
++-------------+----------------------------+----------------------------------------------+
+| Ring clock  | ``ring_clk``               | 4.0 ns in ``func``, asynchronous to ``clk``  |
++-------------+----------------------------+----------------------------------------------+
+| Resets      | ``rst_n``, ``ring_rst_n``  | active low, through two-flop synchronizers   |
++-------------+----------------------------+----------------------------------------------+
+| Modes       | ``func``, ``shift``        | ``shift`` holds ``test_mode`` and            |
+|             |                            | ``scan_en`` at 1                             |
++-------------+----------------------------+----------------------------------------------+
+| SRAM        | ``fakeram7_128x64``        | 128 words of 64 bits, single port, 16.72 x   |
+|             |                            | 21.6 um, pins on the west edge in M4         |
++-------------+----------------------------+----------------------------------------------+
+
+1.2 Targets
+-----------
+
+The specification's limits are listed below. Timing limits hold at SS (0.63 V,
+100 C) with 5% on-chip variation, and hold is also checked at FF. The port
+budgets are given in *Coquimbo-VCE budget sheet*.
+
++------------------------------------+--------------------------------------------+
+| Item                               | Limit                                      |
++====================================+============================================+
+| Core clock period                  | 909 ps (1.1 GHz), 10 ns in scan shift      |
++------------------------------------+--------------------------------------------+
+| Ring clock period                  | 4.0 ns, asynchronous to the core clock     |
++------------------------------------+--------------------------------------------+
+| Setup and hold uncertainty         | 25 ps and 8 ps                             |
++------------------------------------+--------------------------------------------+
+| Crossing paths between clocks      | at most 0.9 ns                             |
++------------------------------------+--------------------------------------------+
+| Estimate period of a lane          | 16,384 cycles (2,048 for each term group)  |
++------------------------------------+--------------------------------------------+
+| Read of one accumulator word into  | at most 7 cycles, from every partition     |
+| the divider                        |                                            |
++------------------------------------+--------------------------------------------+
+| Partition utilization              | 53%                                        |
++------------------------------------+--------------------------------------------+
+| Top channel width                  | at most 12 um                              |
++------------------------------------+--------------------------------------------+
+| Routing layers                     | partitions M1 to M5, top up to M7, M8 and  |
+|                                    | M9 for power                               |
++------------------------------------+--------------------------------------------+
+| SLVT cells                         | at most 32% of the cells                   |
++------------------------------------+--------------------------------------------+
+| Clock insertion, block pin to      | at most 595 ps                             |
+| every flop and SRAM clock pin      |                                            |
++------------------------------------+--------------------------------------------+
+| Clock skew over both levels        | at most 100 ps                             |
++------------------------------------+--------------------------------------------+
+| Hold buffers                       | under 8% of the cell area                  |
++------------------------------------+--------------------------------------------+
+| Static IR drop                     | at most 3% of each rail                    |
++------------------------------------+--------------------------------------------+
+
+2. Kernel terms and data formats
+================================
+
+2.1 Terms
+---------
+
+A lane word carries 16 samples and 65 PAM4 decisions, and decision 49+p is
+aligned with sample p (port specification, section 3.1). The linear lags 0 to
+49 of sample p use decisions p to 49+p, and the 16 samples of a word need
+decisions 0 to 64. This is why a word carries 65 decisions and the lane bus is
+128 + 130 = 258 bits plus valid. The second-order terms cover a memory of 12
+symbols, which gives 12 x 13 / 2 = 78 products d(n-i) d(n-j) with 0 <= i <= j
+<= 11. With the 50 linear lags this makes 128 terms. Product (i, j) is term 50
++ 12i - i(i-1)/2 + (j-i), which makes term 50 (0,0) and term 127 (11,11).
+
+The PAM4 levels are -3, -1, +1 and +3. The square of a level is 1 or 9, with a
+mean of 5 over the four levels, so a square term (d^2 - 5) is -4 or +4. A
+product of two different lags is ±1, ±3 or ±9. Every term value is therefore
+one of four magnitudes with a sign, and each product x w of a sample and a
+term value is a signed select of four precomputed sample multiples. The select
+codes and their energies are listed below.
+
++------------+--------------+--------------------+-------------+-----------------+
+| Magnitude  | Multiple     | Term values        | Energy w^2  | Multiple width  |
++============+==============+====================+=============+=================+
+| 1          | x            | -1, +1             | 1           | 8 bits          |
++------------+--------------+--------------------+-------------+-----------------+
+| 3          | 3x = x + 2x  | -3, +3             | 9           | 10 bits         |
++------------+--------------+--------------------+-------------+-----------------+
+| 4          | 4x, a shift  | -4, +4 (squares)   | 16          | 10 bits         |
++------------+--------------+--------------------+-------------+-----------------+
+| 9          | 9x = x + 8x  | -9, +9             | 81          | 12 bits         |
++------------+--------------+--------------------+-------------+-----------------+
+
+A negated product is formed by inverting the selected multiple. The carry-in
+of 1 that completes each negation is not added in the tree. The partition
+counts the negated products of a column (0 to 16) and adds the count once, in
+stage 4. The carry-save tree then needs no increment of its own.
+
+2.2 Accumulator widths
+----------------------
+
+An estimate sums each term over 32,768 samples, which at 16 samples a word is
+2,048 valid words for each term. The widths follow from one word and from the
+2,048-word dwell. In one word a column adds 16 products of at most 9 x 128 =
+1,152 in magnitude. Its sum lies within ±18,432 and needs 16 bits in two's
+complement. Its energy is at most 16 x 81 = 1,296, which needs 11 bits. A
+dwell of 2,048 = 2^11 words adds 11 bits to each, as shown in the following
+table.
+
++-----+--------------------+--------------------------------+------------------+------------------------+
+| Sum | One word           | One dwell of 2,048 words       | Register         | SRAM field             |
++=====+====================+================================+==================+========================+
+| C   | within ±18,432 (16 | \|C\| <= 32,768 x 128 x 9 =    | 27 bits, two's   | 63:24, sign-extended   |
+|     | bits)              | 37,748,736 < 2^26              | complement       | to 40 bits             |
++-----+--------------------+--------------------------------+------------------+------------------------+
+| E   | at most 1,296 (11  | 32,768 <= E <= 32,768 x 81 =   | 22 bits,         | 23:0, zero-extended to |
+|     | bits)              | 2,654,208 < 2^22               | unsigned         | 24 bits                |
++-----+--------------------+--------------------------------+------------------+------------------------+
+
+A register of 26 bits holds only ±33,554,432, below the bound of C, and one of
+21 bits only 2,097,151, below that of E. Registers of 27 and 22 bits are
+therefore the smallest that cannot overflow. Every term value has a square of
+at least 1, so E is never below 32,768 (2^15). A square term has the same
+energy, 16 x 32,768 = 524,288, in every dwell. The SRAM word holds C
+sign-extended in bits 63:24 and E zero-extended in bits 23:0 (port
+specification, section 8.2).
+
+2.3 Coefficient range
+---------------------
+
+The coefficient is the quotient 256 C / E, rounded with ties upward, as a
+signed Q8.8 number (port specification, section 3.4). Two bounds follow from
+the data format.
+
+For any sample \|x\| <= 128, and for any term value \|w\| <= w^2. Therefore
+\|C\| <= 128 times the sum of \|w\|, which is at most 128 E, and \|C\| / E <=
+128. The quotient q = floor(512 C / E) lies between -65,536 and +65,536, and
+the rounded value floor((q + 1) / 2) between -32,768 and +32,768. Only +32,768
+lies outside signed 16 bits. It is the single value that saturates, and it
+reads 32,767. The negative end of the range never saturates.
+
+The saturating case needs q >= 65,535, which is 128 E - C <= E / 512. Each
+product adds 128 w^2 - x w >= 0 to the left side. A product with \|w\| >= 3
+adds at least 768 there and less than 1 to E / 512, so a saturating term has
+\|w\| = 1 on all 32,768 products, E = 32,768, and a total shortfall of at most
+64. In practice the term is -1 throughout the dwell, the samples sit at -128,
+and the products fall short of 128 by at most 64 in all. A test of saturation
+must drive this case.
+
+The divider sees E between 2^15 and 2^22 at every start and asserts that
+range. There is no zero or small divisor to handle.
+
+3. Lane partition ``vce_lane``
+==============================
+
+3.1 Data path
+-------------
+
+The partition is a five-stage pipeline that ends in two accumulator banks, as
+listed below. A full 16-row tree, with the broadcast of each sample's
+multiples across all columns and the select in front of it, takes about 1,000
+ps at SS in LVT. The tree is therefore cut after four of its six full-adder
+levels, which take the 16 rows to 11, 8, 6 and 4, and stage 4 completes it
+with the last two levels (3 and 2 rows). The sign corrections are kept out of
+the tree, as described in section 2.1.
+
++-------+----------------------+------------------------------------------------------+
+| Stage | Unit                 | Function                                             |
++=======+======================+======================================================+
+| 1     | ``vce_lane_input``   | registers the 259-bit lane bus when ``rx_valid`` is  |
+|       |                      | high                                                 |
++-------+----------------------+------------------------------------------------------+
+| 2     | ``vce_multiples``    | forms 3x and 9x of each sample (4x is a shift)       |
++-------+----------------------+------------------------------------------------------+
+| 2     | ``vce_term_gen``     | selects for each column the decisions of its lag or  |
+|       |                      | lag pair, which are static for a dwell, and decodes  |
+|       |                      | a select code and a sign for each of the 16 samples  |
++-------+----------------------+------------------------------------------------------+
+| 3     | ``vce_correlate``    | 16 x T select cells and the first four carry-save    |
+|       |                      | levels of each column, registered as four rows       |
++-------+----------------------+------------------------------------------------------+
+| 4     | ``vce_accumulate``   | the last two carry-save levels, the count of negated |
+|       |                      | products, the energy sum, and the correlation and    |
+|       |                      | energy registers of each column                      |
++-------+----------------------+------------------------------------------------------+
+| 5     | ``vce_bank_ctrl``    | writes finished columns to the accumulation bank and |
+|       |                      | serves top reads from the readout bank               |
++-------+----------------------+------------------------------------------------------+
+
+The partition never stalls, because the lane bus has no backpressure. Words
+with ``rx_valid`` low move through the pipeline as bubbles and are not
+counted.
+
+3.2 Terms per pass
+------------------
+
+The number of term columns is the parameter ``TERMS_PER_PASS`` (T), planned at
+16 and accepted from 12 to 20. The terms are worked in G = ceil(128 / T) term
+groups, and an estimate ends every 2,048 G valid words. Area grows with T,
+while the estimate period only shortens where G falls. The table gives each
+value, with the cell count scaled from the estimate of section 8.5. The 20,000
+cells of the select cells, column trees, term generators and accumulators are
+taken to grow with T, and the 4,000 cells of the input, banks and control to
+stay fixed.
+
++-----+-----------+--------------+--------------+-----------+--------------+
+| T   | Groups G  | Estimate     | Idle slots   | Planned   | Allowed      |
+|     |           | period       | (G T - 128)  | cells     |              |
+|     |           | (cycles)     |              |           |              |
++=====+===========+==============+==============+===========+==============+
+| 12  | 11        | 22,528       | 4            | 19,000    | yes          |
++-----+-----------+--------------+--------------+-----------+--------------+
+| 13  | 10        | 20,480       | 2            | 20,250    | yes          |
++-----+-----------+--------------+--------------+-----------+--------------+
+| 14  | 10        | 20,480       | 12           | 21,500    | no           |
++-----+-----------+--------------+--------------+-----------+--------------+
+| 15  | 9         | 18,432       | 7            | 22,750    | yes          |
++-----+-----------+--------------+--------------+-----------+--------------+
+| 16  | 8         | 16,384       | 0            | 24,000    | yes, planned |
++-----+-----------+--------------+--------------+-----------+--------------+
+| 17  | 8         | 16,384       | 8            | 25,250    | no           |
++-----+-----------+--------------+--------------+-----------+--------------+
+| 18  | 8         | 16,384       | 16           | 26,500    | no           |
++-----+-----------+--------------+--------------+-----------+--------------+
+| 19  | 7         | 14,336       | 5            | 27,750    | yes          |
++-----+-----------+--------------+--------------+-----------+--------------+
+| 20  | 7         | 14,336       | 12           | 29,000    | no           |
++-----+-----------+--------------+--------------+-----------+--------------+
+
+T = 14 gives the same 10 groups as 13, T = 17 and 18 the same 8 as 16, and T =
+20 the same 7 as 19. Each of these adds idle column slots and cells without
+shortening the estimate. Following finding R6 of *Coquimbo-VCE design review*,
+T is chosen only among 12, 13, 15, 16 and 19, the smallest T for each group
+count. The cell count of the first synthesis at T = 16 sets the scale, and T
+becomes the allowed value whose count comes nearest to 24,000 cells. The
+estimate period then follows T as 2,048 G cycles.
+
+Note that the specification's limit on the estimate period is 16,384 cycles,
+the value at T = 16. T = 19 meets it with 2,048 cycles to spare. A choice of
+12, 13 or 15 lengthens the period beyond it and can be taken only together
+with a new limit.
+
+3.3 Column schedule and banks
+-----------------------------
+
+Column k of group g holds term gT + k. Column k changes group k valid words
+after column 0. Each column integrates 2,048 valid words and ends its dwell in
+a valid word of its own (port specification, section 3.3). The T writes of a
+group boundary fall into T consecutive valid words, one in each, and the
+single-port accumulation bank takes them without a second register set.
+Between two boundaries the bank is idle for 2,048 - T valid words. The write
+of column T-1 in the last group ends the estimate.
+
+The two banks (``u_bank0`` and ``u_bank1``) swap roles at the end of an
+estimate only when the top has released the readout bank. Otherwise the
+finished estimate is dropped and the same bank accumulates the next one (port
+specification, section 8.3). The readout bank serves only reads and the
+accumulation bank only writes, and a read does not wait for a write.
+
+When G T is larger than 128, the columns with no term in the last group are
+gated off for that group. At T = 16 there is no such column.
+
+3.4 Enable
+----------
+
+``cfg_enable`` comes from bit L of ``LANE_ENABLE`` through a fixed pipeline.
+Clearing it aborts the estimate in progress and clears the group and word
+counters. Setting it starts a new estimate at group 0 with the next valid
+word. Bank ownership does not depend on the enable (port specification,
+section 6).
+
+4. Top ``coquimbo_vce``
+=======================
+
+4.1 Units
+---------
+
+The top holds the units listed below. The retiming registers and the stream
+queues sit in the channels next to their partitions, and the rest in the top
+core between ``u_lane1`` and ``u_lane2``.
+
++---------------------+-------+--------------------+----------------------------------------+
+| Unit                | Count | Placement          | Function                               |
++=====================+=======+====================+========================================+
+| ``vce_rx_retime``   | 4     | north channel      | one register stage for the 259-bit     |
+|                     |       | above each         | lane bus                               |
+|                     |       | partition          |                                        |
++---------------------+-------+--------------------+----------------------------------------+
+| ``vce_readout``     | 1     | top core           | pending flags, lane pick, 128 reads    |
+|                     |       |                    | for each estimate, ``est_release``     |
+|                     |       |                    | after the last response                |
++---------------------+-------+--------------------+----------------------------------------+
+| ``vce_srt_divider`` | 1     | top core           | radix-4 SRT division, rounding and     |
+|                     |       |                    | saturation (section 4.3)               |
++---------------------+-------+--------------------+----------------------------------------+
+| ``vce_coef_bank``   | 1     | top core           | two coefficient banks at word address  |
+|                     |       |                    | {lane, beat}, four coefficients a      |
+|                     |       |                    | word, a live bit for each lane         |
++---------------------+-------+--------------------+----------------------------------------+
+| ``vce_stream``      | 4     | south channel      | queue of 4 words and the registered    |
+|                     |       | below each         | valid/ready port                       |
+|                     |       | partition          |                                        |
++---------------------+-------+--------------------+----------------------------------------+
+| ``vce_ring_node``   | 1     | top core           | ring slot logic on ``ring_clk`` and    |
+|                     |       |                    | the handshake to the registers         |
++---------------------+-------+--------------------+----------------------------------------+
+| ``vce_regs``        | 1     | top core           | lane enables and status counters on    |
+|                     |       |                    | ``clk``                                |
++---------------------+-------+--------------------+----------------------------------------+
+| ``vce_reset``       | 1     | top core           | reset synchronizers, the stretch of    |
+|                     |       |                    | the core reset and the reset pipeline  |
+|                     |       |                    | to the partitions                      |
++---------------------+-------+--------------------+----------------------------------------+
+
+4.2 Readout
+-----------
+
+The readout keeps a pending flag for each lane. The flag is set by
+``est_done`` and cleared when the lane is picked. The readout picks a pending
+lane whose coefficient region is free, reads its 128 words in term order and
+pulses ``est_release`` after the last response. Lanes are picked in a fixed
+rotation, so lanes that finish in the same cycle are served in the same order
+in every estimate. Each read is issued so that its word is in the divider
+operand register when the divider can take the next start, and the read
+latency of section 8.3 adds nothing to the time of a division.
+
+A lane whose new set still waits for its stream keeps its coefficient region.
+The readout then leaves that lane pending, its partition keeps its readout
+bank, and the partition drops and counts later estimates while the other lanes
+go on.
+
+4.3 Normalizer
+--------------
+
+The normalizer ``vce_srt_divider`` is a radix-4 SRT divider. The recurrence
+and its final correction follow the notes *Divider*, sections "Digit
+recurrence division" and "Non-restoring divider". The carry-save residual, the
+normalization of the divisor and the higher radix follow section "Fast
+dividers" of the same notes. The digit set and the selection table follow the
+paper on radix-4 SRT complex division with concurrent error detection (Indian
+Journal of Emerging Electronics in Computer Communications, vol. 4, issue 2,
+2017), section 3.2. The minimally redundant set {-2, ..., 2} is used, because
+the maximally redundant set would need the multiple 3E.
+
+The divisor E is shifted left by its leading-zero count, at most 6 places
+because E >= 2^15, and then lies between one half and one. The quotient
+magnitude 512 \|C\| / E is at most 65,536 = 4^8. With a redundancy of 2/3,
+eight digits reach only 2/3 (4^8 - 1) = 43,690, and nine digits reach 174,762.
+Nine digit steps are therefore needed. Scaled for nine digits, the first
+residual is at most a quarter of the divisor, inside the convergence bound of
+two thirds. The quotient is converted on the fly into Q and Q - 1. When the
+last residual is negative, Q - 1 is taken, which gives floor(512 C / E) for
+the positive divisor. The planned cycles of one division are listed below.
+
++---------+------------------------------------------------------------------+
+| Planned | Step                                                             |
+| cycle   |                                                                  |
++=========+==================================================================+
+| 1       | load C and E, count the leading zeros of E and shift both        |
+|         | operands                                                         |
++---------+------------------------------------------------------------------+
+| 2 to 10 | nine radix-4 digit steps on a carry-save residual, with the      |
+|         | digits converted on the fly                                      |
++---------+------------------------------------------------------------------+
+| 11      | sign of the last residual, and the choice of Q or Q - 1          |
++---------+------------------------------------------------------------------+
+| 12      | rounding to floor((q + 1) / 2), saturation at 32,767 and         |
+|         | ``result_valid``                                                 |
++---------+------------------------------------------------------------------+
+
+One division takes 12 cycles (at most 16), and the divider takes one division
+at a time. The loads that follow from this are derived in section 8.2.
+
+4.4 Coefficient banks and streams
+---------------------------------
+
+Each lane has a live bit that selects the bank it streams from. New
+coefficients are packed four to a word, and the 32 words of a set are written
+into the other bank at address {lane, beat}. When all 32 words of a lane are
+written and its stream is between sets, the live bit flips and the set is sent
+once (port specification, section 4). A bank write goes before a stream read
+in the same cycle, and stream reads are served round robin.
+
+Each stream has a queue of 4 words behind its registered port. A transferred
+beat frees a slot, the read of the next word is issued at the next edge, the
+bank is read one edge later and the word enters the queue one edge after that.
+This loop of 4 cycles is why 4 words sustain one beat a cycle on a single
+lane. When all four lanes stream at once, the single-port bank gives each lane
+one beat in 4 cycles, and a set takes about 128 cycles.
+
+4.5 Register ring
+-----------------
+
+The ring node ``vce_ring_node`` runs on ``ring_clk``. It passes requests whose
+hop count is not zero, absorbs those for this block, and answers at once with
+BUSY or ERROR where the port specification (section 5.2) says so. An absorbed
+request crosses to ``vce_regs`` on ``clk`` over a four-phase handshake. The
+request and acknowledge lines go through ``vce_sync`` instances. The address,
+write bit and write data are held by the node while the request is high, and
+the read data and status by the core while the acknowledge is high. These
+fields therefore cross without synchronizers. Their timing is derived in
+section 8.4.
+
+4.6 Lane enable
+---------------
+
+Bank ownership never changes with ``cfg_enable``. For a disabled lane the
+readout discards and releases a pending or late estimate at once, reads an
+estimate in progress to the end, releases it and discards its coefficients,
+and the coefficient logic discards a set that is written but not yet being
+sent. A set being sent stops after the beat on the port is transferred. The
+outcomes at the ports are specified in section 6 of the port specification.
+
+5. Clocks, resets, scan and clock gating
+========================================
+
+5.1 Clocks and crossings
+------------------------
+
+``clk`` clocks the partitions and all of the top except the ring node. In
+``shift`` it runs at 100 MHz, and ``vce_clock_mux`` also gives it to the ring
+domain, selected by ``test_mode``. ``ring_clk`` runs at 250 MHz in ``func``
+and has no relation to ``clk``. The signals that cross between the domains are
+listed below.
+
++------------------------+--------------+--------------+----------------------------------+
+| Signal                 | From         | To           | Scheme                           |
++========================+==============+==============+==================================+
+| ``rst_n``              | block pin    | ``clk``      | two-flop synchronizer, then the  |
+|                        |              |              | 32-cycle stretch                 |
++------------------------+--------------+--------------+----------------------------------+
+| ``ring_rst_n``         | block pin    | ``ring_clk`` | two-flop synchronizer            |
++------------------------+--------------+--------------+----------------------------------+
+| core reset state       | ``clk``      | ``ring_clk`` | two-flop synchronizer            |
++------------------------+--------------+--------------+----------------------------------+
+| handshake request      | ``ring_clk`` | ``clk``      | two-flop synchronizer            |
++------------------------+--------------+--------------+----------------------------------+
+| address, write bit and | ``ring_clk`` | ``clk``      | held by the node while the       |
+| write data             |              |              | request is high                  |
++------------------------+--------------+--------------+----------------------------------+
+| handshake acknowledge  | ``clk``      | ``ring_clk`` | two-flop synchronizer            |
++------------------------+--------------+--------------+----------------------------------+
+| read data and status   | ``clk``      | ``ring_clk`` | held by the core while the       |
+|                        |              |              | acknowledge is high              |
++------------------------+--------------+--------------+----------------------------------+
+
+Each crossing path is bounded to at most 0.9 ns, the specification's limit.
+The held fields are set at or before the edge that raises their line. The
+receiving logic acts on the synchronized line at least two periods of its own
+clock after the line changes, so a held field that arrives within 0.9 ns, less
+than one core period, has settled a full period before it is used. Toward the
+ring side the margin is a full ring period of 4.0 ns.
+
+5.2 Reset of the core domain alone
+----------------------------------
+
+``rst_n`` is taken through a two-flop synchronizer on ``clk`` and is asserted
+and released at clock edges. The clock must therefore run while ``rst_n`` is
+low. The synchronized reset is stretched so that the core leaves reset 32
+cycles after the release, and it reaches the partitions through two further
+register stages, equal for all four, so that the partitions enter and leave
+reset in the same cycle. The pipeline also gives the reset a full cycle to
+spread over the 3,900 flops of a partition.
+
+A reset of the core domain alone has the following effect.
+
+* Every flop of the core domain, in the top and in the partitions, takes its
+  reset value. All lanes are disabled, the pending flags and the divider are
+  cleared, and a set on a stream is cut.
+* The SRAMs keep their contents. The readout bank of each partition is free
+  after the reset, and the coefficients in the coefficient banks are never
+  sent again.
+* The ring node keeps running. Once it sees the core in reset, it answers
+  every request for this block with ERROR, including one absorbed and not yet
+  answered, and it drops its request line. After the reset the core performs a
+  request only once it has seen the request line low, so no request raised
+  before or during the reset is performed.
+* The synchronizer flops of the handshake have no reset. They are flushed by
+  the running clock while the core is in reset.
+
+The timing of these steps, and why 32 cycles are enough, are derived in
+section 8.4. The port-level rules, with the bounds on the ERROR window after
+the release, are given in section 7.1 of the port specification.
+
+5.3 Reset of the ring domain alone
+----------------------------------
+
+``ring_rst_n`` is taken through a two-flop synchronizer on ``ring_clk``. A
+reset of the ring domain alone has the following effect.
+
+* The node drops the slots that arrive, drives no slot, and loses any request
+  or response that it holds.
+* The request line to the core falls, which returns the core side of the
+  handshake to idle. An access that the core has already started completes in
+  the core, and its response is lost.
+* The node takes slots again from the third rising edge of ``ring_clk`` that
+  samples ``ring_rst_n`` high. It answers BUSY until it sees the acknowledge
+  from the core low, which takes at most three ring edges once the core has
+  dropped it.
+* The core domain does not see the ring reset.
+
+5.4 Scan
+--------
+
+Every flop except those of the reset synchronizers is a scan flop, and every
+flop except the synchronizer flops has a synchronous reset, because no scan
+flop of the kit has an asynchronous reset. The reset synchronizers stay off
+the chains. Each partition has 8 chains, and the top threads chain c of
+``u_lane0`` to ``u_lane3`` and its own segment c between ``scan_in[c]`` and
+``scan_out[c]`` (port specification, section 10). At about 3,900 flops a
+partition gives chains of about 490 flops, and with the top's segments of
+about 400 a chain holds about 2,360 flops. One load then takes about 24 us at
+100 MHz.
+
+``clk``, ``scan_en`` and the scan ports of a partition are not registered
+inside it, and the four partitions and the top shift on the same edge.
+``scan_en`` must rise at least one cycle before the first shift edge, which
+gives the enable a full shift period to reach all flops. ``vce_lane`` has no
+``test_mode`` port, because nothing inside it needs one.
+
+5.5 Clock gating
+----------------
+
+Clock gates are explicit ``vce_clock_gate`` instances (ICGx1), with
+``scan_en`` on the test enable, so that gated registers shift too. The planned
+gates are the following.
+
+* The input register of each partition and the retiming registers of the top,
+  enabled by the lane valid.
+* The data registers of stages 2 to 4, enabled by the valid of the stage
+  before them.
+* The correlation and energy registers of each column, enabled by the column's
+  valid, and held off when the column has no term.
+* The divider and the stream queues, enabled while they hold work.
+
+The gated branches are part of the partition's clock budget of section 7.2 and
+are balanced with the free branches.
+
+6. Floorplan
+============
+
+6.1 Strip
+---------
+
+The die is a strip of 552 x 92 um. A 10 um channel runs along the north edge
+for the lane retiming registers and the clock trunk, and another along the
+south edge for the stream queues, which leaves a row of 72 um for the
+partitions and the top core. From west to east the row holds the following.
+
++---------------+------------+-------------+-----------+--------------------------------+
+| Segment       | Width (um) | From x (um) | To x (um) | Holds                          |
++===============+============+=============+===========+================================+
+| edge channel  | 6          | 0           | 6         | buffers of the west ports      |
++---------------+------------+-------------+-----------+--------------------------------+
+| ``u_lane0``   | 117        | 6           | 123       | lane 0                         |
++---------------+------------+-------------+-----------+--------------------------------+
+| channel       | 8          | 123         | 131       | clock branch point of lanes 0  |
+|               |            |             |           | and 1                          |
++---------------+------------+-------------+-----------+--------------------------------+
+| ``u_lane1``   | 117        | 131         | 248       | lane 1                         |
++---------------+------------+-------------+-----------+--------------------------------+
+| channel       | 8          | 248         | 256       | repeaters                      |
++---------------+------------+-------------+-----------+--------------------------------+
+| top core      | 40         | 256         | 296       | coefficient banks, readout,    |
+|               |            |             |           | divider, ring node, registers, |
+|               |            |             |           | reset                          |
++---------------+------------+-------------+-----------+--------------------------------+
+| channel       | 8          | 296         | 304       | repeaters                      |
++---------------+------------+-------------+-----------+--------------------------------+
+| ``u_lane2``   | 117        | 304         | 421       | lane 2                         |
++---------------+------------+-------------+-----------+--------------------------------+
+| channel       | 8          | 421         | 429       | clock branch point of lanes 2  |
+|               |            |             |           | and 3                          |
++---------------+------------+-------------+-----------+--------------------------------+
+| ``u_lane3``   | 117        | 429         | 546       | lane 3                         |
++---------------+------------+-------------+-----------+--------------------------------+
+| edge channel  | 6          | 546         | 552       | buffers of the east ports      |
++---------------+------------+-------------+-----------+--------------------------------+
+
+The widths add up to 552 um, and 552 / 92 gives the 6:1 aspect. No channel is
+wider than the 12 um limit. The top core holds the two coefficient banks,
+which at 16.72 x 21.6 um do not fit a channel. The partitions of each pair
+share an 8 um channel, and the pairs sit on each side of the top core so that
+the readout and the clock reach both pairs over the same distance.
+
+The top has 1,428 ports. The lane inputs (259 for each lane) land on the north
+edge above their partitions, and the streams (68 for each lane) leave on the
+south edge below them. ``clk`` and ``rst_n`` sit at the middle of the north
+edge. The ring inputs, ``ring_clk``, ``ring_rst_n``, ``test_mode`` and the
+scan inputs enter on the west edge (61 ports), and the ring and scan outputs
+leave on the east edge (57 ports).
+
+6.2 Partition
+-------------
+
+A partition is about 117 x 72 um. Data enters at the north edge, flows south
+through the term columns, which lie side by side across the width (about 7.3
+um each at T = 16), and ends in the two banks on the south edge near the
+readout ports. The banks are planned in the two south corners, the western one
+mirrored, so that the pin edges of both face the middle of the partition,
+where the bank control lies below the columns and beside the readout ports.
+All four partition placements use orientation R0, so that one budget sheet
+holds for each.
+
+The 259 lane pins are spread over the 117 um of the north edge, a mean pitch
+of 0.45 um, or about one M5 track in nine. The 78 readout, enable, reset and
+status pins sit on the south edge, ``scan_en`` and ``scan_in`` on the west
+edge and ``scan_out`` on the east edge. ``clk`` sits at the middle of the
+north edge.
+
+6.3 Routing and power
+---------------------
+
+The partitions route on M1 to M5 and take power on M5 straps. The top routes
+signals on M2 to M7, and over the partitions only on M6 and M7. Its buffers
+and registers are placed only in the channels and the top core. The top grid
+runs sparse M6 and M7 straps down to the M5 pins of the partitions and an M8
+and M9 mesh above them, whose M9 straps are the block supply pins. The split
+of the drop limit between the two levels is given in section 8.6.
+
+The outline and the pins are fixed at RTL freeze from the first placement.
+
+7. Clock tree
+=============
+
+7.1 Structure
+-------------
+
+The top clock runs from the pin at the middle of the north edge to a root
+buffer in the top core, and from there as an H-tree on M6 and M7 at double
+width and spacing. The tree splits east and west to points in the 8 um
+channels between the partitions of each pair (x = 127 and 425 um), 149 um from
+the root. From each point, two branches of 62.5 um reach the clock pins at the
+middle of the partitions' north edges. Each partition pin is thus about 211 um
+of trunk from the root, and the four paths are equal by construction.
+
+The top's own sinks (the flops of the top core and the channels, and the
+coefficient banks) hang on leaf trees whose delay is matched to the mean
+arrival at the partition flops. Each partition builds its own tree from its
+pin. Each SRAM clock pin (25 fF) has a buffer of its own, taken from the tree
+point that puts the pin at the mean arrival of the flops. A shared leaf would
+break the 60 ps clock slew limit and delay its flops by about 40 ps (finding
+R10 of *Coquimbo-VCE design review*).
+
+7.2 Clock budget
+----------------
+
+The clock budget is planned as follows, with latencies from the block clock
+pin.
+
++------------------------------------------+----------+---------------------------------+
+| Segment                                  | Planned  | Limit                           |
++==========================================+==========+=================================+
+| Block pin to partition pin               | 180 ps   | equal within 15 ps for all four |
++------------------------------------------+----------+---------------------------------+
+| Partition pin to its flops and banks     | 220 ps   | skew 40 ps                      |
++------------------------------------------+----------+---------------------------------+
+| Block pin to any flop or SRAM clock pin  | 400 ps   | 595 ps                          |
++------------------------------------------+----------+---------------------------------+
+| Skew over both levels                    | 60 ps    | 100 ps                          |
++------------------------------------------+----------+---------------------------------+
+
+The planned insertion of 400 ps leaves 195 ps, a third of the limit, for what
+the partition trees, the SRAM buffers and the leaf matching add beyond their
+plan. The skew over both levels adds 40 ps inside a partition and 15 ps
+between the partition pins, which leaves 5 ps for the match of the top's leaf
+trees to the partition flops within the planned 60 ps. The limit of 100 ps
+leaves 40 ps beyond that.
+
+7.3 Port timing and hold
+------------------------
+
+The port budgets of both levels count from the mean clock arrival at the
+registers behind the port, not from the clock pin. The clock insertion
+therefore does not enter the port checks, and a budget holds for every
+placement whose clock pin latency is within the tolerance of the budget sheet.
+Every functional partition port is registered inside the partition, and the
+budgets give at least 0 ps outside. Each side must therefore be clean for hold
+with data that changes at the mean clock arrival.
+
+The paths between the partitions and the top are short, and their hold risk
+appears at both corners, because the H-tree wire and the cells of the
+partition trees scale differently between SS and FF. The channel registers are
+balanced to the partition flops, and the hold that remains is repaired on the
+top side. Hold buffers must stay under 8% of the cell area, about 330 um2 in a
+partition and 210 um2 in the top at the planned areas of section 8.5.
+
+8. Sizes and margins
+====================
+
+8.1 Estimate period
+-------------------
+
+An estimate ends every 2,048 G valid words, 16,384 at T = 16, which at one
+valid word a cycle is 14.9 us. The last column ends T - 1 words after the
+first, and one estimate spans 2,048 G + T - 1 valid words and consecutive
+estimates overlap by T - 1 words. A set follows the end of its estimate by the
+readout of section 8.2 and the 32 beats of the stream. Since the readout
+serves the lanes in the same order in every estimate, consecutive sets of one
+lane start 2,048 G cycles apart when the lanes run without gaps. This interval
+is the figure ``estimate_cycles`` that the testbench reports for lane 0.
+
+8.2 Normalizer load
+-------------------
+
+One estimate of each of the four lanes needs 4 x 128 = 512 divisions. At 12
+cycles a division these take 6,144 cycles, 37.5% of the 16,384-cycle period,
+and at the bound of 16 cycles they take 8,192 cycles, 50%. The readout of one
+lane takes about 128 x 12 = 1,536 cycles. When all four lanes finish together,
+the last lane is read and released about 6,150 cycles after its ``est_done``,
+which leaves about 10,200 cycles before its next estimate ends (8,190 at 16
+cycles a division). No estimate is therefore dropped while the streams keep
+up.
+
+The coefficient banks see 32 writes and 32 stream reads for each lane and
+estimate, 256 accesses in 16,384 cycles. The writes take under 1% of the
+cycles, so a stream read seldom waits for one.
+
+8.3 Readout latency
+-------------------
+
+A read must deliver an accumulator word to the divider within 7 cycles,
+without contention, from every partition. The read path is planned as follows,
+counting rising edges of ``clk`` from the edge at which the readout launches
+the request.
+
++----------+-------------------+------------------------------------------------------+
+| Edge     | Place             | Event                                                |
++==========+===================+======================================================+
+| 0        | top, readout      | the request register launches ``rd_req`` and         |
+|          |                   | ``rd_addr``                                          |
++----------+-------------------+------------------------------------------------------+
+| 1        | partition input   | the request is registered at the port                |
++----------+-------------------+------------------------------------------------------+
+| 2        | readout bank      | the bank is read                                     |
++----------+-------------------+------------------------------------------------------+
+| 3        | partition output  | ``rd_valid`` and ``rd_data`` are registered          |
++----------+-------------------+------------------------------------------------------+
+| 4        | top, divider      | the operand register captures the word               |
++----------+-------------------+------------------------------------------------------+
+| 5 and 6  | channels          | kept for one repeater register on each leg           |
++----------+-------------------+------------------------------------------------------+
+
+The path takes 4 cycles. Two further cycles are kept for one repeater register
+on each leg, in case the hop of about 200 um to an end partition does not fit
+one cycle. With them the path takes 6 cycles, still one inside the limit.
+Whether the end partitions need them will be known from the first timed
+layout.
+
+8.4 Ring handshake and reset timing
+-----------------------------------
+
+One ring cycle is 4.0 ns, 4.4 core cycles. A two-flop synchronizer shows its
+input after at most three edges of its own clock, counting the edge that may
+just miss it. The worst-case steps of one access are planned as follows,
+counted from the ring edge at which the node absorbs the request.
+
++----------------------------------------------------+--------------+------------------------+
+| Step                                               | Clock        | Latest time, planned   |
++====================================================+==============+========================+
+| the node absorbs the request and raises the        | ``ring_clk`` | 0                      |
+| request line                                       |              |                        |
++----------------------------------------------------+--------------+------------------------+
+| the core sees the request, after at most 3 core    | ``clk``      | 2.7 ns                 |
+| edges                                              |              |                        |
++----------------------------------------------------+--------------+------------------------+
+| the core performs the access and raises the        | ``clk``      | 3.6 ns                 |
+| acknowledge with the data                          |              |                        |
++----------------------------------------------------+--------------+------------------------+
+| the node sees the acknowledge after at most 3 ring | ``ring_clk`` | 16 ns (4 ring cycles)  |
+| edges, takes the response and drops the request    |              |                        |
+| line                                               |              |                        |
++----------------------------------------------------+--------------+------------------------+
+| the response leaves in the first empty slot        | ``ring_clk`` | from 16 ns             |
++----------------------------------------------------+--------------+------------------------+
+| the core sees the request low and drops the        | ``clk``      | 19.6 ns                |
+| acknowledge                                        |              |                        |
++----------------------------------------------------+--------------+------------------------+
+| the node sees the acknowledge low and is free      | ``ring_clk`` | 32 ns (8 ring cycles)  |
++----------------------------------------------------+--------------+------------------------+
+
+A response is therefore ready about 4 ring cycles after the request is
+absorbed, and the node is free again after about 8 ring cycles (32 ns). With
+one request outstanding, a node serves about 31 million accesses a second.
+
+The stretch of the core reset follows from the same steps. The node sees the
+core in reset after at most 3 ring edges (12 ns), drops its request line at
+the next ring edge (16 ns), and the core's synchronizer shows the line low
+after at most 3 core edges, 18.7 ns or 20.6 core cycles in all. A stretch of
+32 cycles (29.1 ns) is the next power of two. It covers this sequence with
+about 10 ns to spare, and the core leaves reset with its synchronized request
+line already low. It also puts at least seven ring edges inside every core
+reset, which the node cannot miss.
+
+After the release, the core leaves reset 33 to 34 cycles after ``rst_n``
+rises, and the node sees this at most 3 ring edges later. A request absorbed
+within 34 core cycles of the rise is therefore answered with ERROR, and one
+absorbed after 34 core cycles and 4 ring cycles is served, as the port
+specification states in section 7.1.
+
+8.5 Area
+--------
+
+The cell estimate at T = 16 is about 24,000 cells for each partition and
+14,000 for the top's own logic, 4 x 24,000 + 14,000 = 110,000 cells in all,
+with 10 SRAMs. In a partition the select cells take about 9,000, the column
+trees 3,500, the term generators 5,000, the accumulators 2,500, and the input,
+banks and control the rest. The cell area of a partition is planned from the
+cell types, as follows.
+
++------------------------+----------+------------------+------------+
+| Cells                  | Planned  | Area each (um2)  | Planned    |
+|                        | count    |                  | area (um2) |
++========================+==========+==================+============+
+| scan flops (SDFHx1)    | 3,900    | 0.365            | 1,424      |
++------------------------+----------+------------------+------------+
+| full adders (FAx1)     | 2,900    | 0.204            | 592        |
++------------------------+----------+------------------+------------+
+| select cells           | 9,000    | about 0.13       | 1,170      |
++------------------------+----------+------------------+------------+
+| other logic            | 8,200    | about 0.11       | 914        |
++------------------------+----------+------------------+------------+
+| partition              | 24,000   | 0.171 mean       | 4,100      |
++------------------------+----------+------------------+------------+
+
+Utilization is defined as the standard-cell area over the core area less the
+SRAMs, on the final database. The two banks take 2 x 16.72 x 21.6 = 722 um2.
+At 53%, the 4,100 um2 of cells need 7,736 um2 beside the banks, or a core of
+8,458 um2. This is about 117.5 x 72 um. An outline of 117 x 72 um (8,424 um2)
+holds about 4,080 um2 of cells at 53%. The width is set to the nearest half
+micrometre when the outline is fixed.
+
+The sign-off command's ``utilisation_pct`` counts the cells, the taps and the
+SRAMs over the whole core. The same partition then reads (4,100 + 722) / 8,458
+= 57.0%, and slightly more with the taps. The two figures describe the same
+placement.
+
+The top's logic is planned from its flops. The lane retiming registers hold 4
+x 259 = 1,036 flops. The stream queues hold about 1,300, for 4 words and a
+port register of 66 or 67 bits in each lane. The divider, readout, coefficient
+packing, ring node, registers and reset hold about 850. At the partition's
+mean of 0.133 um2 for the other cells, the planned area of the top follows.
+
++------------------------+----------+------------------+------------+
+| Cells                  | Planned  | Area each (um2)  | Planned    |
+|                        | count    |                  | area (um2) |
++========================+==========+==================+============+
+| flops: lane retiming   | 1,036    | 0.365            | 378        |
++------------------------+----------+------------------+------------+
+| flops: stream queues   | 1,300    | 0.365            | 475        |
++------------------------+----------+------------------+------------+
+| flops: other units     | 850      | 0.365            | 310        |
++------------------------+----------+------------------+------------+
+| other cells            | 10,800   | 0.133            | 1,436      |
++------------------------+----------+------------------+------------+
+| top's own logic        | 14,000   | 0.186 mean       | 2,600      |
++------------------------+----------+------------------+------------+
+
+The top owns 552 x 92 - 4 x 8,424 = 17,088 um2 of the die, the top core and
+the channels. Less the coefficient banks, 16,366 um2 are left for about 2,600
+um2 of cells, about 16%. Most of that area is routing channel. The levels add
+up as follows.
+
++------------------+----------+------------------+--------+----------------------------------+
+| Level            | Planned  | Planned cell     | SRAMs  | Area available (um2)             |
+|                  | cells    | area (um2)       |        |                                  |
++==================+==========+==================+========+==================================+
+| partition, each  | 24,000   | 4,100            | 2      | 8,424 outline                    |
++------------------+----------+------------------+--------+----------------------------------+
+| top's own logic  | 14,000   | 2,600            | 2      | 17,088 of top core and channels  |
++------------------+----------+------------------+--------+----------------------------------+
+| block            | 110,000  | 19,000           | 10     | 50,784 die                       |
++------------------+----------+------------------+--------+----------------------------------+
+
+Flops and clock buffers use LVT. Logic off the critical paths is recovered to
+RVT, and SLVT is used only by timing repair, at most 32% of the cells (7,680
+in a partition at the planned count).
+
+8.6 Static IR drop
+------------------
+
+The static drop limit of 3% applies to each rail. The drops of the two levels
+add, because the partition grid is fed from the top grid at its M5 pins. The
+limit is therefore shared as 1% inside a partition and 2% in the top, which
+also carries the current of all four partitions across the strip. The drop is
+analysed at the typical corner (0.70 V), as follows.
+
++------------+--------------------+------------+------------------------------------------+
+| Level      | Share of each rail | At 0.70 V  | Path                                     |
++============+====================+============+==========================================+
+| block      | 3%                 | 21 mV      | from the M9 supply pins to every cell    |
++------------+--------------------+------------+------------------------------------------+
+| top        | 2%                 | 14 mV      | from the M9 supply pins to the M5 pins   |
+|            |                    |            | of the partitions and to the top's own   |
+|            |                    |            | cells                                    |
++------------+--------------------+------------+------------------------------------------+
+| partition  | 1%                 | 7 mV       | from its M5 pins to its cells            |
++------------+--------------------+------------+------------------------------------------+
+
+The kit's SRAM view is a generated abstract, not a characterised memory, so
+each SRAM is taken as 1.5 mW at full activity. This is an estimate. At 0.70 V
+it is 2.1 mA for each SRAM, 3.0 mW for the two banks of a partition and 15 mW
+for the 10 SRAMs of the block.
