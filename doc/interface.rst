@@ -13,9 +13,10 @@ Coquimbo-VCE ports and registers
 All functional logic of the core domain runs on the rising edge of ``clk``
 and all ring logic on the rising edge of ``ring_clk``. "Sampled at edge n"
 means the value present at the port just before rising edge n. Cycle
-counts are in ``clk`` cycles unless stated. Every flop of both domains has
-a synchronous reset, except the synchronizer flops (``vce_sync``), which
-have none. Data outputs are zero while their valid is low, unless stated.
+counts are in ``clk`` cycles unless stated. Every control flop of both
+domains has a synchronous reset. Data flops that are always qualified by a
+valid flag, and the synchronizer flops (``vce_sync``), have none. The data
+outputs of the block are not defined while their valid is low, unless stated.
 
 Port timing budgets are referred to the mean clock arrival at the
 registers behind the port, not to the clock pin of the block.
@@ -178,8 +179,9 @@ with ``coefL_first``.
 ---------------
 
 The ring is a slotted ring of nodes, each adding one register stage on
-``ring_clk``. ``ring_out_valid`` and ``ring_out_data`` come from flops. The
-fields of ``ring_in_data`` and ``ring_out_data`` are as follows.
+``ring_clk``. ``ring_out_valid`` and ``ring_out_data`` come from flops, and
+``ring_out_data`` is zero in an empty slot. The fields of ``ring_in_data`` and
+``ring_out_data`` are as follows.
 
 +---------+----------+------------------------------------------------------+
 | Bits    | Field    | Meaning                                              |
@@ -234,9 +236,10 @@ response is OK with the read data (zero for a write), or ERROR for an
 unmapped address or a write to a read-only register. Read data and status
 are held stable by the core while the acknowledge is high, and the
 address, write bit and write data by the node while the request is high.
-The core's read data and status registers are not cleared by a core reset,
-so a read performed just before a reset returns the value read, with OK, if
-the node has already seen the acknowledge.
+The node sends the response only after it has seen the acknowledge fall
+again. If it sees the core in reset before then, the response is ERROR. A
+write answered with ERROR may have been performed, but the core reset that
+caused the ERROR then returns the register to its reset value.
 
 5.3 Registers
 -------------
@@ -307,7 +310,7 @@ following.
   and every lane input is ignored until its lane is enabled again.
 * The coefficient banks keep their contents, which are never sent again.
 * The ring keeps running. From the moment the node sees the core in reset
-  (at most three ``ring_clk`` edges after the core enters reset) every
+  (at most four ``ring_clk`` edges after the core enters reset) every
   request for this block, and every request already absorbed and waiting
   for the core, is answered with ERROR, and the node drops its request to
   the core.
@@ -318,7 +321,7 @@ following.
 The core stays in reset for at least 32 cycles, about 29 ns, so the node
 always sees it. A request absorbed less than 34 ``clk`` cycles after
 ``rst_n`` rises is answered with ERROR. A request absorbed more than 34
-``clk`` cycles plus four ``ring_clk`` cycles after it rises is served.
+``clk`` cycles plus five ``ring_clk`` cycles after it rises is served.
 Between the two the response is either.
 
 7.2 Ring reset
