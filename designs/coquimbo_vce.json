@@ -8,6 +8,7 @@
     "rtl/vce_lane_input.v",
     "rtl/vce_multiples.v",
     "rtl/vce_term_gen.v",
+    "rtl/vce_lane_adder.v",
     "rtl/vce_correlate.v",
     "rtl/vce_accumulate.v",
     "rtl/vce_bank_ctrl.v",
@@ -26,25 +27,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "coquimbo_vce_tb",
-    "files": ["tb/coquimbo_vce_tb.sv"],
+    "files": [
+      "tb/coquimbo_vce_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=ties",
+      "+test=core_reset",
+      "+test=single_ring",
+      "+test=drop_enable",
+      "+test=ring"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/vce_model.py",
-  "macros": ["fakeram7_128x64", "vce_lane"],
+  "macros": [
+    "fakeram7_128x64",
+    "vce_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/coquimbo_vce/config.mk", "sdc": ["constraints/coquimbo_vce.sdc"]},
-  "goal": {"figure": "bench_estimate_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/coquimbo_vce/config.mk",
+    "sdc": [
+      "constraints/coquimbo_vce.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_estimate_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

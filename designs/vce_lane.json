@@ -6,6 +6,7 @@
     "rtl/vce_lane_input.v",
     "rtl/vce_multiples.v",
     "rtl/vce_term_gen.v",
+    "rtl/vce_lane_adder.v",
     "rtl/vce_correlate.v",
     "rtl/vce_accumulate.v",
     "rtl/vce_bank_ctrl.v",
@@ -14,9 +15,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "coquimbo_vce_tb",
     "files": [
@@ -35,17 +44,39 @@
       "tb/coquimbo_vce_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=ties",
+      "+test=core_reset",
+      "+test=single_ring",
+      "+test=drop_enable",
+      "+test=ring"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/vce_model.py",
-  "macros": ["fakeram7_128x64"],
+  "macros": [
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/vce_lane/config.mk", "sdc": ["constraints/vce_lane.sdc"]},
-  "goal": {"figure": "cell_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/vce_lane/config.mk",
+    "sdc": [
+      "constraints/vce_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -5,6 +5,9 @@
 include = "signoff/coquimbo_vce.limits.toml"
 design  = "designs/coquimbo_vce.json"
 
+[vars]
+lane_views = "build/flow/vce_lane/views"
+
 [files]
 synth = "build/flow/coquimbo_vce/results/asap7/coquimbo_vce/base/1_2_yosys.v"
 odb   = "build/flow/coquimbo_vce/results/asap7/coquimbo_vce/base/6_final.odb"
@@ -26,15 +29,30 @@ model = ["rtl/models/fakeram7_128x64.v"]
 
 [[macro]]
 name = "vce_lane"
-lef  = "build/flow/vce_lane/views/vce_lane.lef"
+lef  = "$lane_views/vce_lane.lef"
 gds  = "build/flow/vce_lane/results/asap7/vce_lane/base/6_final.gds"
-lib  = { slow = "build/flow/vce_lane/views/vce_lane_slow.lib", typical = "build/flow/vce_lane/views/vce_lane_typical.lib", fast = "build/flow/vce_lane/views/vce_lane_fast.lib" }
+lib  = { slow = "$lane_views/vce_lane_slow.lib", typical = "$lane_views/vce_lane_typical.lib", fast = "$lane_views/vce_lane_fast.lib" }
 
 # ---------------------------------------------------------------- crossings
 [[crossing]]
 scheme = "synchroniser"
 from   = ["rst_n", "ring_rst_n"]
 reason = "asynchronous reset pins, taken through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.core_request", "u_regs.ring_acknowledge", "u_reset.core_running"]
+reason = "four-phase handshake between the ring node and the registers, and the core reset state"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.core_write", "u_ring_node.core_address", "u_ring_node.core_write_data"]
+reason = "request fields held by the ring node while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ring_error", "u_regs.ring_read_data"]
+reason = "response fields held by the registers while the synchronized acknowledge is high"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
