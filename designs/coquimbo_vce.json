@@ -8,7 +8,6 @@
     "rtl/vce_lane_input.v",
     "rtl/vce_multiples.v",
     "rtl/vce_term_gen.v",
-    "rtl/vce_lane_adder.v",
     "rtl/vce_correlate.v",
     "rtl/vce_accumulate.v",
     "rtl/vce_bank_ctrl.v",

@@ -112,14 +112,15 @@ word.
    C(t) = sum over words and p of  x(p) * w(t, p)
    E(t) = sum over words and p of  w(t, p) * w(t, p)
 
-The array works on T terms at once (``TERMS_PER_PASS``, 16), in G =
-ceil(128/T) term groups (8). Column k (0 to T-1) of group g holds term
+The array works on T terms at once (``TERMS_PER_PASS``, 12), in G =
+ceil(128/T) term groups (11). Column k (0 to T-1) of group g holds term
 gT + k, and a term index of 128 or more is idle. Counting valid words from
 0 at the start of an estimate, column k integrates group g over the words
-numbered 2048 g + k to 2048 g + k + 2047. An estimate therefore covers
-2048 G + T - 1 valid words, and the next estimate starts with the word
-numbered 2048 G, so that consecutive estimates overlap by T - 1 words and
-one estimate ends every 2,048 G valid words (16,384).
+numbered 2048 g + k to 2048 g + k + 2047. The estimate ends with the last
+word of the last column that holds a term in group G-1, word number
+2048 (G-1) + 127 - (G-1) T + 2047 (22,534 at T = 12). The next estimate
+starts with the word numbered 2048 G, so that consecutive estimates overlap
+and one estimate ends every 2,048 G valid words (22,528 at T = 12).
 
 An estimate starts with the first valid word sampled by the partition at or
 after the edge at which it first samples ``cfg_enable`` high. Because the
@@ -404,9 +405,13 @@ finished estimate. The data of a read at any other time is undefined.
 When an estimate ends, the partition swaps the banks if it does not hold a
 readout bank, and pulses ``est_done`` for one cycle. If it still holds one,
 the finished estimate is dropped, ``est_dropped`` pulses for one cycle, and
-the same bank accumulates the next estimate. A release sampled at the same
-edge as the end of an estimate counts, and the banks swap. The readout bank
-is free after reset.
+the same bank accumulates the next estimate. Let edge m be the edge at which
+the partition samples the final word of an estimate. ``est_done`` or
+``est_dropped`` is sampled high at edge m+7. A release sampled at edge m+5 or
+earlier counts, and the banks swap. A release sampled at m+6 or later comes
+too late for this estimate, which is dropped, and frees the bank for the
+next one. ``cfg_enable`` sampled low at m+5 or earlier aborts the estimate
+with no pulse. The readout bank is free after reset.
 
 8.4 Partition reset
 -------------------
@@ -428,7 +433,7 @@ The outcome wherever two requests meet on one resource is given below.
 +---------------------------------------------+----------------------------------------------+
 | stream reads of several lanes               | served round robin                           |
 +---------------------------------------------+----------------------------------------------+
-| ``est_release`` at the end of an estimate   | the release counts, and the banks swap       |
+| ``est_release`` at the end of an estimate   | a release up to edge m+5 counts, see 8.3     |
 +---------------------------------------------+----------------------------------------------+
 | reads against a bank swap                   | cannot meet, since the readout bank is held  |
 |                                             | until the release                            |
