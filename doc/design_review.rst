@@ -18,8 +18,9 @@ R10 come from the first review of the plan, and S1 to S3 from a second review
 of the revised plan.
 
 Each finding is listed below with its failing case, its severity, the fix or
-the reason for none, and the check that covers it. None of these checks has
-run yet.
+the reason for none, and the check that covers it. Of these checks only the
+first synthesis of the partition has run. It completes the row of R6 and gives
+the synthesized area for R2. The other checks are still to be run at T = 12.
 
 +-----+------------------------------------+------------+--------------------------------------+----------------------------+
 | ID  | Failing case                       | Severity   | Fix, or reason for none              | Covered by                 |
@@ -28,17 +29,20 @@ run yet.
 |     | planned (a flop, the broadcast of  |            | after four adder levels (stage 3),   | ``vce_correlate`` at SS,   |
 |     | each sample over about 100 um,     |            | and stage 4 completes it. LVT flops  | and the SLVT share, on the |
 |     | select and sign, six full-adder    |            | and clock buffers, RVT recovery, and | first placement of         |
-|     | levels) takes about 1,010 ps at SS |            | SLVT only in timing repair.          | ``vce_lane`` at T = 16.    |
+|     | levels) takes about 1,010 ps at SS |            | SLVT only in timing repair.          | ``vce_lane`` at T = 12.    |
 |     | in LVT, over the 909 ps period.    |            |                                      |                            |
 |     | SLVT select cells would make about |            |                                      |                            |
 |     | 52% of the cells SLVT.             |            |                                      |                            |
 +-----+------------------------------------+------------+--------------------------------------+----------------------------+
-| R2  | 24,000 cells in 3,145 um2 means    | major      | The partition is planned at about    | ``cell_area_um2`` of the   |
-|     | 0.131 um2 a cell. Scan flops, full |            | 4,100 um2 of cells in 117 x 72 um,   | first placement and the    |
-|     | adders and select cells alone come |            | and the strip at 552 x 92 um.        | project's utilization      |
-|     | to about 3,760 um2, 63% of the     |            | Utilization is defined as the cells  | check.                     |
-|     | core then planned less its SRAMs,  |            | over the core less the SRAMs, on the |                            |
-|     | or 68% as sign-off counts it.      |            | final database. The outline is fixed |                            |
+| R2  | 24,000 cells in 3,145 um2 means    | major      | The partition was replanned at about | First synthesis: 4,488 um2 |
+|     | 0.131 um2 a cell. Scan flops, full |            | 4,100 um2 of cells in 117 x 72 um.   | at T = 12 without scan.    |
+|     | adders and select cells alone come |            | The first synthesis then gave 4,488  | Still to run:              |
+|     | to about 3,760 um2, 63% of the     |            | um2 without scan at T = 12, so the   | ``cell_area_um2`` of the   |
+|     | core then planned less its SRAMs,  |            | outline is now planned at 138 x 86   | first placement at T = 12  |
+|     | or 68% as sign-off counts it.      |            | um and the strip at 636 x 106 um.    | and the project's          |
+|     |                                    |            | Utilization is defined as the cells  | utilization check.         |
+|     |                                    |            | over the core less the SRAMs, on the |                            |
+|     |                                    |            | final database. The outline is fixed |                            |
 |     |                                    |            | from the first placement.            |                            |
 +-----+------------------------------------+------------+--------------------------------------+----------------------------+
 | R3  | A level ``est_ready`` falls only   | major      | ``est_done`` pulses once at each     | A single-lane run and the  |
@@ -64,12 +68,16 @@ run yet.
 |     | 40 terms. A lane disable does the  |            |                                      |                            |
 |     | same.                              |            |                                      |                            |
 +-----+------------------------------------+------------+--------------------------------------+----------------------------+
-| R6  | T is taken nearest to 24,000 cells | major      | T is chosen only among 12, 13, 15,   | The cell count of the      |
-|     | among 12 to 20. At 22,700 cells    |            | 16 and 19, and the estimate period   | first synthesis, and       |
-|     | for T = 16 this picks 17, a column |            | follows T as 2,048 G cycles.         | ``estimate_cycles`` of the |
-|     | more for no gain, and at 25,300 it |            |                                      | sustained run at the       |
-|     | picks 15, with 9 groups and 18,432 |            |                                      | chosen T.                  |
-|     | cycles against 16,384.             |            |                                      |                            |
+| R6  | T is taken nearest to 24,000 cells | major      | T is chosen only among 12, 13, 15,   | First synthesis (flat,     |
+|     | among 12 to 20. At 22,700 cells    |            | 16 and 19, and the estimate period   | LVT, SS, no scan,          |
+|     | for T = 16 this picks 17, a column |            | follows T as 2,048 G cycles. The     | 2026-12-22): 33,469 cells  |
+|     | more for no gain, and at 25,300 it |            | first synthesis set T = 12, with 11  | at T = 12, 35,669 at 13,   |
+|     | picks 15, with 9 groups and 18,432 |            | groups and 22,528 cycles. The        | 39,569 at 15, 45,105 at 16 |
+|     | cycles against 16,384.             |            | sign-off limit is still 16,384       | and 51,125 at 19, so       |
+|     |                                    |            | cycles, so the throughput target is  | T = 12. Still to run:      |
+|     |                                    |            | open until the limit follows T.      | ``estimate_cycles`` of the |
+|     |                                    |            |                                      | sustained run at T = 12,   |
+|     |                                    |            |                                      | expected at 22,528.        |
 +-----+------------------------------------+------------+--------------------------------------+----------------------------+
 | R7  | A square term has E = 524,288 in   | minor      | The coefficient is floor((floor(512  | A directed run with C =    |
 |     | every dwell, so C = 1,024 gives    |            | C / E) + 1) / 2), so a tie rounds    | 1,024 and C = -3,072 on    |
@@ -146,17 +154,24 @@ level that they would add, which would take even a tree of SLVT cells to about
 ------
 
 The cell area was recomputed from the kit's cells, 0.365 um2 for a scan flop,
-0.204 um2 for a full adder and about 0.13 um2 for a select cell. The planned
-4,100 um2, the outline and the 57% that the sign-off command reads for a
-partition at 53% are derived in *Coquimbo-VCE specification*, section 8.5.
+0.204 um2 for a full adder and about 0.13 um2 for a select cell. The first
+synthesis then showed the partition larger still, at 4,488 um2 without scan at
+T = 12 against the 4,100 um2 planned at T = 16 with scan, because the flow's
+synthesis spends about three cells on a full adder. The planned area of 5,855
+um2 as placed, the outline of 138 x 86 um and the 55.4% that the sign-off
+command reads for a partition at 53% are derived in *Coquimbo-VCE
+specification*, section 8.5.
 
 2.3 R6
 ------
 
 The allowed values are the smallest T for each number of term groups. The
-specification's limit on the estimate period is 16,384 cycles, the value at T
-= 16. T = 19 also meets it, while 12, 13 and 15 would need a new limit
-(*Coquimbo-VCE specification*, section 3.2).
+second failing case came about in a stronger form. The first synthesis counted
+45,105 cells at T = 16, and every allowed value lies above 24,000, so the rule
+picks T = 12 and an estimate period of 22,528 cycles. The specification's
+limit on the period, as the sign-off limits hold it, is still 16,384 cycles,
+the value at T = 16. The throughput target is therefore an open item until the
+limit follows T (*Coquimbo-VCE specification*, section 3.2).
 
 2.4 S3
 ------

@@ -23,18 +23,20 @@ over a slotted register ring.
 
 The block is implemented in ASAP7 for a core clock of 909 ps (1.1 GHz). It is
 placed as a strip of 6:1 aspect between the lane receive DSP on the north side
-and the nonlinear equalizer on the south side, and holds about 110,000 cells
-and 10 SRAMs as placed.
+and the nonlinear equalizer on the south side. It holds 10 SRAMs and, by the
+first synthesis of the partition, about 148,000 cells (section 8.5).
 
 The ports, the registers and the cycle rules seen at the ports are specified
 in *Coquimbo-VCE ports and registers*, called the port specification below.
 This document refers to it by section and does not repeat it. Where the two
 differ, the port specification holds.
 
-Bit widths and the cycle counts of the data path follow from the design. Every
-area, delay, power and cell count in this document is planned. These figures
-are derived from the cell estimates given here and from the sizes of the kit's
-cells, and none of them has been measured yet.
+Bit widths and the cycle counts of the data path follow from the design. The
+cell counts, cell areas and flop counts of the partition's first synthesis are
+measured, and section 8.5 names that run. Every other area, delay, power and
+cell count in this document is planned. These figures are derived from the
+cell estimates given here and from the sizes of the kit's cells, and none of
+them has been measured yet.
 
 1.1 Names
 ---------
@@ -80,7 +82,9 @@ budgets are given in *Coquimbo-VCE budget sheet*.
 +------------------------------------+--------------------------------------------+
 | Crossing paths between clocks      | at most 0.9 ns                             |
 +------------------------------------+--------------------------------------------+
-| Estimate period of a lane          | 16,384 cycles (2,048 for each term group)  |
+| Estimate period of a lane          | 16,384 cycles, 8 term groups of 2,048.     |
+|                                    | Open at T = 12, which gives 22,528         |
+|                                    | (section 3.2)                              |
 +------------------------------------+--------------------------------------------+
 | Read of one accumulator word into  | at most 7 cycles, from every partition     |
 | the divider                        |                                            |
@@ -241,51 +245,54 @@ counted.
 3.2 Terms per pass
 ------------------
 
-The number of term columns is the parameter ``TERMS_PER_PASS`` (T), planned at
-16 and accepted from 12 to 20. The terms are worked in G = ceil(128 / T) term
-groups, and an estimate ends every 2,048 G valid words. Area grows with T,
-while the estimate period only shortens where G falls. The table gives each
-value, with the cell count scaled from the estimate of section 8.5. The 20,000
-cells of the select cells, column trees, term generators and accumulators are
-taken to grow with T, and the 4,000 cells of the input, banks and control to
-stay fixed.
+The number of term columns is the parameter ``TERMS_PER_PASS`` (T), which the
+specification accepts from 12 to 20. The terms are worked in G = ceil(128 / T)
+term groups, and an estimate ends every 2,048 G valid words. Area grows with
+T, while the estimate period only shortens where G falls. The table gives each
+value, with the cell count of the first synthesis (section 8.5) for the values
+that were synthesized.
 
 +-----+-----------+--------------+--------------+-----------+--------------+
-| T   | Groups G  | Estimate     | Idle slots   | Planned   | Allowed      |
-|     |           | period       | (G T - 128)  | cells     |              |
-|     |           | (cycles)     |              |           |              |
+| T   | Groups G  | Estimate     | Idle slots   | Cells,    | Allowed      |
+|     |           | period       | (G T - 128)  | first     |              |
+|     |           | (cycles)     |              | synthesis |              |
 +=====+===========+==============+==============+===========+==============+
-| 12  | 11        | 22,528       | 4            | 19,000    | yes          |
+| 12  | 11        | 22,528       | 4            | 33,469    | yes, chosen  |
 +-----+-----------+--------------+--------------+-----------+--------------+
-| 13  | 10        | 20,480       | 2            | 20,250    | yes          |
+| 13  | 10        | 20,480       | 2            | 35,669    | yes          |
 +-----+-----------+--------------+--------------+-----------+--------------+
-| 14  | 10        | 20,480       | 12           | 21,500    | no           |
+| 14  | 10        | 20,480       | 12           | not run   | no           |
 +-----+-----------+--------------+--------------+-----------+--------------+
-| 15  | 9         | 18,432       | 7            | 22,750    | yes          |
+| 15  | 9         | 18,432       | 7            | 39,569    | yes          |
 +-----+-----------+--------------+--------------+-----------+--------------+
-| 16  | 8         | 16,384       | 0            | 24,000    | yes, planned |
+| 16  | 8         | 16,384       | 0            | 45,105    | yes          |
 +-----+-----------+--------------+--------------+-----------+--------------+
-| 17  | 8         | 16,384       | 8            | 25,250    | no           |
+| 17  | 8         | 16,384       | 8            | not run   | no           |
 +-----+-----------+--------------+--------------+-----------+--------------+
-| 18  | 8         | 16,384       | 16           | 26,500    | no           |
+| 18  | 8         | 16,384       | 16           | not run   | no           |
 +-----+-----------+--------------+--------------+-----------+--------------+
-| 19  | 7         | 14,336       | 5            | 27,750    | yes          |
+| 19  | 7         | 14,336       | 5            | 51,125    | yes          |
 +-----+-----------+--------------+--------------+-----------+--------------+
-| 20  | 7         | 14,336       | 12           | 29,000    | no           |
+| 20  | 7         | 14,336       | 12           | not run   | no           |
 +-----+-----------+--------------+--------------+-----------+--------------+
 
-T = 14 gives the same 10 groups as 13, T = 17 and 18 the same 8 as 16, and T =
-20 the same 7 as 19. Each of these adds idle column slots and cells without
-shortening the estimate. Following finding R6 of *Coquimbo-VCE design review*,
-T is chosen only among 12, 13, 15, 16 and 19, the smallest T for each group
-count. The cell count of the first synthesis at T = 16 sets the scale, and T
-becomes the allowed value whose count comes nearest to 24,000 cells. The
-estimate period then follows T as 2,048 G cycles.
+T = 14 gives the same 10 groups as 13, T = 17 and 18 the same 8 as 16, and
+T = 20 the same 7 as 19. Each of these adds idle column slots and cells
+without shortening the estimate. Following finding R6 of *Coquimbo-VCE design
+review*, T is chosen only among 12, 13, 15, 16 and 19, the smallest T for each
+group count, and becomes the allowed value whose synthesized cell count comes
+nearest to 24,000. Every count lies above 24,000, so T = 12 is chosen (33,469
+cells), with 11 term groups and an estimate every 2,048 x 11 = 22,528 valid
+words. The causes of the excess over the plan are given in section 8.5. T = 12
+also stays well inside the specification's ceiling of 48,000 synthesized
+cells, which T = 19 would exceed.
 
-Note that the specification's limit on the estimate period is 16,384 cycles,
-the value at T = 16. T = 19 meets it with 2,048 cycles to spare. A choice of
-12, 13 or 15 lengthens the period beyond it and can be taken only together
-with a new limit.
+The specification lets the estimate period follow T as 2,048 G cycles, but its
+sign-off limit on the period is still 16,384 cycles, the value at 16 terms per
+pass (8 groups). At T = 12 the period of 22,528 cycles misses that limit by
+6,144 cycles. Of the allowed values only 16 and 19 would meet it, at 45,105
+and 51,125 cells. The throughput target therefore stays open until the limit
+follows T.
 
 3.3 Column schedule and banks
 -----------------------------
@@ -295,8 +302,10 @@ after column 0. Each column integrates 2,048 valid words and ends its dwell in
 a valid word of its own (port specification, section 3.3). The T writes of a
 group boundary fall into T consecutive valid words, one in each, and the
 single-port accumulation bank takes them without a second register set.
-Between two boundaries the bank is idle for 2,048 - T valid words. The write
-of column T-1 in the last group ends the estimate.
+Between two boundaries the bank is idle for 2,048 - T valid words (2,036 at
+T = 12), so it takes 12 writes in every 2,048 valid words and 128 in an
+estimate. The estimate ends with the write of the last column that holds a
+term in the last group, which is column 127 - (G - 1) T.
 
 The two banks (``u_bank0`` and ``u_bank1``) swap roles at the end of an
 estimate only when the top has released the readout bank. Otherwise the
@@ -305,7 +314,8 @@ specification, section 8.3). The readout bank serves only reads and the
 accumulation bank only writes, and a read does not wait for a write.
 
 When G T is larger than 128, the columns with no term in the last group are
-gated off for that group. At T = 16 there is no such column.
+gated off for that group. At T = 12 columns 8 to 11 have no term in group 10,
+so the last group writes 8 words, and the write of column 7 ends the estimate.
 
 3.4 Enable
 ----------
@@ -507,7 +517,7 @@ low. The synchronized reset is stretched so that the core leaves reset 32
 cycles after the release, and it reaches the partitions through two further
 register stages, equal for all four, so that the partitions enter and leave
 reset in the same cycle. The pipeline also gives the reset a full cycle to
-spread over the 3,900 flops of a partition.
+spread over the 2,929 flops of a partition.
 
 A reset of the core domain alone has the following effect.
 
@@ -554,10 +564,10 @@ flop except the synchronizer flops has a synchronous reset, because no scan
 flop of the kit has an asynchronous reset. The reset synchronizers stay off
 the chains. Each partition has 8 chains, and the top threads chain c of
 ``u_lane0`` to ``u_lane3`` and its own segment c between ``scan_in[c]`` and
-``scan_out[c]`` (port specification, section 10). At about 3,900 flops a
-partition gives chains of about 490 flops, and with the top's segments of
-about 400 a chain holds about 2,360 flops. One load then takes about 24 us at
-100 MHz.
+``scan_out[c]`` (port specification, section 10). The 2,929 flops of a
+partition at T = 12 give chains of about 366 flops, and with the top's
+segments of about 400 a chain holds about 1,860 flops. One load then takes
+about 19 us at 100 MHz.
 
 ``clk``, ``scan_en`` and the scan ports of a partition are not registered
 inside it, and the four partitions and the top shift on the same edge.
@@ -589,42 +599,43 @@ are balanced with the free branches.
 6.1 Strip
 ---------
 
-The die is a strip of 552 x 92 um. A 10 um channel runs along the north edge
-for the lane retiming registers and the clock trunk, and another along the
-south edge for the stream queues, which leaves a row of 72 um for the
-partitions and the top core. From west to east the row holds the following.
+The die is planned as a strip of 636 x 106 um, sized from the partition
+outline of section 8.5. A 10 um channel runs along the north edge for the lane
+retiming registers and the clock trunk, and another along the south edge for
+the stream queues, which leaves a row of 86 um for the partitions and the top
+core. From west to east the row holds the following.
 
 +---------------+------------+-------------+-----------+--------------------------------+
 | Segment       | Width (um) | From x (um) | To x (um) | Holds                          |
 +===============+============+=============+===========+================================+
 | edge channel  | 6          | 0           | 6         | buffers of the west ports      |
 +---------------+------------+-------------+-----------+--------------------------------+
-| ``u_lane0``   | 117        | 6           | 123       | lane 0                         |
+| ``u_lane0``   | 138        | 6           | 144       | lane 0                         |
 +---------------+------------+-------------+-----------+--------------------------------+
-| channel       | 8          | 123         | 131       | clock branch point of lanes 0  |
+| channel       | 8          | 144         | 152       | clock branch point of lanes 0  |
 |               |            |             |           | and 1                          |
 +---------------+------------+-------------+-----------+--------------------------------+
-| ``u_lane1``   | 117        | 131         | 248       | lane 1                         |
+| ``u_lane1``   | 138        | 152         | 290       | lane 1                         |
 +---------------+------------+-------------+-----------+--------------------------------+
-| channel       | 8          | 248         | 256       | repeaters                      |
+| channel       | 8          | 290         | 298       | repeaters                      |
 +---------------+------------+-------------+-----------+--------------------------------+
-| top core      | 40         | 256         | 296       | coefficient banks, readout,    |
+| top core      | 40         | 298         | 338       | coefficient banks, readout,    |
 |               |            |             |           | divider, ring node, registers, |
 |               |            |             |           | reset                          |
 +---------------+------------+-------------+-----------+--------------------------------+
-| channel       | 8          | 296         | 304       | repeaters                      |
+| channel       | 8          | 338         | 346       | repeaters                      |
 +---------------+------------+-------------+-----------+--------------------------------+
-| ``u_lane2``   | 117        | 304         | 421       | lane 2                         |
+| ``u_lane2``   | 138        | 346         | 484       | lane 2                         |
 +---------------+------------+-------------+-----------+--------------------------------+
-| channel       | 8          | 421         | 429       | clock branch point of lanes 2  |
+| channel       | 8          | 484         | 492       | clock branch point of lanes 2  |
 |               |            |             |           | and 3                          |
 +---------------+------------+-------------+-----------+--------------------------------+
-| ``u_lane3``   | 117        | 429         | 546       | lane 3                         |
+| ``u_lane3``   | 138        | 492         | 630       | lane 3                         |
 +---------------+------------+-------------+-----------+--------------------------------+
-| edge channel  | 6          | 546         | 552       | buffers of the east ports      |
+| edge channel  | 6          | 630         | 636       | buffers of the east ports      |
 +---------------+------------+-------------+-----------+--------------------------------+
 
-The widths add up to 552 um, and 552 / 92 gives the 6:1 aspect. No channel is
+The widths add up to 636 um, and 636 / 106 gives the 6:1 aspect. No channel is
 wider than the 12 um limit. The top core holds the two coefficient banks,
 which at 16.72 x 21.6 um do not fit a channel. The partitions of each pair
 share an 8 um channel, and the pairs sit on each side of the top core so that
@@ -640,17 +651,17 @@ leave on the east edge (57 ports).
 6.2 Partition
 -------------
 
-A partition is about 117 x 72 um. Data enters at the north edge, flows south
-through the term columns, which lie side by side across the width (about 7.3
-um each at T = 16), and ends in the two banks on the south edge near the
+A partition is planned at 138 x 86 um. Data enters at the north edge, flows
+south through the term columns, which lie side by side across the width (about
+11.5 um each at T = 12), and ends in the two banks on the south edge near the
 readout ports. The banks are planned in the two south corners, the western one
 mirrored, so that the pin edges of both face the middle of the partition,
 where the bank control lies below the columns and beside the readout ports.
 All four partition placements use orientation R0, so that one budget sheet
 holds for each.
 
-The 259 lane pins are spread over the 117 um of the north edge, a mean pitch
-of 0.45 um, or about one M5 track in nine. The 78 readout, enable, reset and
+The 259 lane pins are spread over the 138 um of the north edge, a mean pitch
+of 0.53 um, or about one M5 track in eleven. The 78 readout, enable, reset and
 status pins sit on the south edge, ``scan_en`` and ``scan_in`` on the west
 edge and ``scan_out`` on the east edge. ``clk`` sits at the middle of the
 north edge.
@@ -665,7 +676,8 @@ runs sparse M6 and M7 straps down to the M5 pins of the partitions and an M8
 and M9 mesh above them, whose M9 straps are the block supply pins. The split
 of the drop limit between the two levels is given in section 8.6.
 
-The outline and the pins are fixed at RTL freeze from the first placement.
+The outline and the pins are fixed at RTL freeze from the first placement at
+T = 12.
 
 7. Clock tree
 =============
@@ -676,10 +688,11 @@ The outline and the pins are fixed at RTL freeze from the first placement.
 The top clock runs from the pin at the middle of the north edge to a root
 buffer in the top core, and from there as an H-tree on M6 and M7 at double
 width and spacing. The tree splits east and west to points in the 8 um
-channels between the partitions of each pair (x = 127 and 425 um), 149 um from
-the root. From each point, two branches of 62.5 um reach the clock pins at the
-middle of the partitions' north edges. Each partition pin is thus about 211 um
-of trunk from the root, and the four paths are equal by construction.
+channels between the partitions of each pair (x = 148 and 488 um), 170 um from
+the root. From each point, two branches of 73 um reach the clock pins at the
+middle of the partitions' north edges. Each partition pin is thus about 243 um
+of trunk from the root in the planned strip, and the four paths are equal by
+construction.
 
 The top's own sinks (the flops of the top core and the channels, and the
 coefficient banks) hang on leaf trees whose delay is matched to the mean
@@ -729,7 +742,7 @@ The paths between the partitions and the top are short, and their hold risk
 appears at both corners, because the H-tree wire and the cells of the
 partition trees scale differently between SS and FF. The channel registers are
 balanced to the partition flops, and the hold that remains is repaired on the
-top side. Hold buffers must stay under 8% of the cell area, about 330 um2 in a
+top side. Hold buffers must stay under 8% of the cell area, about 470 um2 in a
 partition and 210 um2 in the top at the planned areas of section 8.5.
 
 8. Sizes and margins
@@ -738,30 +751,35 @@ partition and 210 um2 in the top at the planned areas of section 8.5.
 8.1 Estimate period
 -------------------
 
-An estimate ends every 2,048 G valid words, 16,384 at T = 16, which at one
-valid word a cycle is 14.9 us. The last column ends T - 1 words after the
-first, and one estimate spans 2,048 G + T - 1 valid words and consecutive
-estimates overlap by T - 1 words. A set follows the end of its estimate by the
-readout of section 8.2 and the 32 beats of the stream. Since the readout
-serves the lanes in the same order in every estimate, consecutive sets of one
-lane start 2,048 G cycles apart when the lanes run without gaps. This interval
-is the figure ``estimate_cycles`` that the testbench reports for lane 0.
+An estimate ends every 2,048 G valid words, 22,528 at T = 12, which at one
+valid word a cycle is 20.5 us. Column k ends its dwells k words after column
+0. In the last group the last column that holds a term is column 7 at T = 12
+(section 3.3), so one estimate spans 2,048 G + 7 = 22,535 valid words,
+numbered 0 to 22,534 (port specification, section 3.3). The next estimate
+starts with word 22,528, and consecutive estimates overlap by 7 words. A set
+follows the end of its estimate by the readout of section 8.2 and the 32 beats
+of the stream. Since the readout serves the lanes in the same order in every
+estimate, consecutive sets of one lane start 2,048 G cycles apart when the
+lanes run without gaps. This interval is the figure ``estimate_cycles`` that
+the testbench reports for lane 0, 22,528 at T = 12 against the limit of 16,384
+(section 3.2).
 
 8.2 Normalizer load
 -------------------
 
 One estimate of each of the four lanes needs 4 x 128 = 512 divisions. At 12
-cycles a division these take 6,144 cycles, 37.5% of the 16,384-cycle period,
-and at the bound of 16 cycles they take 8,192 cycles, 50%. The readout of one
-lane takes about 128 x 12 = 1,536 cycles. When all four lanes finish together,
-the last lane is read and released about 6,150 cycles after its ``est_done``,
-which leaves about 10,200 cycles before its next estimate ends (8,190 at 16
+cycles a division these take 6,144 cycles, 27% of the 22,528-cycle period, and
+at the bound of 16 cycles they take 8,192 cycles, 36%. The readout of one lane
+takes about 128 x 12 = 1,536 cycles. When all four lanes finish together, the
+last lane is read and released about 6,150 cycles after its ``est_done``,
+which leaves about 16,400 cycles before its next estimate ends (14,300 at 16
 cycles a division). No estimate is therefore dropped while the streams keep
 up.
 
 The coefficient banks see 32 writes and 32 stream reads for each lane and
-estimate, 256 accesses in 16,384 cycles. The writes take under 1% of the
-cycles, so a stream read seldom waits for one.
+estimate, 256 accesses in 22,528 cycles. The writes take under 1% of the
+cycles, so a stream read seldom waits for one. Each accumulator bank of a
+partition takes 128 writes or 128 reads in the same period.
 
 8.3 Readout latency
 -------------------
@@ -789,7 +807,7 @@ the request.
 +----------+-------------------+------------------------------------------------------+
 
 The path takes 4 cycles. Two further cycles are kept for one repeater register
-on each leg, in case the hop of about 200 um to an end partition does not fit
+on each leg, in case the hop of about 240 um to an end partition does not fit
 one cycle. With them the path takes 6 cycles, still one inside the limit.
 Whether the end partitions need them will be known from the first timed
 layout.
@@ -848,45 +866,93 @@ specification states in section 7.1.
 8.5 Area
 --------
 
-The cell estimate at T = 16 is about 24,000 cells for each partition and
-14,000 for the top's own logic, 4 x 24,000 + 14,000 = 110,000 cells in all,
-with 10 SRAMs. In a partition the select cells take about 9,000, the column
-trees 3,500, the term generators 5,000, the accumulators 2,500, and the input,
-banks and control the rest. The cell area of a partition is planned from the
-cell types, as follows.
+The plan put a partition at about 24,000 cells at T = 16 and the top's own
+logic at 14,000, 110,000 cells in all. The first synthesis of ``vce_lane``
+measured the partition at each allowed T. It is a flat yosys synthesis as the
+flow runs it, with LVT cells at SS and without scan, run on 2026-12-22, and it
+gave the following counts.
 
-+------------------------+----------+------------------+------------+
-| Cells                  | Planned  | Area each (um2)  | Planned    |
-|                        | count    |                  | area (um2) |
-+========================+==========+==================+============+
-| scan flops (SDFHx1)    | 3,900    | 0.365            | 1,424      |
-+------------------------+----------+------------------+------------+
-| full adders (FAx1)     | 2,900    | 0.204            | 592        |
-+------------------------+----------+------------------+------------+
-| select cells           | 9,000    | about 0.13       | 1,170      |
-+------------------------+----------+------------------+------------+
-| other logic            | 8,200    | about 0.11       | 914        |
-+------------------------+----------+------------------+------------+
-| partition              | 24,000   | 0.171 mean       | 4,100      |
-+------------------------+----------+------------------+------------+
++------+----------+------------------+----------+
+| T    | Cells    | Cell area (um2)  | Flops    |
++======+==========+==================+==========+
+| 12   | 33,469   | 4,488            | 2,929    |
++------+----------+------------------+----------+
+| 13   | 35,669   | 4,798            | 3,093    |
++------+----------+------------------+----------+
+| 15   | 39,569   | 5,328            | 3,440    |
++------+----------+------------------+----------+
+| 16   | 45,105   | 5,906            | 3,584    |
++------+----------+------------------+----------+
+| 19   | 51,125   | 6,747            | 4,096    |
++------+----------+------------------+----------+
+
+At T = 16 the partition has 45,105 cells, almost twice the plan. The split by
+unit is taken from a hierarchical synthesis of the same RTL at T = 16, which
+counts 49,759 cells where the flat run counts 45,105. It is compared with the
+plan in the following table.
+
++----------------------------------------------------+----------+--------------------+
+| Units                                              | Planned  | Synthesized,       |
+|                                                    |          | T = 16,            |
+|                                                    |          | hierarchical       |
++====================================================+==========+====================+
+| select cells and column trees (``vce_correlate``)  | 12,500   | about 23,200       |
++----------------------------------------------------+----------+--------------------+
+| term generators (``vce_term_gen``)                 | 5,000    | about 11,300       |
++----------------------------------------------------+----------+--------------------+
+| accumulators (``vce_accumulate``)                  | 2,500    | about 10,500       |
++----------------------------------------------------+----------+--------------------+
+| input, multiples, bank and lane control            | 4,000    | about 4,700        |
++----------------------------------------------------+----------+--------------------+
+| partition                                          | 24,000   | 49,759             |
++----------------------------------------------------+----------+--------------------+
+
+The plan counted one cell for each full adder of the column trees and the
+accumulators. Without a full-adder map, the flow's synthesis spends about
+three cells on each. Section 3.2 chooses T = 12 from the counts of the first
+synthesis, and the partition is planned from its synthesis at that value.
+
+The flow's trial placement at T = 16 used an outline of 157.0 x 97.2 um
+(15,260 um2). Less the 722 um2 of the two banks and at 53%, this outline holds
+0.53 x 14,538 = 7,705 um2 of cells, 30% more than the 5,906 um2 synthesized at
+T = 16. The same 30% is planned at T = 12 for the scan flops, the clock tree,
+buffering and timing repair, which gives the area of the partition as placed.
+
++----------------------------------------------+------------+--------------------------------+
+| Item                                         | Area (um2) | Basis                          |
++==============================================+============+================================+
+| synthesized cells                            | 4,488      | first synthesis at T = 12      |
++----------------------------------------------+------------+--------------------------------+
+| scan flops in place of the 2,929 plain flops | 214        | planned, 0.073 um2 more for    |
+|                                              |            | each (SDFHx1 against DFFHQNx1) |
++----------------------------------------------+------------+--------------------------------+
+| clock tree, buffers and timing repair        | 1,153      | planned, the rest of the 30%   |
++----------------------------------------------+------------+--------------------------------+
+| partition as placed                          | 5,855      | planned, 1.30 x 4,488          |
++----------------------------------------------+------------+--------------------------------+
 
 Utilization is defined as the standard-cell area over the core area less the
 SRAMs, on the final database. The two banks take 2 x 16.72 x 21.6 = 722 um2.
-At 53%, the 4,100 um2 of cells need 7,736 um2 beside the banks, or a core of
-8,458 um2. This is about 117.5 x 72 um. An outline of 117 x 72 um (8,424 um2)
-holds about 4,080 um2 of cells at 53%. The width is set to the nearest half
-micrometre when the outline is fixed.
+At 53%, the 5,855 um2 of cells need 11,047 um2 beside the banks, or a core of
+11,769 um2. The partitions also set the height of the strip, which keeps its
+6:1 aspect. With the 10 um channels on the north and south edges and 84 um of
+channels and top core across the row (section 6.1), partitions w wide and h
+high give a strip of 4 w + 84 by h + 20 um, and the aspect needs w = 1.5 h +
+9. An outline of 138 x 86 um (11,868 um2) meets it and holds 5,907 um2 of
+cells at 53%. The outline is planned, and it is derived again from the first
+placement at T = 12.
 
 The sign-off command's ``utilisation_pct`` counts the cells, the taps and the
-SRAMs over the whole core. The same partition then reads (4,100 + 722) / 8,458
-= 57.0%, and slightly more with the taps. The two figures describe the same
-placement.
+SRAMs over the whole core. The same partition then reads (5,855 + 722) /
+11,868 = 55.4%, and slightly more with the taps. The two figures describe the
+same placement.
 
-The top's logic is planned from its flops. The lane retiming registers hold 4
-x 259 = 1,036 flops. The stream queues hold about 1,300, for 4 words and a
-port register of 66 or 67 bits in each lane. The divider, readout, coefficient
-packing, ring node, registers and reset hold about 850. At the partition's
-mean of 0.133 um2 for the other cells, the planned area of the top follows.
+The top's own logic is planned from its flops, and no synthesis figure for it
+is recorded in this document. The lane retiming registers hold 4 x 259 = 1,036
+flops. The stream queues hold about 1,300, for 4 words and a port register of
+66 or 67 bits in each lane. The divider, readout, coefficient packing, ring
+node, registers and reset hold about 850. At a planned 0.133 um2 for each
+other cell, the planned area of the top follows.
 
 +------------------------+----------+------------------+------------+
 | Cells                  | Planned  | Area each (um2)  | Planned    |
@@ -903,25 +969,25 @@ mean of 0.133 um2 for the other cells, the planned area of the top follows.
 | top's own logic        | 14,000   | 0.186 mean       | 2,600      |
 +------------------------+----------+------------------+------------+
 
-The top owns 552 x 92 - 4 x 8,424 = 17,088 um2 of the die, the top core and
-the channels. Less the coefficient banks, 16,366 um2 are left for about 2,600
-um2 of cells, about 16%. Most of that area is routing channel. The levels add
-up as follows.
+The top owns 636 x 106 - 4 x 11,868 = 19,944 um2 of the die, the top core and
+the channels. Less the coefficient banks, 19,222 um2 are left for about 2,600
+um2 of cells, about 14%. Most of that area is routing channel. The levels add
+up as follows, with the partitions counted as synthesized.
 
-+------------------+----------+------------------+--------+----------------------------------+
-| Level            | Planned  | Planned cell     | SRAMs  | Area available (um2)             |
-|                  | cells    | area (um2)       |        |                                  |
-+==================+==========+==================+========+==================================+
-| partition, each  | 24,000   | 4,100            | 2      | 8,424 outline                    |
-+------------------+----------+------------------+--------+----------------------------------+
-| top's own logic  | 14,000   | 2,600            | 2      | 17,088 of top core and channels  |
-+------------------+----------+------------------+--------+----------------------------------+
-| block            | 110,000  | 19,000           | 10     | 50,784 die                       |
-+------------------+----------+------------------+--------+----------------------------------+
++------------------+--------------------+------------------+--------+----------------------------------+
+| Level            | Cells              | Planned cell     | SRAMs  | Area available (um2)             |
+|                  |                    | area (um2)       |        |                                  |
++==================+====================+==================+========+==================================+
+| partition, each  | 33,469 synthesized | 5,855            | 2      | 11,868 outline                   |
++------------------+--------------------+------------------+--------+----------------------------------+
+| top's own logic  | 14,000 planned     | 2,600            | 2      | 19,944 of top core and channels  |
++------------------+--------------------+------------------+--------+----------------------------------+
+| block            | about 148,000      | 26,020           | 10     | 67,416 die                       |
++------------------+--------------------+------------------+--------+----------------------------------+
 
 Flops and clock buffers use LVT. Logic off the critical paths is recovered to
-RVT, and SLVT is used only by timing repair, at most 32% of the cells (7,680
-in a partition at the planned count).
+RVT, and SLVT is used only by timing repair, at most 32% of the cells (about
+10,700 in a partition at the synthesized count).
 
 8.6 Static IR drop
 ------------------
