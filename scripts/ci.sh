@@ -48,10 +48,14 @@ step function_top signoff run signoff/coquimbo_vce.toml --only "$function_checks
 step function_lane signoff run signoff/vce_lane.toml --only "$function_checks" \
     --out build/signoff/ci_function_lane
 step xcheck bash scripts/xcheck.sh
-step flow_lane bash -c "make vce_lane-global-place LANE_CORES=6 && \
+# The top is synthesized on partition views written from the placed
+# partition of this run, so it waits for the partition flow.
+step flow bash -c "make vce_lane-global-place LANE_CORES=6 && \
     signoff run signoff/vce_lane.toml --early $lane_placed --out build/signoff/ci_early_lane && \
-    make vce_lane-check-floorplan && make vce_lane-check-floorplan-fault"
-step flow_top bash -c "make coquimbo_vce-synth && \
+    make vce_lane-check-floorplan && \
+    make vce_lane-check-floorplan-fault && \
+    make vce_lane-abstract LANE_ABSTRACT_SOURCE=3_3_place_gp && \
+    make coquimbo_vce-synth && \
     signoff run signoff/coquimbo_vce.toml --early $top_synth --out build/signoff/ci_early_top"
 wait
 
