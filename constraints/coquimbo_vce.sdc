@@ -111,6 +111,15 @@ if {$sdc_mode eq "shift"} {
     set_input_delay  {*}$core_outside -min 0   $test_inputs
 }
 
+# The flow times the test inputs on the 909 ps clock so that shift paths get
+# hold repair. scan_en and test_mode are held low in func and change only
+# between shift edges 10 ns apart in shift, so in the flow their setup is
+# checked over 11 clk periods, with hold left at the launch edge.
+if {$sdc_mode eq "flow"} {
+    set_multicycle_path -setup 11 -from $test_inputs
+    set_multicycle_path -hold  10 -from $test_inputs
+}
+
 # Every functional port in shift, on clk at 20% of the period
 if {$sdc_mode eq "shift"} {
     set shift_inputs  [concat $lane_inputs $coef_inputs $ring_inputs]

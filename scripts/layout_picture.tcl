@@ -1,0 +1,18 @@
+# ============================================================================
+# layout_picture.tcl : small PNG of a placed or routed database
+# ============================================================================
+
+# Usage: openroad -no_init -gui -exit scripts/layout_picture.tcl
+# with PICTURE_ODB, PICTURE_PNG and PICTURE_WIDTH (pixels) in the environment
+
+read_db $::env(PICTURE_ODB)
+
+# Supply straps hide the cells, so only signal layers and instances are shown
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/*" visible true
+
+set die [[ord::get_db_block] getDieArea]
+set scale [ord::dbu_to_microns 1]
+set area [list 0 0 [expr {[$die xMax] * $scale}] [expr {[$die yMax] * $scale}]]
+save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
