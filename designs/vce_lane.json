@@ -55,7 +55,8 @@
       "+test=core_reset",
       "+test=single_ring",
       "+test=drop_enable",
-      "+test=ring"
+      "+test=ring",
+      "+test=windows"
     ]
   },
   "spec": "doc/spec.rst",
