@@ -351,8 +351,9 @@ if {![regexp -line {^\s*export\s+MAX_ROUTING_LAYER\s*[:?]?=\s*(\S+)} $config -> 
     pass layers "MAX_ROUTING_LAYER is $setting"
 }
 
-set high_wires 0
 set high_supply 0
+set high_wires 0
+set routed 0
 foreach net [$block getNets] {
     set supply [expr {[$net getSigType] in {POWER GROUND}}]
     set top [expr {$supply ? $supply_top : $signal_top}]
@@ -364,18 +365,33 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL" && !$supply} {
-        foreach shape [$wire getShapes] {
-            set layer [$shape getTechLayer]
-            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} { incr high_wires }
+    if {!$supply && [$net getWire] ne "NULL"} { incr routed }
+}
+
+# Signal wires are read back from a DEF, whose routing statements name
+# their layers; odb gives no layer per wire segment to Tcl.
+if {$routed} {
+    set def_file [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] check_floorplan_[pid].def]
+    write_def $def_file
+    set channel [open $def_file]
+    set in_nets 0
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^NETS } $line]} { set in_nets 1 }
+        if {[regexp {^END NETS} $line]} { set in_nets 0 }
+        if {!$in_nets} continue
+        foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $line] {
+            if {[layer_level $layer] > $signal_top} { incr high_wires }
         }
     }
+    close $channel
+    file delete $def_file
 }
 if {$high_wires} {
     miss layers "$high_wires signal shapes above $signal_name"
+} elseif {$routed} {
+    pass layers "no signal shape of $routed routed nets above $signal_name"
 } else {
-    pass layers "no signal shape above $signal_name"
+    puts "note layers: no signal net is routed yet, so pins and the flow setting are judged"
 }
 if {$high_supply} {
     miss layers "$high_supply supply shapes above [dict get $targets layers supply]"

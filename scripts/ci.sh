@@ -35,17 +35,12 @@ step() {
 lane_placed=build/flow/vce_lane/results/asap7/vce_lane/base/3_3_place_gp.odb
 top_synth=build/flow/coquimbo_vce/results/asap7/coquimbo_vce/base/1_2_yosys.v
 
-function_checks="lock,design,bench"
-if [ -f signoff/ci_mutants ]; then
-    function_checks="$function_checks,mutants"
-fi
-if [ -f signoff/ci_coverage ]; then
-    function_checks="$function_checks,coverage"
-fi
+# Coverage joins the list at RTL freeze
+function_checks="lock,design,bench,mutants"
 
-step function_top signoff run signoff/coquimbo_vce.toml --only "$function_checks" \
+step function_top signoff run signoff/coquimbo_vce.toml --only "$function_checks" -j 3 \
     --out build/signoff/ci_function_top
-step function_lane signoff run signoff/vce_lane.toml --only "$function_checks" \
+step function_lane signoff run signoff/vce_lane.toml --only "$function_checks" -j 3 \
     --out build/signoff/ci_function_lane
 step xcheck bash scripts/xcheck.sh
 # The top is synthesized on partition views written from the placed

@@ -55,11 +55,11 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # Floorplan
 # ============================================================================
 
-# Outline 153 x 95.04 um (352 rows), so that the cells of the current RTL
+# Outline 137 x 85.05 um (315 rows), so that the cells of the current RTL
 # fill about 53% of the core less the banks once the tree and repairs are
 # in; core margin 1.08 um all round
-LANE_WIDTH  = 153.0
-LANE_HEIGHT = 95.04
+LANE_WIDTH  = 137.0
+LANE_HEIGHT = 85.05
 LANE_MARGIN = 1.08
 export DIE_AREA  = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
 export CORE_AREA = $(LANE_MARGIN) $(LANE_MARGIN) \

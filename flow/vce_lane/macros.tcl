@@ -10,6 +10,16 @@ set dbu   [$block getDefUnits]
 set core  [$block getCoreArea]
 set halo  [expr {round($::env(LANE_BANK_HALO) * $dbu)}]
 
+# Distance from a coordinate to the nearest track at or above it
+proc lane_track_step {grid value} {
+    set index [lsearch -integer -sorted -bisect $grid $value]
+    if {$index >= 0 && [lindex $grid $index] == $value} { return 0 }
+    return [expr {[lindex $grid [expr {$index + 1}]] - $value}]
+}
+set tech [[ord::get_db] getTech]
+set rows_m4 [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set columns_m5 [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+
 set placements {
     *u_bank0* MY west
     *u_bank1* R0 east
@@ -39,6 +49,18 @@ foreach {pattern orient side} $placements {
     set y [$core yMin]
 
     $bank setOrient $orient
+    $bank setLocation $x $y
+
+    # The pins sit 0.144 um apart on M4. The bank moves inwards until they
+    # lie on M4 tracks and under M5 tracks, or the router misses some of them.
+    set pin [[$bank findITerm clk] getBBox]
+    set y [expr {$y + [lane_track_step $rows_m4 [expr {([$pin yMin] + [$pin yMax]) / 2}]]}]
+    set step [lane_track_step $columns_m5 [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    if {$side eq "west"} {
+        set x [expr {$x + $step}]
+    } elseif {$step} {
+        set x [expr {$x + $step - 48}]
+    }
     $bank setLocation $x $y
     $bank setPlacementStatus FIRM
 

@@ -104,15 +104,26 @@ foreach bank [$block getInsts] {
         $input disconnect
         $input connect $net
         estimate_parasitics -placement
-        set error [expr {abs([lane_arrival $bank_name/clk] - $mean)}]
-        if {$best eq "" || $error < [lindex $best 1]} { set best [list $net $error] }
+        set error [expr {[lane_arrival $bank_name/clk] - $mean}]
+        if {$best eq "" || abs($error) < abs([lindex $best 1])} { set best [list $net $error $buffer_master] }
     }
-    set input [$buffer findITerm A]
     $input disconnect
     $input connect [lindex $best 0]
+
+    # A pin still early by more than 10 ps tries the weaker buffers on the same tap.
+    if {[lindex $best 1] < -10e-12} {
+        foreach weaker {BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L} {
+            $buffer swapMaster [[ord::get_db] findMaster $weaker]
+            estimate_parasitics -placement
+            set error [expr {[lane_arrival $bank_name/clk] - $mean}]
+            if {abs($error) < abs([lindex $best 1])} { set best [list [lindex $best 0] $error [$buffer getMaster]] }
+        }
+        $buffer swapMaster [lindex $best 2]
+    }
     estimate_parasitics -placement
-    puts [format "post_cts: %s clock from %s, %.1f ps against a mean of %.1f ps" $bank_name \
-        [[lindex $best 0] getName] [expr {[lane_arrival $bank_name/clk] * 1e12}] [expr {$mean * 1e12}]]
+    puts [format "post_cts: %s clock by %s from %s, %.1f ps against a mean of %.1f ps" $bank_name \
+        [[$buffer getMaster] getName] [[lindex $best 0] getName] \
+        [expr {[lane_arrival $bank_name/clk] * 1e12}] [expr {$mean * 1e12}]]
 }
 
 # ============================================================================

@@ -1,0 +1,269 @@
+# ============================================================================
+# flat_timing.tcl : flat timing of the top and its four lanes
+# ============================================================================
+
+# Run with sta from the project root, one mode and one corner a session.
+# Inputs come from the environment:
+#   FLAT_TOP_NETLIST    top netlist (a signoff OUT/layout/final.v)
+#   FLAT_LANE_NETLIST   lane netlist, linked for u_lane0 to u_lane3
+#   FLAT_TOP_SPEF       top parasitics (OUT/parasitics/CORNER.spef)
+#   FLAT_LANE_SPEF      lane parasitics of the same corner
+#   FLAT_CORNER         SS or FF
+#   SIGNOFF_MODE        func or shift
+#   FLAT_SDC            top constraints (constraints/coquimbo_vce.sdc)
+#   FLAT_UNANNOTATED    loaded drivers allowed without parasitics (10)
+#   FLAT_REPORTS        folder for the path reports (optional)
+# A miss or an input that can't be read ends the run with exit status 1.
+
+set flat_root [file normalize [file join [file dirname [info script]] ..]]
+set flat_misses 0
+if {![info exists flat_name]} { set flat_name flat_timing }
+
+proc flat_miss {item detail} {
+    incr ::flat_misses
+    puts "MISS $item: $detail"
+}
+
+proc flat_pass {item detail} {
+    puts "ok   $item: $detail"
+}
+
+proc flat_finish {} {
+    puts "$::flat_name: $::flat_misses miss(es)"
+    exit [expr {$::flat_misses ? 1 : 0}]
+}
+
+proc flat_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+foreach name {FLAT_TOP_NETLIST FLAT_LANE_NETLIST FLAT_TOP_SPEF FLAT_LANE_SPEF} {
+    set path [flat_setting $name ""]
+    if {$path eq ""} {
+        flat_miss inputs "$name is not set"
+    } elseif {![file readable $path] || [file size $path] == 0} {
+        flat_miss inputs "$name: cannot read $path"
+    }
+    set flat_file($name) $path
+}
+
+set flat_corner [flat_setting FLAT_CORNER ""]
+set flat_mode   [flat_setting SIGNOFF_MODE ""]
+if {$flat_corner ni {SS FF}} {
+    flat_miss inputs "FLAT_CORNER is '$flat_corner', wanted SS or FF"
+}
+if {$flat_mode ni {func shift}} {
+    flat_miss inputs "SIGNOFF_MODE is '$flat_mode', wanted func or shift"
+}
+
+set flat_sdc [flat_setting FLAT_SDC $flat_root/constraints/coquimbo_vce.sdc]
+if {![file readable $flat_sdc]} {
+    flat_miss inputs "cannot read $flat_sdc"
+}
+
+set flat_reports [flat_setting FLAT_REPORTS ""]
+set flat_lanes   {u_lane0 u_lane1 u_lane2 u_lane3}
+if {$flat_misses} { flat_finish }
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+# The kit's cells in the three flavors the flows use, and the SRAM's one
+# view. A kit library comes first, so the session's units are ps and fF.
+set flat_kit [file join [flat_setting FLOW_HOME /opt/orfs/flow] platforms asap7 lib NLDM]
+set flat_libraries {}
+foreach group {INVBUF_%_C_nldm_220122.lib.gz AO_%_C_nldm_211120.lib.gz OA_%_C_nldm_211120.lib.gz
+               SEQ_%_C_nldm_220123.lib SIMPLE_%_C_nldm_211120.lib.gz} {
+    foreach flavor {LVT RVT SLVT} {
+        lappend flat_libraries $flat_kit/asap7sc7p5t_[string map [list % $flavor C $flat_corner] $group]
+    }
+}
+lappend flat_libraries $flat_kit/fakeram7_128x64.lib
+
+foreach library $flat_libraries {
+    if {![file readable $library] || [catch {read_liberty $library} message]} {
+        flat_miss libraries "cannot read $library"
+    }
+}
+if {$flat_misses} { flat_finish }
+
+# ============================================================================
+# Netlists
+# ============================================================================
+
+# The lane netlist defines vce_lane, so no lane timing model is read and
+# every placement is timed cell by cell.
+foreach name {FLAT_LANE_NETLIST FLAT_TOP_NETLIST} {
+    if {[catch {read_verilog $flat_file($name)} message]} {
+        flat_miss netlists "$name: $message"
+    }
+}
+if {$flat_misses} { flat_finish }
+if {[catch {link_design coquimbo_vce} message]} {
+    flat_miss netlists "coquimbo_vce does not link: $message"
+    flat_finish
+}
+
+foreach lane $flat_lanes {
+    set inst [get_cells -quiet $lane]
+    if {[llength $inst] != 1 || [get_property $inst ref_name] ne "vce_lane"} {
+        flat_miss netlists "$lane is not an instance of vce_lane"
+    } elseif {[get_property $inst is_hierarchical] != 1} {
+        flat_miss netlists "$lane is a leaf cell, the lane netlist did not define vce_lane"
+    }
+}
+if {$flat_misses} { flat_finish }
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+proc flat_read_parasitics {} {
+    if {[catch {read_spef $::flat_file(FLAT_TOP_SPEF)} message]} {
+        flat_miss parasitics "top: $message"
+    }
+    foreach lane $::flat_lanes {
+        if {[catch {read_spef -path $lane $::flat_file(FLAT_LANE_SPEF)} message]} {
+            flat_miss parasitics "$lane: $message"
+        }
+    }
+}
+
+flat_read_parasitics
+if {$flat_misses} { flat_finish }
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# The top SDC alone, with the tree built, so that its port budgets count
+# from the mean arrival at the registers of the whole block.
+set ::SIGNOFF_MODE     $flat_mode
+set ::clock_tree_built 1
+if {[catch {source $flat_sdc} message]} {
+    flat_miss constraints "$flat_sdc: $message"
+    flat_finish
+}
+set_propagated_clock [all_clocks]
+
+# OpenSTA stops the rising edge at an ICG whose scan_en reaches it as a
+# constant 1, which leaves every register behind a clock gate unclocked in
+# shift. The constant is moved from the port to the scan flops' SE pins, so
+# the gates pass the clock and every chain is still held in shift.
+if {$flat_mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name=~SDFH*"] -filter "name==SE"]
+    set_case_analysis 1 $scan_enables
+    puts "note shift: scan_en held at 1 on [llength $scan_enables] scan flop SE pins instead of at the port"
+}
+
+# A set_load read after the parasitics is timed wrongly until they are read
+# again, and the SDC sets the port loads.
+flat_read_parasitics
+if {$flat_misses} { flat_finish }
+
+if {[info exists ::flat_setup_only] && $::flat_setup_only} { return }
+
+# ============================================================================
+# Annotation
+# ============================================================================
+
+# A driver without a load (an unused SRAM output bit) has no net to extract
+# and is listed apart. A net joined by pin overlap alone has no wire either,
+# so a few loaded drivers (ten over the four placements) may go without.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
+    flat_miss annotation "report_parasitic_annotation gave no summary"
+}
+set allowed  [flat_setting FLAT_UNANNOTATED 10]
+set loaded   {}
+set dangling 0
+set listed   0
+foreach line [split $annotation \n] {
+    if {![regexp {^\s+(\S.*\S)\s*$} $line -> name]} continue
+    incr listed
+    if {[llength $loaded] > $allowed} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        flat_miss annotation "cannot find unannotated driver $name"
+        continue
+    }
+    if {[llength [get_fanout -from $pin -flat -pin_levels 1]] > 1} {
+        lappend loaded $name
+    } else {
+        incr dangling
+    }
+}
+if {[llength $loaded] > $allowed} {
+    flat_miss annotation "$listed drivers without parasitics, more than $allowed of them loaded, first: [join [lrange $loaded 0 4] {, }]"
+} else {
+    flat_pass annotation "[llength $loaded] loaded drivers without parasitics ($allowed allowed), $dangling without a load"
+}
+
+# ============================================================================
+# Clocked registers
+# ============================================================================
+
+# A register whose clock pin sees no rising edge is left out of every slack
+# figure below, so it fails the run.
+set clocked {}
+foreach clock [all_clocks] {
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        dict set clocked [get_full_name $pin] 1
+    }
+}
+set unclocked {}
+set registers [all_registers -edge_triggered -clock_pins]
+foreach pin $registers {
+    set name [get_full_name $pin]
+    if {![dict exists $clocked $name] || [get_property $pin arrival_max_rise] eq "-INF"} {
+        lappend unclocked $name
+    }
+}
+if {[llength $unclocked]} {
+    flat_miss clocks "[llength $unclocked] of [llength $registers] register clock pins see no rising clock edge, first: [join [lrange $unclocked 0 4] {, }]"
+} else {
+    flat_pass clocks "all [llength $registers] register clock pins see a rising clock edge"
+}
+
+# ============================================================================
+# Slack
+# ============================================================================
+
+if {$flat_reports ne ""} {
+    file mkdir $flat_reports
+}
+
+puts ""
+puts [format "%-6s %-6s %-6s %10s %12s %10s" mode corner check "WNS (ps)" "TNS (ps)" violations]
+foreach {check side} {setup max hold min} {
+    set worst [worst_slack -$side]
+    set total [total_negative_slack -$side]
+    set count [sta::endpoint_violation_count $side]
+    puts [format "%-6s %-6s %-6s %10.1f %12.1f %10d" $flat_mode $flat_corner $check $worst $total $count]
+    set result($check) [list $worst $total $count]
+    if {$flat_reports ne ""} {
+        report_checks -path_delay $side -group_path_count 50 -fields {slew capacitance fanout} -digits 1 \
+            > [file join $flat_reports ${check}_${flat_mode}_${flat_corner}.rpt]
+    }
+}
+puts ""
+
+foreach {check side} {setup max hold min} {
+    lassign $result($check) worst total count
+    set figure "$flat_mode $flat_corner WNS [format %.1f $worst] ps, TNS [format %.1f $total] ps, $count endpoints"
+    if {$worst < 0} {
+        flat_miss $check $figure
+        report_checks -path_delay $side -format end -group_path_count 5
+    } else {
+        flat_pass $check $figure
+    }
+}
+
+flat_finish
