@@ -98,7 +98,7 @@ foreach pin [lsort -unique $sink_pins] {
 }
 
 if {[llength $unclocked]} {
-    flat_miss sinks "[llength $unclocked] flop or SRAM clock pins get no rising edge from the rising edge of $clock_name, first: [join [lrange $unclocked 0 4] {, }]"
+    flat_miss sinks "[llength $unclocked] flop or SRAM clock pins get no rising edge from the rising edge of $clock_name, first: [join [lrange [lsort $unclocked] 0 4] {, }]"
 }
 if {![llength $sinks]} {
     flat_miss sinks "no sinks of $clock_name"

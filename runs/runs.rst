@@ -1,0 +1,42 @@
+..
+   ===========================================================================
+   runs.rst : table of implementation runs
+   ===========================================================================
+
+==================
+Coquimbo-VCE runs
+==================
+
+1. Table of runs
+================
+
+Every run that decided something is listed below, oldest first. Slacks are at
+SS (0.63 V, 100 C) in the ``func`` mode with 5% derates and 25 ps setup
+uncertainty. Before the clock tree the clocks are ideal and the parasitics
+are the placement estimate, so hold is not yet meaningful and no run has
+reached global routing, which is why overflow and DRC are not given.
+
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| Run | Level        | Stage reached      | WNS (ps)  | TNS (ns) | Hold    | Overflow | DRC    | Area (um2)       |
+|     |              |                    |           |          | WNS (ps)|          |        |                  |
++=====+==============+====================+===========+==========+=========+==========+========+==================+
+| R01 | ``vce_lane`` | synthesis, T swept | not timed | n/a      | n/a     | n/a      | n/a    | 4,488 at T = 12  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R02 | ``vce_lane`` | detailed placement | -117.4    | -16.5    | n/a     | n/a      | n/a    | not recorded     |
+|     | T = 16       |                    |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R03 | ``vce_lane`` | detailed placement | +110.3    | 0        | +8.6    | n/a      | n/a    | 5,289 cells,     |
+|     | T = 12       |                    |           |          |         |          |        | 722 SRAM         |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R04 | top          | global placement   | -355.2    | -373.5   | n/a     | n/a      | n/a    | 2,336 cells      |
+|     |              | (flow mode)        |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R05 | top          | detailed placement | +6.6      | 0        | +19.4   | n/a      | n/a    | 2,334 cells      |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+
+2. Records
+==========
+
+* R01 and R03: ``runs/r03_lane_terms_per_pass.rst``
+* R02: ``runs/r02_lane_accumulator_load.rst``
+* R04 and R05: ``runs/r05_top_placement.rst``
