@@ -13,8 +13,9 @@ Coquimbo-VCE runs
 Every run that decided something is listed below, oldest first. Slacks are at
 SS (0.63 V, 100 C) in the ``func`` mode with 5% derates and 25 ps setup
 uncertainty. Before the clock tree the clocks are ideal and the parasitics
-are the placement estimate, so hold is not yet meaningful and no run has
-reached global routing, which is why overflow and DRC are not given.
+are the placement estimate, so hold is not yet meaningful there. Only R06
+reached global routing, and no run has reached detailed routing, so no DRC
+count is given.
 
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
 | Run | Level        | Stage reached      | WNS (ps)  | TNS (ns) | Hold    | Overflow | DRC    | Area (um2)       |
@@ -33,6 +34,9 @@ reached global routing, which is why overflow and DRC are not given.
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
 | R05 | top          | detailed placement | +6.6      | 0        | +19.4   | n/a      | n/a    | 2,334 cells      |
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R06 | ``vce_lane`` | global route       | +51.7     | n/a      | +10.0   | 0        | n/a    | 5,652 cells,     |
+|     | T = 12       |                    |           |          |         |          |        | 722 SRAM         |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
 
 2. Records
 ==========
@@ -40,3 +44,4 @@ reached global routing, which is why overflow and DRC are not given.
 * R01 and R03: ``runs/r03_lane_terms_per_pass.rst``
 * R02: ``runs/r02_lane_accumulator_load.rst``
 * R04 and R05: ``runs/r05_top_placement.rst``
+* R06: ``runs/r06_lane_global_route.rst``
