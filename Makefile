@@ -32,3 +32,25 @@ ci test:
 # ---------------------------------------------------------------- flows
 -include flow/vce_lane.mk
 -include flow/coquimbo_vce.mk
+include scripts/checks.mk
+
+# ---------------------------------------------------------------- sign-off
+# Both levels from the sources to GDS, the partition's views one corner a
+# session, a whole sign-off run at each level, then the project's own checks.
+# Every step runs even when an earlier verdict is not PASS, and the target
+# fails at the end if any of them failed.
+signoff:
+	$(MAKE) vce_lane-final LANE_CORES=$(THREADS)
+	$(MAKE) vce_lane-abstract LANE_CORES=$(THREADS)
+	$(MAKE) coquimbo_vce-final TOP_THREADS=$(THREADS)
+	@failed=0; \
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || failed=1; \
+	done; \
+	for check in check-flat-timing check-clocks check-targets check-scan check-bad-inputs; do \
+	    $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	exit $$failed
+
+clean-signoff:
+	rm -rf $(BUILD)/signoff $(BUILD)/checks

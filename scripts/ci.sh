@@ -35,8 +35,7 @@ step() {
 lane_placed=build/flow/vce_lane/results/asap7/vce_lane/base/3_3_place_gp.odb
 top_synth=build/flow/coquimbo_vce/results/asap7/coquimbo_vce/base/1_2_yosys.v
 
-# Coverage joins the list at RTL freeze
-function_checks="lock,design,bench,mutants"
+function_checks="lock,design,bench,coverage,mutants"
 
 step function_top signoff run signoff/coquimbo_vce.toml --only "$function_checks" -j 3 \
     --out build/signoff/ci_function_top

@@ -5,10 +5,13 @@
 include = "signoff/vce_lane.limits.toml"
 design  = "designs/vce_lane.json"
 
+[vars]
+lane_results = "build/flow/vce_lane/results/asap7/vce_lane/base"
+
 [files]
-synth = "build/flow/vce_lane/results/asap7/vce_lane/base/1_2_yosys.v"
-odb   = "build/flow/vce_lane/results/asap7/vce_lane/base/6_final.odb"
-gds   = "build/flow/vce_lane/results/asap7/vce_lane/base/6_final.gds"
+synth = "$lane_results/1_2_yosys.v"
+odb   = "$lane_results/6_final.odb"
+gds   = "$lane_results/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -51,3 +54,9 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "constant_output"
+names  = ["rd_data[0]", "rd_data[1]", "rd_data[2]", "rd_data[22]", "rd_data[23]"]
+reason = "every term squares to 1 mod 8 and a word adds 16 of them, so the energy is a multiple of 8 below 2^22 and its zero-extended field keeps these bits at 0"

@@ -9,11 +9,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cells: rails on M1 and M2, straps on M5. The M5 straps are the
-# partition's supply pins, which the top reaches from M6.
+# partition's supply pins, which the top reaches from M6. Straps of 0.216 um
+# every 2.7 um keep the static drop under the partition's 1%; at 0.12 um every
+# 5.4 um the flow's own estimate read 2.6%.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe  -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe  -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
