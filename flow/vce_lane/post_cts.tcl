@@ -9,7 +9,7 @@ set dbu   [$block getDefUnits]
 # Bank clock buffers
 # ============================================================================
 
-# Each bank clock pin gets a BUFx4 of its own next to it, driven from the
+# Each bank clock pin gets a buffer of its own next to it, driven from the
 # tree net that puts the pin nearest the flops' mean arrival at the slow corner.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
