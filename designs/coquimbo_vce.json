@@ -67,7 +67,8 @@
       "+test=single_ring",
       "+test=drop_enable",
       "+test=ring",
-      "+test=windows"
+      "+test=windows",
+      "+test=rotation"
     ]
   },
   "spec": "doc/spec.rst",

@@ -450,7 +450,8 @@ The outcome wherever two requests meet on one resource is given below.
 | lane disable while an estimate is read or   | the estimate is discarded and released, see  |
 | waits                                       | section 6                                    |
 +---------------------------------------------+----------------------------------------------+
-| several lanes finished at once              | the normalizer takes them in a free order;   |
+| several lanes finished at once              | the normalizer takes them in rotation, the   |
+|                                             | first pending lane after the one last read;  |
 |                                             | each lane's sets stay in estimate order      |
 +---------------------------------------------+----------------------------------------------+
 

@@ -376,8 +376,9 @@ The readout keeps a pending flag for each lane. The flag is set by
 ``est_done`` and cleared when the lane is picked. The readout picks a pending
 lane whose coefficient region is free, reads its 128 words in term order and
 pulses ``est_release`` after the last response. Lanes are picked in a fixed
-rotation, so lanes that finish in the same cycle are served in the same order
-in every estimate. Each read is issued so that its word is in the divider
+rotation: after lane L the first pending lane among L+1, L+2, L+3 and L is
+taken, so lanes that finish in the same cycle are served in the same order in
+every estimate. Each read is issued so that its word is in the divider
 operand register when the divider can take the next start, and the read
 latency of section 8.3 adds nothing to the time of a division.
 

@@ -1565,6 +1565,53 @@ module coquimbo_vce_tb;
             interval_end(lane);
     endtask
 
+    // Readout rotation. Lanes that wait together are read in a fixed
+    // rotation, the first pending lane after the one last picked. Lane 2
+    // ends first and is read alone, and lanes 3, 1 and 0 end in that order
+    // while it is read, so the rotation must take 3, then 0, then 1.
+    task automatic run_rotation();
+        int start_order [LANES];
+        int expect_order [LANES];
+        int order [LANES];
+
+        max_cycles = 34000;
+        bg_pct = 20;
+        start_order  = '{2, 3, 1, 0};
+        expect_order = '{2, 3, 0, 1};
+        for (int lane = 0; lane < LANES; lane++)
+            lane_setup(lane, CHAN0 + lane, 0, READY_ALWAYS, 1);
+        set_lanes(4'hF);
+
+        for (int n = 0; n < LANES; n++) begin
+            arm_lanes(1 << start_order[n]);
+            wait_clk(200);
+        end
+        for (int lane = 0; lane < LANES; lane++)
+            wait_sets(lane, 1, ESTIMATE_WORDS + 12000);
+
+        // lanes ranked by the first beat of their set
+        for (int lane = 0; lane < LANES; lane++) begin
+            int rank;
+            rank = 0;
+            for (int other = 0; other < LANES; other++)
+                if (set_first_cycle[other][0] < set_first_cycle[lane][0])
+                    rank = rank + 1;
+            order[rank] = lane;
+        end
+        $display("sets in the order of lanes %0d %0d %0d %0d", order[0], order[1], order[2], order[3]);
+        for (int n = 0; n < LANES; n++)
+            if (order[n] != expect_order[n]) begin
+                fail($sformatf("set %0d of the round came from lane %0d, expected lane %0d of the rotation",
+                               n, order[n], expect_order[n]));
+                break;
+            end
+
+        for (int lane = 0; lane < LANES; lane++)
+            check_counters(lane, 0, 0);
+        for (int lane = 0; lane < LANES; lane++)
+            interval_end(lane);
+    endtask
+
     // Register ring under heavy traffic, busy and lost requests, and the
     // core reset against requests at drifting clock phases
     task automatic run_ring();
@@ -1640,6 +1687,18 @@ module coquimbo_vce_tb;
             fail($sformatf("write across a ring reset: status %0d", req_status[id]));
         ring_read_expect(ADDR_ENABLE, 32'h00000009);
         lane_enable_model = 9;
+
+        // A ring reset of two edges while the core acknowledges a write. The
+        // write completes in the core, its response is lost, and the node
+        // answers BUSY until it sees the acknowledge low.
+        ring_post(1'b1, ADDR_ENABLE, 32'h0000000A, 2'b01, id);
+        wait (req_state[id] >= 2);
+        ring_reset(2);
+        repeat (12) @(posedge ring_clk);
+        if (req_status[id] != ST_LOST)
+            fail($sformatf("write acknowledged across a short ring reset: status %0d", req_status[id]));
+        ring_read_expect(ADDR_ENABLE, 32'h0000000A);
+        lane_enable_model = 'hA;
 
         // writes taken by the node up to one ring cycle before a core reset
         for (int n = 0; n < 8; n++) begin
@@ -1764,6 +1823,7 @@ module coquimbo_vce_tb;
             "drop_enable": run_drop_enable();
             "ring":        run_ring();
             "windows":     run_windows();
+            "rotation":    run_rotation();
             default:       fail($sformatf("unknown test %s", test_name));
         endcase
 
