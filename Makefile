@@ -9,7 +9,7 @@ SIGNOFF      := signoff
 LEVELS       := vce_lane coquimbo_vce
 export TMPDIR := /tmp
 
-.PHONY: all ci test cases bench xcheck early check-floorplan signoff clean-signoff
+.PHONY: all ci test cases bench xcheck early check-floorplan signoff pin-tables clean-signoff
 
 all: ci
 
@@ -41,6 +41,7 @@ include scripts/checks.mk
 # fails at the end if any of them failed.
 signoff:
 	$(MAKE) vce_lane-final LANE_CORES=$(THREADS)
+	$(MAKE) vce_lane-eco LANE_CORES=$(THREADS)
 	$(MAKE) vce_lane-abstract LANE_CORES=$(THREADS)
 	$(MAKE) coquimbo_vce-final TOP_THREADS=$(THREADS)
 	@failed=0; \
@@ -51,6 +52,14 @@ signoff:
 	    $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	exit $$failed
+
+# ---------------------------------------------------------------- pin tables
+# The frozen pin positions of both levels, from their final databases
+pin-tables:
+	PIN_ODB=build/flow/vce_lane/results/asap7/vce_lane/eco/6_final.odb PIN_OUT=doc/pins_vce_lane.rst \
+	    PIN_TITLE="Coquimbo-VCE partition pins" openroad -no_init -exit scripts/pin_table.tcl
+	PIN_ODB=build/flow/coquimbo_vce/results/asap7/coquimbo_vce/base/6_final.odb PIN_OUT=doc/pins_coquimbo_vce.rst \
+	    PIN_TITLE="Coquimbo-VCE block pins" openroad -no_init -exit scripts/pin_table.tcl
 
 clean-signoff:
 	rm -rf $(BUILD)/signoff $(BUILD)/checks

@@ -600,43 +600,43 @@ are balanced with the free branches.
 6.1 Strip
 ---------
 
-The die is planned as a strip of 636 x 106 um, sized from the partition
-outline of section 8.5. A 10 um channel runs along the north edge for the lane
+The die is a strip of 632 x 105.05 um, sized from the partition outline of
+section 8.5. A 10 um channel runs along the north edge for the lane
 retiming registers and the clock trunk, and another along the south edge for
-the stream queues, which leaves a row of 86 um for the partitions and the top
-core. From west to east the row holds the following.
+the stream queues, which leaves a row of 85.05 um for the partitions and the
+top core. From west to east the row holds the following.
 
 +---------------+------------+-------------+-----------+--------------------------------+
 | Segment       | Width (um) | From x (um) | To x (um) | Holds                          |
 +===============+============+=============+===========+================================+
 | edge channel  | 6          | 0           | 6         | buffers of the west ports      |
 +---------------+------------+-------------+-----------+--------------------------------+
-| ``u_lane0``   | 138        | 6           | 144       | lane 0                         |
+| ``u_lane0``   | 137        | 6           | 143       | lane 0                         |
 +---------------+------------+-------------+-----------+--------------------------------+
-| channel       | 8          | 144         | 152       | clock branch point of lanes 0  |
+| channel       | 8          | 143         | 151       | clock branch point of lanes 0  |
 |               |            |             |           | and 1                          |
 +---------------+------------+-------------+-----------+--------------------------------+
-| ``u_lane1``   | 138        | 152         | 290       | lane 1                         |
+| ``u_lane1``   | 137        | 151         | 288       | lane 1                         |
 +---------------+------------+-------------+-----------+--------------------------------+
-| channel       | 8          | 290         | 298       | repeaters                      |
+| channel       | 8          | 288         | 296       | repeaters                      |
 +---------------+------------+-------------+-----------+--------------------------------+
-| top core      | 40         | 298         | 338       | coefficient banks, readout,    |
+| top core      | 40         | 296         | 336       | coefficient banks, readout,    |
 |               |            |             |           | divider, ring node, registers, |
 |               |            |             |           | reset                          |
 +---------------+------------+-------------+-----------+--------------------------------+
-| channel       | 8          | 338         | 346       | repeaters                      |
+| channel       | 8          | 336         | 344       | repeaters                      |
 +---------------+------------+-------------+-----------+--------------------------------+
-| ``u_lane2``   | 138        | 346         | 484       | lane 2                         |
+| ``u_lane2``   | 137        | 344         | 481       | lane 2                         |
 +---------------+------------+-------------+-----------+--------------------------------+
-| channel       | 8          | 484         | 492       | clock branch point of lanes 2  |
+| channel       | 8          | 481         | 489       | clock branch point of lanes 2  |
 |               |            |             |           | and 3                          |
 +---------------+------------+-------------+-----------+--------------------------------+
-| ``u_lane3``   | 138        | 492         | 630       | lane 3                         |
+| ``u_lane3``   | 137        | 489         | 626       | lane 3                         |
 +---------------+------------+-------------+-----------+--------------------------------+
-| edge channel  | 6          | 630         | 636       | buffers of the east ports      |
+| edge channel  | 6          | 626         | 632       | buffers of the east ports      |
 +---------------+------------+-------------+-----------+--------------------------------+
 
-The widths add up to 636 um, and 636 / 106 gives the 6:1 aspect. No channel is
+The widths add up to 632 um, and 632 / 105.05 gives the 6:1 aspect. No channel is
 wider than the 12 um limit. The top core holds the two coefficient banks,
 which at 16.72 x 21.6 um do not fit a channel. The partitions of each pair
 share an 8 um channel, and the pairs sit on each side of the top core so that
@@ -652,7 +652,7 @@ leave on the east edge (57 ports).
 6.2 Partition
 -------------
 
-A partition is planned at 138 x 86 um. Data enters at the north edge, flows
+A partition is 137 x 85.05 um. Data enters at the north edge, flows
 south through the term columns, which lie side by side across the width (about
 11.5 um each at T = 12), and ends in the two banks on the south edge near the
 readout ports. The banks are planned in the two south corners, the western one
@@ -661,7 +661,7 @@ where the bank control lies below the columns and beside the readout ports.
 All four partition placements use orientation R0, so that one budget sheet
 holds for each.
 
-The 259 lane pins are spread over the 138 um of the north edge, a mean pitch
+The 259 lane pins are spread over the 137 um of the north edge, a mean pitch
 of 0.53 um, or about one M5 track in eleven. The 78 readout, enable, reset and
 status pins sit on the south edge, ``scan_en`` and ``scan_in`` on the west
 edge and ``scan_out`` on the east edge. ``clk`` sits at the middle of the
@@ -677,8 +677,25 @@ runs sparse M6 and M7 straps down to the M5 pins of the partitions and an M8
 and M9 mesh above them, whose M9 straps are the block supply pins. The split
 of the drop limit between the two levels is given in section 8.6.
 
-The outline and the pins are fixed at RTL freeze from the first placement at
-T = 12.
+6.4 RTL freeze
+--------------
+
+The RTL is frozen with this revision of the specification, together with the
+outlines and pin positions below, which were fixed from the first placement at
+T = 12. After the freeze an RTL change needs a reason from a report, a review
+finding or a failing test, and the commit that makes it names that reason.
+
++------------------+-------------------+-------------------------------------------------+
+| Level            | Outline (um)      | Pin positions                                   |
++==================+===================+=================================================+
+| ``vce_lane``     | 137 x 85.05       | *Coquimbo-VCE partition pins*                   |
++------------------+-------------------+-------------------------------------------------+
+| ``coquimbo_vce`` | 632 x 105.05      | *Coquimbo-VCE block pins*                       |
++------------------+-------------------+-------------------------------------------------+
+
+The pin tables are generated by ``scripts/pin_table.tcl`` from the final
+database of each level (``make pin-tables``). The four partitions are placed
+at x = 6, 151, 344 and 489 um and y = 10 um, all in orientation R0.
 
 7. Clock tree
 =============
@@ -689,11 +706,10 @@ T = 12.
 The top clock runs from the pin at the middle of the north edge to a root
 buffer in the top core, and from there as an H-tree on M6 and M7 at double
 width and spacing. The tree splits east and west to points in the 8 um
-channels between the partitions of each pair (x = 148 and 488 um), 170 um from
-the root. From each point, two branches of 73 um reach the clock pins at the
-middle of the partitions' north edges. Each partition pin is thus about 243 um
-of trunk from the root in the planned strip, and the four paths are equal by
-construction.
+channels between the partitions of each pair (x = 147 and 485 um), 169 um from
+the root. From each point, two branches of 72.5 um reach the clock pins at the
+middle of the partitions' north edges. Each partition pin is thus about 242 um
+of trunk from the root, and the four paths are equal by construction.
 
 The top's own sinks (the flops of the top core and the channels, and the
 coefficient banks) hang on leaf trees whose delay is matched to the mean
@@ -939,12 +955,15 @@ At 53%, the 5,855 um2 of cells need 11,047 um2 beside the banks, or a core of
 6:1 aspect. With the 10 um channels on the north and south edges and 84 um of
 channels and top core across the row (section 6.1), partitions w wide and h
 high give a strip of 4 w + 84 by h + 20 um, and the aspect needs w = 1.5 h +
-9. An outline of 138 x 86 um (11,868 um2) meets it and holds 5,907 um2 of
-cells at 53%. The outline is planned, and it is derived again from the first
-placement at T = 12.
+9. An outline of 138 x 86 um (11,868 um2) met it and held 5,907 um2 of cells
+at 53% in the plan. The first placement at T = 12 (run R03) then set the
+outline to 137 x 85.05 um (11,652 um2), where h = 85.05 um is 315 rows and
+w = 1.5 h + 9 = 136.6 um rounds up to 137 um. That placement held 5,289 um2
+of cells, 50.6% of the core less the banks, which leaves room for the clock
+tree and repair of the later stages.
 
 The sign-off command's ``utilisation_pct`` counts the cells, the taps and the
-SRAMs over the whole core. The same partition then reads (5,855 + 722) /
+SRAMs over the whole core. The planned partition then reads (5,855 + 722) /
 11,868 = 55.4%, and slightly more with the taps. The two figures describe the
 same placement.
 
@@ -970,8 +989,8 @@ other cell, the planned area of the top follows.
 | top's own logic        | 14,000   | 0.186 mean       | 2,600      |
 +------------------------+----------+------------------+------------+
 
-The top owns 636 x 106 - 4 x 11,868 = 19,944 um2 of the die, the top core and
-the channels. Less the coefficient banks, 19,222 um2 are left for about 2,600
+The top owns 632 x 105.05 - 4 x 11,652 = 19,784 um2 of the die, the top core
+and the channels. Less the coefficient banks, 19,062 um2 are left for about 2,600
 um2 of cells, about 14%. Most of that area is routing channel. The levels add
 up as follows, with the partitions counted as synthesized.
 
@@ -979,11 +998,11 @@ up as follows, with the partitions counted as synthesized.
 | Level            | Cells              | Planned cell     | SRAMs  | Area available (um2)             |
 |                  |                    | area (um2)       |        |                                  |
 +==================+====================+==================+========+==================================+
-| partition, each  | 33,469 synthesized | 5,855            | 2      | 11,868 outline                   |
+| partition, each  | 33,469 synthesized | 5,855            | 2      | 11,652 outline                   |
 +------------------+--------------------+------------------+--------+----------------------------------+
-| top's own logic  | 14,000 planned     | 2,600            | 2      | 19,944 of top core and channels  |
+| top's own logic  | 14,000 planned     | 2,600            | 2      | 19,784 of top core and channels  |
 +------------------+--------------------+------------------+--------+----------------------------------+
-| block            | about 148,000      | 26,020           | 10     | 67,416 die                       |
+| block            | about 148,000      | 26,020           | 10     | 66,392 die                       |
 +------------------+--------------------+------------------+--------+----------------------------------+
 
 Flops and clock buffers use LVT. Logic off the critical paths is recovered to

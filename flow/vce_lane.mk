@@ -20,7 +20,7 @@ LANE_FLOW = $(MAKE) -C $(FLOW_HOME) \
             $(if $(LANE_VERILOG),VERILOG_FILES='$(LANE_VERILOG)')
 
 .PHONY: vce_lane-synth vce_lane-floorplan vce_lane-global-place vce_lane-place \
-        vce_lane-cts vce_lane-route vce_lane-final vce_lane-abstract \
+        vce_lane-cts vce_lane-route vce_lane-final vce_lane-eco vce_lane-abstract \
         vce_lane-check-floorplan vce_lane-check-floorplan-fault vce_lane-clean
 
 # ============================================================================
@@ -49,6 +49,25 @@ vce_lane-route:
 vce_lane-final:
 	$(LANE_FLOW) finish
 
+# ============================================================================
+# ECO on the routed partition
+# ============================================================================
+
+# Slew, setup and hold repair with the final report's parasitics, written as
+# the flow variant "eco", whose final report and GDS the flow then makes
+LANE_FINAL = $(LANE_WORK)/results/asap7/vce_lane/eco
+LANE_ECO_HOLD_MARGIN ?= 10
+
+vce_lane-eco:
+	mkdir -p $(LANE_FINAL) $(LANE_WORK)/logs/asap7/vce_lane/eco $(LANE_WORK)/reports/asap7/vce_lane/eco
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_FINAL)/6_1_fill.sdc
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_FINAL)/5_route.sdc
+	ECO_IN=$(LANE_RESULTS)/6_final.odb ECO_OUT=$(LANE_FINAL)/6_1_fill.odb \
+	ECO_SDC=$(LANE_REPO)/constraints/vce_lane.sdc ECO_SPEF=$(LANE_RESULTS)/6_final.spef \
+	ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) ECO_REPORTS=$(LANE_WORK)/reports/asap7/vce_lane/eco \
+	    $(LANE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(LANE_REPO)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(LANE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
 # One step again without its inputs, e.g. vce_lane-do-4_1_cts
 vce_lane-do-%:
 	$(LANE_FLOW) do-$*
@@ -59,9 +78,10 @@ vce_lane-do-%:
 
 # The LEF, then one timing model a corner, each in a session of its own
 LANE_ABSTRACT_SOURCE ?= 6_final
+LANE_ABSTRACT_DIR     = $(if $(filter 6_%,$(LANE_ABSTRACT_SOURCE)),$(LANE_FINAL),$(LANE_RESULTS))
 LANE_VIEWS           ?= $(LANE_WORK)/views
 LANE_LIBS = $(shell $(LANE_FLOW) -s --no-print-directory print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
-LANE_VIEW = LANE_ROOT=$(LANE_REPO) LANE_RESULTS=$(LANE_RESULTS) LANE_SOURCE=$(LANE_ABSTRACT_SOURCE) LANE_VIEWS=$(LANE_VIEWS) \
+LANE_VIEW = LANE_ROOT=$(LANE_REPO) LANE_RESULTS=$(LANE_ABSTRACT_DIR) LANE_SOURCE=$(LANE_ABSTRACT_SOURCE) LANE_VIEWS=$(LANE_VIEWS) \
             LANE_SDC=$(LANE_REPO)/constraints/vce_lane.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
             openroad -no_init -exit -threads $(LANE_CORES) $(LANE_REPO)/flow/vce_lane/abstract.tcl
 

@@ -30,7 +30,7 @@ model = ["rtl/models/fakeram7_128x64.v"]
 [[macro]]
 name = "vce_lane"
 lef  = "$lane_views/vce_lane.lef"
-gds  = "build/flow/vce_lane/results/asap7/vce_lane/base/6_final.gds"
+gds  = "build/flow/vce_lane/results/asap7/vce_lane/eco/6_final.gds"
 lib  = { slow = "$lane_views/vce_lane_slow.lib", typical = "$lane_views/vce_lane_typical.lib", fast = "$lane_views/vce_lane_fast.lib" }
 
 # ---------------------------------------------------------------- crossings
@@ -60,3 +60,10 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+# ---------------------------------------------------------------- power
+# Each bank is taken at 1.5 mW, its power at full activity, on top of the
+# workload's cell power, so that the static drop covers a bank read or
+# written in every cycle.
+[power]
+macro_mw.fakeram7_128x64 = 1.5

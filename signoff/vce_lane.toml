@@ -7,11 +7,12 @@ design  = "designs/vce_lane.json"
 
 [vars]
 lane_results = "build/flow/vce_lane/results/asap7/vce_lane/base"
+lane_final   = "build/flow/vce_lane/results/asap7/vce_lane/eco"
 
 [files]
 synth = "$lane_results/1_2_yosys.v"
-odb   = "$lane_results/6_final.odb"
-gds   = "$lane_results/6_final.gds"
+odb   = "$lane_final/6_final.odb"
+gds   = "$lane_final/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -60,3 +61,10 @@ reason = "scan flops and chains are inserted after synthesis"
 what   = "constant_output"
 names  = ["rd_data[0]", "rd_data[1]", "rd_data[2]", "rd_data[22]", "rd_data[23]"]
 reason = "every term squares to 1 mod 8 and a word adds 16 of them, so the energy is a multiple of 8 below 2^22 and its zero-extended field keeps these bits at 0"
+
+# ---------------------------------------------------------------- power
+# Each bank is taken at 1.5 mW, its power at full activity, on top of the
+# workload's cell power, so that the static drop covers a bank read or
+# written in every cycle.
+[power]
+macro_mw.fakeram7_128x64 = 1.5
