@@ -9,7 +9,7 @@ SIGNOFF      := signoff
 LEVELS       := vce_lane coquimbo_vce
 export TMPDIR := /tmp
 
-.PHONY: all ci test cases bench xcheck early check-floorplan signoff pin-tables clean-signoff
+.PHONY: all ci test cases bench xcheck early check-floorplan signoff pictures pin-tables clean-signoff
 
 all: ci
 
@@ -36,7 +36,8 @@ include scripts/checks.mk
 
 # ---------------------------------------------------------------- sign-off
 # Both levels from the sources to GDS, the partition's views one corner a
-# session, a whole sign-off run at each level, then the project's own checks.
+# session, a whole sign-off run at each level, then the project's own checks,
+# the layout pictures and the pin tables.
 # Every step runs even when an earlier verdict is not PASS, and the target
 # fails at the end if any of them failed.
 signoff:
@@ -48,10 +49,21 @@ signoff:
 	for level in $(LEVELS); do \
 	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || failed=1; \
 	done; \
-	for check in check-flat-timing check-clocks check-targets check-scan check-bad-inputs; do \
+	for check in check-flat-timing check-clocks check-targets check-scan check-bad-inputs pictures pin-tables; do \
 	    $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	exit $$failed
+
+# ---------------------------------------------------------------- pictures
+# Routed layouts of both levels for runs/, reduced to 24 colours
+PICTURE = mkdir -p $(BUILD)/pictures && \
+    PICTURE_ODB=$(1) PICTURE_PNG=$(BUILD)/pictures/$(notdir $(2)) PICTURE_WIDTH=$(3) QT_QPA_PLATFORM=offscreen \
+    openroad -no_init -gui -exit scripts/layout_picture.tcl > $(BUILD)/pictures/$(notdir $(2)).log 2>&1 && \
+    convert $(BUILD)/pictures/$(notdir $(2)) -colors 24 -strip PNG8:$(2)
+
+pictures:
+	$(call PICTURE,build/flow/vce_lane/results/asap7/vce_lane/eco/6_final.odb,runs/vce_lane_routed.png,480)
+	$(call PICTURE,build/flow/coquimbo_vce/results/asap7/coquimbo_vce/base/6_final.odb,runs/coquimbo_vce_routed.png,900)
 
 # ---------------------------------------------------------------- pin tables
 # The frozen pin positions of both levels, from their final databases
