@@ -166,6 +166,12 @@ if {$sdc_mode eq "flow"} {
     set_false_path -from [get_clocks clk] -to $ring_outputs
 }
 
+# scan_en is held low in func, and in shift the ring registers run on clk,
+# so its paths to ring_clk registers exist in neither mode.
+if {$sdc_mode eq "flow"} {
+    set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
+
 # test_mode changes only between modes, never while a clock runs, so the
 # gating checks that the timer infers on the clock mux do not apply. Both
 # signoff modes hold it by case analysis instead.

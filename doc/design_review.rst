@@ -18,9 +18,8 @@ R10 come from the first review of the plan, and S1 to S3 from a second review
 of the revised plan.
 
 Each finding is listed below with its failing case, its severity, the fix or
-the reason for none, and the check that covers it. Of these checks only the
-first synthesis of the partition has run. It completes the row of R6 and gives
-the synthesized area for R2. The other checks are still to be run at T = 12.
+the reason for none, and the check that covers it. The outcome of each check
+on the routed design is given in section 2.5.
 
 +-----+------------------------------------+------------+--------------------------------------+----------------------------+
 | ID  | Failing case                       | Severity   | Fix, or reason for none              | Covered by                 |

@@ -17,7 +17,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: coquimbo_vce-synth coquimbo_vce-floorplan coquimbo_vce-place
-.PHONY: coquimbo_vce-cts coquimbo_vce-route coquimbo_vce-final coquimbo_vce-clean
+.PHONY: coquimbo_vce-cts coquimbo_vce-route coquimbo_vce-final coquimbo_vce-clean coquimbo_vce-report
 
 coquimbo_vce-synth:
 	$(TOP_ORFS) synth
@@ -39,3 +39,40 @@ coquimbo_vce-final:
 
 coquimbo_vce-clean:
 	rm -rf $(TOP_WORK)
+
+# ============================================================================
+# Stage reports
+# ============================================================================
+
+# Slack and clock arrival of one stage in one mode, each in a session of
+# its own, e.g. make coquimbo_vce-report REPORT_STAGE=5_1_grt REPORT_MODE=shift
+TOP_RESULTS       = $(TOP_WORK)/results/asap7/coquimbo_vce/base
+REPORT_STAGE     ?= 4_cts
+REPORT_MODE      ?= func
+REPORT_PARASITICS = $(if $(filter 6_final,$(REPORT_STAGE)),$(TOP_RESULTS)/6_final.spef,$(if $(filter 5%,$(REPORT_STAGE)),global_routing,placement))
+
+coquimbo_vce-report:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/coquimbo_vce/mode_report.tcl \
+		REPORT_ODB=$(TOP_RESULTS)/$(REPORT_STAGE).odb REPORT_MODE=$(REPORT_MODE) \
+		REPORT_PARASITICS=$(REPORT_PARASITICS) REPORT_GUIDES=$(TOP_RESULTS)/route.guide \
+		RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)_$(REPORT_MODE)
+
+# ============================================================================
+# ECO on the routed top
+# ============================================================================
+
+# Slew, setup and hold repair with the final report's parasitics, written as
+# the flow variant "eco", whose final report and GDS the flow then makes
+TOP_FINAL            = $(TOP_WORK)/results/asap7/coquimbo_vce/eco
+TOP_ECO_HOLD_MARGIN ?= 5
+
+.PHONY: coquimbo_vce-eco
+coquimbo_vce-eco:
+	mkdir -p $(TOP_FINAL) $(TOP_WORK)/logs/asap7/coquimbo_vce/eco $(TOP_WORK)/reports/asap7/coquimbo_vce/eco
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/5_route.sdc
+	ECO_IN=$(TOP_RESULTS)/6_final.odb ECO_OUT=$(TOP_FINAL)/6_1_fill.odb \
+	ECO_SDC=$(CURDIR)/constraints/coquimbo_vce.sdc ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_REPORTS=$(TOP_WORK)/reports/asap7/coquimbo_vce/eco \
+	    $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds

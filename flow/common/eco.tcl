@@ -22,6 +22,10 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
 
+# The port budgets take their reference register from the clock arrivals at
+# the time the SDC is read, so it is read again once the parasitics are in.
+read_sdc $::env(ECO_SDC)
+
 proc eco_report {label} {
     utl::report "eco $label: worst slack over both corners"
     report_worst_slack -max

@@ -16,7 +16,7 @@ LANE_VIEWS      ?= $(PROJECT_ROOT)/build/flow/vce_lane/views
 VCE_LANE_LEF    ?= $(LANE_VIEWS)/vce_lane.lef
 VCE_LANE_LIB_SS ?= $(LANE_VIEWS)/vce_lane_slow.lib
 VCE_LANE_LIB_FF ?= $(LANE_VIEWS)/vce_lane_fast.lib
-VCE_LANE_GDS    ?= $(PROJECT_ROOT)/build/flow/vce_lane/results/asap7/vce_lane/base/6_final.gds
+VCE_LANE_GDS    ?= $(PROJECT_ROOT)/build/flow/vce_lane/results/asap7/vce_lane/eco/6_final.gds
 SRAM_LEF         = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 SRAM_LIB         = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
@@ -80,6 +80,7 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export TNS_END_PERCENT       = 100
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 
 # The stock flow repairs setup only after the tree, so a first pass runs on
 # the placed database.
@@ -92,11 +93,21 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_detail_place.tcl
 # unsets SDC_FILE by then.
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE           = $(SDC_FILE)
+export TOP_LANE_LIB_SLOW      = $(VCE_LANE_LIB_SS)
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+# test_mode selects the ring clock ahead of the port budgets' reference
+# pins, and the stage metrics at global route then run without end.
+export SKIP_REPORT_METRICS  = 1
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
