@@ -45,6 +45,7 @@ signoff:
 	$(MAKE) vce_lane-eco LANE_CORES=$(THREADS)
 	$(MAKE) vce_lane-abstract LANE_CORES=$(THREADS)
 	$(MAKE) coquimbo_vce-final TOP_THREADS=$(THREADS)
+	$(MAKE) coquimbo_vce-eco TOP_THREADS=$(THREADS)
 	@failed=0; \
 	for level in $(LEVELS); do \
 	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || failed=1; \
@@ -63,14 +64,14 @@ PICTURE = mkdir -p $(BUILD)/pictures && \
 
 pictures:
 	$(call PICTURE,build/flow/vce_lane/results/asap7/vce_lane/eco/6_final.odb,runs/vce_lane_routed.png,480)
-	$(call PICTURE,build/flow/coquimbo_vce/results/asap7/coquimbo_vce/base/6_final.odb,runs/coquimbo_vce_routed.png,900)
+	$(call PICTURE,build/flow/coquimbo_vce/results/asap7/coquimbo_vce/eco/6_final.odb,runs/coquimbo_vce_routed.png,900)
 
 # ---------------------------------------------------------------- pin tables
 # The frozen pin positions of both levels, from their final databases
 pin-tables:
 	PIN_ODB=build/flow/vce_lane/results/asap7/vce_lane/eco/6_final.odb PIN_OUT=doc/pins_vce_lane.rst \
 	    PIN_TITLE="Coquimbo-VCE partition pins" openroad -no_init -exit scripts/pin_table.tcl
-	PIN_ODB=build/flow/coquimbo_vce/results/asap7/coquimbo_vce/base/6_final.odb PIN_OUT=doc/pins_coquimbo_vce.rst \
+	PIN_ODB=build/flow/coquimbo_vce/results/asap7/coquimbo_vce/eco/6_final.odb PIN_OUT=doc/pins_coquimbo_vce.rst \
 	    PIN_TITLE="Coquimbo-VCE block pins" openroad -no_init -exit scripts/pin_table.tcl
 
 clean-signoff:

@@ -183,3 +183,53 @@ at those registers, as sign-off counts it, the same budget contains no
 insertion. The chip integrator therefore times the lane data against the
 block's internal clock arrival, which *Coquimbo-VCE budget sheet* gives for
 each port group.
+
+2.5 Outcome of the checks
+-------------------------
+
+The checks of section 1 ran on the routed design of runs R07 (partition) and
+R08 (top), as follows.
+
++-----+----------------------------------------------------------------------+---------------+
+| ID  | Result                                                               | Run           |
++=====+======================================================================+===============+
+| R1  | Worst partition setup path u_multiples to a u_correlate row register | R07           |
+|     | at +32.1 ps (SS); 25.4% of the partition's cells are SLVT.           |               |
++-----+----------------------------------------------------------------------+---------------+
+| R2  | The routed partition holds 5,634 um2 of cells, 53.9% of its core     | R07           |
+|     | less the banks.                                                      |               |
++-----+----------------------------------------------------------------------+---------------+
+| R3  | Every bench run passes, each checking one set for each estimate.     | bench         |
++-----+----------------------------------------------------------------------+---------------+
+| R4  | The core_reset and ring runs pass.                                   | bench         |
++-----+----------------------------------------------------------------------+---------------+
+| R5  | The core_reset run passes.                                           | bench         |
++-----+----------------------------------------------------------------------+---------------+
+| R6  | The sustained run measures 22,528 cycles, as expected at T = 12;     | R07, R08      |
+|     | the locked limit of 16,384 stays open.                               |               |
++-----+----------------------------------------------------------------------+---------------+
+| R7  | The ties run passes.                                                 | bench         |
++-----+----------------------------------------------------------------------+---------------+
+| R8  | The assertion holds in every run; coverage reaches 100% of the       | R07, R08      |
+|     | divider's lines and branches.                                        |               |
++-----+----------------------------------------------------------------------+---------------+
+| R9  | The scan shift simulation flushes all 8 chains of the partition and  | R07, R08      |
+|     | of the top (``make check-scan``).                                    |               |
++-----+----------------------------------------------------------------------+---------------+
+| R10 | Partition clock-pin slew at TT is 33.8 ps and its register skew      | R07           |
+|     | 31 ps. At the top one retiming register's clock pin reads 62.5 ps,   |               |
+|     | which is open.                                                       |               |
++-----+----------------------------------------------------------------------+---------------+
+| S1  | The drop_enable run passes.                                          | bench         |
++-----+----------------------------------------------------------------------+---------------+
+| S2  | The core_reset and ring runs pass, and the crossing check passes at  | R07, R08      |
+|     | the partition.                                                       |               |
++-----+----------------------------------------------------------------------+---------------+
+| S3  | The port checks pass at SS and FF in the partition. At the top the   | R07, R08      |
+|     | lane inputs needed 2,325 hold buffers, 9.5% of the top's cell area,  |               |
+|     | over the 8% limit, which is open.                                    |               |
++-----+----------------------------------------------------------------------+---------------+
+
+The partition was grown from the plan's 24,000 cells to 39,942 synthesized
+(T = 12), on an outline of 137 x 85.05 um against the planned 138 x 86 um.
+The grown partition has not had a review of its own beyond these checks.

@@ -10,8 +10,8 @@ lane_views = "build/flow/vce_lane/views"
 
 [files]
 synth = "build/flow/coquimbo_vce/results/asap7/coquimbo_vce/base/1_2_yosys.v"
-odb   = "build/flow/coquimbo_vce/results/asap7/coquimbo_vce/base/6_final.odb"
-gds   = "build/flow/coquimbo_vce/results/asap7/coquimbo_vce/base/6_final.gds"
+odb   = "build/flow/coquimbo_vce/results/asap7/coquimbo_vce/eco/6_final.odb"
+gds   = "build/flow/coquimbo_vce/results/asap7/coquimbo_vce/eco/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -46,13 +46,20 @@ reason = "four-phase handshake between the ring node and the registers, and the 
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_node.core_write", "u_ring_node.core_address", "u_ring_node.core_write_data"]
-reason = "request fields held by the ring node while the synchronized request is high"
+from   = ["u_ring_node.core_write", "u_ring_node.core_address", "u_ring_node.held_data"]
+reason = "request fields held by the ring node while the synchronized request is high; synthesis merges the write data into the node's data holding register"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.ring_error", "u_regs.ring_read_data"]
 reason = "response fields held by the registers while the synchronized acknowledge is high"
+
+# The partition ties these readout bits to 0 (the energy is a multiple of 8),
+# so its timing view gives them no arc and they read as unclocked here.
+[[crossing]]
+scheme = "static"
+from   = ["u_lane*.rd_data[0]", "u_lane*.rd_data[1]", "u_lane*.rd_data[2]"]
+reason = "constant 0 from each partition, the low bits of the zero-extended energy field"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
