@@ -223,7 +223,7 @@ R08 (top), as follows.
 | S1  | The drop_enable run passes.                                          | bench         |
 +-----+----------------------------------------------------------------------+---------------+
 | S2  | The core_reset and ring runs pass, and the crossing check passes at  | R07, R08      |
-|     | the partition.                                                       |               |
+|     | both levels.                                                         |               |
 +-----+----------------------------------------------------------------------+---------------+
 | S3  | The port checks pass at SS and FF in the partition. At the top the   | R07, R08      |
 |     | lane inputs needed 2,325 hold buffers, 9.5% of the top's cell area,  |               |

@@ -37,6 +37,12 @@ count is given.
 | R06 | ``vce_lane`` | global route       | +51.7     | n/a      | +10.0   | 0        | n/a    | 5,652 cells,     |
 |     | T = 12       |                    |           |          |         |          |        | 722 SRAM         |
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R07 | ``vce_lane`` | ECO on the routed  | +32.1     | 0        | +9.8    | 0        | 0      | 5,634 cells,     |
+|     | T = 12       | database, sign-off |           |          |         |          |        | 722 SRAM         |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R08 | top          | ECO on the routed  | -3.6      | -0.019   | met     | 0        | 437    | 2,491 cells,     |
+|     |              | database, sign-off |           |          |         |          |        | 2 x 361 SRAM     |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
 
 2. Records
 ==========
@@ -45,3 +51,5 @@ count is given.
 * R02: ``runs/r02_lane_accumulator_load.rst``
 * R04 and R05: ``runs/r05_top_placement.rst``
 * R06: ``runs/r06_lane_global_route.rst``
+* R07: ``runs/r07_lane_signoff.rst``
+* R08: ``runs/r08_top_signoff.rst``
