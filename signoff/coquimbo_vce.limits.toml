@@ -80,7 +80,14 @@ driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5.0
 
 # ---------------------------------------------------------------- throughput
-# One 128-term estimate every 2,048 cycles per term group, 8 groups at 16 terms per pass
+# One 128-term estimate every 2,048 cycles per term group: 11 groups at 12 terms per pass
 [[goal]]
 figure = "bench_estimate_cycles"
-max    = 16384
+max    = 22528
+
+# ---------------------------------------------------------------- outline
+# Frozen outline of 632 x 105.05 um, from the partition outline at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 66391
+max    = 66392

@@ -27,3 +27,10 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# ---------------------------------------------------------------- outline
+# Frozen outline of 137 x 85.05 um, at 53% utilization of the core less the banks
+[[goal]]
+figure = "die_area_um2"
+min    = 11651
+max    = 11652
