@@ -33,6 +33,7 @@ ci test:
 -include flow/vce_lane.mk
 -include flow/coquimbo_vce.mk
 include scripts/checks.mk
+include scripts/grid.mk
 
 # ---------------------------------------------------------------- sign-off
 # Both levels from the sources to GDS, the partition's views one corner a
