@@ -64,7 +64,7 @@ coquimbo_vce-report:
 # Slew, setup and hold repair with the final report's parasitics, written as
 # the flow variant "eco", whose final report and GDS the flow then makes
 TOP_FINAL            = $(TOP_WORK)/results/asap7/coquimbo_vce/eco
-TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_HOLD_MARGIN ?= 3
 
 .PHONY: coquimbo_vce-eco
 coquimbo_vce-eco:

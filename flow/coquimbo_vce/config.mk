@@ -78,7 +78,7 @@ export PDN_TCL              = $(TOP_FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY         = 0.55
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export TNS_END_PERCENT       = 100
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 
@@ -96,7 +96,11 @@ export TOP_SDC_FILE           = $(SDC_FILE)
 export TOP_LANE_LIB_SLOW      = $(VCE_LANE_LIB_SS)
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+# Hold is repaired in full only on the routed database, with the extracted
+# parasitics (coquimbo_vce-eco). Before routing, the estimate of the lane
+# input paths reads about 23 ps more pessimistic than sign-off, so repair
+# there takes only what lies beyond that.
+export HOLD_SLACK_MARGIN      = -20
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------------

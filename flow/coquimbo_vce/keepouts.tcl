@@ -1,5 +1,5 @@
 # ============================================================================
-# keepouts.tcl : keep-outs around the macros and channel fences
+# keepouts.tcl : keep-outs around the macros
 # ============================================================================
 
 # Sourced after macro placement, whose area check counts blockages and
@@ -31,34 +31,4 @@ foreach inst [$block getInsts] {
             [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
     }
     utl::report "keep-outs over [$inst getName]"
-}
-
-# ----------------------------------------------------------------------------
-# Channel fences
-# ----------------------------------------------------------------------------
-# The retiming registers of lane L stand in the north channel above u_laneL
-# and its stream queue in the south channel below it, next to their pins.
-# Cells of other units may still use the channels.
-set die [$block getDieArea]
-set reach [expr {round(2.0 * $dbu)}]
-foreach lane {0 1 2 3} {
-    set box [[$block findInst u_lane$lane] getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set fences [list \
-        u_rx_retime$lane [list $x0 [expr {[$box yMax] + $row_halo_y}] $x1 [$die yMax]] \
-        u_stream$lane    [list $x0 [$die yMin] $x1 [expr {[$box yMin] - $row_halo_y}]]]
-    foreach {unit area} $fences {
-        set region [odb::dbRegion_create $block $unit]
-        $region setRegionType INCLUSIVE
-        odb::dbBox_create $region {*}$area
-        set members 0
-        foreach inst [$block getInsts] {
-            if {[string match "$unit.*" [$inst getName]]} {
-                $region addInst $inst
-                incr members
-            }
-        }
-        utl::report "fence $unit: $members cells"
-    }
 }

@@ -10,7 +10,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 
 set ::env(SIGNOFF_MODE) $::env(REPORT_MODE)
 set ::clock_tree_built 1

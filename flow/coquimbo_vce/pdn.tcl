@@ -14,18 +14,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Cell rails and block mesh
 # ----------------------------------------------------------------------------
 # M5 straps feed the channel and top-core rows and stop at the partitions,
-# whose own M5 straps are their supply pins. Sparse M6 and M7 straps cross
-# the partitions and reach the M8 and M9 mesh, and the M9 straps are the
-# block supply pins.
+# whose own M5 straps are their supply pins. M6 and M7 straps cross the
+# partitions and reach the M8 and M9 mesh, and the M9 straps are the block
+# supply pins. The pitches follow the drop budget of the specification
+# (section 8.6): M7 every 10.8 um and M8 every 7.2 um keep each strap's span
+# short, and M8 and M9 carry no signals.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.000
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.288 -pitch 21.6 -offset 3.000
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.600 -pitch 28.8 -offset 6.000
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 1.600 -pitch 28.8 -offset 6.000
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 3.000
+add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.600 -pitch 7.2  -offset 2.000
+add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 1.600 -pitch 14.4 -offset 6.000
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -47,6 +49,8 @@ add_pdn_connect -grid lane -layers {M5 M6}
 # ----------------------------------------------------------------------------
 # Coefficient banks
 # ----------------------------------------------------------------------------
+# The 0.120 um M5 straps land on the banks' M4 pins with one row of two
+# cuts, whose 0.024 um landing is legal.
 define_pdn_grid -name bank -macro -cells fakeram7_128x64 -voltage_domains CORE \
     -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
 add_pdn_connect -grid bank -layers {M4 M5}

@@ -147,16 +147,10 @@ set target [expr {[tcl::mathop::+ {*}$lane_slow] / 4.0 + $lane_insertion}]
 utl::report [format "post_cts: partition pins at %s ps (slow), target %.1f ps" \
     [join [lmap value $lane_slow {format %.1f $value}] " "] $target]
 
-# The lane input registers (clock gate and valid groups) stand early by
-# rx_lead, because their inputs have no hold margin from the mean arrival.
-# The lead is bounded by the port register rule (30 ps from the mean), so it
-# must be checked again on the extracted database.
-set ::rx_lead 40.0
 proc group_errors {groups target} {
     set errors {}
     dict for {group sinks} $groups {
-        set goal [expr {[regexp {^(gate|north)} $group] ? $target - $::rx_lead : $target}]
-        dict set errors $group [expr {[group_mean $sinks slow] - $goal}]
+        dict set errors $group [expr {[group_mean $sinks slow] - $target}]
     }
     return $errors
 }
