@@ -128,13 +128,56 @@ on the routed design is given in section 2.5.
 |     | later than the rest, and a         |            | always sees it (*Coquimbo-VCE ports  |                            |
 |     | response can be lost.              |            | and registers*, section 7).          |                            |
 +-----+------------------------------------+------------+--------------------------------------+----------------------------+
-| S3  | With port budgets taken from the   | none, does | None needed. The port budgets count  | The port timing checks of  |
-|     | clock pin, 400 ps of clock         | not hold   | from the mean clock arrival at the   | sign-off at SS and FF,     |
-|     | insertion breaks hold on all 1,036 |            | port registers, as the sign-off      | with figures from the      |
-|     | lane inputs.                       |            | limits count them and as the SDC     | first timed layout.        |
-|     |                                    |            | sets them with ``at_mean_arrival``,  |                            |
-|     |                                    |            | so the insertion is not part of the  |                            |
-|     |                                    |            | port hold or setup checks.           |                            |
+| S3  | With port budgets taken from the   | minor,     | The port budgets count from the mean | The port timing checks of  |
+|     | clock pin, 400 ps of clock         | holds in a | clock arrival at the port registers  | sign-off at SS and FF, the |
+|     | insertion breaks hold on all 1,036 | smaller    | (``at_mean_arrival``), so the        | hold path of section 2.4,  |
+|     | lane inputs.                       | form       | insertion itself is not in the port  | and the hold-buffer share  |
+|     |                                    |            | checks. The 5% OCV on the clock path |                            |
+|     |                                    |            | of the reference register and of the |                            |
+|     |                                    |            | lane input register still is, which  |                            |
+|     |                                    |            | costs about 40 to 50 ps of hold on   |                            |
+|     |                                    |            | each lane input at SS with the       |                            |
+|     |                                    |            | tree's 400 ps. Hold buffers fix it,  |                            |
+|     |                                    |            | repaired on the routed database.     |                            |
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
+
+Findings G1 to G5 come from a review of the grown outline and of the routed
+runs R07 and R08.
+
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
+| ID  | Failing case                       | Severity   | Fix, or reason for none              | Covered by                 |
++=====+====================================+============+======================================+============================+
+| G1  | Skew without OCV: 1.05 x 396.0 -   | major      | The clock report gives the skew over | ``make check-clocks`` at   |
+|     | 0.95 x 295.1 = 135.5 ps between    |            | both levels under 5% OCV, the latest | SS and FF                  |
+|     | the earliest ``u_rx_retime1``      |            | late arrival less the earliest early |                            |
+|     | register and the                   |            | arrival with common-path credit,     |                            |
+|     | ``u_coef_bank.u_bank0`` clock pin, |            | beside the nominal figure, and the   |                            |
+|     | about 129 ps after common-path     |            | clock budget carries the OCV spread  |                            |
+|     | credit, against 100 ps.            |            | (specification, section 7.2).        |                            |
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
+| G2  | The planned 25 ps cut of the lane  | major      | The lane input registers get no      | Hold-buffer share of       |
+|     | input lead moves the reference     |            | clock lead. Hold on the lane inputs  | ``make check-targets``,    |
+|     | register by only about 8.5 ps, so  |            | is repaired on the routed database   | the hold path of section   |
+|     | each of the 1,036 lane input hold  |            | with the extracted parasitics, and   | 2.4                        |
+|     | checks loses about 16 ps and the   |            | the margin before routing is set to  |                            |
+|     | hold-buffer share rises.           |            | the estimate's measured pessimism.   |                            |
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
+| G3  | The top run and flat timing take   | major      | Flat timing takes the reference of   | ``make check-flat-timing`` |
+|     | the mean over different register   |            | the top run, the mean over the top's | and the budget sheet       |
+|     | sets (21.3 ps apart), and the      |            | own registers, and prints it for     |                            |
+|     | budget sheet hands integration a   |            | each corner; the budget sheet gives  |                            |
+|     | third figure, 400 ps.              |            | the same figures.                    |                            |
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
+| G4  | The clock-pin slew of 62.5 ps is   | minor      | Leaf clusters of 16 sinks within     | Clock slew of sign-off's   |
+|     | set by the leaf buffer and its     |            | 30 um in place of 20 within 40 um.   | timing check at TT         |
+|     | net, which the planned change to   |            |                                      |                            |
+|     | the delay chain does not touch.    |            |                                      |                            |
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
+| G5  | The outline was derived against    | minor      | The derivation in the specification, | ``make check-targets``     |
+|     | the die: the core less the banks   |            | section 8.5, counts the core, and    | (partition utilization)    |
+|     | is 10,454.7 um2, and 53.9% leaves  |            | gives the headroom.                  |                            |
+|     | about 115 um2 before the           |            |                                      |                            |
+|     | utilization tolerance.             |            |                                      |                            |
 +-----+------------------------------------+------------+--------------------------------------+----------------------------+
 
 2. Notes

@@ -673,9 +673,10 @@ north edge.
 The partitions route on M1 to M5 and take power on M5 straps. The top routes
 signals on M2 to M7, and over the partitions only on M6 and M7. Its buffers
 and registers are placed only in the channels and the top core. The top grid
-runs sparse M6 and M7 straps down to the M5 pins of the partitions and an M8
-and M9 mesh above them, whose M9 straps are the block supply pins. The split
-of the drop limit between the two levels is given in section 8.6.
+runs M6 and M7 straps down to the M5 pins of the partitions and an M8 and M9
+mesh above them, whose M9 straps are the block supply pins. The split of the
+drop limit between the two levels and the pitch of each layer are derived in
+section 8.6.
 
 6.4 RTL freeze
 --------------
@@ -962,6 +963,16 @@ w = 1.5 h + 9 = 136.6 um rounds up to 137 um. That placement held 5,289 um2
 of cells, 50.6% of the core less the banks, which leaves room for the clock
 tree and repair of the later stages.
 
+The steps above compare the cells' need with the die, but utilization counts
+the core, which lies 1.08 um inside the die on every side. The core of the
+137 x 85.05 um outline is 134.84 x 82.89 = 11,176.9 um2, or 10,454.7 um2
+less the banks. The routed partition of run R07 holds 5,634 um2 of cells,
+53.9% of that, and the tolerance of 2 points around 53% leaves about 115 um2
+(2%) of cell growth before 55%. The planned 5,855 um2 would have read 56.0%
+on this core, so the outline holds only because the routed partition came
+out 221 um2 under the plan. An ECO that adds more than about 115 um2 of
+cells to the partition would need a larger outline.
+
 The sign-off command's ``utilisation_pct`` counts the cells, the taps and the
 SRAMs over the whole core. The planned partition then reads (5,855 + 722) /
 11,868 = 55.4%, and slightly more with the taps. The two figures describe the
@@ -1034,3 +1045,59 @@ The kit's SRAM view is a generated abstract, not a characterised memory, so
 each SRAM is taken as 1.5 mW at full activity. This is an estimate. At 0.70 V
 it is 2.1 mA for each SRAM, 3.0 mW for the two banks of a partition and 15 mW
 for the 10 SRAMs of the block.
+
+Each partition draws 42.6 mW at TT on the sustained workload (run R07), or
+I = 60.9 mA at 0.70 V, spread over its 137 x 85.05 um outline, which is a
+current density of J = 5.22 uA/um2 on each rail. The top's own logic and its
+two banks add about 18 mW in the top core and the channels. The top grid must
+carry the partitions' current from the M9 pins down to their M5 pins within
+14 mV.
+
+A strap of resistance r per um that collects a uniform current of i per um
+and is fed at points a span L apart drops i r L^2 / 8 at the middle of the
+span. Each layer collects the current of the band between its own straps of
+one rail and is fed by the layer above, so its span is the pitch of the
+layer above. The kit's sheet resistances are 0.38 ohm per square on M6 and
+0.40 on M7 to M9, and a cut has 11.8 ohm on V5, 8.2 on V6 and V7 and 6.3 on
+V8. The following table gives the drop of each layer over a partition, for
+the grid of run R08 and for the grid derived here. Both rails share each
+pitch, so every figure is for one rail.
+
++-------+---------------------------+---------------+-----------------------------+---------------+
+| Layer | R08: width, pitch (um)    | R08 drop (mV) | Derived: width, pitch (um)  | Derived drop  |
+|       |                           |               |                             | (mV)          |
++=======+===========================+===============+=============================+===============+
+| M6    | 0.288, 10.8               | 4.3           | 0.288, 10.8                 | 1.1           |
++-------+---------------------------+---------------+-----------------------------+---------------+
+| M7    | 0.544, 21.6               | 8.6           | 0.544, 10.8                 | 0.3           |
++-------+---------------------------+---------------+-----------------------------+---------------+
+| M8    | 1.6, 28.8                 | 3.9           | 1.6, 7.2                    | 0.2           |
++-------+---------------------------+---------------+-----------------------------+---------------+
+| M9    | 1.6, 28.8 (supply pins)   | 0             | 1.6, 14.4 (supply pins)     | 0             |
++-------+---------------------------+---------------+-----------------------------+---------------+
+| vias  | V5 to V8                  | about 2       | V5 to V8                    | about 1.6     |
++-------+---------------------------+---------------+-----------------------------+---------------+
+| sum   |                           | about 19      |                             | about 3.2     |
++-------+---------------------------+---------------+-----------------------------+---------------+
+
+In the R08 grid the M7 straps ran 28.8 um between M8 straps and the M6
+straps 21.6 um between M7 straps, and these two spans set most of the drop.
+Sign-off read 26.3 mV (3.75%) on that grid, 1.35 times the sum above, since
+the sum leaves out the spread of current along the partition's own pins and
+the top's own cells. At the same ratio the derived grid should read about
+4.3 mV, or 0.6%, well inside the top's 2%.
+
+The via figures count the crossings of each rail over a partition: 400 V5
+crossings onto the partition's M5 pins (0.15 mA each, four cuts of 0.024 x
+0.288 um), about 100 V6, 150 V7 and 110 V8 crossings.
+
+The straps cost routing tracks only on M6 and M7, because the top routes no
+signal above M7. Over a partition an M6 pair of the derived grid takes
+0.672 um of every 10.8 um, 12 of 169 tracks at the 0.064 um pitch, and an M7
+pair 1.376 um, 22 of 169 tracks. That leaves 1,240 M6 tracks across the
+85 um height of a partition and 1,850 M7 tracks across its width. The
+placement of run R08 had 37 to 52 top nets whose pins lie on both sides of a
+partition, and the stream queue of lane 0, fenced under its partition, adds
+the 70 nets of its bank port over u_lane1, so the top needs at most a few
+hundred tracks on M6 over any partition.
+
