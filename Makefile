@@ -34,6 +34,7 @@ ci test:
 -include flow/coquimbo_vce.mk
 include scripts/checks.mk
 include scripts/grid.mk
+include proofs/proofs.mk
 
 # ---------------------------------------------------------------- sign-off
 # Both levels from the sources to GDS, the partition's views one corner a

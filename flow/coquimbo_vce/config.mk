@@ -81,6 +81,9 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M6
 export TNS_END_PERCENT       = 100
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
+# The placement stage clears the floorplan's variables, so the fences
+# take the row halo under a name of their own.
+export TOP_FENCE_HALO_Y      = $(MACRO_ROWS_HALO_Y)
 
 # The stock flow repairs setup only after the tree, so a first pass runs on
 # the placed database.

@@ -5,7 +5,7 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
-set row_halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set row_halo_y [expr {round($::env(TOP_FENCE_HALO_Y) * $dbu)}]
 set reach      [expr {round(2.0 * $dbu)}]
 
 # ----------------------------------------------------------------------------

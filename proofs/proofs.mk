@@ -1,0 +1,69 @@
+# ============================================================================
+# proofs.mk : formal proofs of the stream queue and dwell control
+# ============================================================================
+
+PROOF_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+PROOF_WORK  ?= $(PROOF_ROOT)/build/proofs
+PROOF_CASES := $(PROOF_ROOT)/tests/cases
+PROOF_BAD   := $(PROOF_WORK)/bad
+
+# sby takes the paths of its [files] from the folder that it runs in:
+# $(1) folder, $(2) run folder, $(3) sby file, $(4) task
+PROOF_RUN = cd $(1) && sby -j 1 -f -d $(2) $(3) $(4) > $(2).log 2>&1
+
+# $(1) folder of the RTL, $(2) build folder, $(3) log
+PROOF_IDLE_SIM = verilator --binary --timing --assert -j 1 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module vce_lane_idle_sim -Mdir $(2) $(1)/vce_lane_control.v \
+    $(PROOF_ROOT)/proofs/vce_lane_idle.sv $(PROOF_CASES)/vce_lane_idle_sim.sv > $(3).build 2>&1 && \
+    $(2)/Vvce_lane_idle_sim > $(3) 2>&1
+
+# A bad case passes when its check fails with the expected line
+PROOF_MUST_FAIL = if $(1); then echo "FAIL  $(2): the check passed"; exit 1; fi; \
+    grep -q -- '$(3)' $(4) || { echo "FAIL  $(2): no '$(3)' in $(4)"; exit 1; }; \
+    echo "PASS  $(2): failed as it must"
+
+.PHONY: check-proofs check-proofs-bad
+
+# ============================================================================
+# Proofs
+# ============================================================================
+
+check-proofs:
+	@mkdir -p $(PROOF_WORK)
+	@failed=0; \
+	for task in prove cover; do \
+	    if $(call PROOF_RUN,$(PROOF_ROOT)/proofs,$(PROOF_WORK)/stream_$${task},vce_stream_credit.sby,$${task}); then \
+	        echo "PASS  stream queue under the credit rule ($${task})"; \
+	    else \
+	        echo "FAIL  stream queue under the credit rule ($${task}), see $(PROOF_WORK)/stream_$${task}.log"; failed=1; \
+	    fi; \
+	done; \
+	if $(call PROOF_RUN,$(PROOF_ROOT)/proofs,$(PROOF_WORK)/idle,vce_lane_idle.sby,); then \
+	    echo "PASS  idle column clock enables"; \
+	else \
+	    echo "FAIL  idle column clock enables, see $(PROOF_WORK)/idle.log"; failed=1; \
+	fi; \
+	grep -h 'DONE' $(PROOF_WORK)/stream_prove.log $(PROOF_WORK)/stream_cover.log $(PROOF_WORK)/idle.log | sed 's/^/      /'; \
+	exit $$failed
+
+# ============================================================================
+# Bad inputs: each proof must fail on its own
+# ============================================================================
+
+check-proofs-bad:
+	@rm -rf $(PROOF_BAD)
+	@mkdir -p $(PROOF_BAD)/rtl $(PROOF_BAD)/proofs $(PROOF_BAD)/idle_rtl
+	@$(call PROOF_MUST_FAIL,$(call PROOF_RUN,$(PROOF_ROOT)/proofs,$(PROOF_BAD)/stream_no_credit_rule,vce_stream_credit.sby,no_credit_rule),stream queue without the credit rule,failed assertion,$(PROOF_BAD)/stream_no_credit_rule.log)
+	@sed -f $(PROOF_CASES)/bad_lane_control_enable.sed $(PROOF_ROOT)/rtl/vce_lane_control.v > $(PROOF_BAD)/rtl/vce_lane_control.v
+	@cp $(PROOF_ROOT)/proofs/vce_lane_idle.sby $(PROOF_ROOT)/proofs/vce_lane_idle.sv $(PROOF_BAD)/proofs/
+	@$(call PROOF_MUST_FAIL,$(call PROOF_RUN,$(PROOF_BAD)/proofs,$(PROOF_BAD)/idle_enable,vce_lane_idle.sby,),idle proof on full columns live while disabled,failed assertion,$(PROOF_BAD)/idle_enable.log)
+	@# Column 9 clocked in the last group first shows at valid word 20,489,
+	@# beyond the depth that bounded checking reaches, so that bad case runs
+	@# the same properties in simulation, next to a run of the RTL.
+	@if $(call PROOF_IDLE_SIM,$(PROOF_ROOT)/rtl,$(PROOF_BAD)/sim_rtl,$(PROOF_BAD)/sim_rtl.log); then \
+	    echo "PASS  idle properties in simulation of the RTL"; \
+	else \
+	    echo "FAIL  idle properties in simulation of the RTL, see $(PROOF_BAD)/sim_rtl.log"; exit 1; \
+	fi
+	@sed -f $(PROOF_CASES)/bad_lane_control_idle.sed $(PROOF_ROOT)/rtl/vce_lane_control.v > $(PROOF_BAD)/idle_rtl/vce_lane_control.v
+	@$(call PROOF_MUST_FAIL,$(call PROOF_IDLE_SIM,$(PROOF_BAD)/idle_rtl,$(PROOF_BAD)/sim_idle,$(PROOF_BAD)/sim_idle.log),idle properties in simulation with column 9 clocked in the last group,Assertion failed,$(PROOF_BAD)/sim_idle.log)
