@@ -16,12 +16,20 @@ CHECK_LANE_NETLIST ?= $(CHECK_LANE_OUT)/layout/final.v
 CHECK_CASES      := $(CHECK_ROOT)/tests/cases
 
 # One flat session: $(1) mode, $(2) corner, $(3) script, $(4) log, then
-# extra variables for a bad case
-CHECK_FLAT = cd $(CHECK_ROOT) && \
+# extra variables for a bad case and a time limit in seconds. A session that
+# is still running at the limit is stopped and fails with a MISS line.
+CHECK_TIMEOUT    ?= 1800
+CHECK_FLAT = ( cd $(CHECK_ROOT) && \
     FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
     FLAT_TOP_SPEF=$(CHECK_TOP_OUT)/parasitics/$(2).spef FLAT_LANE_SPEF=$(CHECK_LANE_OUT)/parasitics/$(2).spef \
     FLAT_CORNER=$(2) SIGNOFF_MODE=$(1) FLAT_REPORTS=$(CHECK_WORK)/flat/reports $(5) \
-    sta -no_init -exit -threads $(CHECK_THREADS) scripts/$(3) > $(4) 2>&1
+    timeout --kill-after=60 $(or $(6),$(CHECK_TIMEOUT)) \
+    sta -no_init -exit -threads $(CHECK_THREADS) scripts/$(3) > $(4) 2>&1; \
+    status=$$?; \
+    if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
+        echo "MISS time-out: no result after $(or $(6),$(CHECK_TIMEOUT)) s" >> $(4); \
+    fi; \
+    exit $$status )
 
 CHECK_TARGETS = cd $(CHECK_ROOT) && TARGETS_ODB=$(1) openroad -no_init -exit -threads 1 scripts/targets.tcl > $(2) 2>&1
 
@@ -41,12 +49,14 @@ check-flat-timing:
 	@failed=0; \
 	for mode in func shift; do for corner in SS FF; do \
 	    log=$(CHECK_WORK)/flat/$${mode}_$${corner}.log; \
-	    if $(call CHECK_FLAT,$${mode},$${corner},flat_timing.tcl,$${log}); then \
-	        echo "PASS  flat timing $${mode} $${corner}"; \
+	    start=$$(date +%s); \
+	    if $(call CHECK_FLAT,$${mode},$${corner},flat_timing.tcl,$${log}) && \
+	            grep -q '^flat_timing: 0 miss(es)' $${log}; then \
+	        echo "PASS  flat timing $${mode} $${corner} ($$(( $$(date +%s) - start )) s)"; \
 	    else \
-	        echo "FAIL  flat timing $${mode} $${corner}, see $${log}"; failed=1; \
+	        echo "FAIL  flat timing $${mode} $${corner} ($$(( $$(date +%s) - start )) s), see $${log}"; failed=1; \
 	    fi; \
-	    grep -E '^(MISS|mode|func|shift) ' $${log} | sed 's/^/      /'; \
+	    grep -E '^(MISS|mode|func|shift|reference|flat mean) ' $${log} | sed 's/^/      /'; \
 	done; done; \
 	exit $$failed
 
@@ -59,13 +69,15 @@ check-clocks:
 	@failed=0; \
 	for corner in SS FF; do \
 	    log=$(CHECK_WORK)/flat/clocks_$${corner}.log; \
-	    if $(call CHECK_FLAT,func,$${corner},clock_report.tcl,$${log}); then \
-	        echo "PASS  clocks $${corner}"; \
+	    start=$$(date +%s); \
+	    if $(call CHECK_FLAT,func,$${corner},clock_report.tcl,$${log}) && \
+	            grep -q '^clock_report: 0 miss(es)' $${log}; then \
+	        echo "PASS  clocks $${corner} ($$(( $$(date +%s) - start )) s)"; \
 	    else \
-	        echo "FAIL  clocks $${corner}, see $${log}"; failed=1; \
+	        echo "FAIL  clocks $${corner} ($$(( $$(date +%s) - start )) s), see $${log}"; failed=1; \
 	    fi; \
 	    sed -n '/^group /,/^block /p' $${log} | sed 's/^/      /'; \
-	    grep -E '^(MISS|ok) ' $${log} | sed 's/^/      /'; \
+	    grep -E '^(MISS|ok  |note nominal) ' $${log} | sed 's/^/      /'; \
 	done; \
 	exit $$failed
 
@@ -122,13 +134,19 @@ check-bad-inputs:
 	@rm -rf $(CHECK_BAD)
 	@mkdir -p $(CHECK_BAD)
 	@$(call CHECK_MUST_FAIL,$(call CHECK_FLAT,func,SS,flat_timing.tcl,$(CHECK_BAD)/flat_missing.log,\
-	    FLAT_LANE_SPEF=$(CHECK_BAD)/no_such.spef),flat timing without a lane SPEF,MISS inputs: FLAT_LANE_SPEF,$(CHECK_BAD)/flat_missing.log)
+	    FLAT_REPORTS=$(CHECK_BAD)/reports FLAT_LANE_SPEF=$(CHECK_BAD)/no_such.spef),flat timing without a lane SPEF,MISS inputs: FLAT_LANE_SPEF,$(CHECK_BAD)/flat_missing.log)
+	@$(call CHECK_MUST_FAIL,$(call CHECK_FLAT,func,SS,flat_timing.tcl,$(CHECK_BAD)/flat_timeout.log,\
+	    FLAT_REPORTS=$(CHECK_BAD)/reports,30),flat timing stopped at its time limit,MISS time-out,$(CHECK_BAD)/flat_timeout.log)
 	@$(call CHECK_MUST_FAIL,$(call CHECK_FLAT,func,SS,flat_timing.tcl,$(CHECK_BAD)/flat_spef.log,\
-	    FLAT_LANE_SPEF=$(CHECK_CASES)/bad_flat_timing_empty.spef),flat timing on an empty lane SPEF,MISS annotation,$(CHECK_BAD)/flat_spef.log)
+	    FLAT_REPORTS=$(CHECK_BAD)/reports FLAT_LANE_SPEF=$(CHECK_CASES)/bad_flat_timing_empty.spef),flat timing on an empty lane SPEF,MISS annotation,$(CHECK_BAD)/flat_spef.log)
+	@$(call CHECK_MUST_FAIL,$(call CHECK_FLAT,func,SS,flat_timing.tcl,$(CHECK_BAD)/flat_reference.log,\
+	    FLAT_REPORTS=$(CHECK_BAD)/reports FLAT_SDC=$(CHECK_CASES)/bad_flat_timing_virtual_clock.sdc),flat timing with a budget on a virtual clock,MISS reference: port delays on,$(CHECK_BAD)/flat_reference.log)
 	@$(call CHECK_MUST_FAIL,$(call CHECK_FLAT,shift,SS,flat_timing.tcl,$(CHECK_BAD)/flat_setup.log,\
-	    FLAT_SDC=$(CHECK_CASES)/bad_flat_timing_uncertainty.sdc),flat timing with no setup margin,MISS setup: shift SS,$(CHECK_BAD)/flat_setup.log)
+	    FLAT_REPORTS=$(CHECK_BAD)/reports FLAT_SDC=$(CHECK_CASES)/bad_flat_timing_uncertainty.sdc),flat timing with no setup margin,MISS setup: shift SS,$(CHECK_BAD)/flat_setup.log)
 	@$(call CHECK_MUST_FAIL,$(call CHECK_FLAT,func,SS,clock_report.tcl,$(CHECK_BAD)/clocks_slow.log,\
-	    FLAT_SDC=$(CHECK_CASES)/bad_clock_report_slow_tree.sdc),clock report on a slow tree,MISS insertion,$(CHECK_BAD)/clocks_slow.log)
+	    FLAT_REPORTS=$(CHECK_BAD)/reports FLAT_SDC=$(CHECK_CASES)/bad_clock_report_slow_tree.sdc),clock report on a slow tree,MISS insertion,$(CHECK_BAD)/clocks_slow.log)
+	@$(call CHECK_MUST_FAIL,$(call CHECK_FLAT,func,FF,clock_report.tcl,$(CHECK_BAD)/clocks_ocv.log,\
+	    FLAT_REPORTS=$(CHECK_BAD)/reports FLAT_SDC=$(CHECK_CASES)/bad_clock_report_ocv_derate.sdc),clock report with 50% clock OCV at FF,MISS skew: [2-9][0-9][0-9]\.[0-9] ps under OCV,$(CHECK_BAD)/clocks_ocv.log)
 	@$(call CHECK_MUST_FAIL,$(call CHECK_TARGETS,$(CHECK_BAD)/no_such.odb,$(CHECK_BAD)/targets_missing.log),targets without a database,MISS inputs: cannot read database,$(CHECK_BAD)/targets_missing.log)
 	@cd $(CHECK_ROOT) && CASE_ODB=$(CHECK_TOP_ODB) CASE_OUT=$(CHECK_BAD)/wide_channel.odb \
 	    openroad -no_init -exit $(CHECK_CASES)/bad_targets_wide_channel.tcl > $(CHECK_BAD)/wide_channel_make.log 2>&1

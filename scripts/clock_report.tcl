@@ -3,10 +3,7 @@
 # ============================================================================
 
 # Run with sta from the project root, one corner a session, with the inputs
-# of flat_timing.tcl (FLAT_TOP_NETLIST, FLAT_LANE_NETLIST, FLAT_TOP_SPEF,
-# FLAT_LANE_SPEF, FLAT_CORNER). The mode is func unless SIGNOFF_MODE names
-# another. A miss or an input that can't be read ends the run with exit
-# status 1.
+# of flat_timing.tcl. The mode is func unless SIGNOFF_MODE names another.
 
 set insertion_limit 595.0
 set skew_limit      100.0
@@ -25,28 +22,34 @@ source [file join [file dirname [info script]] flat_timing.tcl]
 # Arrivals
 # ============================================================================
 
-# Early and late arrival in ps of the clock's rising edge at a pin, taken
-# from the timer's own paths so that an inverted branch is never mistaken
-# for a late one. Empty where the rising edge does not arrive.
-proc rise_arrivals {pin} {
+# Early and late arrival in ps of the clock's rising edge at a pin, each with
+# the pins of its path from the clock port, taken from the timer's own paths
+# so that an inverted branch is never mistaken for a late one. OpenSTA lists
+# a path's pins from its end. Empty where the rising edge does not arrive.
+proc clock_paths {pin {transition rise}} {
     set found {}
     set vertex [lindex [$pin vertices] 0]
     foreach side {min max} {
-        set paths [$vertex path_iterator rise $side]
+        set paths [$vertex path_iterator $transition $side]
         while {[$paths has_next]} {
             set path [$paths next]
             if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} continue
             if {$clock ne $::clock_name || $mark ne "^"} continue
             set time [sta::time_sta_ui [$path arrival]]
             if {[dict exists $found $side]} {
-                set time [tcl::mathfunc::$side $time [dict get $found $side]]
+                set known [lindex [dict get $found $side] 0]
+                if {$side eq "max" ? $time <= $known : $time >= $known} continue
             }
-            dict set found $side $time
+            set pins [$path pins]
+            if {[get_full_name [lindex $pins end]] eq $::clock_name} {
+                set pins [lreverse $pins]
+            }
+            dict set found $side [list $time $pins]
         }
         $paths finish
     }
     if {[dict size $found] != 2} { return {} }
-    return [list [dict get $found min] [dict get $found max]]
+    return [list {*}[dict get $found min] {*}[dict get $found max]]
 }
 
 set clock [get_clocks -quiet $clock_name]
@@ -78,6 +81,7 @@ foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
 
 set sinks {}
 set unclocked {}
+set rerouted {}
 set sink_pins [all_registers -edge_triggered -clock_pins]
 foreach sram [get_cells -hierarchical -filter "ref_name==$sram_cell"] {
     lappend sink_pins [get_pins -of_objects $sram -filter "name==clk"]
@@ -85,16 +89,19 @@ foreach sram [get_cells -hierarchical -filter "ref_name==$sram_cell"] {
 foreach pin [lsort -unique $sink_pins] {
     set name [get_full_name $pin]
     if {[dict exists $ring_pins $name]} continue
-    set arrivals [expr {[dict exists $clocked $name] ? [rise_arrivals $pin] : {}}]
+    set arrivals [expr {[dict exists $clocked $name] ? [clock_paths $pin] : {}}]
     if {$arrivals eq ""} {
         lappend unclocked $name
         continue
     }
-    lassign $arrivals early late
+    lassign $arrivals early early_path late late_path
+    if {$early_path ne $late_path || [get_full_name [lindex $late_path 0]] ne $clock_name} {
+        lappend rerouted $name
+    }
     set group top
     regexp {^(u_lane\d)/} $name -> group
     set sram [expr {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_cell}]
-    lappend sinks [list $name $group $sram $early $late]
+    lappend sinks [list $name $group $sram $early $late $late_path]
 }
 
 if {[llength $unclocked]} {
@@ -104,17 +111,142 @@ if {![llength $sinks]} {
     flat_miss sinks "no sinks of $clock_name"
     flat_finish
 }
+
+# The common-path credit below follows each sink's late path from the clock
+# port, so a sink whose early path takes another branch would get a credit
+# it does not have.
+if {[llength $rerouted]} {
+    flat_miss sinks "[llength $rerouted] sinks have early and late clock paths that differ or do not start at $clock_name, first: [join [lrange [lsort $rerouted] 0 4] {, }]"
+}
 puts "note: [dict size $ring_pins] ring registers on $ring_clock_name left out"
+flat_time "clock paths traced"
+
+# ============================================================================
+# Skew under OCV
+# ============================================================================
+
+# The OCV skew of two sinks is the late arrival at one less the early arrival
+# at the other, less the common-path credit: the late less the early arrival
+# at the last pin that their clock paths share, where the derates of the
+# shared part cancel, as OpenSTA's CRPR takes it. The sinks' paths are
+# merged into one tree of pins. At every pin where the tree branches, the
+# latest sink under one branch and the earliest under another give the worst
+# pair that diverges there, so the worst pair over all sinks is the worst of
+# these, and no pair is left out.
+proc common_credit {pin} {
+    if {[info exists ::credits($pin)]} { return $::credits($pin) }
+    set credits {}
+    foreach transition {rise fall} {
+        set arrivals [clock_paths $pin $transition]
+        if {$arrivals ne ""} {
+            lappend credits [expr {[lindex $arrivals 2] - [lindex $arrivals 0]}]
+        }
+    }
+    if {![llength $credits]} {
+        error "no arrival of $::clock_name at [get_full_name $pin]"
+    }
+    set ::credits($pin) [tcl::mathfunc::min {*}$credits]
+    return $::credits($pin)
+}
+
+# The worst difference late - early between two branches, from lists of
+# {time sink branch}, one entry a branch
+proc worst_split {latest earliest} {
+    if {![llength $latest] || ![llength $earliest]} { return {} }
+    set by_late  [lsort -real -decreasing -index 0 $latest]
+    set by_early [lsort -real -index 0 $earliest]
+    lassign [lindex $by_late 0]  late  late_name  late_branch
+    lassign [lindex $by_early 0] early early_name early_branch
+    if {$late_branch ne $early_branch} {
+        return [list $late $late_name $early $early_name]
+    }
+
+    # Latest and earliest under one branch: the better of the runners-up
+    set options {}
+    if {[llength $by_early] > 1} {
+        lassign [lindex $by_early 1] other other_name
+        lappend options [list $late $late_name $other $other_name]
+    }
+    if {[llength $by_late] > 1} {
+        lassign [lindex $by_late 1] other other_name
+        lappend options [list $other $other_name $early $early_name]
+    }
+    set best {}
+    foreach option $options {
+        if {$best eq "" || [lindex $option 0] - [lindex $option 2] > [lindex $best 0] - [lindex $best 2]} {
+            set best $option
+        }
+    }
+    return $best
+}
+
+# {skew late_sink early_sink late early credit common_pin} of the worst pair
+# of rows, or with a group named, of the worst pair between that group and
+# the other rows
+proc ocv_skew {rows {group ""}} {
+    set sides [expr {$group eq "" ? {all} : {own other}}]
+    array set latest   {}
+    array set earliest {}
+    array set branches {}
+    foreach row $rows {
+        lassign $row name row_group sram early late path
+        set side [expr {$group eq "" ? "all" : ($row_group eq $group ? "own" : "other")}]
+        set parent ""
+        foreach node [concat $path [list "sink $name"]] {
+            if {$parent ne ""} {
+                dict set branches($parent) $node 1
+            }
+            set key [list $side $node]
+            if {![info exists latest($key)] || $late > [lindex $latest($key) 0]} {
+                set latest($key) [list $late $name]
+            }
+            if {![info exists earliest($key)] || $early < [lindex $earliest($key) 0]} {
+                set earliest($key) [list $early $name]
+            }
+            set parent $node
+        }
+    }
+
+    set worst {}
+    foreach node [array names branches] {
+        set next [dict keys $branches($node)]
+        if {[llength $next] < 2} continue
+        foreach late_side $sides {
+            foreach early_side $sides {
+                if {$group ne "" && $late_side eq $early_side} continue
+                set late_list  {}
+                set early_list {}
+                foreach branch $next {
+                    if {[info exists latest([list $late_side $branch])]} {
+                        lappend late_list [list {*}$latest([list $late_side $branch]) $branch]
+                    }
+                    if {[info exists earliest([list $early_side $branch])]} {
+                        lappend early_list [list {*}$earliest([list $early_side $branch]) $branch]
+                    }
+                }
+                set split [worst_split $late_list $early_list]
+                if {$split eq ""} continue
+                lassign $split late late_name early early_name
+                set skew [expr {$late - $early - [common_credit $node]}]
+                if {$worst eq "" || $skew > [lindex $worst 0]} {
+                    set worst [list $skew $late_name $early_name $late $early [common_credit $node] [get_full_name $node]]
+                }
+            }
+        }
+    }
+    return $worst
+}
 
 # ============================================================================
 # Table
 # ============================================================================
 
 # Insertion is the late arrival, with the OCV derate of the SDC and the delay
-# of the SDC's driver at the clk pin (about 25 ps at SS), so it errs long.
-# Skew is the spread of the mid arrivals (between early and late), so the
-# derate on the unshared branches, which flat timing already charges, is
-# not counted twice.
+# of the SDC's driver at the clk pin, so it errs long.
+# The nominal skew is the spread of the arrivals midway between early and
+# late. The OCV skew of a group is its worst pair with common-path credit,
+# and for a partition placement "to top" is the worst pair with one sink in
+# the placement and the other among the top's own sinks.
 proc summary {rows} {
     set late  [lmap row $rows {lindex $row 4}]
     set mid   [lmap row $rows {expr {([lindex $row 3] + [lindex $row 4]) / 2.0}}]
@@ -131,32 +263,47 @@ proc partition_pin {lane} {
     set times {}
     foreach pin [get_pins -quiet -of_objects [get_nets -quiet $lane/$::clock_name]] {
         if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
-        set arrivals [rise_arrivals $pin]
+        set arrivals [clock_paths $pin]
         if {$arrivals ne ""} {
-            lappend times [lindex $arrivals 1]
+            lappend times [lindex $arrivals 2]
         }
     }
     if {![llength $times]} { return "-" }
     return [format %.1f [tcl::mathfunc::min {*}$times]]
 }
 
-set format "%-8s %7s %6s %10s %10s %10s %10s %10s"
+set top_rows [lsearch -all -inline -index 1 $sinks top]
+set format "%-8s %7s %6s %8s %8s %8s %8s %8s %8s %9s"
 puts ""
-puts "clock $clock_name, mode $flat_mode, corner $flat_corner, late arrival from the $clock_name pin in ps"
-puts [format $format group sinks srams "pin" "min" "mean" "max" skew]
-foreach group [concat $flat_lanes top] {
-    set rows [lsearch -all -inline -index 1 $sinks $group]
+puts "clock $clock_name, mode $flat_mode, corner $flat_corner, arrival from the $clock_name pin in ps"
+puts [format $format group sinks srams pin "min" "mean" "max" skew "OCV skew" "to top"]
+foreach group [concat $flat_lanes top block] {
+    set rows [expr {$group eq "block" ? $sinks : [lsearch -all -inline -index 1 $sinks $group]}]
     if {![llength $rows]} {
         flat_miss sinks "no sinks of $clock_name in $group"
         continue
     }
-    set pin [expr {$group eq "top" ? "-" : [partition_pin $group]}]
+    set to_top {}
+    if {[catch {
+        set inside [ocv_skew $rows]
+        if {[string match u_lane* $group]} {
+            set to_top [ocv_skew [concat $rows $top_rows] $group]
+        }
+    } message]} {
+        flat_miss skew "$group: $message"
+        continue
+    }
+    set pin [expr {[string match u_lane* $group] ? [partition_pin $group] : "-"}]
     lassign [summary $rows] count srams low mean high spread
-    puts [format $format $group $count $srams $pin [format %.1f $low] [format %.1f $mean] [format %.1f $high] [format %.1f $spread]]
+    set ocv  [expr {$inside eq "" ? "-" : [format %.1f [lindex $inside 0]]}]
+    set both [expr {$to_top eq "" ? "-" : [format %.1f [lindex $to_top 0]]}]
+    puts [format $format $group $count $srams $pin [format %.1f $low] [format %.1f $mean] [format %.1f $high] \
+        [format %.1f $spread] $ocv $both]
+    set result($group) [list $high $spread $inside]
 }
-lassign [summary $sinks] count srams low mean high spread
-puts [format $format block $count $srams "" [format %.1f $low] [format %.1f $mean] [format %.1f $high] [format %.1f $spread]]
 puts ""
+flat_time "skew computed"
+if {![info exists result(block)]} { flat_finish }
 
 # ============================================================================
 # Worst pins
@@ -166,21 +313,27 @@ puts "latest pins (late insertion):"
 foreach row [lrange [lsort -real -decreasing -index 4 $sinks] 0 4] {
     puts [format "  %8.1f  %s" [lindex $row 4] [lindex $row 0]]
 }
-set by_mid [lsort -real -index 5 [lmap row $sinks {concat $row [expr {([lindex $row 3] + [lindex $row 4]) / 2.0}]}]]
+set by_mid [lsort -real -index 6 [lmap row $sinks {list {*}[lrange $row 0 4] {} [expr {([lindex $row 3] + [lindex $row 4]) / 2.0}]}]]
 puts "earliest pins (mid arrival):"
 foreach row [lrange $by_mid 0 4] {
-    puts [format "  %8.1f  %s" [lindex $row 5] [lindex $row 0]]
+    puts [format "  %8.1f  %s" [lindex $row 6] [lindex $row 0]]
 }
 puts "latest pins (mid arrival):"
 foreach row [lreverse [lrange $by_mid end-4 end]] {
-    puts [format "  %8.1f  %s" [lindex $row 5] [lindex $row 0]]
+    puts [format "  %8.1f  %s" [lindex $row 6] [lindex $row 0]]
 }
+lassign [lindex $result(block) 2] skew late_name early_name late early credit common
+puts "worst pair under OCV:"
+puts [format "  %8.1f  late at %s" $late $late_name]
+puts [format "  %8.1f  early at %s" $early $early_name]
+puts [format "  %8.1f  credit at %s, the last common pin" $credit $common]
 puts ""
 
 # ============================================================================
 # Limits
 # ============================================================================
 
+lassign $result(block) high spread
 set worst [lindex [lsort -real -decreasing -index 4 $sinks] 0]
 set figure [format "%.1f ps at %s, limit %.0f ps" [lindex $worst 4] [lindex $worst 0] $insertion_limit]
 if {$high > $insertion_limit} {
@@ -189,9 +342,12 @@ if {$high > $insertion_limit} {
     flat_pass insertion $figure
 }
 
-set figure [format "%.1f ps between %s and %s, limit %.0f ps" $spread \
-    [lindex $by_mid 0 0] [lindex $by_mid end 0] $skew_limit]
-if {$spread > $skew_limit} {
+puts [format "note nominal skew: %.1f ps between %s and %s, not judged" $spread \
+    [lindex $by_mid 0 0] [lindex $by_mid end 0]]
+
+set figure [format "%.1f ps under OCV between %s and %s after %.1f ps of common-path credit, limit %.0f ps" \
+    $skew $late_name $early_name $credit $skew_limit]
+if {$skew > $skew_limit} {
     flat_miss skew $figure
 } else {
     flat_pass skew $figure

@@ -2,20 +2,15 @@
 # flat_timing.tcl : flat timing of the top and its four lanes
 # ============================================================================
 
-# Run with sta from the project root, one mode and one corner a session.
-# Inputs come from the environment:
-#   FLAT_TOP_NETLIST    top netlist (a signoff OUT/layout/final.v)
-#   FLAT_LANE_NETLIST   lane netlist, linked for u_lane0 to u_lane3
-#   FLAT_TOP_SPEF       top parasitics (OUT/parasitics/CORNER.spef)
-#   FLAT_LANE_SPEF      lane parasitics of the same corner
-#   FLAT_CORNER         SS or FF
-#   SIGNOFF_MODE        func or shift
-#   FLAT_SDC            top constraints (constraints/coquimbo_vce.sdc)
-#   FLAT_UNANNOTATED    loaded drivers allowed without parasitics (10)
-#   FLAT_REPORTS        folder for the path reports (optional)
-# A miss or an input that can't be read ends the run with exit status 1.
+# Run with sta from the project root, one mode and one corner a session, with
+# the inputs named in the environment (see scripts/checks.mk).
 
-set flat_root [file normalize [file join [file dirname [info script]] ..]]
+# Lines reach the log as they are printed, so a session that is stopped shows
+# how far it got.
+fconfigure stdout -buffering line
+
+set flat_root  [file normalize [file join [file dirname [info script]] ..]]
+set flat_start [clock seconds]
 set flat_misses 0
 if {![info exists flat_name]} { set flat_name flat_timing }
 
@@ -28,8 +23,12 @@ proc flat_pass {item detail} {
     puts "ok   $item: $detail"
 }
 
+proc flat_time {step} {
+    puts [format "time %5d s  %s" [expr {[clock seconds] - $::flat_start}] $step]
+}
+
 proc flat_finish {} {
-    puts "$::flat_name: $::flat_misses miss(es)"
+    puts "$::flat_name: $::flat_misses miss(es), [expr {[clock seconds] - $::flat_start}] s"
     exit [expr {$::flat_misses ? 1 : 0}]
 }
 
@@ -121,32 +120,29 @@ foreach lane $flat_lanes {
 if {$flat_misses} { flat_finish }
 
 # ============================================================================
-# Parasitics
-# ============================================================================
-
-proc flat_read_parasitics {} {
-    if {[catch {read_spef $::flat_file(FLAT_TOP_SPEF)} message]} {
-        flat_miss parasitics "top: $message"
-    }
-    foreach lane $::flat_lanes {
-        if {[catch {read_spef -path $lane $::flat_file(FLAT_LANE_SPEF)} message]} {
-            flat_miss parasitics "$lane: $message"
-        }
-    }
-}
-
-flat_read_parasitics
-if {$flat_misses} { flat_finish }
-
-# ============================================================================
 # Constraints
 # ============================================================================
 
-# The top SDC alone, with the tree built, so that its port budgets count
-# from the mean arrival at the registers of the whole block.
+# The top SDC alone. It is read as before the tree, so that its port delays
+# count from the ideal clock edge, and every delay it sets is kept so that it
+# can be set again against the top run's reference below.
+set flat_port_delays {}
+foreach command {set_input_delay set_output_delay} {
+    rename $command flat_sdc_$command
+    proc $command {args} [format {
+        lappend ::flat_port_delays [list %1$s $args]
+        uplevel 1 [list flat_sdc_%1$s {*}$args]
+    } $command]
+}
+
 set ::SIGNOFF_MODE     $flat_mode
-set ::clock_tree_built 1
-if {[catch {source $flat_sdc} message]} {
+set ::clock_tree_built 0
+set status [catch {source $flat_sdc} message]
+foreach command {set_input_delay set_output_delay} {
+    rename $command {}
+    rename flat_sdc_$command $command
+}
+if {$status} {
     flat_miss constraints "$flat_sdc: $message"
     flat_finish
 }
@@ -163,10 +159,138 @@ if {$flat_mode eq "shift"} {
     puts "note shift: scan_en held at 1 on [llength $scan_enables] scan flop SE pins instead of at the port"
 }
 
-# A set_load read after the parasitics is timed wrongly until they are read
-# again, and the SDC sets the port loads.
-flat_read_parasitics
+flat_time "netlists and constraints read"
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# The parasitics are read once, after the SDC. A set_load that follows them
+# is timed wrongly, and a second read_spef doubled some partition delays.
+if {[catch {read_spef $flat_file(FLAT_TOP_SPEF)} message]} {
+    flat_miss parasitics "top: $message"
+}
+foreach lane $flat_lanes {
+    if {[catch {read_spef -path $lane $flat_file(FLAT_LANE_SPEF)} message]} {
+        flat_miss parasitics "$lane: $message"
+    }
+}
 if {$flat_misses} { flat_finish }
+flat_time "parasitics read"
+
+# ============================================================================
+# Port reference
+# ============================================================================
+
+# In the top run and in sign-off the partitions are macros, so the SDC counts
+# the port budgets from the register nearest the mean clock arrival at the
+# top's own registers. Read flat, the same SDC would average over every
+# partition flop as well, a reference 20 to 25 ps later, and the port checks
+# would not be those of the top run. The reference is therefore measured
+# here with the SDC's own helper, the partition instances and the SRAMs left
+# out, and every port delay is set again against it.
+set flat_sram         fakeram7_128x64
+set flat_lane_pattern {^u_lane\d/}
+
+proc flat_delay_clock {delay} {
+    set words [lindex $delay 1]
+    set index [lsearch -exact $words -clock]
+    if {$index < 0} { return "" }
+    return [lindex $words $index+1]
+}
+
+proc flat_ps {seconds} {
+    return [format %.1f [sta::time_sta_ui $seconds]]
+}
+
+if {[catch {::clock_arrival::latencies $flat_sram} flat_latencies]} {
+    flat_miss reference "cannot measure the clock arrivals: $flat_latencies"
+    flat_finish
+}
+
+set flat_references {}
+foreach clock [lsort -unique [lmap delay $flat_port_delays {flat_delay_clock $delay}]] {
+    if {$clock eq "" || ![dict exists $flat_latencies $clock]} {
+        flat_miss reference "port delays on '$clock', which reaches no register"
+        continue
+    }
+    set top_times {}
+    set all_times {}
+    set top_pins  {}
+    dict for {pin corners} [dict get $flat_latencies $clock] {
+        set time [lindex [dict values $corners] 0]
+        lappend all_times $time
+        if {![regexp $flat_lane_pattern [get_full_name $pin]]} {
+            lappend top_times $time
+            lappend top_pins $pin
+        }
+    }
+    if {![llength $top_pins]} {
+        flat_miss reference "$clock reaches none of the top's own registers"
+        continue
+    }
+    set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
+    set all_mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+
+    # Nearest register with the clock upright at its pin, ties by name
+    set ranked {}
+    foreach pin $top_pins {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $clock]} continue
+        set time [lindex [dict values [dict get $rising $clock]] 0]
+        lappend ranked [list [expr {abs($time - $top_mean)}] [get_full_name $pin] $pin $time]
+    }
+    if {![llength $ranked]} {
+        flat_miss reference "$clock reaches every register of the top inverted"
+        continue
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset name pin time
+    dict set flat_references $clock $pin
+
+    puts "reference $clock $flat_corner [flat_ps $top_mean] ps ([llength $top_times] registers of the top), at $name [flat_ps $time] ps"
+    puts "flat mean $clock $flat_corner [flat_ps $all_mean] ps ([llength $all_times] registers of the block)"
+}
+if {$flat_misses} { flat_finish }
+
+# A delay that has a reference pin must never be replaced or unset, since
+# OpenSTA crashes later on. The plain delays are unset first, and then every
+# delay of the SDC is set again in its own order with the reference pin.
+foreach delay $flat_port_delays {
+    lassign $delay command words
+    set clock [flat_delay_clock $delay]
+    un$command -clock $clock [lindex $words end]
+}
+foreach delay $flat_port_delays {
+    lassign $delay command words
+    $command -reference_pin [dict get $flat_references [flat_delay_clock $delay]] {*}$words
+}
+
+# The constraints as timed, for the record and to show that no port delay
+# was left without the reference.
+if {$flat_reports ne ""} {
+    file mkdir $flat_reports
+    set written [file join $flat_reports constraints_${flat_mode}_${flat_corner}.sdc]
+} else {
+    close [file tempfile written .sdc]
+}
+write_sdc -no_timestamp $written
+set channel [open $written]
+set lines [split [read $channel] \n]
+close $channel
+set referenced 0
+set plain      0
+foreach line $lines {
+    if {![regexp {^set_(input|output)_delay } $line]} continue
+    if {[string match "* -reference_pin *" $line]} { incr referenced } else { incr plain }
+}
+if {$plain || !$referenced} {
+    flat_miss reference "$plain of [expr {$plain + $referenced}] port delays in $written have no reference pin"
+} else {
+    puts "note reference: $referenced port delays against the reference pins, written to $written"
+}
+if {$flat_reports eq ""} { file delete $written }
+if {$flat_misses} { flat_finish }
+flat_time "port delays referenced"
 
 if {[info exists ::flat_setup_only] && $::flat_setup_only} { return }
 
@@ -236,22 +360,19 @@ if {[llength $unclocked]} {
 # Slack
 # ============================================================================
 
-if {$flat_reports ne ""} {
-    file mkdir $flat_reports
-}
-
-puts ""
-puts [format "%-6s %-6s %-6s %10s %12s %10s" mode corner check "WNS (ps)" "TNS (ps)" violations]
 foreach {check side} {setup max hold min} {
-    set worst [worst_slack -$side]
-    set total [total_negative_slack -$side]
-    set count [sta::endpoint_violation_count $side]
-    puts [format "%-6s %-6s %-6s %10.1f %12.1f %10d" $flat_mode $flat_corner $check $worst $total $count]
-    set result($check) [list $worst $total $count]
+    set result($check) [list [worst_slack -$side] [total_negative_slack -$side] [sta::endpoint_violation_count $side]]
     if {$flat_reports ne ""} {
         report_checks -path_delay $side -group_path_count 50 -fields {slew capacitance fanout} -digits 1 \
             > [file join $flat_reports ${check}_${flat_mode}_${flat_corner}.rpt]
     }
+    flat_time "$check timed"
+}
+
+puts ""
+puts [format "%-6s %-6s %-6s %10s %12s %10s" mode corner check "WNS (ps)" "TNS (ps)" violations]
+foreach check {setup hold} {
+    puts [format "%-6s %-6s %-6s %10.1f %12.1f %10d" $flat_mode $flat_corner $check {*}$result($check)]
 }
 puts ""
 
