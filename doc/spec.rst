@@ -745,6 +745,20 @@ between the partition pins, which leaves 5 ps for the match of the top's leaf
 trees to the partition flops within the planned 60 ps. The limit of 100 ps
 leaves 40 ps beyond that.
 
+The skew limit is judged under the targets' 5% OCV, as the latest late
+arrival less the earliest early arrival of any two clock pins, with credit
+for the clock path they share (finding G1 of *Coquimbo-VCE design review*).
+A partition flop and a top register share only the block pin and the root
+buffer, about 35 ps at SS, so the OCV spread of a pair is about 0.1 times
+the rest of its insertion, or 37 ps at SS for 400 ps. The timer's late and
+early arrivals of run R08 lay 6.5% either side of their mid-point, which
+makes the spread 0.13 x 365 = 47 ps. The nominal spread over both levels
+must therefore stay within about 53 ps at SS, of which the partition's own
+tree takes 31 ps (run R07), so the top's leaves and the partition pins have
+about 22 ps between them. At FF the insertion is about 60% of that at SS and
+so is the OCV spread. ``make check-clocks`` gives the nominal and the OCV
+figure at SS and FF.
+
 7.3 Port timing and hold
 ------------------------
 
