@@ -30,8 +30,10 @@ ci test:
 	bash scripts/ci.sh
 
 # ---------------------------------------------------------------- flows
+include flow/stamps.mk
 -include flow/vce_lane.mk
 -include flow/coquimbo_vce.mk
+-include flow/handoff.mk
 include scripts/checks.mk
 include scripts/grid.mk
 include proofs/proofs.mk

@@ -20,22 +20,28 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: coquimbo_vce-cts coquimbo_vce-route coquimbo_vce-final coquimbo_vce-clean coquimbo_vce-report
 
 coquimbo_vce-synth:
-	$(TOP_ORFS) synth
+	$(call STAMP_CHECK,coquimbo_vce)
+	$(call STAMP_RUN,coquimbo_vce,$(TOP_ORFS) synth)
 
 coquimbo_vce-floorplan:
-	$(TOP_ORFS) floorplan
+	$(call STAMP_CHECK,coquimbo_vce)
+	$(call STAMP_RUN,coquimbo_vce,$(TOP_ORFS) floorplan)
 
 coquimbo_vce-place:
-	$(TOP_ORFS) place
+	$(call STAMP_CHECK,coquimbo_vce)
+	$(call STAMP_RUN,coquimbo_vce,$(TOP_ORFS) place)
 
 coquimbo_vce-cts:
-	$(TOP_ORFS) cts
+	$(call STAMP_CHECK,coquimbo_vce)
+	$(call STAMP_RUN,coquimbo_vce,$(TOP_ORFS) cts)
 
 coquimbo_vce-route:
-	$(TOP_ORFS) route
+	$(call STAMP_CHECK,coquimbo_vce)
+	$(call STAMP_RUN,coquimbo_vce,$(TOP_ORFS) route)
 
 coquimbo_vce-final:
-	$(TOP_ORFS) finish
+	$(call STAMP_CHECK,coquimbo_vce)
+	$(call STAMP_RUN,coquimbo_vce,$(TOP_ORFS) finish)
 
 coquimbo_vce-clean:
 	rm -rf $(TOP_WORK)
@@ -66,8 +72,13 @@ coquimbo_vce-report:
 TOP_FINAL            = $(TOP_WORK)/results/asap7/coquimbo_vce/eco
 TOP_ECO_HOLD_MARGIN ?= 3
 
-.PHONY: coquimbo_vce-eco
+.PHONY: coquimbo_vce-eco coquimbo_vce-eco-run
 coquimbo_vce-eco:
+	$(call STAMP_CHECK,coquimbo_vce)
+	$(call STAMP_KEPT,coquimbo_vce,eco) || $(MAKE) --no-print-directory coquimbo_vce-eco-run
+	$(call STAMP_RECORD,coquimbo_vce,eco)
+
+coquimbo_vce-eco-run:
 	mkdir -p $(TOP_FINAL) $(TOP_WORK)/logs/asap7/coquimbo_vce/eco $(TOP_WORK)/reports/asap7/coquimbo_vce/eco
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/5_route.sdc

@@ -20,7 +20,8 @@ LANE_FLOW = $(MAKE) -C $(FLOW_HOME) \
             $(if $(LANE_VERILOG),VERILOG_FILES='$(LANE_VERILOG)')
 
 .PHONY: vce_lane-synth vce_lane-floorplan vce_lane-global-place vce_lane-place \
-        vce_lane-cts vce_lane-route vce_lane-final vce_lane-eco vce_lane-abstract \
+        vce_lane-cts vce_lane-route vce_lane-final vce_lane-eco vce_lane-eco-run \
+        vce_lane-abstract vce_lane-abstract-run \
         vce_lane-check-floorplan vce_lane-check-floorplan-fault vce_lane-clean
 
 # ============================================================================
@@ -28,26 +29,33 @@ LANE_FLOW = $(MAKE) -C $(FLOW_HOME) \
 # ============================================================================
 
 vce_lane-synth:
-	$(LANE_FLOW) synth
+	$(call STAMP_CHECK,vce_lane)
+	$(call STAMP_RUN,vce_lane,$(LANE_FLOW) synth)
 
 vce_lane-floorplan:
-	$(LANE_FLOW) floorplan
+	$(call STAMP_CHECK,vce_lane)
+	$(call STAMP_RUN,vce_lane,$(LANE_FLOW) floorplan)
 
 # Synthesis to global placement with the scan chains stitched: the part CI runs
 vce_lane-global-place:
-	$(LANE_FLOW) $(LANE_RESULTS)/3_3_place_gp.odb
+	$(call STAMP_CHECK,vce_lane)
+	$(call STAMP_RUN,vce_lane,$(LANE_FLOW) $(LANE_RESULTS)/3_3_place_gp.odb)
 
 vce_lane-place:
-	$(LANE_FLOW) place
+	$(call STAMP_CHECK,vce_lane)
+	$(call STAMP_RUN,vce_lane,$(LANE_FLOW) place)
 
 vce_lane-cts:
-	$(LANE_FLOW) cts
+	$(call STAMP_CHECK,vce_lane)
+	$(call STAMP_RUN,vce_lane,$(LANE_FLOW) cts)
 
 vce_lane-route:
-	$(LANE_FLOW) route
+	$(call STAMP_CHECK,vce_lane)
+	$(call STAMP_RUN,vce_lane,$(LANE_FLOW) route)
 
 vce_lane-final:
-	$(LANE_FLOW) finish
+	$(call STAMP_CHECK,vce_lane)
+	$(call STAMP_RUN,vce_lane,$(LANE_FLOW) finish)
 
 # ============================================================================
 # ECO on the routed partition
@@ -59,6 +67,11 @@ LANE_FINAL = $(LANE_WORK)/results/asap7/vce_lane/eco
 LANE_ECO_HOLD_MARGIN ?= 10
 
 vce_lane-eco:
+	$(call STAMP_CHECK,vce_lane)
+	$(call STAMP_KEPT,vce_lane,eco) || $(MAKE) --no-print-directory vce_lane-eco-run
+	$(call STAMP_RECORD,vce_lane,eco)
+
+vce_lane-eco-run:
 	mkdir -p $(LANE_FINAL) $(LANE_WORK)/logs/asap7/vce_lane/eco $(LANE_WORK)/reports/asap7/vce_lane/eco
 	cp $(LANE_RESULTS)/6_final.sdc $(LANE_FINAL)/6_1_fill.sdc
 	cp $(LANE_RESULTS)/6_final.sdc $(LANE_FINAL)/5_route.sdc
@@ -86,6 +99,11 @@ LANE_VIEW = LANE_ROOT=$(LANE_REPO) LANE_RESULTS=$(LANE_ABSTRACT_DIR) LANE_SOURCE
             openroad -no_init -exit -threads $(LANE_CORES) $(LANE_REPO)/flow/vce_lane/abstract.tcl
 
 vce_lane-abstract:
+	$(call STAMP_CHECK,vce_lane)
+	$(call STAMP_KEPT,vce_lane,abstract) || $(MAKE) --no-print-directory vce_lane-abstract-run
+	$(call STAMP_RECORD,vce_lane,abstract)
+
+vce_lane-abstract-run:
 	mkdir -p $(LANE_VIEWS)
 	LANE_VIEW=lef $(LANE_VIEW) > $(LANE_WORK)/abstract_lef.log 2>&1
 	LANE_VIEW=slow LANE_LIBS="$(call LANE_LIBS,SLOW)" $(LANE_VIEW) > $(LANE_WORK)/abstract_slow.log 2>&1
