@@ -83,7 +83,22 @@ is driven by a BUFx4_ASAP7_75t_R and each output drives 5 fF.
 
 The top ports carry the budgets of the specification, counted from the mean
 clock arrival at the registers behind each port, planned at 400 ps after the
-block clock pin. The clock insertion is therefore not part of the port checks.
+block clock pin. The reference is the mean clock arrival at the top's own
+registers, the same figure in the top run, in flat timing and here. Run R10
+measures it as follows.
+
++-------------+--------------------+--------------------+------------------------------------+
+| Clock       | SS                 | FF                 | Registers                          |
++=============+====================+====================+====================================+
+| ``clk``     | 350.7 ps           | 207.8 ps           | 2,948 of the top                   |
++-------------+--------------------+--------------------+------------------------------------+
+| ``ring_clk``| 278.8 ps           | 170.3 ps           | 103 of the ring node               |
++-------------+--------------------+--------------------+------------------------------------+
+
+The mean over every register of the block, the partitions' included, is
+358.8 ps at SS and 226.5 ps at FF; it is not the reference of any port.
+The partition clock pins are 144.2 to 145.4 ps after the block pin at SS and
+93.0 to 94.5 ps at FF. The clock insertion is therefore not part of the port checks.
 Chip integration times the lane data and the coefficient streams against this
 internal arrival, not against the clock pin. The budgets are listed below,
 with the share left inside the block.

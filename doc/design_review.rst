@@ -230,16 +230,16 @@ each port group.
 2.5 Outcome of the checks
 -------------------------
 
-The checks of section 1 ran on the routed design of runs R07 (partition) and
-R08 (top), as follows.
+The checks of section 1 ran on the routed design of runs R09 (partition) and
+R10 (top), as follows. Runs R07 and R08 are the earlier ones.
 
 +-----+----------------------------------------------------------------------+---------------+
 | ID  | Result                                                               | Run           |
 +=====+======================================================================+===============+
-| R1  | Worst partition setup path u_multiples to a u_correlate row register | R07           |
+| R1  | Worst partition setup path u_multiples to a u_correlate row register | R09           |
 |     | at +32.1 ps (SS); 25.4% of the partition's cells are SLVT.           |               |
 +-----+----------------------------------------------------------------------+---------------+
-| R2  | The routed partition holds 5,634 um2 of cells, 53.9% of its core     | R07           |
+| R2  | The routed partition holds 5,633 um2 of cells, 53.9% of its core     | R09           |
 |     | less the banks.                                                      |               |
 +-----+----------------------------------------------------------------------+---------------+
 | R3  | Every bench run passes, each checking one set for each estimate.     | bench         |
@@ -248,31 +248,47 @@ R08 (top), as follows.
 +-----+----------------------------------------------------------------------+---------------+
 | R5  | The core_reset run passes.                                           | bench         |
 +-----+----------------------------------------------------------------------+---------------+
-| R6  | The sustained run measures 22,528 cycles, as expected at T = 12;     | R07, R08      |
-|     | the locked limit of 16,384 stays open.                               |               |
+| R6  | The sustained run measures 22,528 cycles, as expected at T = 12,     | R09, R10      |
+|     | which the locked limit now states.                                   |               |
 +-----+----------------------------------------------------------------------+---------------+
 | R7  | The ties run passes.                                                 | bench         |
 +-----+----------------------------------------------------------------------+---------------+
-| R8  | The assertion holds in every run; coverage reaches 100% of the       | R07, R08      |
+| R8  | The assertion holds in every run; coverage reaches 100% of the       | R09, R10      |
 |     | divider's lines and branches.                                        |               |
 +-----+----------------------------------------------------------------------+---------------+
-| R9  | The scan shift simulation flushes all 8 chains of the partition and  | R07, R08      |
-|     | of the top (``make check-scan``).                                    |               |
+| R9  | The scan shift simulation flushes all 8 chains of the partition      | R09, R08      |
+|     | (R09) and of the top (R08; ``make check-scan``).                     |               |
 +-----+----------------------------------------------------------------------+---------------+
-| R10 | Partition clock-pin slew at TT is 33.8 ps and its register skew      | R07           |
-|     | 31 ps. At the top one retiming register's clock pin reads 62.5 ps,   |               |
-|     | which is open.                                                       |               |
+| R10 | Partition clock-pin slew at TT is 33.8 ps and its register skew      | R09, R10      |
+|     | 31 ps. Sign-off's clock check passes at the top with leaf clusters   |               |
+|     | of 16 sinks.                                                         |               |
 +-----+----------------------------------------------------------------------+---------------+
 | S1  | The drop_enable run passes.                                          | bench         |
 +-----+----------------------------------------------------------------------+---------------+
-| S2  | The core_reset and ring runs pass, and the crossing check passes at  | R07, R08      |
+| S2  | The core_reset and ring runs pass, and the crossing check passes at  | R09, R10      |
 |     | both levels.                                                         |               |
 +-----+----------------------------------------------------------------------+---------------+
-| S3  | The port checks pass at SS and FF in the partition. At the top the   | R07, R08      |
-|     | lane inputs needed 2,325 hold buffers, 9.5% of the top's cell area,  |               |
-|     | over the 8% limit, which is open.                                    |               |
+| S3  | The port checks pass at SS and FF at both levels. The lane inputs    | R10           |
+|     | take one hold buffer each; hold buffers are 5.07% of the top's cell  |               |
+|     | area (2,325 and 9.5% in R08) and 3.1% of the block's.                |               |
++-----+----------------------------------------------------------------------+---------------+
+| G1  | Skew over both levels under OCV: 98.9 ps at SS and 81.6 ps at FF     | R10           |
+|     | (nominal 53.1 and 53.2 ps), against 142.1 and 101.8 ps on R08.       |               |
++-----+----------------------------------------------------------------------+---------------+
+| G2  | No lead on the lane input registers; one hold buffer of about 41 ps  | R10           |
+|     | on each lane input at FF, 5.07% of the top's cell area.              |               |
++-----+----------------------------------------------------------------------+---------------+
+| G3  | Flat timing prints the reference of the top run for each corner      | R10           |
+|     | (350.7 ps at SS, 207.8 ps at FF, over the top's 2,948 registers),    |               |
+|     | and reads the same setup slack as the top run (+2.7 ps at SS).       |               |
++-----+----------------------------------------------------------------------+---------------+
+| G4  | Sign-off's clock check passes at TT, including clock-pin slew.       | R10           |
++-----+----------------------------------------------------------------------+---------------+
+| G5  | 53.9% of the core less the banks; the specification, section 8.5,    | R09           |
+|     | gives the 115 um2 left before 55%.                                   |               |
 +-----+----------------------------------------------------------------------+---------------+
 
 The partition was grown from the plan's 24,000 cells to 39,942 synthesized
 (T = 12), on an outline of 137 x 85.05 um against the planned 138 x 86 um.
-The grown partition has not had a review of its own beyond these checks.
+Findings G1 to G5 come from the review of that outline and of the runs R07
+and R08.

@@ -1099,7 +1099,14 @@ straps 21.6 um between M7 straps, and these two spans set most of the drop.
 Sign-off read 26.3 mV (3.75%) on that grid, 1.35 times the sum above, since
 the sum leaves out the spread of current along the partition's own pins and
 the top's own cells. At the same ratio the derived grid should read about
-4.3 mV, or 0.6%, well inside the top's 2%.
+4.3 mV, or 0.6%.
+
+Sign-off read 11.6 mV on VDD (1.65%) and 12.3 mV on VSS (1.75%) on the
+derived grid (run R10), at the partition centres, with 188.3 mW in the
+block. That is inside the top's 2%, but 3.6 times the sum above, where R08
+read 1.35 times its sum. The derivation therefore misses a part of the drop
+that the denser straps did not remove, and the 2.4 mV left to the limit is
+smaller than it predicts. A drop map of the top is kept with the run record.
 
 The via figures count the crossings of each rail over a partition: 400 V5
 crossings onto the partition's M5 pins (0.15 mA each, four cuts of 0.024 x

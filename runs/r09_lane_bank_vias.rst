@@ -87,3 +87,39 @@ any side, and the same holds for the stack vias of every ASAP7 grid built by
 pdngen. Sign-off's deck passes it (its V4.M4.EN.1 flags only two connected
 sides), and the check reports it without judging it, so this reading of the
 enclosure rule rests on the deck.
+
+4. Result
+=========
+
+The rerun took the partition from its grid stage through detailed routing,
+the ECO stage and its views, one corner a session. Placement, the tree and
+routing came out as in R07: detailed routing passed through the same
+violation counts (18,313 after the first pass, 4,699 after the second) and
+ended clean. The whole sign-off run reads SIGNOFF PASS (28 passed).
+
++--------------------------------------+-----------+-----------+
+| Figure                               | R07       | R09       |
++======================================+===========+===========+
+| setup WNS, func SS                   | +32.1 ps  | +32.1 ps  |
++--------------------------------------+-----------+-----------+
+| hold WNS, FF                         | +9.8 ps   | +7.5 ps   |
++--------------------------------------+-----------+-----------+
+| clock latency, skew                  | 247, 31 ps| 247, 31 ps|
++--------------------------------------+-----------+-----------+
+| power at TT                          | 42.6 mW   | 42.55 mW  |
++--------------------------------------+-----------+-----------+
+| static drop                          | 0.21%     | 0.21%     |
++--------------------------------------+-----------+-----------+
+| cells, utilization of core less banks| 42,786,   | 42,784,   |
+|                                      | 53.9%     | 53.9%     |
++--------------------------------------+-----------+-----------+
+| hold buffers                         | 2.89%     | 2.89%     |
++--------------------------------------+-----------+-----------+
+| supply vias failing the width rules  | 672       | 0         |
++--------------------------------------+-----------+-----------+
+
+The partition's own DRC again drew 36 of its 126 windows. The top's run
+(R10), whose windows found the 437 markers of R08, finds none of the class.
+The partition's clock tree path in its slow view moved from 244.76 to
+244.92 ps, and its LEF is unchanged. The top of R10 was built on the views
+of R07 and signed off on those of R09.

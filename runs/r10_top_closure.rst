@@ -100,3 +100,129 @@ The channel capacity is not the limit: each channel has about 1,180 um2 for
 as R08 did, and reports their share in the channel after global placement
 (``flow/coquimbo_vce/global_place.tcl``). The fences stay in
 ``signoff/pending``.
+
+2. Fix
+======
+
+The run starts again from synthesis on the partition views of R07 and
+changes the following, each at its cause.
+
+* Grid: M7 straps every 10.8 um and M8 every 7.2 um in place of 21.6 and
+  28.8 um, and M9 every 14.4 um, as derived in *Coquimbo-VCE
+  specification*, section 8.6.
+* Clock: every clock net of the top routes on M6 and M7
+  (``MIN_CLK_ROUTING_LAYER = M6``), so the trunk carries its double width
+  and spacing there (finding G4 and row ``htree_layers``); leaf clusters of
+  16 sinks within 30 um; no lead on the lane input registers (G2). The
+  leaf groups are matched to the partition flops at SS, 371 to 399 ps after
+  the tree (from 358 to 423 ps in the attempt with moved registers).
+* Hold: margin -20 ps before routing, full repair on the routed database
+  with a margin of 3 ps.
+* Port units: placed freely, as in R08 (section 1.2).
+
+The ECO stage on the routed database then read, over both corners:
+
+.. code-block:: text
+
+   eco before: worst slack max -16.28, min -22.74
+   [INFO RSZ-0046] Found 164 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 184 hold buffers.
+   eco repaired: worst slack max 3.06, min 3.18
+   eco: 193 new or resized cells, 375 nets rerouted
+
+Detailed routing ended with no violation, before and after the ECO.
+
+The same lane input hold path after the fix, at FF on the R10 database:
+
++-------------------------------------------------+--------------+------------------------------------+
+| Term                                            | FF (ps)      | Note                               |
++=================================================+==============+====================================+
+| reference register clock (early, 0.95)          | 193.7        | ``u_rx_retime3.lane_symbol[46]``,  |
+|                                                 |              | same leaf tree as the capture      |
++-------------------------------------------------+--------------+------------------------------------+
+| one HB4xp67 hold buffer                         | 40.9         |                                    |
++-------------------------------------------------+--------------+------------------------------------+
+| input buffer, port and wire                     | 15.0         |                                    |
++-------------------------------------------------+--------------+------------------------------------+
+| data arrival                                    | 249.6        |                                    |
++-------------------------------------------------+--------------+------------------------------------+
+| capture register clock (late, 1.05)             | 219.6        | no lead                            |
++-------------------------------------------------+--------------+------------------------------------+
+| uncertainty, common-path credit, hold time      | +8.0, 0.0,   |                                    |
+|                                                 | +5.7         |                                    |
++-------------------------------------------------+--------------+------------------------------------+
+| slack                                           | +16.3        | at SS +57.3                        |
++-------------------------------------------------+--------------+------------------------------------+
+
+The reference and the capture register share their clock path down to the
+second level of the leaf tree, yet OpenSTA gives no common-path credit to a
+port delay with a reference pin, so the 5% OCV on the whole 200 ps of tree
+(26 ps at FF) stays in every lane input check. One hold buffer of 41 ps now
+serves where two of 70 ps did.
+
+3. Result
+=========
+
+The first whole sign-off run of R10 ran while the partition's own run (R09)
+was emptying its folder, so the partition's power was missing from the
+top's (18.1 mW in place of 188.3) and the levels check found no partition
+run. Its other checks stand: slack, clocks, IR (on that reduced power) and
+DRC passed, and only their stale pending rows failed. The rows were taken
+out and the run repeated once the partition's run had ended. A run of
+``power`` and ``ir`` alone between the two gave the drop with the
+partitions' current. The repeated run reads:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 141 of the die's 704 windows; --seed draws others
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS coquimbo_vce: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
++----------------------------------------------+---------------------+---------------------+
+| Figure                                       | R08                 | R10                 |
++==============================================+=====================+=====================+
+| setup WNS, SS                                | -3.6 ps             | +2.7 ps             |
++----------------------------------------------+---------------------+---------------------+
+| hold WNS, FF                                 | met                 | +3.6 ps             |
++----------------------------------------------+---------------------+---------------------+
+| static drop, VDD / VSS                       | 3.75% / 3.74%       | 1.65% / 1.75%       |
++----------------------------------------------+---------------------+---------------------+
+| DRC markers judged                           | 437 (M4.W.3)        | 0                   |
++----------------------------------------------+---------------------+---------------------+
+| hold buffers, share of the top's cell area   | 2,330, 9.54%        | 1,236, 5.07%        |
++----------------------------------------------+---------------------+---------------------+
+| top cell area                                | 2,491 um2           | 2,382 um2           |
++----------------------------------------------+---------------------+---------------------+
+| insertion, SS                                | 421.6 ps            | 407.5 ps            |
++----------------------------------------------+---------------------+---------------------+
+| skew over both levels, SS: nominal / OCV     | 100.9 / 142.1 ps    | 53.1 / 98.9 ps      |
++----------------------------------------------+---------------------+---------------------+
+| skew over both levels, FF: nominal / OCV     | 73.3 / 101.8 ps     | 53.2 / 81.6 ps      |
++----------------------------------------------+---------------------+---------------------+
+| flat setup, func SS                          | -3.6 ps             | +2.7 ps             |
++----------------------------------------------+---------------------+---------------------+
+| flat hold, worst of four sessions            | +0.8 ps             | -3.1 ps (func FF)   |
++----------------------------------------------+---------------------+---------------------+
+
+The R08 column of the clock and flat rows is that of the own checks as they
+now stand, rerun on the R08 databases. The hold buffers of the whole block
+take 771 of 24,914 um2 (3.1%). The trunk from the root to the branch
+points is routed on M6 (338 um and 148 um on each branch) with the trunk's
+rule at double width and spacing. The static drop now peaks at the
+partition centres at 11.6 mV (VDD) and at the banks of the top core
+(``runs/coquimbo_vce_drop_vdd.png``).
+
+Flat timing misses hold by 3.1 ps at FF on one endpoint, ``scan_in[5]``
+into the first scan flop of ``u_lane0``. The top run, which times the
+partition by its Liberty view, reads the same path as met: the view gives
+the partition's input hold about 6 ps better than flat timing, since it
+carries no OCV inside the partition. No ECO round was run for it.
+
+Of the port units, ``u_stream1`` and ``u_stream2`` have 270 of their 273
+registers in their channels, ``u_stream0`` and ``u_stream3`` none, and
+every retiming register stands in its channel. The shift simulation
+flushes all eight chains of the top (1,844 to 1,849 flops each, all 14,757
+scan flops of the block on a chain), and the block LEF matches the frozen
+pin tables (``make check-dropin``).

@@ -12,10 +12,11 @@ Coquimbo-VCE runs
 
 Every run that decided something is listed below, oldest first. Slacks are at
 SS (0.63 V, 100 C) in the ``func`` mode with 5% derates and 25 ps setup
-uncertainty. Before the clock tree the clocks are ideal and the parasitics
-are the placement estimate, so hold is not yet meaningful there. Only R06
-reached global routing, and no run has reached detailed routing, so no DRC
-count is given.
+uncertainty, and hold is the worst over SS and FF. Before the clock tree the
+clocks are ideal and the parasitics are the placement estimate, so hold is
+not yet meaningful there. From R07 on, the figures are sign-off's on the
+database after the ECO stage, and DRC counts the markers that sign-off
+judges in its sampled windows.
 
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
 | Run | Level        | Stage reached      | WNS (ps)  | TNS (ns) | Hold    | Overflow | DRC    | Area (um2)       |
@@ -43,6 +44,12 @@ count is given.
 | R08 | top          | ECO on the routed  | -3.6      | -0.019   | met     | 0        | 437    | 2,491 cells,     |
 |     |              | database, sign-off |           |          |         |          |        | 2 x 361 SRAM     |
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R09 | ``vce_lane`` | ECO on the routed  | +32.1     | 0        | +7.5    | 0        | 0      | 5,633 cells,     |
+|     | T = 12       | database, sign-off |           |          |         |          |        | 722 SRAM         |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R10 | top          | ECO on the routed  | +2.7      | 0        | +3.6    | 0        | 0      | 2,382 cells,     |
+|     |              | database, sign-off |           |          |         |          |        | 2 x 361 SRAM     |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
 
 2. Records
 ==========
@@ -53,3 +60,5 @@ count is given.
 * R06: ``runs/r06_lane_global_route.rst``
 * R07: ``runs/r07_lane_signoff.rst``
 * R08: ``runs/r08_top_signoff.rst``
+* R09: ``runs/r09_lane_bank_vias.rst``
+* R10: ``runs/r10_top_closure.rst``
