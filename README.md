@@ -46,8 +46,9 @@ The RTL is frozen, with the outlines of 137 x 85.05 um (partition) and 632 x
 a failing test.
 
 The table below gives the targets of the specification against the measured
-results of the last runs, R09 (partition, commit `f59f091` and its sources)
-and R10 (top). Each figure names its run, and the records are in `runs/`.
+results of the last runs, R09 (partition)
+and R10 (top), both made from the sources of this commit. Each figure names
+its run, and the records are in `runs/`.
 They come from the stages of those runs, each made once from the committed
 sources, not from one `make signoff` from a clean checkout, which takes
 about six hours on this machine and has not been run at this commit.
