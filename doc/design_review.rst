@@ -256,8 +256,8 @@ R10 (top), as follows. Runs R07 and R08 are the earlier ones.
 | R8  | The assertion holds in every run; coverage reaches 100% of the       | R09, R10      |
 |     | divider's lines and branches.                                        |               |
 +-----+----------------------------------------------------------------------+---------------+
-| R9  | The scan shift simulation flushes all 8 chains of the partition      | R09, R08      |
-|     | (R09) and of the top (R08; ``make check-scan``).                     |               |
+| R9  | The scan shift simulation flushes all 8 chains of the partition and  | R09, R10      |
+|     | of the top (``make check-scan``).                                    |               |
 +-----+----------------------------------------------------------------------+---------------+
 | R10 | Partition clock-pin slew at TT is 33.8 ps and its register skew      | R09, R10      |
 |     | 31 ps. Sign-off's clock check passes at the top with leaf clusters   |               |
