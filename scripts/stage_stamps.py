@@ -143,7 +143,7 @@ TABLES = {
                   files="flow/common/eco.tcl",
                   settings="ECO_HOLD_MARGIN"),
             Stage("abstract", ABSTRACT,
-                  files="flow/vce_lane/abstract.tcl TYPICAL_LIB_FILES",
+                  files="flow/vce_lane/abstract.tcl scripts/timing_model.tcl TYPICAL_LIB_FILES",
                   settings="ABSTRACT_SOURCE",
                   source="ABSTRACT_SOURCE"),
         ]),
