@@ -892,8 +892,9 @@ reset, which the node cannot miss.
 After the release, the core leaves reset 33 to 34 cycles after ``rst_n``
 rises, and the node sees this at most 3 ring edges later. A request absorbed
 within 34 core cycles of the rise is therefore answered with ERROR, and one
-absorbed after 34 core cycles and 4 ring cycles is served, as the port
-specification states in section 7.1.
+absorbed after 34 core cycles and 4 ring cycles is served. The port
+specification, section 7.1, states the looser bounds of four ring edges and
+34 core cycles plus five ring cycles, which keep one ring cycle in hand.
 
 8.5 Area
 --------

@@ -4,7 +4,8 @@
 
 TOP_WORK    := $(CURDIR)/$(BUILD)/flow/coquimbo_vce
 TOP_CONFIG  := $(CURDIR)/flow/coquimbo_vce/config.mk
-TOP_THREADS ?= 4
+# Part of every stage's stamp (see flow/vce_lane.mk)
+TOP_THREADS ?= 8
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the
 # command line. DFFHQx4 is barred because it has no scan twin.

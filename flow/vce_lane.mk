@@ -5,7 +5,9 @@
 LANE_REPO    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 LANE_WORK    ?= $(LANE_REPO)/build/flow/vce_lane
 LANE_RESULTS  = $(LANE_WORK)/results/asap7/vce_lane/base
-LANE_CORES   ?= 6
+# The thread count is part of every stage's stamp, and the runs of record
+# used 8, so a stage called alone keeps them only at that count.
+LANE_CORES   ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
