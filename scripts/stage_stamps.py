@@ -16,6 +16,7 @@ import time
 from pathlib import Path
 
 REPO = Path(__file__).resolve().parent.parent
+CHECKOUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir)
 PLATFORM = "asap7"
 
 
@@ -202,11 +203,26 @@ class StampError(Exception):
 # ============================================================================
 
 def display(path):
-    path = Path(path)
+    """A path as the stamps name it: from the repository where it lies
+    inside it (build/ counts, though it may be a link), so that a checkout
+    elsewhere beside the same build folder names its inputs alike."""
+    path = Path(os.path.abspath(path))
+    for base in (Path(os.path.abspath(CHECKOUT)), REPO):
+        try:
+            return str(path.relative_to(base))
+        except ValueError:
+            pass
     try:
         return str(path.resolve().relative_to(REPO))
     except ValueError:
         return str(path)
+
+
+def plain_setting(text):
+    """A setting's text with the checkout's own path taken out"""
+    for base in {os.path.abspath(CHECKOUT), str(REPO)}:
+        text = text.replace(base + "/", "")
+    return text.replace("\t", " ")
 
 
 def file_digest(path):
@@ -302,7 +318,7 @@ def stage_inputs(stage, variables):
         else:
             inputs.append(("missing", name, "-"))
     for name in stage.settings:
-        inputs.append(("setting", name, variables[name].replace("\t", " ")))
+        inputs.append(("setting", name, plain_setting(variables[name])))
     for entry in stage.tools:
         command = expand(entry, variables)
         try:
