@@ -84,7 +84,7 @@ coquimbo_vce-eco-run:
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/5_route.sdc
 	ECO_IN=$(TOP_RESULTS)/6_final.odb ECO_OUT=$(TOP_FINAL)/6_1_fill.odb \
-	ECO_SDC=$(CURDIR)/constraints/coquimbo_vce.sdc ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+	ECO_SDC=$(CURDIR)/flow/coquimbo_vce/eco.sdc ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
 	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_REPORTS=$(TOP_WORK)/reports/asap7/coquimbo_vce/eco \
 	    $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds

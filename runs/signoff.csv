@@ -4,19 +4,19 @@ coquimbo_vce,bench_drain_cycles,6212
 coquimbo_vce,bench_estimate_cycles,22528
 coquimbo_vce,bench_sustained_end_ns,46940
 coquimbo_vce,bench_sustained_start_ns,331
-coquimbo_vce,cell_area_um2,2382.14
+coquimbo_vce,cell_area_um2,2383.51
 coquimbo_vce,core_area_um2,65580.2
 coquimbo_vce,die_area_um2,66391.6
-coquimbo_vce,excepted_endpoints,178
+coquimbo_vce,excepted_endpoints,222
 coquimbo_vce,exceptions,10
-coquimbo_vce,hold_slack_ns,0.003629
+coquimbo_vce,hold_slack_ns,0.001493
 coquimbo_vce,max_delays_ns,0.9
 coquimbo_vce,period_ns,0.909
-coquimbo_vce,power_mw,188.297
-coquimbo_vce,setup_slack_ns,0.002671
+coquimbo_vce,power_mw,188.263
+coquimbo_vce,setup_slack_ns,0.008572
 coquimbo_vce,synth_cells,13320
 coquimbo_vce,timed_endpoints,15358
-coquimbo_vce,wire_length_um,194632
+coquimbo_vce,wire_length_um,193008
 vce_lane,bench_cycles,52401
 vce_lane,bench_drain_cycles,6212
 vce_lane,bench_estimate_cycles,22528

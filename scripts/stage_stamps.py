@@ -182,7 +182,7 @@ TABLES = {
                         "$(UTILS_DIR)/def2stream.py",
                   settings="GDS_ALLOW_EMPTY KLAYOUT_VERSION"),
             Stage("eco", ECO,
-                  files="flow/common/eco.tcl",
+                  files="flow/common/eco.tcl flow/coquimbo_vce/eco.sdc",
                   settings="ECO_HOLD_MARGIN"),
         ]),
 }
@@ -385,7 +385,7 @@ def check_sources(level, stages, inputs):
                 match = SOURCE.match(line)
                 if not match or re.search(r"SCRIPTS_DIR|PLATFORM_DIR", match.group(1)):
                     continue
-                sourced = re.findall(r"[\w.-]+\.tcl", match.group(1))
+                sourced = re.findall(r"[\w.-]+\.(?:tcl|sdc)", match.group(1))
                 if not sourced:
                     raise StampError(f"{name}:{number} sources a file that cannot be followed: {line.strip()}")
                 if sourced[-1] not in known:
