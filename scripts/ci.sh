@@ -43,8 +43,9 @@ step function_lane signoff run signoff/vce_lane.toml --only "$function_checks" -
     --out build/signoff/ci_function_lane
 step xcheck bash scripts/xcheck.sh
 # The top is synthesized on partition views written from the placed
-# partition of this run, so it waits for the partition flow.
-step flow bash -c "make vce_lane-global-place LANE_CORES=6 && \
+# partition of this run, so it waits for the partition flow. The thread
+# count is in every stage's stamp, so each call is given the same one.
+step flow env LANE_CORES=6 TOP_THREADS=6 bash -c "make vce_lane-global-place && \
     signoff run signoff/vce_lane.toml --early $lane_placed --out build/signoff/ci_early_lane && \
     make vce_lane-check-floorplan && \
     make vce_lane-check-floorplan-fault && \
