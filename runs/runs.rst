@@ -50,6 +50,14 @@ judges in its sampled windows.
 | R10 | top          | ECO on the routed  | +2.7      | 0        | +3.6    | 0        | 0      | 2,382 cells,     |
 |     |              | database, sign-off |           |          |         |          |        | 2 x 361 SRAM     |
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R11 | top, new     | ECO on the routed  | -0.7      | -0.001   | +1.5    | 0        | 0      | 2,384 cells,     |
+|     | partition    | database, sign-off |           |          |         |          |        | 2 x 361 SRAM     |
+|     | views        | (release run 1)    |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R12 | top          | ECO with 5 ps of   | +8.6      | 0        | +1.5    | 0        | 0      | 2,384 cells,     |
+|     |              | setup in hand,     |           |          |         |          |        | 2 x 361 SRAM     |
+|     |              | sign-off           |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
 
 2. Records
 ==========
@@ -62,3 +70,4 @@ judges in its sampled windows.
 * R08: ``runs/r08_top_signoff.rst``
 * R09: ``runs/r09_lane_bank_vias.rst``
 * R10: ``runs/r10_top_closure.rst``
+* R11 and R12, and the two release runs: ``runs/r11_r12_partition_views.rst``

@@ -1,0 +1,287 @@
+..
+   ===========================================================================
+   release.rst : contents, rebuild and open items of release 1.0
+   ===========================================================================
+
+========================
+Coquimbo-VCE release 1.0
+========================
+
+1. Design
+=========
+
+Coquimbo-VCE is the four-lane Volterra channel estimator of a 1.6T PAM4
+optical DSP, implemented in ASAP7 at 1.1 GHz as the block ``coquimbo_vce``
+with four placements of the lane partition ``vce_lane``. Release 1.0 hands the
+block to chip integration. It holds the hand-off views, the documents and the
+layout pictures, all made by one release run from one commit.
+
+Release 1.0 is not complete. Release run 2, one ``make signoff THREADS=8``
+from a clean checkout of commit 87ef3c3 beside the kept build folder, gave
+SIGNOFF PASS at both levels and passed flat timing, the targets and the scan
+flush, but its clock report at FF could not read the partition's parasitics
+and passed only when run again alone. Two items stay open (section 5), so
+``signoff run --release`` was not run. The figures of section 4 are those of
+release run 2, recorded in *Coquimbo-VCE runs* under R11 and R12.
+
+2. Contents
+===========
+
+2.1 Hand-off views
+------------------
+
+The views are the files that ``make handoff`` writes into ``build/handoff/``,
+listed with their generators in *Coquimbo-VCE integration notes*, section 9.
+``MANIFEST.csv`` gives each file with its source and SHA-256 checksum. The
+items of the hand-over are found in them as follows, where C stands for the
+corners SS, TT and FF and M for the modes ``func`` and ``shift``.
+
++--------------------------------------+----------------------------------------------------+
+| Hand-over item                       | Files                                              |
++======================================+====================================================+
+| block GDS                            | ``coquimbo_vce.gds``                               |
++--------------------------------------+----------------------------------------------------+
+| block abstract and timing model      | ``coquimbo_vce.lef``, ``coquimbo_vce_C.lib`` and   |
+|                                      | ``coquimbo_vce_C_early.lib``                       |
++--------------------------------------+----------------------------------------------------+
+| partition abstract and timing model  | ``vce_lane.lef``, ``vce_lane_C.lib`` and           |
+|                                      | ``vce_lane_C_early.lib``                           |
++--------------------------------------+----------------------------------------------------+
+| SDC for each level                   | ``coquimbo_vce_M_C.sdc`` and ``vce_lane_M_C.sdc``, |
+|                                      | made from ``constraints/coquimbo_vce.sdc`` and     |
+|                                      | ``constraints/vce_lane.sdc``                       |
++--------------------------------------+----------------------------------------------------+
+| netlists and parasitics              | ``coquimbo_vce.v``, ``vce_lane.v``,                |
+|                                      | ``coquimbo_vce_C.spef`` and ``vce_lane_C.spef``    |
++--------------------------------------+----------------------------------------------------+
+| list of the files                    | ``MANIFEST.csv``                                   |
++--------------------------------------+----------------------------------------------------+
+| budget sheet with the partition      | *Coquimbo-VCE budget sheet*                        |
+| clock latency and the port budgets   |                                                    |
++--------------------------------------+----------------------------------------------------+
+
+2.2 Documents
+-------------
+
+The release carries the following documents, as they stand at the release
+commit.
+
++------------------------------------+--------------------------------+------------------------------------------+
+| Document                           | File                           | Contents                                 |
++====================================+================================+==========================================+
+| *Coquimbo-VCE specification*       | ``doc/spec.rst``               | the plan, with the floorplan, the        |
+|                                    |                                | clocking and the derived sizes and       |
+|                                    |                                | margins                                  |
++------------------------------------+--------------------------------+------------------------------------------+
+| *Coquimbo-VCE ports and registers* | ``doc/interface.rst``          | what is seen at the ports and registers  |
+|                                    |                                | of both levels                           |
++------------------------------------+--------------------------------+------------------------------------------+
+| *Coquimbo-VCE budget sheet*        | ``doc/budgets.rst``            | clock and port budgets and the share of  |
+|                                    |                                | the drop limit                           |
++------------------------------------+--------------------------------+------------------------------------------+
+| *Coquimbo-VCE block pins*          | ``doc/pins_coquimbo_vce.rst``  | frozen pin positions of the block, made  |
+|                                    |                                | by ``make pin-tables``                   |
++------------------------------------+--------------------------------+------------------------------------------+
+| *Coquimbo-VCE partition pins*      | ``doc/pins_vce_lane.rst``      | frozen pin positions of the partition,   |
+|                                    |                                | made by ``make pin-tables``              |
++------------------------------------+--------------------------------+------------------------------------------+
+| *Coquimbo-VCE design review*       | ``doc/design_review.rst``      | review findings, their fixes and the     |
+|                                    |                                | outcome of their checks                  |
++------------------------------------+--------------------------------+------------------------------------------+
+| *Coquimbo-VCE integration notes*   | ``doc/integration.rst``        | placing, supplying, clocking and timing  |
+|                                    |                                | the block on the chip                    |
++------------------------------------+--------------------------------+------------------------------------------+
+| *Coquimbo-VCE release 1.0*         | ``doc/release.rst``            | this document                            |
++------------------------------------+--------------------------------+------------------------------------------+
+| *Coquimbo-VCE runs*                | ``runs/runs.rst``              | table of the runs, with a record of each |
+|                                    |                                | in ``runs/``                             |
++------------------------------------+--------------------------------+------------------------------------------+
+| README                             | ``README.md``                  | the design, its status and the targets   |
+|                                    |                                | against the measured results             |
++------------------------------------+--------------------------------+------------------------------------------+
+
+2.3 Pictures
+------------
+
+The layout pictures in ``runs/`` are listed below.
+
++--------------------------------------+------------------------------------+------------------------------------+
+| File                                 | Shows                              | Made by                            |
++======================================+====================================+====================================+
+| ``runs/coquimbo_vce_routed.png``     | the routed block, supply straps    | ``make pictures``                  |
+|                                      | hidden                             |                                    |
++--------------------------------------+------------------------------------+------------------------------------+
+| ``runs/vce_lane_routed.png``         | the routed partition               | ``make pictures``                  |
++--------------------------------------+------------------------------------+------------------------------------+
+| ``runs/coquimbo_vce_drop_vdd.png``   | the static drop map of VDD in the  | ``scripts/drop_map.py`` from       |
+|                                      | top                                | sign-off's voltage file, with no   |
+|                                      |                                    | make target                        |
++--------------------------------------+------------------------------------+------------------------------------+
+| ``runs/coquimbo_vce_placed.png``     | an earlier placement of the top,   | no target remakes it               |
+|                                      | on the views of the first          |                                    |
+|                                      | twelve-term partition              |                                    |
++--------------------------------------+------------------------------------+------------------------------------+
+
+Only the first two are remade by the release run. The drop map must be made
+again by hand from the release run's voltage file, and the placed picture
+predates run R08 and no longer shows the block as built (section 5).
+
+3. Rebuilding the release
+=========================
+
+The release is built from a clean checkout of the release commit, with an
+empty ``build/`` folder and the tools named in the README, by the steps below
+in this order. The first step takes about six hours on the project's machine.
+
++-------+------------------------------------------------+----------------------------------------------------+
+| Step  | Command                                        | Makes                                              |
++=======+================================================+====================================================+
+| 1     | ``make signoff THREADS=8``                     | both levels from the sources to GDS with their ECO |
+|       |                                                | stages and the partition views, a whole sign-off   |
+|       |                                                | run at each level, flat timing, the clock report,  |
+|       |                                                | the targets, the scan flush, the bad inputs of     |
+|       |                                                | these checks, the pictures and the pin tables      |
++-------+------------------------------------------------+----------------------------------------------------+
+| 2     | ``make check-grid-vias check-grid-vias-bad``   | the supply vias of both levels against the width   |
+|       |                                                | rules, and the check on a bad via                  |
++-------+------------------------------------------------+----------------------------------------------------+
+| 3     | ``make check-proofs check-proofs-bad``         | the proofs of the stream queue and of the          |
+|       |                                                | idle-column enables, and each on a bad input       |
++-------+------------------------------------------------+----------------------------------------------------+
+| 4     | ``make handoff``                               | the views of *Coquimbo-VCE integration notes*,     |
+|       |                                                | section 9                                          |
++-------+------------------------------------------------+----------------------------------------------------+
+| 5     | ``make handoff-readback handoff-bad-inputs``   | the read-back of every view, and the read-back on  |
+|       |                                                | a bad input                                        |
++-------+------------------------------------------------+----------------------------------------------------+
+| 6     | ``make check-dropin check-dropin-bad``         | both abstracts against the frozen pin tables, and  |
+|       |                                                | the check with one pin moved                       |
++-------+------------------------------------------------+----------------------------------------------------+
+
+Each flow stage of each level is stamped with the content of its inputs:
+sources, hook scripts, settings, the thread count and, for the top, the
+partition views. Before a stage runs, its stamp is compared with that of the
+stage's last run. An unchanged stage is kept, and a changed one is cleared with
+every stage after it. ``make stamps-status-vce_lane`` and ``make
+stamps-status-coquimbo_vce`` show what a run would keep and redo, and with an
+empty ``build/`` they must show every stage redone.
+
+``THREADS`` is fixed at 8, the value of the Makefile, because the thread
+count is one of the settings in every stage's stamp, so a run at another
+count redoes every stage. The level targets default to the same count
+(``LANE_CORES``, ``TOP_THREADS``). The sign-off command runs with ``-j 8`` in
+step 1. The hand-off and the own checks run their sessions on 3 threads
+(``HANDOFF_THREADS``, ``CHECK_THREADS``), which no stamp holds.
+
+The release run gets a row in *Coquimbo-VCE runs* and a record of its own, and
+the README and the integration notes take its figures.
+
+4. Figures of the release run
+=============================
+
+The targets of the README are listed below with the column that the release
+run fills. The limits are those of the specification as the README states
+them.
+
++----------------------------------------------+----------------------------+--------------------------+
+| Target                                       | Limit                      | Release run              |
++==============================================+============================+==========================+
+| Sign-off, ``vce_lane``                       | SIGNOFF PASS               | SIGNOFF PASS, 28 checks  |
++----------------------------------------------+----------------------------+--------------------------+
+| Sign-off, ``coquimbo_vce``                   | SIGNOFF PASS               | SIGNOFF PASS, 29 checks  |
++----------------------------------------------+----------------------------+--------------------------+
+| Core clock, setup at SS                      | 909 ps, WNS >= 0           | +32.1 ps, +8.6 ps        |
++----------------------------------------------+----------------------------+--------------------------+
+| Hold, SS and FF                              | WNS >= 0                   | +7.5 ps, +1.5 ps (FF)    |
++----------------------------------------------+----------------------------+--------------------------+
+| Flat timing over both levels, ``func`` and   | WNS >= 0                   | met, +2.5 / +1.4 ps      |
+| ``shift`` at SS and FF                       |                            |                          |
++----------------------------------------------+----------------------------+--------------------------+
+| Estimate period (``bench_estimate_cycles``)  | 22,528 cycles              | 22,528                   |
++----------------------------------------------+----------------------------+--------------------------+
+| Outline (``die_area_um2``)                   | 137 x 85.05 um, 632 x      | 11,652 and 66,392 um2    |
+|                                              | 105.05 um                  |                          |
++----------------------------------------------+----------------------------+--------------------------+
+| Partition utilization (cells over core less  | 53% +- 2                   | 53.9%                    |
+| banks)                                       |                            |                          |
++----------------------------------------------+----------------------------+--------------------------+
+| SLVT share                                   | at most 32%                | 25.4%, 0%                |
++----------------------------------------------+----------------------------+--------------------------+
+| Top channels                                 | at most 12 um              | 6 to 10 um               |
++----------------------------------------------+----------------------------+--------------------------+
+| Clock insertion                              | 595 ps                     | 408.4 ps SS, 266.0 FF    |
++----------------------------------------------+----------------------------+--------------------------+
+| Skew over both levels, under 5% OCV          | 100 ps                     | 98.9 ps SS, 80.5 FF      |
++----------------------------------------------+----------------------------+--------------------------+
+| Partition pins, spread                       | within 15 ps               | 1.0 ps at SS             |
++----------------------------------------------+----------------------------+--------------------------+
+| Clock-pin slew at TT                         | 60 ps                      | met                      |
++----------------------------------------------+----------------------------+--------------------------+
+| Hold buffers                                 | under 8% of cell area      | 2.89%, 5.12%             |
++----------------------------------------------+----------------------------+--------------------------+
+| Static IR drop                               | 1% partition, 2% top       | 0.21%; 1.65 / 1.75%      |
++----------------------------------------------+----------------------------+--------------------------+
+| DRC                                          | no marker                  | none in the windows      |
++----------------------------------------------+----------------------------+--------------------------+
+| Supply vias against the width rules          | every via                  | pass (run alone)         |
++----------------------------------------------+----------------------------+--------------------------+
+| Drop-in: block and partition LEF against the | unchanged                  | pass (run alone)         |
+| frozen pin tables                            |                            |                          |
++----------------------------------------------+----------------------------+--------------------------+
+| Coverage, both levels                        | 90% of lines and branches  | 100% and 100%            |
++----------------------------------------------+----------------------------+--------------------------+
+| Mutants, both levels                         | 26 of 30, 14 of 20         | 30 of 30, 18 of 20 (top) |
++----------------------------------------------+----------------------------+--------------------------+
+| Scan flush of every chain                    | all 8 chains               | pass at both levels      |
++----------------------------------------------+----------------------------+--------------------------+
+
+The release run also records the following checks of the release itself.
+
++----------------------------------------------+----------------------------+--------------------------+
+| Check                                        | Expected                   | Release run              |
++==============================================+============================+==========================+
+| Hand-off read-back, netlists, parasitics and | 0.5 ps                     | pass                     |
+| plain SDC                                    |                            |                          |
++----------------------------------------------+----------------------------+--------------------------+
+| Hand-off read-back, timing models and flat   | 10 ps                      | miss, 10.86 ps SS        |
+| timing                                       |                            |                          |
++----------------------------------------------+----------------------------+--------------------------+
+| Hand-off bad inputs and drop-in bad input    | each fails                 | not run on R12           |
++----------------------------------------------+----------------------------+--------------------------+
+| Stage stamps before the run (``make          | every stage redone         | every stage kept         |
+| stamps-status-LEVEL``)                       |                            |                          |
++----------------------------------------------+----------------------------+--------------------------+
+
+5. Open items
+=============
+
+The rows of ``signoff/pending`` are listed below, each with its figure.
+
++--------------------+--------------------------+------------------------------------------------------+
+| Row                | Item                     | Figure and state                                     |
++====================+==========================+======================================================+
+| ``channel_fences`` | stream queues and        | No fence that the placers accept was found in four   |
+|                    | retiming registers held  | attempts (GPL-0304, an unfinished detailed placement |
+|                    | in their channels        | with a group, registers moved alone at -57.9 ps of   |
+|                    |                          | setup, GPL-0305). In R10 ``u_stream0`` and           |
+|                    |                          | ``u_stream3`` lay outside their channels, and R12    |
+|                    |                          | places them freely in the same way.                  |
++--------------------+--------------------------+------------------------------------------------------+
+| ``handoff_model``  | block Liberty model      | +10.86 ps setup and -8.21 ps hold at SS on           |
+|                    | against flat timing      | ``coef2_ready``, beyond the 10 ps tolerance, on the  |
+|                    |                          | R09 partition and the R12 block. TT and FF pass.     |
++--------------------+--------------------------+------------------------------------------------------+
+
+The release itself has the following open items.
+
+* Release run 2 ended in a failure of its clock report at FF, which could not
+  read the partition's parasitics. The check passed when run again alone in
+  the same clone, and the cause was not found.
+* The release run kept every flow stage by its stamps. No run from an empty
+  build folder has been made at this commit (about six hours).
+* ``signoff run --release`` was not run, because the items above are open.
+* The budget sheet has no measured column yet.
+* ``runs/coquimbo_vce_placed.png`` predates run R08 and is remade by no
+  target, and the drop map has no make target.
+* What was not checked for integration, such as LVS, whole-layout DRC and the
+  SRAM layout, is listed in *Coquimbo-VCE integration notes*, section 11.

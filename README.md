@@ -11,9 +11,9 @@ over a slotted ring on its own clock. The block is implemented in ASAP7 with
 OpenROAD-flow-scripts at 1.1 GHz as a strip between the lane receive DSP
 (north) and the equalizer (south).
 
-![Top level as routed, run R10](runs/coquimbo_vce_routed.png)
+![Top level as routed, run R12](runs/coquimbo_vce_routed.png)
 
-The picture shows the routed top (run R10): the four partitions as placed
+The picture shows the routed top (run R12): the four partitions as placed
 from their abstract, the top core with the two coefficient banks between
 them, the north and south channels, and the top's signals and clock trunk
 over the partitions on M6 and M7. Supply straps are hidden. The routed
@@ -22,22 +22,28 @@ map in `runs/coquimbo_vce_drop_vdd.png`.
 
 ## Status
 
-Both levels are signed off by the machine's `signoff` command: the
-partition `vce_lane` (run R09) and the top `coquimbo_vce` (run R10) each
-read SIGNOFF PASS in a whole run, the top's on the partition views and GDS
-of R09. The project's own checks pass except one: flat timing across both
-levels misses hold by 3.1 ps at FF on one endpoint, `scan_in[5]` into the
-first scan flop of `u_lane0`, which the top's run, timing the partition by
-its Liberty view, reads as met. Exit criterion 1 is therefore not met in
-full. What stays open is in `signoff/pending`:
+Both levels are signed off by the machine's `signoff` command in one
+`make signoff THREADS=8` from a clean checkout of commit 87ef3c3 (release
+run 2, a new clone beside the kept build folder, whose stage stamps kept
+every flow stage): the partition `vce_lane` (stages of run R09) and the top
+`coquimbo_vce` (run R12, rebuilt today on partition views whose setup and
+hold values carry the derates) each read SIGNOFF PASS. Flat timing across
+both levels meets setup and hold in `func` and `shift` at SS and FF. In
+that run the clock report at FF could not read the partition's FF
+parasitics, which were present afterwards; run again alone in the same
+clone it passed at SS and FF, so the release run itself ended in a failure
+(runs/r11_r12_partition_views.rst). What stays open is in
+`signoff/pending`:
 
-* the flat hold miss above, whose fix (a top hold buffer on that port, or a
-  top ECO judged by flat hold) was not made;
 * the stream queues are not held under their partitions: no fence that the
   placers accept was found in four attempts (runs/r10_top_closure.rst);
 * the block's Liberty model from `make handoff` differs from flat timing by
-  more than 10 ps on `coef0_ready` and `coef3_ready`, on R08 databases, and
-  the hand-off has not been rebuilt on R09 and R10.
+  10.86 ps (setup) and 8.21 ps (hold) at SS on `coef2_ready`, beyond its
+  10 ps tolerance. Every other read-back of the hand-off passes.
+
+`signoff run --release` was not run, because items are open. The budget
+sheet's measured column and release 1.0 are not complete
+(`doc/release.rst`).
 
 The RTL is frozen, with the outlines of 137 x 85.05 um (partition) and 632 x
 105.05 um (block) and the pin positions of *Coquimbo-VCE partition pins* and
@@ -45,38 +51,35 @@ The RTL is frozen, with the outlines of 137 x 85.05 um (partition) and 632 x
 6.4 states. Later RTL changes need a reason from a report, a review finding or
 a failing test.
 
-The table below gives the targets of the specification against the measured
-results of the last runs, R09 (partition)
-and R10 (top), both made from the sources of this commit. Each figure names
-its run, and the records are in `runs/`.
-They come from the stages of those runs, each made once from the committed
-sources, not from one `make signoff` from a clean checkout, which takes
-about six hours on this machine and has not been run at this commit.
+The table below gives the targets of the specification against release
+run 2 (commit 87ef3c3): the partition's figures are those of its R09
+stages and the top's those of R12, both judged again by that run. Each
+figure names its run, and the records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, `vce_lane` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R09 |
-| Sign-off, `coquimbo_vce` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R10 |
-| Core clock, setup at SS | 909 ps, WNS >= 0 | +32.1 ps partition, +2.7 ps top | R09, R10 |
-| Hold, SS and FF | WNS >= 0 | +7.5 ps partition, +3.6 ps top (both at FF) | R09, R10 |
-| Flat timing over both levels, func and shift at SS and FF | WNS >= 0 | setup met in all four (func SS +2.7 ps); hold -3.1 ps func FF and -3.0 ps shift FF on one endpoint (`scan_in[5]` into `u_lane0`), open | R10 |
-| Estimate period (`bench_estimate_cycles`) | 22,528 cycles | 22,528 at T = 12 | R09, R10 |
-| Outline (`die_area_um2`) | 137 x 85.05 um, 632 x 105.05 um | 11,652 and 66,392 um2 | R09, R10 |
+| Sign-off, `coquimbo_vce` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R12 |
+| Core clock, setup at SS | 909 ps, WNS >= 0 | +32.1 ps partition, +8.6 ps top | R09, R12 |
+| Hold, SS and FF | WNS >= 0 | +7.5 ps partition, +1.5 ps top (both at FF) | R09, R12 |
+| Flat timing over both levels, func and shift at SS and FF | WNS >= 0 | met in all four: setup +2.5 ps (func SS), hold +1.4 ps (shift FF) | R12 |
+| Estimate period (`bench_estimate_cycles`) | 22,528 cycles | 22,528 at T = 12 | R09, R12 |
+| Outline (`die_area_um2`) | 137 x 85.05 um, 632 x 105.05 um | 11,652 and 66,392 um2 | R09, R12 |
 | Partition utilization (cells over core less banks) | 53% +- 2 | 53.9% (about 115 um2 left before 55%) | R09 |
-| SLVT share | at most 32% | 25.4% partition, 0% top | R09, R10 |
-| Top channels | at most 12 um | 6 to 10 um | R10 |
-| Clock insertion | 595 ps | 407.5 ps at SS, 266.0 ps at FF | R10 |
-| Skew over both levels, under 5% OCV | 100 ps | 98.9 ps at SS, 81.6 ps at FF (nominal 53.1, 53.2) | R10 |
-| Partition pins, spread | within 15 ps | 1.2 ps at SS | R10 |
-| Clock-pin slew at TT | 60 ps | met (sign-off clocks) | R09, R10 |
-| Hold buffers | under 8% of cell area | 2.89% partition, 5.07% top, 3.1% block | R09, R10 |
-| Static IR drop | 1% partition, 2% top | 0.21% partition; top 1.65% VDD, 1.75% VSS | R09, R10 |
-| DRC | no marker | none in the sampled windows at either level; the top's windows find none of R08's 437 M4.W.3 markers | R09, R10 |
-| Supply vias against the width rules | every via | pass at both levels (`make check-grid-vias`) | R09, R10 |
-| Drop-in: block and partition LEF against the frozen pin tables | unchanged | pass, 44 of 44 and 16 of 16 pin groups (`make check-dropin`) | R09, R10 |
-| Coverage, both levels | 90% of lines and branches | 100% and 100% | R09, R10 |
-| Mutants, both levels | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20 at the top (survivors below) | R10 |
-| Scan flush of every chain | all 8 chains | pass at both levels (`make check-scan`) | R09, R10 |
+| SLVT share | at most 32% | 25.4% partition, 0% top | R09, R12 |
+| Top channels | at most 12 um | 6 to 10 um | R12 |
+| Clock insertion | 595 ps | 408.4 ps at SS, 266.0 ps at FF | R12 |
+| Skew over both levels, under 5% OCV | 100 ps | 98.9 ps at SS, 80.5 ps at FF (nominal 52.8, 53.1) | R12 |
+| Partition pins, spread | within 15 ps | 1.0 ps at SS (145.3 to 146.3 ps) | R12 |
+| Clock-pin slew at TT | 60 ps | met (sign-off clocks) | R09, R12 |
+| Hold buffers | under 8% of cell area | 2.89% partition, 5.12% top | R09, R12 |
+| Static IR drop | 1% partition, 2% top | 0.21% partition; top 1.65% VDD, 1.75% VSS | R09, R12 |
+| DRC | no marker | none in the sampled windows at either level | R09, R12 |
+| Supply vias against the width rules | every via | pass at both levels (`make check-grid-vias`) | R09, R12 |
+| Drop-in: block and partition LEF against the frozen pin tables | unchanged | pass, 44 of 44 and 16 of 16 pin groups (`make check-dropin`) | R09, R12 |
+| Coverage, both levels | 90% of lines and branches | 100% and 100% | R09, R12 |
+| Mutants, both levels | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20 at the top (survivors below) | R12 |
+| Scan flush of every chain | all 8 chains | pass at both levels (`make check-scan`) | R09, R12 |
 
 `TERMS_PER_PASS` is 12, and the estimate period follows as 2,048 x 11 =
 22,528 cycles, which the locked limit now states (runs/r03_lane_terms_per_pass.rst).
