@@ -275,8 +275,9 @@ The rows of ``signoff/pending`` are listed below, each with its figure.
 The release itself has the following open items.
 
 * Release run 2 ended in a failure of its clock report at FF, which could not
-  read the partition's parasitics. The check passed when run again alone in
-  the same clone, and the cause was not found.
+  read the partition's parasitics while a hand-off run on the same build
+  folder had deleted them. The check passed when run again alone in the same
+  clone, and the hand-off targets now keep those files.
 * The release run kept every flow stage by its stamps. No run from an empty
   build folder has been made at this commit (about six hours).
 * ``signoff run --release`` was not run, because the items above are open.

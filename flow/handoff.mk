@@ -63,10 +63,10 @@ HANDOFF_OPENROAD = HANDOFF_ROOT=$(HANDOFF_ROOT) HANDOFF_PLATFORM=$(HANDOFF_PLATF
 HANDOFF_STA = HANDOFF_ROOT=$(HANDOFF_ROOT) HANDOFF_PLATFORM=$(HANDOFF_PLATFORM) \
     sta -no_init -exit -threads $(HANDOFF_THREADS)
 
-.PHONY: handoff handoff-readback handoff-bad-inputs check-dropin check-dropin-bad handoff-clean
+.PHONY: handoff handoff-readback handoff-budgets handoff-bad-inputs check-dropin check-dropin-bad handoff-clean
 
 # One tool run at a time, each on HANDOFF_THREADS
-.NOTPARALLEL: handoff handoff-readback handoff-bad-inputs
+.NOTPARALLEL: handoff handoff-readback handoff-budgets handoff-bad-inputs
 
 handoff: $(HANDOFF_FILES)
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/handoff/manifest.py $(H) $(HW)/rows.tsv $(H)/MANIFEST.csv $(HANDOFF_ROOT)
@@ -113,7 +113,11 @@ $(H)/vce_lane.v: $(HANDOFF_LANE_ODB) $(HANDOFF_ROOT)/scripts/handoff/netlist.tcl
 	@$(call HANDOFF_ROW,$@,scripts/handoff/netlist.tcl (write_verilog),$(HANDOFF_LANE_ODB))
 
 # ---------------------------------------------------------------- parasitics
-# Sign-off's extraction of each level, one file a corner
+# Sign-off's extraction of each level, one file a corner. Make counts these
+# sources of a pattern rule as intermediate files and deletes them after a
+# run that marks them old (make -o), so they are kept explicitly.
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_PARASITICS)/$(corner).spef $(HANDOFF_TOP_PARASITICS)/$(corner).spef)
+
 $(H)/vce_lane_%.spef: $(HANDOFF_LANE_PARASITICS)/%.spef | $(HW)
 	cp $< $@
 	@$(call HANDOFF_ROW,$@,copy of signoff extraction,$<)
@@ -233,6 +237,53 @@ handoff-readback: $(HANDOFF_FILES)
 	    $(call HANDOFF_READBACK_STEP,model,coquimbo_vce,func,$${corner},$(HANDOFF_READBACK)/flat_coquimbo_vce_func_$${corner}.slack,$(HANDOFF_MODEL_TOLERANCE),model_coquimbo_vce_$${corner}); \
 	done; \
 	exit $$failed
+
+# ============================================================================
+# Budget sheet, measured
+# ============================================================================
+
+# Clock latency to the partition pins, the port reference of each level and
+# the worst slack of each port group of the budget sheet, inside and outside
+# the partition boundary, one level, mode and corner a session. The top
+# session takes the partition's reference from the partition session of its
+# mode and corner.
+HANDOFF_BUDGET_CORNERS  ?= SS FF
+HANDOFF_BUDGET_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_BUDGET_CORNERS),$(mode)_$(corner)))
+HANDOFF_BUDGET_FIGURES  := $(foreach level,vce_lane coquimbo_vce,$(foreach session,$(HANDOFF_BUDGET_SESSIONS),$(HW)/budgets/$(level)_$(session).tsv))
+HANDOFF_BUDGET_SCRIPT   := $(HANDOFF_ROOT)/scripts/handoff/budgets.tcl
+HANDOFF_BUDGET_TABLE    := $(H)/budgets_measured.rst
+
+# Names of the runs that made the databases, for the table's text
+HANDOFF_BUDGET_RUNS     ?= none
+
+HANDOFF_BUDGET_RUN = HANDOFF_MODE=$(call HANDOFF_MODE_OF,$(1)) HANDOFF_CORNER=$(call HANDOFF_CORNER_OF,$(1)) \
+    HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/$(2).sdc HANDOFF_SPEF=$(H)/$(2)_$(call HANDOFF_CORNER_OF,$(1)).spef \
+    HANDOFF_OUT=$(HW)/budgets/$(2)_$(1).tsv $(HANDOFF_OPENROAD) $(HANDOFF_BUDGET_SCRIPT)
+
+$(HW)/budgets/vce_lane_%.tsv: $(HANDOFF_LANE_ODB) $(filter $(H)/vce_lane_%,$(HANDOFF_SPEFS)) \
+                              $(HANDOFF_ROOT)/constraints/vce_lane.sdc $(HANDOFF_BUDGET_SCRIPT) | $(HW)
+	@mkdir -p $(@D)
+	@$(call HANDOFF_RUN,budgets_vce_lane_$*,HANDOFF_STEP=lane HANDOFF_ODB=$(HANDOFF_LANE_ODB) \
+	    $(call HANDOFF_BUDGET_RUN,$*,vce_lane))
+
+$(HW)/budgets/coquimbo_vce_%.tsv: $(HW)/budgets/vce_lane_%.tsv $(HANDOFF_TOP_ODB) \
+                                  $(filter $(H)/coquimbo_vce_%,$(HANDOFF_SPEFS)) $(HANDOFF_LANE_LIBS) \
+                                  $(HANDOFF_ROOT)/constraints/coquimbo_vce.sdc $(HANDOFF_BUDGET_SCRIPT)
+	@$(call HANDOFF_RUN,budgets_coquimbo_vce_$*,HANDOFF_STEP=top HANDOFF_ODB=$(HANDOFF_TOP_ODB) \
+	    HANDOFF_PARTITION_MODEL=$(H)/vce_lane_$(call HANDOFF_CORNER_OF,$*).lib \
+	    HANDOFF_PARTITION_MODEL_EARLY=$(H)/vce_lane_$(call HANDOFF_CORNER_OF,$*)_early.lib \
+	    HANDOFF_LANE_FIGURES=$< $(call HANDOFF_BUDGET_RUN,$*,coquimbo_vce))
+
+$(HANDOFF_BUDGET_TABLE): $(HANDOFF_BUDGET_FIGURES) $(HANDOFF_BUDGET_SCRIPT)
+	@$(call HANDOFF_RUN,budgets_table,HANDOFF_STEP=table HANDOFF_ROOT=$(HANDOFF_ROOT) \
+	    HANDOFF_FIGURES='$(HANDOFF_BUDGET_FIGURES)' HANDOFF_CORNERS='$(HANDOFF_BUDGET_CORNERS)' \
+	    HANDOFF_MODES='$(HANDOFF_MODES)' HANDOFF_SOURCES='$(HANDOFF_TOP_ODB) $(HANDOFF_LANE_ODB)' \
+	    HANDOFF_RUNS='$(HANDOFF_BUDGET_RUNS)' \
+	    HANDOFF_OUT=$@ tclsh $(HANDOFF_BUDGET_SCRIPT))
+	@$(call HANDOFF_ROW,$@,scripts/handoff/budgets.tcl,$(HANDOFF_TOP_ODB) $(HANDOFF_LANE_ODB) $(foreach corner,$(HANDOFF_BUDGET_CORNERS),$(filter %_$(corner).spef,$(HANDOFF_SPEFS))))
+
+handoff-budgets: $(HANDOFF_BUDGET_TABLE)
+	@echo "budgets: $(HANDOFF_BUDGET_TABLE)"
 
 # ============================================================================
 # Drop-in

@@ -99,11 +99,13 @@ and gave SIGNOFF PASS at both levels.
    PASS  targets vce_lane / coquimbo_vce, scan vce_lane / coquimbo_vce
 
 The clock report at FF failed to read the partition's FF parasitics, which
-the partition's run of the same release run had written 60 minutes earlier
-and which were present when looked at afterwards. Other runs were using the
-machine at the time, and the cause was not found. The
-clock report was run again alone in the release clone (``make
-check-clocks``) and passed at both corners. The release run itself
+the partition's run of the same release run had written 60 minutes earlier.
+A development run of the hand-off targets on the same build folder, with
+``make -o`` on those files, had let make treat sign-off's parasitics as
+intermediate files and delete them, from 15:25:49 to 15:27:12, after which
+byte-identical copies were put back. ``flow/handoff.mk`` now marks them
+``.SECONDARY``. The clock report was run again alone in the release clone
+(``make check-clocks``) and passed at both corners. The release run itself
 therefore ended in a failure, and the repeated check stands beside it.
 
 The table below compares R10 with R12.

@@ -26,13 +26,13 @@ Both levels are signed off by the machine's `signoff` command in one
 `make signoff THREADS=8` from a clean checkout of commit 87ef3c3 (release
 run 2, a new clone beside the kept build folder, whose stage stamps kept
 every flow stage): the partition `vce_lane` (stages of run R09) and the top
-`coquimbo_vce` (run R12, rebuilt today on partition views whose setup and
-hold values carry the derates) each read SIGNOFF PASS. Flat timing across
-both levels meets setup and hold in `func` and `shift` at SS and FF. In
-that run the clock report at FF could not read the partition's FF
-parasitics, which were present afterwards; run again alone in the same
-clone it passed at SS and FF, so the release run itself ended in a failure
-(runs/r11_r12_partition_views.rst). What stays open is in
+`coquimbo_vce` (run R12, rebuilt on partition views whose setup and hold
+values carry the derates) each read SIGNOFF PASS. Flat timing across both
+levels meets setup and hold in `func` and `shift` at SS and FF. In that run
+the clock report at FF could not read the partition's FF parasitics, which a
+hand-off run on the same build folder had deleted for 83 seconds; run again
+alone in the same clone it passed at SS and FF, so the release run itself
+ended in a failure (runs/r11_r12_partition_views.rst). What stays open is in
 `signoff/pending`:
 
 * the stream queues are not held under their partitions: no fence that the
@@ -149,6 +149,7 @@ moved, where it must fail), the partition views, the top's synthesis and
 | `make check-proofs`, `check-proofs-bad` | the formal proofs of the stream queue and of the idle-column enables (SymbiYosys, about 15 minutes), and each on a bad input |
 | `make check-bad-inputs` | each own timing, clock, target and scan check on a bad input, where it must fail |
 | `make handoff`, `handoff-readback`, `handoff-bad-inputs` | the hand-off views in `build/handoff/` from the final databases, their read-back against flat timing, and the read-back on a bad input |
+| `make handoff-budgets` | the measured column of the budget sheet (`build/handoff/budgets_measured.rst`): clock latency to the partition pins, port references, and the worst slack of each port group on both sides of the partition boundary |
 | `make check-dropin`, `check-dropin-bad` | the block and partition LEF against the frozen pin tables, and on a copy with one pin moved |
 | `make stamps-status-LEVEL`, `check-stamps` | which flow stages a run would keep or redo, and the cases of the stage stamps |
 | `make pictures`, `pin-tables` | layout pictures in `runs/` (needs ImageMagick `convert`) and the pin tables in `doc/` |
