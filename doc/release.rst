@@ -281,7 +281,9 @@ The release itself has the following open items.
 * The release run kept every flow stage by its stamps. No run from an empty
   build folder has been made at this commit (about six hours).
 * ``signoff run --release`` was not run, because the items above are open.
-* The budget sheet has no measured column yet.
+* The budget sheet's measured column (R09 and R12) shows budget splits that
+  the top overruns at the partition boundary while the whole paths meet
+  (*Coquimbo-VCE budget sheet*, section 5). They were not rebalanced.
 * ``runs/coquimbo_vce_placed.png`` predates run R08 and is remade by no
   target, and the drop map has no make target.
 * What was not checked for integration, such as LVS, whole-layout DRC and the

@@ -41,9 +41,10 @@ ended in a failure (runs/r11_r12_partition_views.rst). What stays open is in
   10.86 ps (setup) and 8.21 ps (hold) at SS on `coef2_ready`, beyond its
   10 ps tolerance. Every other read-back of the hand-off passes.
 
-`signoff run --release` was not run, because items are open. The budget
-sheet's measured column and release 1.0 are not complete
-(`doc/release.rst`).
+`signoff run --release` was not run, because items are open, and release
+1.0 is a draft (`doc/release.rst`). The budget sheet's measured column
+(section 5) shows budget splits that the top overruns at the partition
+boundary while the whole paths meet.
 
 The RTL is frozen, with the outlines of 137 x 85.05 um (partition) and 632 x
 105.05 um (block) and the pin positions of *Coquimbo-VCE partition pins* and
