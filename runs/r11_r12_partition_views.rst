@@ -86,8 +86,9 @@ gained (222 against R10's 178) was not traced.
 =========
 
 The second ``make signoff`` from a clean checkout (commit 87ef3c3, in a new
-clone beside the kept build folder) again kept every flow stage by its stamps
-and gave SIGNOFF PASS at both levels.
+clone beside the kept build folder, 108 minutes) again kept every flow stage
+by its stamps and gave SIGNOFF PASS at both levels. Its pictures equal the
+committed ones, and its pin tables came out unchanged.
 
 .. code-block:: text
 
