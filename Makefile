@@ -9,7 +9,7 @@ SIGNOFF      := signoff
 LEVELS       := vce_lane coquimbo_vce
 export TMPDIR := /tmp
 
-.PHONY: all ci test cases bench xcheck early check-floorplan signoff pictures pin-tables clean-signoff
+.PHONY: all ci test cases bench xcheck early check-floorplan signoff pictures drop-map pin-tables clean-signoff
 
 all: ci
 
@@ -69,6 +69,14 @@ PICTURE = mkdir -p $(BUILD)/pictures && \
 pictures:
 	$(call PICTURE,build/flow/vce_lane/results/asap7/vce_lane/eco/6_final.odb,runs/vce_lane_routed.png,480)
 	$(call PICTURE,build/flow/coquimbo_vce/results/asap7/coquimbo_vce/eco/6_final.odb,runs/coquimbo_vce_routed.png,900)
+
+# Static drop of VDD in the top, from the voltage file of its sign-off run
+DROP_VOLTAGES ?= $(BUILD)/signoff/coquimbo_vce/ir/VDD.voltage.csv
+
+drop-map:
+	mkdir -p $(BUILD)/pictures
+	python3 scripts/drop_map.py $(DROP_VOLTAGES) 0.7 $(BUILD)/pictures/coquimbo_vce_drop_vdd.ppm 900
+	convert $(BUILD)/pictures/coquimbo_vce_drop_vdd.ppm -colors 24 -strip PNG8:runs/coquimbo_vce_drop_vdd.png
 
 # ---------------------------------------------------------------- pin tables
 # The frozen pin positions of both levels, from their final databases

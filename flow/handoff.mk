@@ -134,25 +134,40 @@ $(HW)/%_model.sdc: $(HANDOFF_ROOT)/constraints/%.sdc | $(HW)
 	@grep -q '^[[:space:]]*set_driving_cell' $< || { echo "FAIL  no set_driving_cell line in $<"; exit 1; }
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
-HANDOFF_MODEL_RUN = HANDOFF_CORNER=$(1) HANDOFF_SDC=$(HW)/$(2)_model.sdc HANDOFF_OUT=$(H)/$(2)_$(1).lib \
-    HANDOFF_SOURCE_SDC=$(HANDOFF_ROOT)/constraints/$(2).sdc \
-    HANDOFF_EARLY=$(H)/$(2)_$(1)_early.lib $(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/scripts/handoff/model.tcl
+HANDOFF_MODEL_RUN = HANDOFF_CORNER=$(1) HANDOFF_SDC=$(HW)/$(2)_model.sdc HANDOFF_OUT=$(HW)/models/$(2)_$(1).lib \
+    HANDOFF_SOURCE_SDC=$(HANDOFF_ROOT)/constraints/$(2).sdc HANDOFF_CHECKS=$(HW)/models/$(2)_$(1).checks \
+    HANDOFF_EARLY=$(HW)/models/$(2)_$(1)_early.lib $(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/scripts/handoff/model.tcl
+
+# The check values less the driver's delay into each model pin, timed in a
+# session that reads the model as its user will
+HANDOFF_DRIVE_RUN = HANDOFF_LEVEL=$(2) HANDOFF_CORNER=$(1) HANDOFF_MODEL=$(HW)/models/$(2)_$(1).lib \
+    HANDOFF_MODEL_EARLY=$(HW)/models/$(2)_$(1)_early.lib HANDOFF_CHECKS=$(HW)/models/$(2)_$(1).checks \
+    HANDOFF_NETLIST=$(H)/$(2).v HANDOFF_DRIVE_SDC=$(H)/$(2)_func_$(1).sdc \
+    HANDOFF_OUT=$(H)/$(2)_$(1).lib HANDOFF_EARLY=$(H)/$(2)_$(1)_early.lib \
+    $(HANDOFF_STA) $(HANDOFF_ROOT)/scripts/handoff/model_drive.tcl
+
+HANDOFF_MODEL_SCRIPTS := $(addprefix $(HANDOFF_ROOT)/scripts/,handoff/model.tcl handoff/model_drive.tcl \
+                         handoff/session.tcl timing_model.tcl)
 
 $(HANDOFF_LANE_LIBS): $(H)/vce_lane_%.lib: $(HANDOFF_LANE_ODB) $(H)/vce_lane_%.spef $(HW)/vce_lane_model.sdc \
-                      $(HANDOFF_ROOT)/scripts/handoff/model.tcl $(HANDOFF_ROOT)/scripts/handoff/session.tcl
+                      $(H)/vce_lane.v $(H)/vce_lane_func_%.sdc $(HANDOFF_MODEL_SCRIPTS)
+	@mkdir -p $(HW)/models
 	@$(call HANDOFF_RUN,model_vce_lane_$*,HANDOFF_LEVEL=vce_lane HANDOFF_ODB=$(HANDOFF_LANE_ODB) \
 	    HANDOFF_SPEF=$(H)/vce_lane_$*.spef $(call HANDOFF_MODEL_RUN,$*,vce_lane))
-	@$(call HANDOFF_ROW,$@,scripts/handoff/model.tcl (write_timing_model),$(HANDOFF_LANE_ODB) $(H)/vce_lane_$*.spef)
-	@$(call HANDOFF_ROW,$(H)/vce_lane_$*_early.lib,scripts/handoff/model.tcl (write_timing_model),$(HANDOFF_LANE_ODB) $(H)/vce_lane_$*.spef)
+	@$(call HANDOFF_RUN,drive_vce_lane_$*,$(call HANDOFF_DRIVE_RUN,$*,vce_lane))
+	@$(call HANDOFF_ROW,$@,scripts/handoff/model.tcl (write_timing_model) and model_drive.tcl,$(HANDOFF_LANE_ODB) $(H)/vce_lane_$*.spef)
+	@$(call HANDOFF_ROW,$(H)/vce_lane_$*_early.lib,scripts/handoff/model.tcl (write_timing_model) and model_drive.tcl,$(HANDOFF_LANE_ODB) $(H)/vce_lane_$*.spef)
 
 $(HANDOFF_TOP_LIBS): $(H)/coquimbo_vce_%.lib: $(HANDOFF_TOP_ODB) $(H)/coquimbo_vce_%.spef $(H)/vce_lane_%.lib \
-                     $(HW)/coquimbo_vce_model.sdc $(HANDOFF_ROOT)/scripts/handoff/model.tcl \
-                     $(HANDOFF_ROOT)/scripts/handoff/session.tcl
+                     $(HW)/coquimbo_vce_model.sdc $(H)/coquimbo_vce.v $(H)/coquimbo_vce_func_%.sdc \
+                     $(HANDOFF_MODEL_SCRIPTS)
+	@mkdir -p $(HW)/models
 	@$(call HANDOFF_RUN,model_coquimbo_vce_$*,HANDOFF_LEVEL=coquimbo_vce HANDOFF_ODB=$(HANDOFF_TOP_ODB) \
 	    HANDOFF_SPEF=$(H)/coquimbo_vce_$*.spef HANDOFF_PARTITION_MODEL=$(H)/vce_lane_$*.lib \
 	    HANDOFF_PARTITION_MODEL_EARLY=$(H)/vce_lane_$*_early.lib $(call HANDOFF_MODEL_RUN,$*,coquimbo_vce))
-	@$(call HANDOFF_ROW,$@,scripts/handoff/model.tcl (write_timing_model),$(HANDOFF_TOP_ODB) $(H)/coquimbo_vce_$*.spef)
-	@$(call HANDOFF_ROW,$(H)/coquimbo_vce_$*_early.lib,scripts/handoff/model.tcl (write_timing_model),$(HANDOFF_TOP_ODB) $(H)/coquimbo_vce_$*.spef)
+	@$(call HANDOFF_RUN,drive_coquimbo_vce_$*,$(call HANDOFF_DRIVE_RUN,$*,coquimbo_vce))
+	@$(call HANDOFF_ROW,$@,scripts/handoff/model.tcl (write_timing_model) and model_drive.tcl,$(HANDOFF_TOP_ODB) $(H)/coquimbo_vce_$*.spef)
+	@$(call HANDOFF_ROW,$(H)/coquimbo_vce_$*_early.lib,scripts/handoff/model.tcl (write_timing_model) and model_drive.tcl,$(HANDOFF_TOP_ODB) $(H)/coquimbo_vce_$*.spef)
 
 # ---------------------------------------------------------------- constraints
 # One plain SDC for each mode and corner, with the port reference as a

@@ -52,26 +52,35 @@ source [file join [file dirname [info script]] .. timing_model.tcl]
 set clock_sources [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 
 # ----------------------------------------------------------------------------
-# Clock ports as integration drives them
+# Ports as integration drives them
 # ----------------------------------------------------------------------------
-# The figures below are measured with the source SDC's driving cell on the
-# clock ports, so that each tree sees the clock slew it will see where the
-# model is used. The driver's own delay at the port is taken out of every
-# figure, because the model's clock pin gets a driver of its own there.
+# The figures below are measured with the source SDC's driving cell on every
+# input, so that each port net sees the slew it will see where the model is
+# used. An ideal edge at a data port made a short port net with a wide
+# fanout read up to 11 ps optimistic at SS. At a clock port, the arrival at
+# its loads is taken out of every figure, because the model's clock pin gets
+# a driver of its own there.
 set in [open [handoff_setting HANDOFF_SOURCE_SDC]]
 if {![regexp {set_driving_cell\s+(-lib_cell\s+\S+\s+-pin\s+\S+)} [read $in] -> driver]} {
     error "model: no set_driving_cell in [handoff_setting HANDOFF_SOURCE_SDC]"
 }
 close $in
-set_driving_cell {*}$driver [get_ports $clock_sources]
+set_driving_cell {*}$driver [all_inputs]
 handoff_read_spef $spef
-puts "model: clock ports $clock_sources driven by $driver, arriving at their loads at [clock_port_arrivals max] ps"
+puts "model: [llength [all_inputs]] inputs driven by $driver, clock ports $clock_sources arriving at their loads at [clock_port_arrivals max] ps"
 
 # ----------------------------------------------------------------------------
 # Checks with on-chip variation (scripts/timing_model.tcl)
 # ----------------------------------------------------------------------------
 set values [check_values_with_ocv]
 puts "model: [dict size $values] inputs checked again, [expr {[clock seconds] - $started}] s"
+
+# The checks count each data path from the input delay, and so hold the
+# driver's delay into the port net. model_drive.tcl takes out the delay that
+# the driver has into the model's own pin and writes the final files.
+set out [open [handoff_setting HANDOFF_CHECKS] w]
+puts $out $values
+close $out
 
 # ----------------------------------------------------------------------------
 # Clock to output, late and early

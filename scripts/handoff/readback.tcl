@@ -122,27 +122,8 @@ switch $step {
         set netlists [list $views/vce_lane.v $views/$level.v]
     }
     model {
-        # A wrapper with the level's ports around one instance of the model
-        set header [open $views/$level.v]
-        set declarations {}
-        while {[gets $header line] >= 0} {
-            if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+);} $line -> direction range port]} {
-                lappend declarations [list $direction $range $port]
-            } elseif {[llength $declarations]} {
-                break
-            }
-        }
-        close $header
         set wrapper [file rootname $slack].wrapper.v
-        set out [open $wrapper w]
-        puts $out "module ${level}_model ([join [lmap item $declarations { lindex $item 2 }] {, }]);"
-        foreach item $declarations {
-            lassign $item direction range port
-            puts $out "  $direction $range$port;"
-        }
-        puts $out "  $level u_model ([join [lmap item $declarations { format .%s(%s) [lindex $item 2] [lindex $item 2] }] {, }]);"
-        puts $out "endmodule"
-        close $out
+        handoff_model_wrapper $level $views/$level.v $wrapper
         set netlists [list $wrapper]
     }
 }

@@ -55,6 +55,30 @@ proc handoff_read_partition_model {} {
     read_liberty -min [handoff_setting HANDOFF_PARTITION_MODEL_EARLY]
 }
 
+# A wrapper with the level's ports, from its netlist view, around one
+# instance of its model
+proc handoff_model_wrapper {level netlist file} {
+    set header [open $netlist]
+    set declarations {}
+    while {[gets $header line] >= 0} {
+        if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+);} $line -> direction range port]} {
+            lappend declarations [list $direction $range $port]
+        } elseif {[llength $declarations]} {
+            break
+        }
+    }
+    close $header
+    set out [open $file w]
+    puts $out "module ${level}_model ([join [lmap item $declarations { lindex $item 2 }] {, }]);"
+    foreach item $declarations {
+        lassign $item direction range port
+        puts $out "  $direction $range$port;"
+    }
+    puts $out "  $level u_model ([join [lmap item $declarations { format .%s(%s) [lindex $item 2] [lindex $item 2] }] {, }]);"
+    puts $out "endmodule"
+    close $out
+}
+
 # ============================================================================
 # Database and parasitics
 # ============================================================================
