@@ -27,8 +27,9 @@ function of every port and register is specified in *Coquimbo-VCE ports and
 registers*, and the timing budget of every port in *Coquimbo-VCE budget sheet*.
 
 The partition reads SIGNOFF PASS from the sign-off command with the stages
-of run R09, and the block with those of run R12, both in release run 2. The measured figures below come
-from these two runs, and each table of them names its run once. What stays
+of run R09, and the block with those of run R12, both in release run 3.
+The measured figures below come from these two runs, and each table of them
+names its run once. What stays
 open and what was not checked are listed in section 11.
 
 2. Outline and pins
@@ -200,7 +201,7 @@ registers and banks hang on leaf trees matched to the partition flops
 --------------------------------
 
 Run R12 measured the clock of the routed block as follows, with every latency
-counted from the block pin (release run 2, clock report and flat timing).
+counted from the block pin (release run 3, clock report and flat timing).
 
 +------------------------------------------+-------------------+-------------------+--------------------+
 | Figure                                   | SS                | FF                | Limit              |
@@ -387,7 +388,9 @@ TT and FF, and M for the modes ``func`` and ``shift``.
 +--------------------------------+------------------------------+--------------------------------------+
 | ``coquimbo_vce_C.lib``,        | block timing model of        | ``write_timing_model`` with the      |
 | ``coquimbo_vce_C_early.lib``   | ``func``, late and early     | checks taken again under OCV         |
-|                                |                              | (``scripts/handoff/model.tcl``)      |
+|                                |                              | (``scripts/handoff/model.tcl``),     |
+|                                |                              | less the driver's delay into each    |
+|                                |                              | pin (``model_drive.tcl``)            |
 +--------------------------------+------------------------------+--------------------------------------+
 | ``vce_lane_C.lib``,            | partition timing model of    | as the block model                   |
 | ``vce_lane_C_early.lib``       | ``func``, late and early     |                                      |
@@ -403,7 +406,14 @@ TT and FF, and M for the modes ``func`` and ``shift``.
 +--------------------------------+------------------------------+--------------------------------------+
 
 The timing models are of the ``func`` mode. Each is a pair, a late file for
-setup and an early file for hold, and must be read as such. ``make
+setup and an early file for hold, and must be read as such. Their setup and
+hold values are taken with the derates of the SDC and with the budget's
+driver (BUFx4_ASAP7_75t_R) on every input, so that each port net sees the
+slew that it will see on the chip. The delay of that driver into the model's
+pin capacitance is then taken out of each value, because the timer adds it
+again where the model is used. An input driven by another cell reads its own
+driver's delay into the pin capacitance of the model, and the slew at the
+port net's loads is that of the budget's driver. ``make
 handoff-readback`` then reads every view again in a session of its own and
 compares port slacks as follows. A difference beyond the tolerance is a miss,
 and so is a port that one session times and the other does not.
@@ -486,13 +496,11 @@ not judged in full or stay open. The open ones are also rows of
 |                  | the rule classes that a stock ASAP7 block also breaks. The   |
 |                  | whole layout has not been checked.                           |
 +------------------+--------------------------------------------------------------+
-| Hand-off models  | Open. make handoff was built on the R09 partition and the    |
-|                  | R12 block. Every read-back of the netlists, parasitics and   |
-|                  | plain SDCs passes within 0.5 ps, and the partition model     |
-|                  | within 8.1 ps. The block model misses the 10 ps of section 9 |
-|                  | at SS on ``coef2_ready`` (+10.86 ps setup, -8.21 ps hold)    |
-|                  | and passes at TT and FF. Chip timing of ``coefL_ready``      |
-|                  | should keep that difference in hand at SS.                   |
+| Hand-off models  | Met. Each model reads within 1.3 ps of flat timing or of its |
+|                  | level's netlist at SS, TT and FF (section 9), on the R09     |
+|                  | partition and the R12 block. The values hold for inputs      |
+|                  | driven as the budget assumes (section 9), and the SRAM paths |
+|                  | inside them rest on the typical view (section 10).           |
 +------------------+--------------------------------------------------------------+
 | Flat hold        | Met. Flat timing of R12 with the partitions of R09 meets     |
 |                  | setup and hold in ``func`` and ``shift`` at SS and FF (hold  |
@@ -529,10 +537,8 @@ not judged in full or stay open. The open ones are also rows of
 |                  | receive DSP and the equalizer, nor its M9 pins joined to a   |
 |                  | chip grid.                                                   |
 +------------------+--------------------------------------------------------------+
-| Rebuild          | The figures come from release run 2, one ``make signoff``    |
-|                  | from a clean checkout of commit 87ef3c3 beside a kept build  |
+| Rebuild          | The figures come from release run 3, one ``make signoff``    |
+|                  | from a clean checkout of commit d188fd3 beside a kept build  |
 |                  | folder, whose stamps kept every flow stage (R09 partition,   |
-|                  | R12 block). In that run the clock report at FF could not     |
-|                  | read the partition's parasitics and was run again alone,     |
-|                  | passing. No run from an empty build folder was made.         |
+|                  | R12 block). No run from an empty build folder was made.      |
 +------------------+--------------------------------------------------------------+

@@ -16,13 +16,12 @@ with four placements of the lane partition ``vce_lane``. Release 1.0 hands the
 block to chip integration. It holds the hand-off views, the documents and the
 layout pictures, all made by one release run from one commit.
 
-Release 1.0 is not complete. Release run 2, one ``make signoff THREADS=8``
-from a clean checkout of commit 87ef3c3 beside the kept build folder, gave
-SIGNOFF PASS at both levels and passed flat timing, the targets and the scan
-flush, but its clock report at FF could not read the partition's parasitics
-and passed only when run again alone. Two items stay open (section 5), so
-``signoff run --release`` was not run. The figures of section 4 are those of
-release run 2, recorded in *Coquimbo-VCE runs* under R11 and R12.
+Release run 3, one ``make signoff THREADS=8`` from a clean checkout of
+commit d188fd3 beside the kept build folder, gave SIGNOFF PASS at both levels
+and passed every own check of the run. ``signoff run --release`` then gave
+SIGNOFF PASS at both levels. The figures of section 4 are those of release
+run 3, recorded in *Coquimbo-VCE runs* (release run 3). One item stays open
+(section 5).
 
 2. Contents
 ===========
@@ -113,18 +112,12 @@ The layout pictures in ``runs/`` are listed below.
 +--------------------------------------+------------------------------------+------------------------------------+
 | ``runs/vce_lane_routed.png``         | the routed partition               | ``make pictures``                  |
 +--------------------------------------+------------------------------------+------------------------------------+
-| ``runs/coquimbo_vce_drop_vdd.png``   | the static drop map of VDD in the  | ``scripts/drop_map.py`` from       |
-|                                      | top                                | sign-off's voltage file, with no   |
-|                                      |                                    | make target                        |
-+--------------------------------------+------------------------------------+------------------------------------+
-| ``runs/coquimbo_vce_placed.png``     | an earlier placement of the top,   | no target remakes it               |
-|                                      | on the views of the first          |                                    |
-|                                      | twelve-term partition              |                                    |
+| ``runs/coquimbo_vce_drop_vdd.png``   | the static drop map of VDD in the  | ``make drop-map`` from sign-off's  |
+|                                      | top                                | voltage file                       |
 +--------------------------------------+------------------------------------+------------------------------------+
 
-Only the first two are remade by the release run. The drop map must be made
-again by hand from the release run's voltage file, and the placed picture
-predates run R08 and no longer shows the block as built (section 5).
+The first two are remade by the release run, and the drop map by step 2 of
+section 3.
 
 3. Rebuilding the release
 =========================
@@ -142,20 +135,29 @@ in this order. The first step takes about six hours on the project's machine.
 |       |                                                | the targets, the scan flush, the bad inputs of     |
 |       |                                                | these checks, the pictures and the pin tables      |
 +-------+------------------------------------------------+----------------------------------------------------+
-| 2     | ``make check-grid-vias check-grid-vias-bad``   | the supply vias of both levels against the width   |
+| 2     | ``make drop-map``                              | the drop map of the top from its sign-off run      |
++-------+------------------------------------------------+----------------------------------------------------+
+| 3     | ``make check-grid-vias check-grid-vias-bad``   | the supply vias of both levels against the width   |
 |       |                                                | rules, and the check on a bad via                  |
 +-------+------------------------------------------------+----------------------------------------------------+
-| 3     | ``make check-proofs check-proofs-bad``         | the proofs of the stream queue and of the          |
+| 4     | ``make check-proofs check-proofs-bad``         | the proofs of the stream queue and of the          |
 |       |                                                | idle-column enables, and each on a bad input       |
 +-------+------------------------------------------------+----------------------------------------------------+
-| 4     | ``make handoff``                               | the views of *Coquimbo-VCE integration notes*,     |
+| 5     | ``make handoff``                               | the views of *Coquimbo-VCE integration notes*,     |
 |       |                                                | section 9                                          |
 +-------+------------------------------------------------+----------------------------------------------------+
-| 5     | ``make handoff-readback handoff-bad-inputs``   | the read-back of every view, and the read-back on  |
+| 6     | ``make handoff-readback handoff-bad-inputs``   | the read-back of every view, and the read-back on  |
 |       |                                                | a bad input                                        |
 +-------+------------------------------------------------+----------------------------------------------------+
-| 6     | ``make check-dropin check-dropin-bad``         | both abstracts against the frozen pin tables, and  |
+| 7     | ``make check-dropin check-dropin-bad``         | both abstracts against the frozen pin tables, and  |
 |       |                                                | the check with one pin moved                       |
++-------+------------------------------------------------+----------------------------------------------------+
+| 8     | ``make handoff-budgets``                       | the budget sheet's measured column, copied into    |
+|       |                                                | ``doc/budgets_measured.rst``                       |
++-------+------------------------------------------------+----------------------------------------------------+
+| 9     | ``signoff run signoff/LEVEL.toml --release``   | the release verdict of each level, with an         |
+|       | ``-j 6 --out build/signoff_release/LEVEL``     | ``--out`` of its own so that the hand-off keeps    |
+|       |                                                | the parasitics of step 1                           |
 +-------+------------------------------------------------+----------------------------------------------------+
 
 Each flow stage of each level is stamped with the content of its inputs:
@@ -179,8 +181,8 @@ the README and the integration notes take its figures.
 4. Figures of the release run
 =============================
 
-The targets of the README are listed below with the column that the release
-run fills. The limits are those of the specification as the README states
+The targets of the README are listed below with the column that release run
+3 fills. The limits are those of the specification as the README states
 them.
 
 +----------------------------------------------+----------------------------+--------------------------+
@@ -235,18 +237,25 @@ them.
 | Scan flush of every chain                    | all 8 chains               | pass at both levels      |
 +----------------------------------------------+----------------------------+--------------------------+
 
-The release run also records the following checks of the release itself.
+The release also has the following checks of its own. The hand-off rows
+come from steps 5 to 7 of section 3, run on the databases of release run 3,
+and the verdicts from step 9.
 
 +----------------------------------------------+----------------------------+--------------------------+
-| Check                                        | Expected                   | Release run              |
+| Check                                        | Expected                   | Release 1.0              |
 +==============================================+============================+==========================+
-| Hand-off read-back, netlists, parasitics and | 0.5 ps                     | pass                     |
+| Hand-off read-back, netlists, parasitics and | 0.5 ps                     | pass, 0.01 ps at most    |
 | plain SDC                                    |                            |                          |
 +----------------------------------------------+----------------------------+--------------------------+
-| Hand-off read-back, timing models and flat   | 10 ps                      | miss, 10.86 ps SS        |
+| Hand-off read-back, timing models and flat   | 10 ps                      | pass, 1.29 ps at most    |
 | timing                                       |                            |                          |
 +----------------------------------------------+----------------------------+--------------------------+
-| Hand-off bad inputs and drop-in bad input    | each fails                 | not run on R12           |
+| Hand-off bad inputs and drop-in bad input    | each fails                 | each fails               |
++----------------------------------------------+----------------------------+--------------------------+
+| Drop-in of both abstracts                    | unchanged                  | pass                     |
++----------------------------------------------+----------------------------+--------------------------+
+| ``signoff run --release``, both levels       | SIGNOFF PASS               | SIGNOFF PASS, 29 and 30  |
+|                                              |                            | checks                   |
 +----------------------------------------------+----------------------------+--------------------------+
 | Stage stamps before the run (``make          | every stage redone         | every stage kept         |
 | stamps-status-LEVEL``)                       |                            |                          |
@@ -255,7 +264,7 @@ The release run also records the following checks of the release itself.
 5. Open items
 =============
 
-The rows of ``signoff/pending`` are listed below, each with its figure.
+The one row of ``signoff/pending`` is listed below with its figure.
 
 +--------------------+--------------------------+------------------------------------------------------+
 | Row                | Item                     | Figure and state                                     |
@@ -267,24 +276,16 @@ The rows of ``signoff/pending`` are listed below, each with its figure.
 |                    |                          | ``u_stream3`` lay outside their channels, and R12    |
 |                    |                          | places them freely in the same way.                  |
 +--------------------+--------------------------+------------------------------------------------------+
-| ``handoff_model``  | block Liberty model      | +10.86 ps setup and -8.21 ps hold at SS on           |
-|                    | against flat timing      | ``coef2_ready``, beyond the 10 ps tolerance, on the  |
-|                    |                          | R09 partition and the R12 block. TT and FF pass.     |
-+--------------------+--------------------------+------------------------------------------------------+
 
 The release itself has the following open items.
 
-* Release run 2 ended in a failure of its clock report at FF, which could not
-  read the partition's parasitics while a hand-off run on the same build
-  folder had deleted them. The check passed when run again alone in the same
-  clone, and the hand-off targets now keep those files.
 * The release run kept every flow stage by its stamps. No run from an empty
   build folder has been made at this commit (about six hours).
-* ``signoff run --release`` was not run, because the items above are open.
+* The release verdicts were taken from the project's checkout at commit
+  2c8f757, whose flow and sign-off inputs equal those of d188fd3, on the
+  databases that release run 3 had judged. The hand-off was built there too.
 * The budget sheet's measured column (R09 and R12) shows budget splits that
   the top overruns at the partition boundary while the whole paths meet
   (*Coquimbo-VCE budget sheet*, section 5). They were not rebalanced.
-* ``runs/coquimbo_vce_placed.png`` predates run R08 and is remade by no
-  target, and the drop map has no make target.
 * What was not checked for integration, such as LVS, whole-layout DRC and the
   SRAM layout, is listed in *Coquimbo-VCE integration notes*, section 11.

@@ -71,3 +71,5 @@ judges in its sampled windows.
 * R09: ``runs/r09_lane_bank_vias.rst``
 * R10: ``runs/r10_top_closure.rst``
 * R11 and R12, and the two release runs: ``runs/r11_r12_partition_views.rst``
+* Release run 3 of R09 and R12, the release verdicts and the hand-off
+  models: ``runs/release_run3.rst``

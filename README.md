@@ -22,29 +22,28 @@ map in `runs/coquimbo_vce_drop_vdd.png`.
 
 ## Status
 
-Both levels are signed off by the machine's `signoff` command in one
-`make signoff THREADS=8` from a clean checkout of commit 87ef3c3 (release
-run 2, a new clone beside the kept build folder, whose stage stamps kept
-every flow stage): the partition `vce_lane` (stages of run R09) and the top
-`coquimbo_vce` (run R12, rebuilt on partition views whose setup and hold
-values carry the derates) each read SIGNOFF PASS. Flat timing across both
-levels meets setup and hold in `func` and `shift` at SS and FF. In that run
-the clock report at FF could not read the partition's FF parasitics, which a
-hand-off run on the same build folder had deleted for 83 seconds; run again
-alone in the same clone it passed at SS and FF, so the release run itself
-ended in a failure (runs/r11_r12_partition_views.rst). What stays open is in
-`signoff/pending`:
+The block is signed off. Both levels read SIGNOFF PASS from the machine's
+`signoff` command in one `make signoff THREADS=8` from a clean checkout of
+commit d188fd3 (release run 3, a new clone beside the kept build folder,
+whose stage stamps kept every flow stage): the partition `vce_lane` with the
+stages of run R09 and the top `coquimbo_vce` with those of run R12. Every
+own check of that run passed: flat timing across both levels in `func` and
+`shift` at SS and FF, the clock report at SS and FF, the targets, the scan
+flush and each check's bad inputs. `signoff run --release` then read
+SIGNOFF PASS at both levels (runs/release_run3.rst).
 
-* the stream queues are not held under their partitions: no fence that the
-  placers accept was found in four attempts (runs/r10_top_closure.rst);
-* the block's Liberty model from `make handoff` differs from flat timing by
-  10.86 ps (setup) and 8.21 ps (hold) at SS on `coef2_ready`, beyond its
-  10 ps tolerance. Every other read-back of the hand-off passes.
+The hand-off views of `make handoff` were built on the same databases and
+read back: netlists, parasitics and plain SDCs within 0.01 ps of the
+databases, and the block and partition timing models within 1.3 ps of flat
+timing and of the partition's netlist at SS, TT and FF, where the tolerance
+is 10 ps. The drop-in check and every bad input of the hand-off pass.
 
-`signoff run --release` was not run, because items are open, and release
-1.0 is a draft (`doc/release.rst`). The budget sheet's measured column
-(section 5) shows budget splits that the top overruns at the partition
-boundary while the whole paths meet.
+One item stays open in `signoff/pending`: the stream queues and retiming
+registers are not held in their channels, because no fence that the placers
+accept was found in four attempts (runs/r10_top_closure.rst). The budget
+sheet's measured column (section 5) shows budget splits that the top overruns
+at the partition boundary while the whole paths meet. No run from an empty
+build folder was made. Release 1.0 is described in `doc/release.rst`.
 
 The RTL is frozen, with the outlines of 137 x 85.05 um (partition) and 632 x
 105.05 um (block) and the pin positions of *Coquimbo-VCE partition pins* and
@@ -53,7 +52,7 @@ The RTL is frozen, with the outlines of 137 x 85.05 um (partition) and 632 x
 a failing test.
 
 The table below gives the targets of the specification against release
-run 2 (commit 87ef3c3): the partition's figures are those of its R09
+run 3 (commit d188fd3): the partition's figures are those of its R09
 stages and the top's those of R12, both judged again by that run. Each
 figure names its run, and the records are in `runs/`.
 
@@ -154,6 +153,7 @@ moved, where it must fail), the partition views, the top's synthesis and
 | `make check-dropin`, `check-dropin-bad` | the block and partition LEF against the frozen pin tables, and on a copy with one pin moved |
 | `make stamps-status-LEVEL`, `check-stamps` | which flow stages a run would keep or redo, and the cases of the stage stamps |
 | `make pictures`, `pin-tables` | layout pictures in `runs/` (needs ImageMagick `convert`) and the pin tables in `doc/` |
+| `make drop-map` | the top's static drop map of VDD (`runs/coquimbo_vce_drop_vdd.png`) from the voltage file of its sign-off run |
 
 The stages are make targets of OpenROAD-flow-scripts, which rebuild by file
 date. Each level target first compares a stamp of every input of every stage
