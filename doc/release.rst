@@ -287,5 +287,11 @@ The release itself has the following open items.
 * The budget sheet's measured column (R09 and R12) shows budget splits that
   the top overruns at the partition boundary while the whole paths meet
   (*Coquimbo-VCE budget sheet*, section 5). They were not rebalanced.
+* The flow's partition views, by which the top's sign-off times the
+  partitions, read the partition's outputs up to 11.3 ps (setup, SS) and
+  17.8 ps (hold) more optimistic than its netlist, measured in the hand-off's
+  partition session. Flat timing meets setup and hold in all four sessions.
+  The views were not rewritten, because that would redo every stage of the
+  top.
 * What was not checked for integration, such as LVS, whole-layout DRC and the
   SRAM layout, is listed in *Coquimbo-VCE integration notes*, section 11.

@@ -184,7 +184,29 @@ No run from an empty build folder was made. The stream queues' fences
 budget splits that the top overruns at the partition boundary were not
 rebalanced. The flow's partition views (``flow/vce_lane/abstract.tcl``)
 still take their check values with ideal data drivers, as the hand-off
-models did before this fix, and the top's sign-off times the partitions by
-those views. Their error was not measured. Flat timing, which reads the
-partitions' own netlists and parasitics, met setup and hold in all four
-sessions (section 1).
+models did before this fix, and each is one file, whose clock-to-output
+tables serve hold as well as setup. The top's sign-off times the partitions
+by those views. Read back in the hand-off's partition session (every port,
+clock included, driven by the budget's BUFx4_ASAP7_75t_R) against the
+partition's netlist, they differ as follows, a positive figure reading more
+slack than the netlist.
+
++--------+---------------------------+---------------------------+---------------------------+---------------------------+
+| Corner | Inputs, setup             | Inputs, hold              | Outputs, setup            | Outputs, hold             |
++========+===========================+===========================+===========================+===========================+
+| SS     | -3.69 ps (``rx_valid``)   | +8.83 ps (``rx_valid``)   | +11.27 ps                 | +17.81 ps                 |
+|        |                           |                           | (``rd_data[16]``)         | (``rd_data[62]``)         |
++--------+---------------------------+---------------------------+---------------------------+---------------------------+
+| TT     | -1.90 ps                  | +5.17 ps                  | +6.19 ps                  | +14.07 ps                 |
++--------+---------------------------+---------------------------+---------------------------+---------------------------+
+| FF     | -1.23 ps                  | +3.33 ps                  | +3.37 ps                  | +11.28 ps                 |
++--------+---------------------------+---------------------------+---------------------------+---------------------------+
+
+In the top the partition's clock pin is driven by the top's tree and not by
+a BUFx4, so these figures show the direction of the error more than its
+size there. They agree in sign with the top's sign-off reading 6.1 ps more
+setup slack than flat timing (R12). Flat timing, which reads the partitions'
+own netlists and parasitics, met setup and hold in all four sessions
+(section 1), and it is the check that covers these paths. Writing the flow's
+views as the hand-off models are written would change the views and so
+every stage of the top, and was not done.

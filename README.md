@@ -42,8 +42,13 @@ One item stays open in `signoff/pending`: the stream queues and retiming
 registers are not held in their channels, because no fence that the placers
 accept was found in four attempts (runs/r10_top_closure.rst). The budget
 sheet's measured column (section 5) shows budget splits that the top overruns
-at the partition boundary while the whole paths meet. No run from an empty
-build folder was made. Release 1.0 is described in `doc/release.rst`.
+at the partition boundary while the whole paths meet. The flow's own
+partition views, by which the top's sign-off times the partitions, read the
+partition's outputs up to 11.3 ps (setup, SS) and 17.8 ps (hold) more
+optimistic than its netlist in the hand-off's partition session; flat timing,
+which reads the partitions' netlists instead, meets setup and hold
+(runs/release_run3.rst). No run from an empty build folder was made.
+Release 1.0 is described in `doc/release.rst`.
 
 The RTL is frozen, with the outlines of 137 x 85.05 um (partition) and 632 x
 105.05 um (block) and the pin positions of *Coquimbo-VCE partition pins* and
