@@ -502,6 +502,13 @@ not judged in full or stay open. The open ones are also rows of
 |                  | driven as the budget assumes (section 9), and the SRAM paths |
 |                  | inside them rest on the typical view (section 10).           |
 +------------------+--------------------------------------------------------------+
+| Partition views  | Open inside the block. The flow's partition views, by which  |
+|                  | the top's sign-off times the partitions, read the            |
+|                  | partition's outputs up to 11.3 ps (setup, SS) and 17.8 ps    |
+|                  | (hold) more optimistic than its netlist. Flat timing meets   |
+|                  | setup and hold, and the hand-off models of section 9 are not |
+|                  | affected.                                                    |
++------------------+--------------------------------------------------------------+
 | Flat hold        | Met. Flat timing of R12 with the partitions of R09 meets     |
 |                  | setup and hold in ``func`` and ``shift`` at SS and FF (hold  |
 |                  | +1.4 ps at least, shift FF), where R10 missed hold by 3.1 ps |

@@ -20,7 +20,7 @@ Release run 3, one ``make signoff THREADS=8`` from a clean checkout of
 commit d188fd3 beside the kept build folder, gave SIGNOFF PASS at both levels
 and passed every own check of the run. ``signoff run --release`` then gave
 SIGNOFF PASS at both levels. The figures of section 4 are those of release
-run 3, recorded in *Coquimbo-VCE runs* (release run 3). One item stays open
+run 3, recorded in *Coquimbo-VCE runs* (release run 3). Two items stay open
 (section 5).
 
 2. Contents
@@ -264,18 +264,25 @@ and the verdicts from step 9.
 5. Open items
 =============
 
-The one row of ``signoff/pending`` is listed below with its figure.
+The rows of ``signoff/pending`` are listed below, each with its figure.
 
-+--------------------+--------------------------+------------------------------------------------------+
-| Row                | Item                     | Figure and state                                     |
-+====================+==========================+======================================================+
-| ``channel_fences`` | stream queues and        | No fence that the placers accept was found in four   |
-|                    | retiming registers held  | attempts (GPL-0304, an unfinished detailed placement |
-|                    | in their channels        | with a group, registers moved alone at -57.9 ps of   |
-|                    |                          | setup, GPL-0305). In R10 ``u_stream0`` and           |
-|                    |                          | ``u_stream3`` lay outside their channels, and R12    |
-|                    |                          | places them freely in the same way.                  |
-+--------------------+--------------------------+------------------------------------------------------+
++---------------------+--------------------------+------------------------------------------------------+
+| Row                 | Item                     | Figure and state                                     |
++=====================+==========================+======================================================+
+| ``channel_fences``  | stream queues and        | No fence that the placers accept was found in four   |
+|                     | retiming registers held  | attempts (GPL-0304, an unfinished detailed placement |
+|                     | in their channels        | with a group, registers moved alone at -57.9 ps of   |
+|                     |                          | setup, GPL-0305). In R10 ``u_stream0`` and           |
+|                     |                          | ``u_stream3`` lay outside their channels, and R12    |
+|                     |                          | places them freely in the same way.                  |
++---------------------+--------------------------+------------------------------------------------------+
+| ``partition_views`` | the flow's partition     | Outputs up to 11.3 ps (setup, SS) and 17.8 ps (hold) |
+|                     | views, by which the      | more optimistic than the partition's netlist in the  |
+|                     | top's sign-off times the | hand-off's partition session, inputs within 8.8 ps.  |
+|                     | partitions               | Flat timing meets setup and hold in all four         |
+|                     |                          | sessions. Rewriting the views redoes every stage of  |
+|                     |                          | the top.                                             |
++---------------------+--------------------------+------------------------------------------------------+
 
 The release itself has the following open items.
 
@@ -287,11 +294,5 @@ The release itself has the following open items.
 * The budget sheet's measured column (R09 and R12) shows budget splits that
   the top overruns at the partition boundary while the whole paths meet
   (*Coquimbo-VCE budget sheet*, section 5). They were not rebalanced.
-* The flow's partition views, by which the top's sign-off times the
-  partitions, read the partition's outputs up to 11.3 ps (setup, SS) and
-  17.8 ps (hold) more optimistic than its netlist, measured in the hand-off's
-  partition session. Flat timing meets setup and hold in all four sessions.
-  The views were not rewritten, because that would redo every stage of the
-  top.
 * What was not checked for integration, such as LVS, whole-layout DRC and the
   SRAM layout, is listed in *Coquimbo-VCE integration notes*, section 11.

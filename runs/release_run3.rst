@@ -82,9 +82,10 @@ judged. Both read SIGNOFF PASS, with the lock check passing.
    SIGNOFF PASS coquimbo_vce: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The partition's run took 36 minutes on 4 jobs and the top's 46 minutes on 6
-jobs. The one open row of ``signoff/pending``, ``channel_fences``, is the
-project's own and names no check, so it does not stand against the release
-bars.
+jobs. The rows of ``signoff/pending`` at the time, ``channel_fences`` and
+``handoff_model``, are the project's own and name no check of the command,
+and the release bars passed with them listed. Section 5 adds a row found
+after these runs.
 
 3. Hand-off models
 ==================
@@ -209,4 +210,5 @@ setup slack than flat timing (R12). Flat timing, which reads the partitions'
 own netlists and parasitics, met setup and hold in all four sessions
 (section 1), and it is the check that covers these paths. Writing the flow's
 views as the hand-off models are written would change the views and so
-every stage of the top, and was not done.
+every stage of the top, and was not done. The item is the row ``partition_views`` of
+``signoff/pending``.

@@ -38,16 +38,20 @@ databases, and the block and partition timing models within 1.3 ps of flat
 timing and of the partition's netlist at SS, TT and FF, where the tolerance
 is 10 ps. The drop-in check and every bad input of the hand-off pass.
 
-One item stays open in `signoff/pending`: the stream queues and retiming
-registers are not held in their channels, because no fence that the placers
-accept was found in four attempts (runs/r10_top_closure.rst). The budget
-sheet's measured column (section 5) shows budget splits that the top overruns
-at the partition boundary while the whole paths meet. The flow's own
-partition views, by which the top's sign-off times the partitions, read the
-partition's outputs up to 11.3 ps (setup, SS) and 17.8 ps (hold) more
-optimistic than its netlist in the hand-off's partition session; flat timing,
-which reads the partitions' netlists instead, meets setup and hold
-(runs/release_run3.rst). No run from an empty build folder was made.
+Two items stay open in `signoff/pending`:
+
+* the stream queues and retiming registers are not held in their channels,
+  because no fence that the placers accept was found in four attempts
+  (runs/r10_top_closure.rst);
+* the flow's own partition views, by which the top's sign-off times the
+  partitions, read the partition's outputs up to 11.3 ps (setup, SS) and
+  17.8 ps (hold) more optimistic than its netlist in the hand-off's
+  partition session. Flat timing, which reads the partitions' netlists
+  instead, meets setup and hold (runs/release_run3.rst).
+
+The budget sheet's measured column (section 5) shows budget splits that the
+top overruns at the partition boundary while the whole paths meet. No run
+from an empty build folder was made.
 Release 1.0 is described in `doc/release.rst`.
 
 The RTL is frozen, with the outlines of 137 x 85.05 um (partition) and 632 x
