@@ -14,9 +14,10 @@ Release run 3 was one ``make signoff THREADS=8`` from a clean checkout of
 commit d188fd3, in a new clone whose ``build/`` folder was the kept one. The
 stage stamps kept every flow stage of both levels (R09 partition, R12 top),
 so the run judged the same databases as release run 2. It took 119 minutes,
-from 16:51 to 18:50 UTC, beside hand-off sessions and the partition's
-release verdict on up to 6 other cores. It ended with exit status 0. The pictures and pin tables
-that it remade were byte-identical to the committed ones.
+from 16:51 to 18:50 UTC, beside hand-off sessions and the release verdicts
+on up to 10 of the machine's other cores. It ended with exit status 0. The
+pictures and pin tables that it remade were byte-identical to the committed
+ones.
 
 .. code-block:: text
 
@@ -55,8 +56,8 @@ Every figure equals release run 2's, as the table below shows.
 |                                              | 1.75%               | 1.75%               |
 +----------------------------------------------+---------------------+---------------------+
 
-Steps 3 and 4 of the release's rebuild ran in the same clone after it, from
-18:55 to 19:01 UTC, and passed.
+Steps 3 and 4 of the rebuild (*Coquimbo-VCE release 1.0*, section 3) ran in
+the same clone after it, from 18:55 to 19:01 UTC, and passed.
 
 .. code-block:: text
 
@@ -100,9 +101,9 @@ the SDC copy that the model session reads leaves out every
 ``set_driving_cell``, which ``write_timing_model`` would count into its arcs.
 Where the model is used, the port is driven by the budget's
 BUFx4_ASAP7_75t_R, whose slew then reaches the loads of the port net in flat
-timing but not in the values of the model. ``coef2_ready`` reaches about 74
-registers through one input buffer, so its data path read about 11 ps
-faster in the model. The partition model read up to 8.0 ps better in the
+timing but not in the values of the model. ``coef2_ready`` fans out to
+about 74 registers, and its data path read about 11 ps faster in the
+model. The partition model read up to 8.0 ps better in the
 same way at ``rx_sample[50]``.
 
 3.2 Fix
@@ -124,9 +125,9 @@ load. That also removed the wire delay of long port nets, and
 ``coef3_ready`` read 18 to 22 ps optimistic at every corner. It was
 replaced before any run was recorded.
 
-The read-back compares as follows, before on the hand-off built after
-release run 2 and after on the one built after release run 3, both of the R09
-and R12 databases. Each cell gives the largest difference in setup and in
+The read-back compares as follows, before on the hand-off built in the
+previous session and after on the one of section 4, both of the R09 and R12
+databases. Each cell gives the largest difference in setup and in
 hold slack against flat timing (block model) or against the partition's
 netlist (partition model) in ``func``. A positive difference is a model that
 reads more slack.
@@ -152,7 +153,7 @@ reads more slack.
 +--------------------------+------------------------------+------------------------------+
 
 4. Hand-off on the release databases
-===================================
+====================================
 
 ``make handoff`` was then built from an empty ``build/handoff/`` on the
 databases and sign-off parasitics of release run 3 (4 threads, 46 minutes),
