@@ -33,6 +33,7 @@
       "rtl/vce_rx_retime.v",
       "rtl/vce_srt_select.v",
       "rtl/vce_srt_divider.v",
+      "rtl/vce_read_repeater.v",
       "rtl/vce_readout.v",
       "rtl/vce_coef_bank.v",
       "rtl/vce_stream.v",

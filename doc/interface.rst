@@ -265,7 +265,11 @@ Addresses not listed give an ERROR response.
 
 Writes to ``LANE_ENABLE`` write bits 3:0 and ignore the rest. A register is
 written at the core edge at which the access is performed, and the OK
-response follows it.
+response follows it. ``DROP_COUNT`` of lane L counts a drop at edge m+9,
+where edge m+7 is the edge at which the top samples ``est_dropped`` of
+partition L (section 8.3). A read performed at edge m+9 or earlier returns
+the count without that drop, and a read performed at edge m+10 or later
+includes it.
 
 6. Lane enable
 ==============
@@ -280,7 +284,8 @@ whatever the enable. The top keeps to the following rules for a lane that
 is disabled.
 
 * A finished estimate that is waiting to be read, or arrives later
-  (``est_done`` after the disable), is discarded and released at once.
+  (``est_done`` after the disable), is discarded and released at once, at
+  the edges given in section 8.3.
 * An estimate being read is read to the end and released as usual, and
   its coefficients are discarded.
 * A set that is written but not yet being sent is discarded.
@@ -413,6 +418,29 @@ too late for this estimate, which is dropped, and frees the bank for the
 next one. ``cfg_enable`` sampled low at m+5 or earlier aborts the estimate
 with no pulse. The readout bank is free after reset.
 
+The top samples ``rd_valid``, ``rd_data``, ``est_done`` and ``est_dropped``
+in a register of its own for each lane and acts on them one edge later. Its
+reads and releases then reach the partition port at the edges listed below,
+where n is the edge at which the partition samples the read of term 127 and
+w the edge at which ``LANE_ENABLE`` is written.
+
++----------------------------------------------+----------------------------------------------+
+| Event at the partition port                  | Edge at which the partition samples it       |
++==============================================+==============================================+
+| first read of an estimate (term 0), when the | m+12 at the earliest, later when other lanes |
+| top is idle and the lane's coefficient       | are read first                               |
+| region is free                               |                                              |
++----------------------------------------------+----------------------------------------------+
+| ``est_release`` after the estimate is read   | n+5                                          |
++----------------------------------------------+----------------------------------------------+
+| ``est_release`` of an estimate whose         | m+10                                         |
+| ``est_done`` comes while the lane is         |                                              |
+| disabled                                     |                                              |
++----------------------------------------------+----------------------------------------------+
+| ``est_release`` of an estimate that waits to | w+2                                          |
+| be read when its lane is disabled            |                                              |
++----------------------------------------------+----------------------------------------------+
+
 8.4 Partition reset
 -------------------
 
@@ -434,6 +462,9 @@ The outcome wherever two requests meet on one resource is given below.
 | stream reads of several lanes               | served round robin                           |
 +---------------------------------------------+----------------------------------------------+
 | ``est_release`` at the end of an estimate   | a release up to edge m+5 counts, see 8.3     |
++---------------------------------------------+----------------------------------------------+
+| ring read of ``DROP_COUNT`` and a drop of   | a read performed at edge m+10 or later       |
+| the same lane                               | counts the drop, see 5.3                     |
 +---------------------------------------------+----------------------------------------------+
 | reads against a bank swap                   | cannot meet, since the readout bank is held  |
 |                                             | until the release                            |

@@ -24,7 +24,9 @@ over a slotted register ring.
 The block is implemented in ASAP7 for a core clock of 909 ps (1.1 GHz). It is
 placed as a strip of 6:1 aspect between the lane receive DSP on the north side
 and the nonlinear equalizer on the south side. It holds 10 SRAMs and, by the
-first synthesis of the partition, about 148,000 cells (section 8.5).
+first synthesis of the partition, about 148,000 cells (section 8.5). The
+sign-off synthesis of the partition in run R09 counts 39,942 cells, which
+would put the block at about 174,000.
 
 The ports, the registers and the cycle rules seen at the ports are specified
 in *Coquimbo-VCE ports and registers*, called the port specification below.
@@ -33,10 +35,10 @@ differ, the port specification holds.
 
 Bit widths and the cycle counts of the data path follow from the design. The
 cell counts, cell areas and flop counts of the partition's first synthesis are
-measured, and section 8.5 names that run. Every other area, delay, power and
-cell count in this document is planned. These figures are derived from the
-cell estimates given here and from the sizes of the kit's cells, and none of
-them has been measured yet.
+measured, and so is every figure that names its run, such as the partition's
+cell count at sign-off. Every other area, delay, power and cell count in this
+document is planned. These figures are derived from the cell estimates given
+here and from the sizes of the kit's cells.
 
 1.1 Names
 ---------
@@ -332,55 +334,62 @@ section 6).
 4.1 Units
 ---------
 
-The top holds the units listed below. The retiming registers and the stream
-queues sit in the channels next to their partitions, and the rest in the top
-core between ``u_lane1`` and ``u_lane2``.
+The top holds the units listed below. The retiming registers, the response
+repeaters and the stream queues sit in the channels next to their partitions,
+and the rest in the top core between ``u_lane1`` and ``u_lane2``.
 
-+---------------------+-------+--------------------+----------------------------------------+
-| Unit                | Count | Placement          | Function                               |
-+=====================+=======+====================+========================================+
-| ``vce_rx_retime``   | 4     | north channel      | one register stage for the 259-bit     |
-|                     |       | above each         | lane bus                               |
-|                     |       | partition          |                                        |
-+---------------------+-------+--------------------+----------------------------------------+
-| ``vce_readout``     | 1     | top core           | pending flags, lane pick, 128 reads    |
-|                     |       |                    | for each estimate, ``est_release``     |
-|                     |       |                    | after the last response                |
-+---------------------+-------+--------------------+----------------------------------------+
-| ``vce_srt_divider`` | 1     | top core           | radix-4 SRT division, rounding and     |
-|                     |       |                    | saturation (section 4.3)               |
-+---------------------+-------+--------------------+----------------------------------------+
-| ``vce_coef_bank``   | 1     | top core           | two coefficient banks at word address  |
-|                     |       |                    | {lane, beat}, four coefficients a      |
-|                     |       |                    | word, a live bit for each lane         |
-+---------------------+-------+--------------------+----------------------------------------+
-| ``vce_stream``      | 4     | south channel      | queue of 4 words and the registered    |
-|                     |       | below each         | valid/ready port                       |
-|                     |       | partition          |                                        |
-+---------------------+-------+--------------------+----------------------------------------+
-| ``vce_ring_node``   | 1     | top core           | ring slot logic on ``ring_clk`` and    |
-|                     |       |                    | the handshake to the registers         |
-+---------------------+-------+--------------------+----------------------------------------+
-| ``vce_regs``        | 1     | top core           | lane enables and status counters on    |
-|                     |       |                    | ``clk``                                |
-+---------------------+-------+--------------------+----------------------------------------+
-| ``vce_reset``       | 1     | top core           | reset synchronizers, the stretch of    |
-|                     |       |                    | the core reset and the reset pipeline  |
-|                     |       |                    | to the partitions                      |
-+---------------------+-------+--------------------+----------------------------------------+
++-----------------------+-------+--------------------+----------------------------------------+
+| Unit                  | Count | Placement          | Function                               |
++=======================+=======+====================+========================================+
+| ``vce_rx_retime``     | 4     | north channel      | one register stage for the 259-bit     |
+|                       |       | above each         | lane bus                               |
+|                       |       | partition          |                                        |
++-----------------------+-------+--------------------+----------------------------------------+
+| ``vce_read_repeater`` | 4     | south channel      | one register stage for ``rd_valid``,   |
+|                       |       | below each         | the used bits of ``rd_data``,          |
+|                       |       | partition          | ``est_done`` and ``est_dropped``       |
+|                       |       |                    | (section 8.3)                          |
++-----------------------+-------+--------------------+----------------------------------------+
+| ``vce_readout``       | 1     | top core           | pending flags, lane pick, 128 reads    |
+|                       |       |                    | for each estimate, ``est_release``     |
+|                       |       |                    | after the last response                |
++-----------------------+-------+--------------------+----------------------------------------+
+| ``vce_srt_divider``   | 1     | top core           | radix-4 SRT division, rounding and     |
+|                       |       |                    | saturation (section 4.3)               |
++-----------------------+-------+--------------------+----------------------------------------+
+| ``vce_coef_bank``     | 1     | top core           | two coefficient banks at word address  |
+|                       |       |                    | {lane, beat}, four coefficients a      |
+|                       |       |                    | word, a live bit for each lane         |
++-----------------------+-------+--------------------+----------------------------------------+
+| ``vce_stream``        | 4     | south channel      | queue of 4 words and the registered    |
+|                       |       | below each         | valid/ready port                       |
+|                       |       | partition          |                                        |
++-----------------------+-------+--------------------+----------------------------------------+
+| ``vce_ring_node``     | 1     | top core           | ring slot logic on ``ring_clk`` and    |
+|                       |       |                    | the handshake to the registers         |
++-----------------------+-------+--------------------+----------------------------------------+
+| ``vce_regs``          | 1     | top core           | lane enables and status counters on    |
+|                       |       |                    | ``clk``                                |
++-----------------------+-------+--------------------+----------------------------------------+
+| ``vce_reset``         | 1     | top core           | reset synchronizers, the stretch of    |
+|                       |       |                    | the core reset and the reset pipeline  |
+|                       |       |                    | to the partitions                      |
++-----------------------+-------+--------------------+----------------------------------------+
 
 4.2 Readout
 -----------
 
 The readout keeps a pending flag for each lane. The flag is set by
-``est_done`` and cleared when the lane is picked. The readout picks a pending
+``est_done`` and cleared when the lane is picked. The readout takes
+``est_done`` and the read responses, and the registers take ``est_dropped``,
+through the response repeaters of section 8.3. The readout picks a pending
 lane whose coefficient region is free, reads its 128 words in term order and
 pulses ``est_release`` after the last response. Lanes are picked in a fixed
 rotation: after lane L the first pending lane among L+1, L+2, L+3 and L is
 taken, so lanes that finish in the same cycle are served in the same order in
-every estimate. Each read is issued so that its word is in the divider
-operand register when the divider can take the next start, and the read
-latency of section 8.3 adds nothing to the time of a division.
+every estimate. Each read is issued so that its word is in the operand
+buffer when the divider can take the next start, and the read latency of
+section 8.3 adds nothing to the time of a division.
 
 A lane whose new set still waits for its stream keeps its coefficient region.
 The readout then leaves that lane pending, its partition keeps its readout
@@ -603,8 +612,9 @@ are balanced with the free branches.
 The die is a strip of 632 x 105.05 um, sized from the partition outline of
 section 8.5. A 10 um channel runs along the north edge for the lane
 retiming registers and the clock trunk, and another along the south edge for
-the stream queues, which leaves a row of 85.05 um for the partitions and the
-top core. From west to east the row holds the following.
+the stream queues and the response repeaters, which leaves a row of 85.05 um
+for the partitions and the top core. From west to east the row holds the
+following.
 
 +---------------+------------+-------------+-----------+--------------------------------+
 | Segment       | Width (um) | From x (um) | To x (um) | Holds                          |
@@ -698,6 +708,21 @@ The pin tables are generated by ``scripts/pin_table.tcl`` from the final
 database of each level (``make pin-tables``). The four partitions are placed
 at x = 6, 151, 344 and 489 um and y = 10 um, all in orientation R0.
 
+The RTL changes made after the freeze are listed below with their reasons.
+The partition, the outlines and the pin positions are unchanged by them.
+
++----------------------------+------------------------------------------------------------+
+| Change                     | Reason                                                     |
++============================+============================================================+
+| One response repeater      | The top's leg from an end partition's readout outputs to   |
+| register on each lane for  | the operand buffer, about 240 um with the readout          |
+| ``rd_valid``, ``rd_data``, | multiplexer, misses its setup against the partition port   |
+| ``est_done`` and           | budget. The measured values of *Coquimbo-VCE budget        |
+| ``est_dropped``            | sheet*, section 5, read -292.4 ps of setup slack on the    |
+| (``vce_read_repeater``,    | top's side of these ports at SS in ``func`` (runs R09 and  |
+| section 8.3)               | R12).                                                      |
++----------------------------+------------------------------------------------------------+
+
 7. Clock tree
 =============
 
@@ -766,9 +791,13 @@ The port budgets of both levels count from the mean clock arrival at the
 registers behind the port, not from the clock pin. The clock insertion
 therefore does not enter the port checks, and a budget holds for every
 placement whose clock pin latency is within the tolerance of the budget sheet.
-Every functional partition port is registered inside the partition, and the
-budgets give at least 0 ps outside. Each side must therefore be clean for hold
-with data that changes at the mean clock arrival.
+Every functional partition port is registered inside the partition. The
+budget sheet gives each group of partition ports its share of the period on
+each side, derived from the measured use of both sides. Where the top's leg
+is shorter than the partition's hold window, on the lane inputs and on
+``scan_in``, the minimum delay outside is negative and the partition repairs
+the hold on its side. Each side must be clean for hold against these minimum
+delays.
 
 The paths between the partitions and the top are short, and their hold risk
 appears at both corners, because the H-tree wire and the cells of the
@@ -817,7 +846,7 @@ partition takes 128 writes or 128 reads in the same period.
 -------------------
 
 A read must deliver an accumulator word to the divider within 7 cycles,
-without contention, from every partition. The read path is planned as follows,
+without contention, from every partition. The read path is built as follows,
 counting rising edges of ``clk`` from the edge at which the readout launches
 the request.
 
@@ -833,16 +862,46 @@ the request.
 +----------+-------------------+------------------------------------------------------+
 | 3        | partition output  | ``rd_valid`` and ``rd_data`` are registered          |
 +----------+-------------------+------------------------------------------------------+
-| 4        | top, divider      | the operand register captures the word               |
+| 4        | south channel     | the response repeater registers ``rd_valid`` and the |
+|          |                   | word                                                 |
 +----------+-------------------+------------------------------------------------------+
-| 5 and 6  | channels          | kept for one repeater register on each leg           |
+| 5        | top core          | the operand buffer of the readout captures the word  |
 +----------+-------------------+------------------------------------------------------+
 
-The path takes 4 cycles. Two further cycles are kept for one repeater register
-on each leg, in case the hop of about 240 um to an end partition does not fit
-one cycle. With them the path takes 6 cycles, still one inside the limit.
-Whether the end partitions need them will be known from the first timed
-layout.
+The path takes 5 cycles, two inside the limit. The hop of about 240 um from an
+end partition to the top core, with the readout multiplexer, does not fit the
+part of a cycle that the partition port budget leaves to the top (section
+6.4). A response repeater (``vce_read_repeater``) therefore registers
+``rd_valid``, the 49 bits of ``rd_data`` that the readout uses, ``est_done``
+and ``est_dropped`` of each lane in the south channel below its partition,
+and the hop to the top core gets a whole cycle. The four instances are
+``u_read_repeat0`` to ``u_read_repeat3``. Every lane has one, the near lanes too, so the four reads take the same 5
+cycles and responses return in the order of their requests. The request leg
+(``rd_req`` and ``rd_addr``) meets its budget without a repeater, with 85.5 ps
+of setup slack on the top's side at SS in ``func`` in the same measured
+values. A repeater on it would use the one cycle still kept, for 6 cycles in
+all.
+
+The readout holds two read credits, one for each entry of its operand
+buffer. A credit returns at the edge at which the divider takes a start from
+the buffer. When that is edge t, the next read is launched at edge t+1 and
+its word is in the buffer at edge t+6, while the next start comes at t+12.
+The credit loop of about 7 cycles, counted from the cycle in which the start
+is requested, thus stays inside the 12-cycle division, and no start waits
+for a read. A third credit would gain nothing and would overwrite an unread
+entry through the one-bit write pointer of the buffer.
+
+``est_done`` and ``est_dropped`` take the same repeater stage, so the pending
+flag of section 4.2, the drop count and ``est_release`` act one cycle later
+than they would on the partition's outputs directly. The swap rule at the
+partition port does not change. The cycles seen at the ports and registers
+are given in sections 5.3 and 8.3 of the port specification.
+
+The pulse registers of the repeaters reset with the readout on the core
+reset, so they pass nothing to the readout or the registers while those are
+in reset. The partitions hold their outputs low from the third edge of the
+reset, so the 32-cycle stretch leaves the repeaters empty. The word registers
+have no reset, because the readout takes the word only with its valid.
 
 8.4 Ring handshake and reset timing
 -----------------------------------
@@ -918,6 +977,10 @@ gave the following counts.
 +------+----------+------------------+----------+
 | 19   | 51,125   | 6,747            | 4,096    |
 +------+----------+------------------+----------+
+
+This table is the record of the first synthesis. The sign-off synthesis of
+the partition at T = 12 in run R09, the synthesized netlist as the sign-off
+command counts it, has 39,942 cells, 19% more than the first.
 
 At T = 16 the partition has 45,105 cells, almost twice the plan. The split by
 unit is taken from a hierarchical synthesis of the same RTL at T = 16, which
@@ -997,8 +1060,11 @@ The top's own logic is planned from its flops, and no synthesis figure for it
 is recorded in this document. The lane retiming registers hold 4 x 259 = 1,036
 flops. The stream queues hold about 1,300, for 4 words and a port register of
 66 or 67 bits in each lane. The divider, readout, coefficient packing, ring
-node, registers and reset hold about 850. At a planned 0.133 um2 for each
-other cell, the planned area of the top follows.
+node, registers and reset hold about 850. The response repeaters of section
+8.3 hold 4 x 52 = 208, for the valid, the two pulses and the 49 bits of the
+word that the readout uses, an estimate from the RTL until the top is
+synthesized again. At a planned 0.133 um2 for each other cell, the planned
+area of the top follows.
 
 +------------------------+----------+------------------+------------+
 | Cells                  | Planned  | Area each (um2)  | Planned    |
@@ -1010,30 +1076,39 @@ other cell, the planned area of the top follows.
 +------------------------+----------+------------------+------------+
 | flops: other units     | 850      | 0.365            | 310        |
 +------------------------+----------+------------------+------------+
+| flops: response        | 208      | 0.365            | 76         |
+| repeaters              |          |                  |            |
++------------------------+----------+------------------+------------+
 | other cells            | 10,800   | 0.133            | 1,436      |
 +------------------------+----------+------------------+------------+
-| top's own logic        | 14,000   | 0.186 mean       | 2,600      |
+| top's own logic        | 14,200   | 0.188 mean       | 2,675      |
 +------------------------+----------+------------------+------------+
 
 The top owns 632 x 105.05 - 4 x 11,652 = 19,784 um2 of the die, the top core
-and the channels. Less the coefficient banks, 19,062 um2 are left for about 2,600
-um2 of cells, about 14%. Most of that area is routing channel. The levels add
-up as follows, with the partitions counted as synthesized.
+and the channels. Less the coefficient banks, 19,062 um2 are left for about
+2,675 um2 of cells, about 14%. Most of that area is routing channel. The
+levels add up as follows. The block's cell count takes the partitions at
+their first synthesis and, after it, at the sign-off count.
 
 +------------------+--------------------+------------------+--------+----------------------------------+
 | Level            | Cells              | Planned cell     | SRAMs  | Area available (um2)             |
 |                  |                    | area (um2)       |        |                                  |
 +==================+====================+==================+========+==================================+
-| partition, each  | 33,469 synthesized | 5,855            | 2      | 11,652 outline                   |
+| partition, each  | 33,469 first       | 5,855            | 2      | 11,652 outline                   |
+|                  | synthesis, 39,942  |                  |        |                                  |
+|                  | at sign-off (R09)  |                  |        |                                  |
 +------------------+--------------------+------------------+--------+----------------------------------+
-| top's own logic  | 14,000 planned     | 2,600            | 2      | 19,784 of top core and channels  |
+| top's own logic  | 14,200 planned     | 2,675            | 2      | 19,784 of top core and channels  |
 +------------------+--------------------+------------------+--------+----------------------------------+
-| block            | about 148,000      | 26,020           | 10     | 66,392 die                       |
+| block            | about 148,000,     | 26,095           | 10     | 66,392 die                       |
+|                  | about 174,000 at   |                  |        |                                  |
+|                  | sign-off           |                  |        |                                  |
 +------------------+--------------------+------------------+--------+----------------------------------+
 
 Flops and clock buffers use LVT. Logic off the critical paths is recovered to
 RVT, and SLVT is used only by timing repair, at most 32% of the cells (about
-10,700 in a partition at the synthesized count).
+10,700 in a partition at the first synthesis count, 12,800 at the sign-off
+count).
 
 8.6 Static IR drop
 ------------------

@@ -96,6 +96,13 @@ module coquimbo_vce (
     wire [7:0]   scan_link1;
     wire [7:0]   scan_link2;
 
+    // response repeaters
+    wire [3:0]   repeat_valid;
+    wire [107:0] repeat_correlation;
+    wire [87:0]  repeat_energy;
+    wire [3:0]   repeat_done;
+    wire [3:0]   repeat_dropped;
+
     // Correlation bits 63:51 repeat the sign and energy bits 23:22 are zero.
     wire [12:0]  unused_sign0;
     wire [12:0]  unused_sign1;
@@ -301,6 +308,72 @@ module coquimbo_vce (
     );
 
     // ========================================================================
+    // Response repeaters
+    // ========================================================================
+
+    // One register on every lane, the near lanes too, so that all four reads
+    // take the same number of cycles and their responses stay in order.
+    vce_read_repeater u_read_repeat0 (
+        .clk                (clk),
+        .rst_n              (core_rst_n),
+        .rd_valid           (rd_valid[0]),
+        .rd_correlation     (rd_correlation[26:0]),
+        .rd_energy          (rd_energy[21:0]),
+        .est_done           (est_done[0]),
+        .est_dropped        (est_dropped[0]),
+        .repeat_valid       (repeat_valid[0]),
+        .repeat_correlation (repeat_correlation[26:0]),
+        .repeat_energy      (repeat_energy[21:0]),
+        .repeat_done        (repeat_done[0]),
+        .repeat_dropped     (repeat_dropped[0])
+    );
+
+    vce_read_repeater u_read_repeat1 (
+        .clk                (clk),
+        .rst_n              (core_rst_n),
+        .rd_valid           (rd_valid[1]),
+        .rd_correlation     (rd_correlation[53:27]),
+        .rd_energy          (rd_energy[43:22]),
+        .est_done           (est_done[1]),
+        .est_dropped        (est_dropped[1]),
+        .repeat_valid       (repeat_valid[1]),
+        .repeat_correlation (repeat_correlation[53:27]),
+        .repeat_energy      (repeat_energy[43:22]),
+        .repeat_done        (repeat_done[1]),
+        .repeat_dropped     (repeat_dropped[1])
+    );
+
+    vce_read_repeater u_read_repeat2 (
+        .clk                (clk),
+        .rst_n              (core_rst_n),
+        .rd_valid           (rd_valid[2]),
+        .rd_correlation     (rd_correlation[80:54]),
+        .rd_energy          (rd_energy[65:44]),
+        .est_done           (est_done[2]),
+        .est_dropped        (est_dropped[2]),
+        .repeat_valid       (repeat_valid[2]),
+        .repeat_correlation (repeat_correlation[80:54]),
+        .repeat_energy      (repeat_energy[65:44]),
+        .repeat_done        (repeat_done[2]),
+        .repeat_dropped     (repeat_dropped[2])
+    );
+
+    vce_read_repeater u_read_repeat3 (
+        .clk                (clk),
+        .rst_n              (core_rst_n),
+        .rd_valid           (rd_valid[3]),
+        .rd_correlation     (rd_correlation[107:81]),
+        .rd_energy          (rd_energy[87:66]),
+        .est_done           (est_done[3]),
+        .est_dropped        (est_dropped[3]),
+        .repeat_valid       (repeat_valid[3]),
+        .repeat_correlation (repeat_correlation[107:81]),
+        .repeat_energy      (repeat_energy[87:66]),
+        .repeat_done        (repeat_done[3]),
+        .repeat_dropped     (repeat_dropped[3])
+    );
+
+    // ========================================================================
     // Readout and normalizer
     // ========================================================================
 
@@ -308,13 +381,13 @@ module coquimbo_vce (
         .clk                  (clk),
         .rst_n                (core_rst_n),
         .enable               (lane_enable),
-        .est_done             (est_done),
+        .est_done             (repeat_done),
         .est_release          (est_release),
         .rd_req               (rd_req),
         .rd_addr              (rd_addr),
-        .rd_valid             (rd_valid),
-        .rd_correlation       (rd_correlation),
-        .rd_energy            (rd_energy),
+        .rd_valid             (repeat_valid),
+        .rd_correlation       (repeat_correlation),
+        .rd_energy            (repeat_energy),
         .divider_start        (divider_start),
         .divider_correlation  (divider_correlation),
         .divider_energy       (divider_energy),
@@ -462,7 +535,7 @@ module coquimbo_vce (
         .ring_read_data   (regs_read_data),
         .lane_enable      (lane_enable),
         .set_closed       (set_closed),
-        .est_dropped      (est_dropped)
+        .est_dropped      (repeat_dropped)
     );
 
 endmodule
