@@ -42,6 +42,7 @@ step function_top signoff run signoff/coquimbo_vce.toml --only "$function_checks
 step function_lane signoff run signoff/vce_lane.toml --only "$function_checks" -j 3 \
     --out build/signoff/ci_function_lane
 step xcheck bash scripts/xcheck.sh
+step read_latency make --no-print-directory check-read-latency check-read-latency-bad
 # The top is synthesized on partition views written from the placed
 # partition of this run, so it waits for the partition flow. The thread
 # count is in every stage's stamp, so each call is given the same one.

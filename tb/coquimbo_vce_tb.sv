@@ -204,6 +204,35 @@ module coquimbo_vce_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Functional mode pins
+    // ------------------------------------------------------------------------
+    // Every run is functional, and the partition's scan_out is a false path
+    // in func only because scan_en stays low there, so a change of either pin
+    // fails the run. test_mode may rise inside the ring run's window of ring
+    // logic clocked from clk, which test_clocking marks.
+
+    bit test_clocking    = 1'b0;
+    bit scan_en_raised   = 1'b0;
+    bit test_mode_raised = 1'b0;
+
+    task automatic check_mode_pins();
+        if (scan_en !== 1'b0 && !scan_en_raised) begin
+            scan_en_raised = 1'b1;
+            fail($sformatf("scan_en is %b in a functional run", scan_en));
+        end
+        if (test_mode !== 1'b0 && !test_clocking && !test_mode_raised) begin
+            test_mode_raised = 1'b1;
+            fail($sformatf("test_mode is %b outside the ring clocking window", test_mode));
+        end
+    endtask
+
+    always @(scan_en or test_mode)
+        check_mode_pins();
+
+    always @(posedge clk)
+        check_mode_pins();
+
+    // ------------------------------------------------------------------------
     // Core reset tracking
     // ------------------------------------------------------------------------
     // The core is in reset from the second edge that samples rst_n low and
@@ -1744,7 +1773,8 @@ module coquimbo_vce_tb;
         ring_rst_n    = 1'b0;
         repeat (4) @(posedge ring_clk);
         @(negedge clk);
-        test_mode = 1'b1;
+        test_clocking = 1'b1;
+        test_mode     = 1'b1;
         repeat (6) @(posedge clk);
         @(negedge clk);
         ring_rst_n = 1'b1;
@@ -1791,7 +1821,8 @@ module coquimbo_vce_tb;
         ring_rst_n = 1'b0;
         repeat (6) @(posedge clk);
         @(negedge clk);
-        test_mode = 1'b0;
+        test_mode     = 1'b0;
+        test_clocking = 1'b0;
         repeat (4) @(posedge ring_clk);
         ring_driver_on = 1'b1;
         repeat (2) @(posedge ring_clk);
@@ -1805,6 +1836,8 @@ module coquimbo_vce_tb;
     // ------------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------------
+
+    event run_end;
 
     initial begin
         int seed;
@@ -1827,6 +1860,8 @@ module coquimbo_vce_tb;
             default:       fail($sformatf("unknown test %s", test_name));
         endcase
 
+        // end of run, for monitors bound into the design
+        -> run_end;
         wait_clk(20);
         for (int lane = 0; lane < LANES; lane++)
             $display("lane %0d: %0d sets, %0d cut, %0d beats, %0d valid words",
