@@ -63,10 +63,10 @@ HANDOFF_OPENROAD = HANDOFF_ROOT=$(HANDOFF_ROOT) HANDOFF_PLATFORM=$(HANDOFF_PLATF
 HANDOFF_STA = HANDOFF_ROOT=$(HANDOFF_ROOT) HANDOFF_PLATFORM=$(HANDOFF_PLATFORM) \
     sta -no_init -exit -threads $(HANDOFF_THREADS)
 
-.PHONY: handoff handoff-readback handoff-budgets handoff-bad-inputs check-dropin check-dropin-bad handoff-clean
+.PHONY: handoff handoff-readback handoff-budgets check-budgets handoff-bad-inputs check-dropin check-dropin-bad handoff-clean
 
 # One tool run at a time, each on HANDOFF_THREADS
-.NOTPARALLEL: handoff handoff-readback handoff-budgets handoff-bad-inputs
+.NOTPARALLEL: handoff handoff-readback handoff-budgets check-budgets handoff-bad-inputs
 
 handoff: $(HANDOFF_FILES)
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/handoff/manifest.py $(H) $(HW)/rows.tsv $(H)/MANIFEST.csv $(HANDOFF_ROOT)
@@ -254,51 +254,85 @@ handoff-readback: $(HANDOFF_FILES)
 	exit $$failed
 
 # ============================================================================
-# Budget sheet, measured
+# Budget sheet, measured, and its check
 # ============================================================================
 
 # Clock latency to the partition pins, the port reference of each level and
 # the worst slack of each port group of the budget sheet, inside and outside
 # the partition boundary, one level, mode and corner a session. The top
-# session takes the partition's reference from the partition session of its
-# mode and corner.
+# session takes the partition's reference and port budgets from the
+# partition session of its mode and corner.
 HANDOFF_BUDGET_CORNERS  ?= SS FF
+HANDOFF_BUDGET_WORK     ?= $(HW)/budgets
 HANDOFF_BUDGET_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_BUDGET_CORNERS),$(mode)_$(corner)))
-HANDOFF_BUDGET_FIGURES  := $(foreach level,vce_lane coquimbo_vce,$(foreach session,$(HANDOFF_BUDGET_SESSIONS),$(HW)/budgets/$(level)_$(session).tsv))
+HANDOFF_BUDGET_FIGURES  := $(foreach level,vce_lane coquimbo_vce,$(foreach session,$(HANDOFF_BUDGET_SESSIONS),$(HANDOFF_BUDGET_WORK)/$(level)_$(session).tsv))
 HANDOFF_BUDGET_SCRIPT   := $(HANDOFF_ROOT)/scripts/handoff/budgets.tcl
 HANDOFF_BUDGET_TABLE    := $(H)/budgets_measured.rst
+HANDOFF_BUDGET_DOC      ?= $(HANDOFF_ROOT)/doc/budgets_measured.rst
+HANDOFF_BUDGET_SOURCES  := $(HANDOFF_TOP_ODB) $(HANDOFF_LANE_ODB)
+
+# The latency at the four partition pins must be equal within this many ps
+# (budget sheet, section 1)
+HANDOFF_LATENCY_TOLERANCE ?= 15
 
 # Names of the runs that made the databases, for the table's text
 HANDOFF_BUDGET_RUNS     ?= none
 
 HANDOFF_BUDGET_RUN = HANDOFF_MODE=$(call HANDOFF_MODE_OF,$(1)) HANDOFF_CORNER=$(call HANDOFF_CORNER_OF,$(1)) \
     HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/$(2).sdc HANDOFF_SPEF=$(H)/$(2)_$(call HANDOFF_CORNER_OF,$(1)).spef \
-    HANDOFF_OUT=$(HW)/budgets/$(2)_$(1).tsv $(HANDOFF_OPENROAD) $(HANDOFF_BUDGET_SCRIPT)
+    HANDOFF_OUT=$(HANDOFF_BUDGET_WORK)/$(2)_$(1).tsv $(HANDOFF_OPENROAD) $(HANDOFF_BUDGET_SCRIPT)
 
-$(HW)/budgets/vce_lane_%.tsv: $(HANDOFF_LANE_ODB) $(filter $(H)/vce_lane_%,$(HANDOFF_SPEFS)) \
-                              $(HANDOFF_ROOT)/constraints/vce_lane.sdc $(HANDOFF_BUDGET_SCRIPT) | $(HW)
+$(HANDOFF_BUDGET_WORK)/vce_lane_%.tsv: $(HANDOFF_LANE_ODB) $(filter $(H)/vce_lane_%,$(HANDOFF_SPEFS)) \
+                                       $(HANDOFF_ROOT)/constraints/vce_lane.sdc $(HANDOFF_BUDGET_SCRIPT) | $(HW)
 	@mkdir -p $(@D)
 	@$(call HANDOFF_RUN,budgets_vce_lane_$*,HANDOFF_STEP=lane HANDOFF_ODB=$(HANDOFF_LANE_ODB) \
 	    $(call HANDOFF_BUDGET_RUN,$*,vce_lane))
 
-$(HW)/budgets/coquimbo_vce_%.tsv: $(HW)/budgets/vce_lane_%.tsv $(HANDOFF_TOP_ODB) \
-                                  $(filter $(H)/coquimbo_vce_%,$(HANDOFF_SPEFS)) $(HANDOFF_LANE_LIBS) \
-                                  $(HANDOFF_ROOT)/constraints/coquimbo_vce.sdc $(HANDOFF_BUDGET_SCRIPT)
+$(HANDOFF_BUDGET_WORK)/coquimbo_vce_%.tsv: $(HANDOFF_BUDGET_WORK)/vce_lane_%.tsv $(HANDOFF_TOP_ODB) \
+                                           $(filter $(H)/coquimbo_vce_%,$(HANDOFF_SPEFS)) $(HANDOFF_LANE_LIBS) \
+                                           $(HANDOFF_ROOT)/constraints/coquimbo_vce.sdc $(HANDOFF_BUDGET_SCRIPT)
 	@$(call HANDOFF_RUN,budgets_coquimbo_vce_$*,HANDOFF_STEP=top HANDOFF_ODB=$(HANDOFF_TOP_ODB) \
 	    HANDOFF_PARTITION_MODEL=$(H)/vce_lane_$(call HANDOFF_CORNER_OF,$*).lib \
 	    HANDOFF_PARTITION_MODEL_EARLY=$(H)/vce_lane_$(call HANDOFF_CORNER_OF,$*)_early.lib \
 	    HANDOFF_LANE_FIGURES=$< $(call HANDOFF_BUDGET_RUN,$*,coquimbo_vce))
 
-$(HANDOFF_BUDGET_TABLE): $(HANDOFF_BUDGET_FIGURES) $(HANDOFF_BUDGET_SCRIPT)
-	@$(call HANDOFF_RUN,budgets_table,HANDOFF_STEP=table HANDOFF_ROOT=$(HANDOFF_ROOT) \
-	    HANDOFF_FIGURES='$(HANDOFF_BUDGET_FIGURES)' HANDOFF_CORNERS='$(HANDOFF_BUDGET_CORNERS)' \
-	    HANDOFF_MODES='$(HANDOFF_MODES)' HANDOFF_SOURCES='$(HANDOFF_TOP_ODB) $(HANDOFF_LANE_ODB)' \
-	    HANDOFF_RUNS='$(HANDOFF_BUDGET_RUNS)' \
-	    HANDOFF_OUT=$@ tclsh $(HANDOFF_BUDGET_SCRIPT))
-	@$(call HANDOFF_ROW,$@,scripts/handoff/budgets.tcl,$(HANDOFF_TOP_ODB) $(HANDOFF_LANE_ODB) $(foreach corner,$(HANDOFF_BUDGET_CORNERS),$(filter %_$(corner).spef,$(HANDOFF_SPEFS))))
+# The table and the verdict on its figures, with no tool session: $(1)
+# figure files, $(2) table, $(3) sources named in the table, $(4) log. It
+# fails on a miss, and the table is written either way.
+HANDOFF_BUDGET_VERDICT = HANDOFF_STEP=table HANDOFF_ROOT=$(HANDOFF_ROOT) HANDOFF_FIGURES='$(1)' \
+    HANDOFF_CORNERS='$(HANDOFF_BUDGET_CORNERS)' HANDOFF_MODES='$(HANDOFF_MODES)' HANDOFF_SOURCES='$(3)' \
+    HANDOFF_RUNS='$(HANDOFF_BUDGET_RUNS)' HANDOFF_LATENCY_TOLERANCE=$(HANDOFF_LATENCY_TOLERANCE) \
+    HANDOFF_OUT=$(2) tclsh $(HANDOFF_BUDGET_SCRIPT) > $(4) 2>&1
 
-handoff-budgets: $(HANDOFF_BUDGET_TABLE)
-	@echo "budgets: $(HANDOFF_BUDGET_TABLE)"
+# The table alone, whatever the verdict
+handoff-budgets: $(HANDOFF_BUDGET_FIGURES)
+	@log=$(HANDOFF_BUDGET_WORK)/table.log; \
+	$(call HANDOFF_BUDGET_VERDICT,$(HANDOFF_BUDGET_FIGURES),$(HANDOFF_BUDGET_TABLE),$(HANDOFF_BUDGET_SOURCES),$${log}); \
+	grep -q '^budgets: [0-9]* miss(es)' $${log} || { tail -20 $${log}; echo "FAIL  budget table, see $${log}"; exit 1; }; \
+	echo "budgets: $(HANDOFF_BUDGET_TABLE), $$(grep -c '^MISS ' $${log}) miss(es)"
+	@$(call HANDOFF_ROW,$(HANDOFF_BUDGET_TABLE),scripts/handoff/budgets.tcl,$(HANDOFF_BUDGET_SOURCES) $(foreach corner,$(HANDOFF_BUDGET_CORNERS),$(filter %_$(corner).spef,$(HANDOFF_SPEFS))))
+
+# Both sides of every partition port group against the budgets of the
+# partition SDC at SS and FF in both modes over the four placements, and
+# the latency at the partition pins. The sheet's measured column is copied
+# from the same run, missed or not.
+check-budgets: $(HANDOFF_BUDGET_FIGURES)
+	@log=$(HANDOFF_BUDGET_WORK)/check.log; \
+	failed=0; \
+	if $(call HANDOFF_BUDGET_VERDICT,$(HANDOFF_BUDGET_FIGURES),$(HANDOFF_BUDGET_TABLE),$(HANDOFF_BUDGET_SOURCES),$${log}) && \
+	        grep -q '^budgets: 0 miss(es)' $${log}; then \
+	    echo "PASS  budgets"; \
+	else \
+	    echo "FAIL  budgets, see $${log}"; failed=1; \
+	fi; \
+	grep -E '^(MISS|ok  |note) ' $${log} | sed 's/^/      /'; \
+	if grep -q '^budgets: [0-9]* miss(es)' $${log}; then \
+	    $(call HANDOFF_ROW,$(HANDOFF_BUDGET_TABLE),scripts/handoff/budgets.tcl,$(HANDOFF_BUDGET_SOURCES) $(foreach corner,$(HANDOFF_BUDGET_CORNERS),$(filter %_$(corner).spef,$(HANDOFF_SPEFS)))); \
+	    cp $(HANDOFF_BUDGET_TABLE) $(HANDOFF_BUDGET_DOC) && echo "      table: $(HANDOFF_BUDGET_DOC)" || failed=1; \
+	else \
+	    tail -20 $${log} | sed 's/^/      /'; failed=1; \
+	fi; \
+	exit $$failed
 
 # ============================================================================
 # Drop-in

@@ -130,9 +130,19 @@ check-scan:
 
 CHECK_BAD := $(CHECK_WORK)/bad
 
+# The budget cases go first, because they need no database: the verdict
+# step of check-budgets on figures from tests/cases.
+CHECK_BUDGET_BASE := $(CHECK_CASES)/bad_budgets_base.tsv
+
 check-bad-inputs:
 	@rm -rf $(CHECK_BAD)
 	@mkdir -p $(CHECK_BAD)
+	@$(call CHECK_MUST_FAIL,$(call HANDOFF_BUDGET_VERDICT,$(CHECK_BUDGET_BASE) \
+	    $(CHECK_CASES)/bad_budgets_slack.tsv,$(CHECK_BAD)/budgets_slack.rst,$(CHECK_BUDGET_BASE),$(CHECK_BAD)/budgets_slack.log),budgets with a negative outside hold,MISS slack: outside rx func FF hold -3.1 ps at u_lane0,$(CHECK_BAD)/budgets_slack.log)
+	@$(call CHECK_MUST_FAIL,$(call HANDOFF_BUDGET_VERDICT,$(CHECK_BUDGET_BASE) \
+	    $(CHECK_CASES)/bad_budgets_slack.tsv,$(CHECK_BAD)/budgets_untimed.rst,$(CHECK_BUDGET_BASE),$(CHECK_BAD)/budgets_untimed.log),budgets with scan_in untimed inside in shift,MISS untimed: inside scan_in shift FF setup,$(CHECK_BAD)/budgets_untimed.log)
+	@$(call CHECK_MUST_FAIL,$(call HANDOFF_BUDGET_VERDICT,$(CHECK_BUDGET_BASE) \
+	    $(CHECK_CASES)/bad_budgets_latency.tsv,$(CHECK_BAD)/budgets_latency.rst,$(CHECK_BUDGET_BASE),$(CHECK_BAD)/budgets_latency.log),budgets with one partition clock pin late,MISS latency: shift SS. u_lane2/clk at 152.4 ps is 17.0 ps after,$(CHECK_BAD)/budgets_latency.log)
 	@$(call CHECK_MUST_FAIL,$(call CHECK_FLAT,func,SS,flat_timing.tcl,$(CHECK_BAD)/flat_missing.log,\
 	    FLAT_REPORTS=$(CHECK_BAD)/reports FLAT_LANE_SPEF=$(CHECK_BAD)/no_such.spef),flat timing without a lane SPEF,MISS inputs: FLAT_LANE_SPEF,$(CHECK_BAD)/flat_missing.log)
 	@$(call CHECK_MUST_FAIL,$(call CHECK_FLAT,func,SS,flat_timing.tcl,$(CHECK_BAD)/flat_timeout.log,\
