@@ -91,14 +91,47 @@ vce_lane-do-%:
 # Views
 # ============================================================================
 
-# The LEF, then one timing model a corner, each in a session of its own
+# The LEF, then one timing model a corner, each in a session of its own.
+# The models are made as the hand-off's are (scripts/handoff/model.tcl and
+# model_drive.tcl): clock to output measured at every load of its index with
+# the derates at 1.0, so that the top's derates apply to them as to the
+# cells, and check values from the derated paths with the budget's driver on
+# every input, less that driver's delay into the model pin. The top reads one
+# file a corner: the late model at slow and typical, where setup binds, and
+# the early model at fast, where hold binds.
 LANE_ABSTRACT_SOURCE ?= 6_final
 LANE_ABSTRACT_DIR     = $(if $(filter 6_%,$(LANE_ABSTRACT_SOURCE)),$(LANE_FINAL),$(LANE_RESULTS))
 LANE_VIEWS           ?= $(LANE_WORK)/views
+LANE_MODELS           = $(LANE_VIEWS)/models
 LANE_LIBS = $(shell $(LANE_FLOW) -s --no-print-directory print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 LANE_VIEW = LANE_ROOT=$(LANE_REPO) LANE_RESULTS=$(LANE_ABSTRACT_DIR) LANE_SOURCE=$(LANE_ABSTRACT_SOURCE) LANE_VIEWS=$(LANE_VIEWS) \
-            LANE_SDC=$(LANE_REPO)/constraints/vce_lane.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
             openroad -no_init -exit -threads $(LANE_CORES) $(LANE_REPO)/flow/vce_lane/abstract.tcl
+
+LANE_MODEL_SESSION = HANDOFF_ROOT=$(LANE_REPO) HANDOFF_PLATFORM=$(FLOW_HOME)/platforms/asap7 HANDOFF_LEVEL=vce_lane \
+    HANDOFF_DB_NAMES=as_built \
+    HANDOFF_ODB=$(LANE_ABSTRACT_DIR)/$(LANE_ABSTRACT_SOURCE).odb \
+    HANDOFF_SPEF=$(if $(filter 6_%,$(LANE_ABSTRACT_SOURCE)),$(LANE_ABSTRACT_DIR)/$(LANE_ABSTRACT_SOURCE).spef,placement)
+LANE_MODEL_FILES = HANDOFF_CORNER=$(1) HANDOFF_CHECKS=$(LANE_MODELS)/vce_lane_$(1).checks \
+    HANDOFF_MODEL=$(LANE_MODELS)/vce_lane_$(1).lib HANDOFF_MODEL_EARLY=$(LANE_MODELS)/vce_lane_$(1)_early.lib
+
+# $(1) corner, $(2) view name, $(3) late or early file for the top
+define LANE_TIMING_VIEW
+	$(LANE_MODEL_SESSION) HANDOFF_MODE=func HANDOFF_CORNER=$(1) HANDOFF_SDC=$(LANE_REPO)/constraints/vce_lane.sdc \
+	    HANDOFF_OUT=$(LANE_MODELS)/vce_lane_func_$(1).sdc HANDOFF_SLACK=$(LANE_MODELS)/vce_lane_func_$(1).slack \
+	    openroad -no_init -exit -threads $(LANE_CORES) $(LANE_REPO)/scripts/handoff/sdc.tcl \
+	    > $(LANE_WORK)/abstract_$(2)_sdc.log 2>&1
+	$(LANE_MODEL_SESSION) $(call LANE_MODEL_FILES,$(1)) HANDOFF_SDC=$(LANE_MODELS)/vce_lane_model.sdc \
+	    HANDOFF_SOURCE_SDC=$(LANE_REPO)/constraints/vce_lane.sdc HANDOFF_OUT=$(LANE_MODELS)/vce_lane_$(1).lib \
+	    HANDOFF_EARLY=$(LANE_MODELS)/vce_lane_$(1)_early.lib \
+	    openroad -no_init -exit -threads $(LANE_CORES) $(LANE_REPO)/scripts/handoff/model.tcl \
+	    > $(LANE_WORK)/abstract_$(2).log 2>&1
+	$(LANE_MODEL_SESSION) $(call LANE_MODEL_FILES,$(1)) HANDOFF_NETLIST=$(LANE_MODELS)/vce_lane.v \
+	    HANDOFF_DRIVE_SDC=$(LANE_MODELS)/vce_lane_func_$(1).sdc \
+	    HANDOFF_OUT=$(LANE_MODELS)/vce_lane_$(1)_final.lib HANDOFF_EARLY=$(LANE_MODELS)/vce_lane_$(1)_final_early.lib \
+	    sta -no_init -exit -threads $(LANE_CORES) $(LANE_REPO)/scripts/handoff/model_drive.tcl \
+	    > $(LANE_WORK)/abstract_$(2)_drive.log 2>&1
+	cp $(LANE_MODELS)/vce_lane_$(1)_final$(if $(filter early,$(3)),_early).lib $(LANE_VIEWS)/vce_lane_$(2).lib
+endef
 
 vce_lane-abstract:
 	$(call STAMP_CHECK,vce_lane)
@@ -106,11 +139,83 @@ vce_lane-abstract:
 	$(call STAMP_RECORD,vce_lane,abstract)
 
 vce_lane-abstract-run:
-	mkdir -p $(LANE_VIEWS)
+	rm -rf $(LANE_MODELS)
+	mkdir -p $(LANE_VIEWS) $(LANE_MODELS)
 	LANE_VIEW=lef $(LANE_VIEW) > $(LANE_WORK)/abstract_lef.log 2>&1
-	LANE_VIEW=slow LANE_LIBS="$(call LANE_LIBS,SLOW)" $(LANE_VIEW) > $(LANE_WORK)/abstract_slow.log 2>&1
-	LANE_VIEW=typical LANE_LIBS="$(call LANE_LIBS,TYPICAL)" $(LANE_VIEW) > $(LANE_WORK)/abstract_typical.log 2>&1
-	LANE_VIEW=fast LANE_LIBS="$(call LANE_LIBS,FAST)" $(LANE_VIEW) > $(LANE_WORK)/abstract_fast.log 2>&1
+	$(LANE_MODEL_SESSION) HANDOFF_OUT=$(LANE_MODELS)/vce_lane.v \
+	    openroad -no_init -exit $(LANE_REPO)/scripts/handoff/netlist.tcl > $(LANE_WORK)/abstract_netlist.log 2>&1
+	grep -q '^[[:space:]]*set_driving_cell' $(LANE_REPO)/constraints/vce_lane.sdc
+	sed '/^[[:space:]]*set_driving_cell/d' $(LANE_REPO)/constraints/vce_lane.sdc > $(LANE_MODELS)/vce_lane_model.sdc
+	$(call LANE_TIMING_VIEW,SS,slow,late)
+	$(call LANE_TIMING_VIEW,TT,typical,late)
+	$(call LANE_TIMING_VIEW,FF,fast,early)
+
+# ============================================================================
+# Views read back
+# ============================================================================
+
+# Each timing view, read in a wrapper as the top reads it, must give the port
+# slacks of the partition netlist with the same parasitics and plain SDC, at
+# every corner, setup and hold, within the hand-off's model tolerance. The
+# clock pin is driven by the cell that drives it in the top (clock_lane in
+# flow/coquimbo_vce/pre_cts.tcl). By default the session reads the netlist,
+# plain SDCs and parasitics that the views were made from. The hand-off's
+# files, with sign-off's parasitics, serve by LANE_CHECK_FILES=handoff.
+LANE_CHECK_FILES  ?= flow
+LANE_CHECK_VIEWS  ?= $(LANE_WORK)/views_check
+LANE_CLOCK_DRIVER ?= BUFx6f_ASAP7_75t_L
+LANE_VIEW_TOLERANCE ?= 10
+LANE_HANDOFF      ?= $(LANE_REPO)/build/handoff
+LANE_CHECK_SOURCE  = $(if $(filter handoff,$(LANE_CHECK_FILES)),$(LANE_HANDOFF),$(LANE_MODELS))
+LANE_CHECK_SPEF    = $(if $(filter handoff,$(LANE_CHECK_FILES)),$(LANE_HANDOFF)/vce_lane_$(1).spef,$(LANE_ABSTRACT_DIR)/$(LANE_ABSTRACT_SOURCE).spef)
+
+# $(1) step, $(2) corner, $(3) reference slack file or none, $(4) log name;
+# the shell variable view names the view of the corner
+LANE_READBACK = HANDOFF_ROOT=$(LANE_REPO) HANDOFF_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
+    HANDOFF_STEP=$(1) HANDOFF_LEVEL=vce_lane HANDOFF_MODE=func HANDOFF_CORNER=$(2) \
+    HANDOFF_VIEWS=$(LANE_CHECK_VIEWS) HANDOFF_SLACK=$(LANE_CHECK_VIEWS)/$(4).slack \
+    HANDOFF_REFERENCE=$(3) HANDOFF_TOLERANCE=$(LANE_VIEW_TOLERANCE) \
+    HANDOFF_MODEL=$(LANE_VIEWS)/vce_lane_$${view}.lib HANDOFF_MODEL_EARLY=$(LANE_VIEWS)/vce_lane_$${view}.lib \
+    HANDOFF_SAMPLES='rx_sample[5] rx_symbol[64] rx_valid rd_req rd_addr[3] cfg_enable est_release rd_data[40] rd_valid est_done scan_in[2] scan_out[2]' \
+    sta -no_init -exit -threads $(LANE_CORES) $(LANE_REPO)/scripts/handoff/readback.tcl > $(LANE_CHECK_VIEWS)/$(4).log 2>&1
+
+.PHONY: vce_lane-check-views
+vce_lane-check-views:
+	@rm -rf $(LANE_CHECK_VIEWS)
+	@mkdir -p $(LANE_CHECK_VIEWS)
+	@ln -s $(LANE_CHECK_SOURCE)/vce_lane.v $(LANE_CHECK_VIEWS)/vce_lane.v
+	@failed=0; \
+	for corner in SS TT FF; do \
+	    case $${corner} in SS) view=slow;; TT) view=typical;; *) view=fast;; esac; \
+	    ln -s $(call LANE_CHECK_SPEF,$${corner}) $(LANE_CHECK_VIEWS)/vce_lane_$${corner}.spef; \
+	    { cat $(LANE_CHECK_SOURCE)/vce_lane_func_$${corner}.sdc; echo; \
+	      echo "# The clock pin as the top's clock_lane buffer drives it"; \
+	      echo "set_driving_cell -lib_cell $(LANE_CLOCK_DRIVER) -pin Y [get_ports clk]"; \
+	    } > $(LANE_CHECK_VIEWS)/vce_lane_func_$${corner}.sdc; \
+	    if ! $(call LANE_READBACK,netlist,$${corner},none,netlist_$${corner}); then \
+	        echo "FAIL  partition netlist $${corner}, see $(LANE_CHECK_VIEWS)/netlist_$${corner}.log"; failed=1; continue; \
+	    fi; \
+	    if $(call LANE_READBACK,model,$${corner},$(LANE_CHECK_VIEWS)/netlist_$${corner}.slack,view_$${corner}); then \
+	        echo "PASS  view vce_lane_$${view}.lib against the netlist at $${corner}"; \
+	    else \
+	        echo "FAIL  view vce_lane_$${view}.lib at $${corner}, see $(LANE_CHECK_VIEWS)/view_$${corner}.log"; failed=1; \
+	    fi; \
+	    grep -E '^(MISS|largest) ' $(LANE_CHECK_VIEWS)/view_$${corner}.log | head -12 | sed 's/^/      /'; \
+	done; \
+	exit $$failed
+
+# The fast view read against the netlist at SS must fail. It takes the
+# netlist session that vce_lane-check-views leaves.
+.PHONY: vce_lane-check-views-bad
+vce_lane-check-views-bad:
+	@view=fast; \
+	if [ ! -s $(LANE_CHECK_VIEWS)/netlist_SS.slack ]; then \
+	    echo "FAIL  no netlist session in $(LANE_CHECK_VIEWS), run vce_lane-check-views first"; exit 1; fi; \
+	if $(call LANE_READBACK,model,SS,$(LANE_CHECK_VIEWS)/netlist_SS.slack,bad_view_SS); then \
+	    echo "FAIL  the fast view read at SS: the check passed"; exit 1; fi; \
+	grep -q '^MISS setup: output' $(LANE_CHECK_VIEWS)/bad_view_SS.log || \
+	    { echo "FAIL  the fast view read at SS: no output setup miss in $(LANE_CHECK_VIEWS)/bad_view_SS.log"; exit 1; }; \
+	echo "PASS  the fast view read at SS: failed as it must"
 
 # ============================================================================
 # Checks

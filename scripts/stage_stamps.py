@@ -144,7 +144,9 @@ TABLES = {
                   files="flow/common/eco.tcl",
                   settings="ECO_HOLD_MARGIN"),
             Stage("abstract", ABSTRACT,
-                  files="flow/vce_lane/abstract.tcl scripts/timing_model.tcl TYPICAL_LIB_FILES",
+                  files="flow/vce_lane/abstract.tcl scripts/timing_model.tcl scripts/handoff/session.tcl "
+                        "scripts/handoff/netlist.tcl scripts/handoff/sdc.tcl scripts/handoff/model.tcl "
+                        "scripts/handoff/model_drive.tcl TYPICAL_LIB_FILES",
                   settings="ABSTRACT_SOURCE",
                   source="ABSTRACT_SOURCE"),
         ]),
@@ -167,7 +169,7 @@ TABLES = {
                   settings="DIE_AREA CORE_AREA MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MACRO_PLACE_HALO "
                            "MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SKIP_REPORT_METRICS"),
             Stage("global_place", GLOBAL_PLACE,
-                  files="POST_GLOBAL_PLACE_TCL flow/common/scan_stitch.tcl",
+                  files="PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL flow/common/scan_stitch.tcl",
                   settings="PLACE_DENSITY TOP_FENCE_HALO_Y"),
             Stage("place", PLACE,
                   files="POST_DETAIL_PLACE_TCL",
@@ -383,7 +385,14 @@ def check_sources(level, stages, inputs):
                 continue
             for number, line in enumerate(path.read_text().splitlines(), 1):
                 match = SOURCE.match(line)
-                if not match or re.search(r"SCRIPTS_DIR|PLATFORM_DIR", match.group(1)):
+                if not match or re.search(r"SCRIPTS_DIR|PLATFORM_DIR|HANDOFF_PLATFORM", match.group(1)):
+                    continue
+                # The hand-off sessions source the level's SDC by a setting,
+                # so the stage must hold an SDC among its inputs.
+                if re.search(r"HANDOFF_SDC|\$constraints\b", match.group(1)):
+                    if not any(known_name.endswith(".sdc") for known_name in known):
+                        raise StampError(f"{name}:{number} sources an SDC, and no SDC is an input of "
+                                         f"{level} {stage.name} or an earlier stage")
                     continue
                 sourced = re.findall(r"[\w.-]+\.(?:tcl|sdc)", match.group(1))
                 if not sourced:

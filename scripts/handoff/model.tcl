@@ -24,11 +24,14 @@ set spef [handoff_setting HANDOFF_SPEF]
 handoff_read_spef $spef
 
 # The model is of the functional mode. The SDC copy has no driving cells,
-# because the model would count the clock driver into every arc.
+# because the model would count the clock driver into every arc. The
+# partition's func exception on scan_out is left out, so that the model
+# keeps the arc by which the top times its chains in shift.
 foreach name {SIGNOFF_MODE SDC_MODE} {
     set ::$name func
 }
-set ::clock_tree_built 1
+set ::SDC_TIMING_MODEL 1
+set ::clock_tree_built [handoff_tree_built]
 set here [pwd]
 cd [handoff_setting HANDOFF_ROOT]
 source [handoff_setting HANDOFF_SDC]

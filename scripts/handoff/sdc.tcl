@@ -25,7 +25,7 @@ handoff_read_spef $spef
 foreach name {SIGNOFF_MODE SDC_MODE} {
     set ::$name $mode
 }
-set ::clock_tree_built 1
+set ::clock_tree_built [handoff_tree_built]
 set here [pwd]
 cd $root
 source $constraints

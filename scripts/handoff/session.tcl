@@ -88,6 +88,9 @@ proc handoff_model_wrapper {level netlist file} {
 # are made here, so that its parasitics and netlist match the database.
 proc handoff_read_db {file} {
     read_db $file
+    # The flow's own extraction keeps the escaped names, so a session that
+    # reads it keeps them too (HANDOFF_DB_NAMES as_built).
+    if {[handoff_setting HANDOFF_DB_NAMES plain] eq "as_built"} return
     set block [ord::get_db_block]
     set named [concat [$block getInsts] [$block getNets]]
     if {[lsearch -regexp [lmap one $named { $one getName }] {[^\\]/}] < 0} return
@@ -106,6 +109,13 @@ proc handoff_read_db {file} {
 # file, as sign-off does, and sets it back afterwards. The Verilog reader
 # escapes those slashes itself, so a netlist session reads the file as is.
 proc handoff_read_spef {file args} {
+    # A placed database has no extraction: its wires are estimated, as the
+    # flow estimates them.
+    if {$file eq "placement"} {
+        source [handoff_setting HANDOFF_PLATFORM]/setRC.tcl
+        estimate_parasitics -placement
+        return
+    }
     if {[info commands ::ord::get_db_block] eq ""} {
         read_spef {*}$args $file
         return
@@ -127,10 +137,15 @@ proc handoff_read_spef {file args} {
 # Timing
 # ============================================================================
 
+# A placed database, as CI times it, has no clock tree yet.
+proc handoff_tree_built {} {
+    return [expr {[handoff_setting HANDOFF_SPEF none] ne "placement"}]
+}
+
 # Analysis settings of the sign-off sessions, which no SDC carries
 proc handoff_analysis {} {
     foreach clock [all_clocks] {
-        if {![$clock is_virtual]} { set_propagated_clock $clock }
+        if {![$clock is_virtual] && [handoff_tree_built]} { set_propagated_clock $clock }
     }
     sta::set_analysis_type_cmd on_chip_variation
     sta::set_recovery_removal_checks_enabled 1
