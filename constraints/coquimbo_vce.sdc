@@ -54,6 +54,11 @@ if {$sdc_mode eq "shift"} {
     set_case_analysis 1 [get_ports test_mode]
 }
 
+# Each partition ties the three low bits of its energy field to 0, because
+# the energy is a multiple of 8. Their views have no arc to these pins, so
+# the response repeater registers behind them are held at 0 here.
+set_case_analysis 0 [get_pins {u_lane*/rd_data[0] u_lane*/rd_data[1] u_lane*/rd_data[2]}]
+
 # ----------------------------------------------------------------------------
 # Derates, drivers and loads
 # ----------------------------------------------------------------------------

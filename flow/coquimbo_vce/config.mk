@@ -80,6 +80,7 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M6
 export TNS_END_PERCENT       = 100
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 # The placement stage clears the floorplan's variables, so the fences
 # take the row halo under a name of their own.

@@ -9,6 +9,20 @@ set row_halo_y [expr {round($::env(TOP_FENCE_HALO_Y) * $dbu)}]
 set reach      [expr {round(2.0 * $dbu)}]
 
 # ----------------------------------------------------------------------------
+# Response repeaters
+# ----------------------------------------------------------------------------
+# The repeaters were held fixed under their partition pins during global
+# placement (pre_global_place.tcl). Detailed placement legalizes them.
+set released 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [info exists ::repeater_cells([$inst getName])]} {
+        $inst setPlacementStatus PLACED
+        incr released
+    }
+}
+utl::report "response repeaters: $released cells released for detailed placement"
+
+# ----------------------------------------------------------------------------
 # Channels of the port units
 # ----------------------------------------------------------------------------
 # The retiming registers of lane L are meant for the north channel above
@@ -23,7 +37,8 @@ foreach lane {0 1 2 3} {
     set x1 [expr {[$box xMax] + $reach}]
     set channels [list \
         u_rx_retime$lane [list $x0 [expr {[$box yMax] + $row_halo_y}] $x1 [$core yMax]] \
-        u_stream$lane    [list $x0 [$core yMin] $x1 [expr {[$box yMin] - $row_halo_y}]]]
+        u_stream$lane    [list $x0 [$core yMin] $x1 [expr {[$box yMin] - $row_halo_y}]] \
+        u_read_repeat$lane [list $x0 [$core yMin] $x1 [expr {[$box yMin] - $row_halo_y}]]]
     foreach {unit area} $channels {
         lassign $area cx0 cy0 cx1 cy1
         set members 0
