@@ -37,11 +37,13 @@ include flow/stamps.mk
 include scripts/checks.mk
 include scripts/grid.mk
 include proofs/proofs.mk
+include scripts/read_latency.mk
 
 # ---------------------------------------------------------------- sign-off
 # Both levels from the sources to GDS, the partition's views one corner a
-# session, a whole sign-off run at each level, then the project's own checks,
-# the layout pictures and the pin tables.
+# session, a whole sign-off run at each level, then the project's own checks
+# (the partition views read back first), the layout pictures and the pin
+# tables.
 # Every step runs even when an earlier verdict is not PASS, and the target
 # fails at the end if any of them failed.
 signoff:
@@ -54,7 +56,8 @@ signoff:
 	for level in $(LEVELS); do \
 	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || failed=1; \
 	done; \
-	for check in check-flat-timing check-clocks check-targets check-scan check-bad-inputs pictures pin-tables; do \
+	for check in vce_lane-check-views vce_lane-check-views-bad check-flat-timing check-clocks check-targets check-scan check-bad-inputs check-budgets \
+	             check-read-latency pictures pin-tables; do \
 	    $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	exit $$failed
