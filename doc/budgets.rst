@@ -282,14 +282,18 @@ judged. ``make handoff-budgets`` writes the same table and does not fail on a
 miss.
 
 OpenSTA stops the rising clock edge at a clock gate whose SE pin is held at 1.
-The partition's shift session therefore moves the constant of ``scan_en``
+The shift session of each level therefore moves the constant of ``scan_en``
 from the port to the SE pins of the scan flops, so that the clock gates pass
 the clock and every chain is still held in shift. Without this, ``scan_in``,
-``scan_out``, ``rx_sample`` and ``rx_symbol`` read untimed inside in shift,
-and the partition's port reference in shift counted only the registers
-behind no clock gate.
+``scan_out``, ``rx_sample`` and ``rx_symbol`` read untimed inside the
+partition in shift, the partition's port reference in shift counted only
+the registers behind no clock gate, and on the top's side 1,032 of the 1,036
+lane input pins of the partitions read untimed in shift, behind the clock
+gates of the retiming registers.
 
-Until the rebuilt databases are measured, the file below holds runs R09 and
-R12 under the budget of release 1.0, from the sessions before this change.
+A group that holds a figure can still hold ports that no path times, and the
+check lists them in a note. On runs R13 and R14 these are the 52 readout
+pins that the top leaves unconnected (the sign and pad bits of ``rd_data``)
+and, in shift, one top port of the group of every other port.
 
 .. include:: budgets_measured.rst

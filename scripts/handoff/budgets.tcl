@@ -381,8 +381,8 @@ if {$step eq "table"} {
     puts $out "analysis in both modes, so the ``scan_in`` figures are those of ``scan_in``"
     puts $out "alone, and the budget of ``scan_en`` binds in the flow only. ``scan_out`` has"
     puts $out "a false path in func, so its outside is not judged in func either. In the"
-    puts $out "partition's shift session the constant on ``scan_en`` is moved from the port"
-    puts $out "to the SE pins of the scan flops, so that the clock gates pass the clock."
+    puts $out "shift sessions of both levels the constant on ``scan_en`` is moved from the"
+    puts $out "port to the SE pins of the scan flops, so that the clock gates pass the clock."
     puts $out ""
     set rows [list [list Ports Mode Corner "Outside setup" "Outside hold" "Inside setup" "Inside hold"]]
     foreach {group patterns} $lane_groups {
@@ -535,13 +535,13 @@ proc note_false_path {words} {
     }
 }
 
-# OpenSTA stops the rising edge at an ICG whose SE is held at 1, so in the
-# partition's shift session every register behind a clock gate would be
-# unclocked and the scan and lane inputs untimed. The constant on scan_en
-# is therefore moved from the port to the scan flops' SE pins as the SDC
-# sets it, before the SDC measures its reference, so that the gates pass
-# the clock and every chain is still held in shift.
-set gates_pass    [expr {$level eq "vce_lane" && $mode eq "shift"}]
+# OpenSTA stops the rising edge at an ICG whose SE is held at 1, so in a
+# shift session every register behind a clock gate would be unclocked and
+# the scan and lane ports behind them untimed, at both levels. The constant
+# on scan_en is therefore moved from the port to the scan flops' SE pins as
+# the SDC sets it, before the SDC measures its reference, so that the gates
+# pass the clock and every chain is still held in shift.
+set gates_pass    [expr {$mode eq "shift"}]
 set scan_enables  {}
 
 proc note_case {value objects} {
