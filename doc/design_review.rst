@@ -15,7 +15,9 @@ area and pin counts against the floorplan, timing budgets across the
 boundaries and corners, the clock and power plans, and the hazards of the
 design itself. Only faults shown by a failing case were kept. Findings R1 to
 R10 come from the first review of the plan, and S1 to S3 from a second review
-of the revised plan.
+of the revised plan. C1 to C3 come from the review of release 1.1, which
+makes the partition port budgets one set and the partition views time the
+partition as its netlist does.
 
 Each finding is listed below with its failing case, its severity, the fix or
 the reason for none, and the check that covers it. The outcome of each check
@@ -179,6 +181,31 @@ runs R07 and R08.
 |     | about 115 um2 before the           |            |                                      |                            |
 |     | utilization tolerance.             |            |                                      |                            |
 +-----+------------------------------------+------------+--------------------------------------+----------------------------+
+| C1  | The partition's shift session      | major      | The partition's shift session of the | ``make check-budgets``,    |
+|     | stops the clock at every clock     |            | budget check moves the constant of   | which reads a figure on    |
+|     | gate whose test enable is held, so |            | ``scan_en`` from the port to the     | both sides of every group  |
+|     | ``scan_in``, ``scan_out``,         |            | scan flops' SE pins, so the gates    | in ``shift`` and fails on  |
+|     | ``rx_sample`` and ``rx_symbol``    |            | pass the clock. ``scan_en`` is held  | a group that reads         |
+|     | read untimed inside in ``shift``.  |            | by case analysis in both sign-off    | untimed                    |
+|     | The worst outside hold, -28.4 ps   |            | modes, so its budget binds in the    |                            |
+|     | on ``scan_in`` at shift FF, has no |            | flow only.                           |                            |
+|     | partition figure to meet.          |            |                                      |                            |
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
+| C2  | Nominal clock-to-output arcs alone | major      | The views re-measure every           | ``make                     |
+|     | would triple the views' setup      |            | clock-to-output table at each index  | vce_lane-check-views`` at  |
+|     | optimism. The read-back shows hold |            | load with the partition's parasitics | SS, TT and FF, setup and   |
+|     | 17.8, 14.1 and 11.3 ps optimistic  |            | and derates at 1.0, as the hand-off  | hold, inputs and outputs   |
+|     | at SS, TT and FF, and the tables   |            | models do, and take their check      |                            |
+|     | were measured on reduced port      |            | values from the derated paths with   |                            |
+|     | nets, about 30 ps short at SS.     |            | the budget's driver on every input.  |                            |
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
+| C3  | A third readout credit would       | minor      | The readout keeps two credits. The   | The sustained run (22,528  |
+|     | overwrite an unread operand entry  |            | credit loop of about 7 cycles is     | cycles per estimate) and   |
+|     | through the one-bit write pointer, |            | stated against the 12-cycle division | the read latency that the  |
+|     | and issuing one cycle earlier      |            | in the specification, section 8.3.   | testbench reports for      |
+|     | gains nothing, because the next    |            |                                      | every lane                 |
+|     | division starts at t+12.           |            |                                      |                            |
++-----+------------------------------------+------------+--------------------------------------+----------------------------+
 
 2. Notes
 ========
@@ -286,6 +313,16 @@ R10 (top), as follows. Runs R07 and R08 are the earlier ones.
 +-----+----------------------------------------------------------------------+---------------+
 | G5  | 53.9% of the core less the banks; the specification, section 8.5,    | R09           |
 |     | gives the 115 um2 left before 55%.                                   |               |
++-----+----------------------------------------------------------------------+---------------+
+| C1  | The partition's shift session reads a figure on both sides of every  | R13, R14      |
+|     | group (scan_in inside hold 10.6 ps); ``scan_en`` reads held.         |               |
++-----+----------------------------------------------------------------------+---------------+
+| C2  | The views read back within 5.9 ps on the inputs; the outputs read    | R13           |
+|     | hold up to 31.9 ps (SS) and setup up to 13.6 ps (FF) optimistic,     |               |
+|     | which one Liberty file a corner cannot remove. Open.                 |               |
++-----+----------------------------------------------------------------------+---------------+
+| C3  | The sustained run gives 22,528 cycles per estimate, and every lane   | bench         |
+|     | reads in 5 cycles (``make check-read-latency``).                     |               |
 +-----+----------------------------------------------------------------------+---------------+
 
 The partition was grown from the plan's 24,000 cells to 39,942 synthesized

@@ -296,3 +296,40 @@ The release itself has the following open items.
   (*Coquimbo-VCE budget sheet*, section 5). They were not rebalanced.
 * What was not checked for integration, such as LVS, whole-layout DRC and the
   SRAM layout, is listed in *Coquimbo-VCE integration notes*, section 11.
+
+6. Release 1.1, in work
+=======================
+
+Release 1.1 makes the partition a block with a contract: its port budgets
+are one set that both sides meet at SS and FF, in ``func`` and ``shift``, in
+all four placements, and the partition views by which the top is built and
+signed off time the partition as its netlist does. The block's ports,
+outline, pin tables, clocks and limits are those of release 1.0. Release
+1.1 is not released, and release 1.0 (commit d188fd3) stays the hand-off.
+
+The changes are listed below.
+
++-------------------------------------------+--------------------------------------------------+
+| Change                                    | Specified or checked in                          |
++===========================================+==================================================+
+| one response repeater register on every   | *Coquimbo-VCE specification*, sections 6.4 and   |
+| lane, in the south channel below its      | 8.3; ``make check-read-latency``                 |
+| partition (5 read cycles of the 7)        |                                                  |
++-------------------------------------------+--------------------------------------------------+
+| partition port budgets by group, derived  | *Coquimbo-VCE budget sheet*, section 2;          |
+| from the measured use of both sides       | ``make check-budgets``                           |
++-------------------------------------------+--------------------------------------------------+
+| partition views written as the hand-off   | ``make vce_lane-check-views``                    |
+| models are, one corner a session          |                                                  |
++-------------------------------------------+--------------------------------------------------+
+
+Runs R13 and R14 built both levels with these changes from an empty build
+folder, stage by stage (*Coquimbo-VCE runs*, R13 and R14). The partition
+signs off. The top reads SIGNOFF FAIL on its VSS drop (2.28% against 2%),
+and the clock report misses the skew limit under OCV (126.5 ps at SS). The
+release run of 1.1 is one ``make signoff THREADS=8`` from an empty build
+folder, run after these are closed, followed by steps 2 to 9 of section 3
+and ``make vce_lane-check-views-bad check-read-latency-bad``.
+
+The layout pictures and the drop map in ``runs/`` now show runs R13 and R14,
+and the pin tables made from them equal those of release 1.0.

@@ -58,6 +58,14 @@ judges in its sampled windows.
 |     |              | setup in hand,     |           |          |         |          |        | 2 x 361 SRAM     |
 |     |              | sign-off           |           |          |         |          |        |                  |
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R13 | ``vce_lane`` | ECO on the routed  | +45.3     | 0        | +9.8    | 0        | 0      | 5,671 cells,     |
+|     | port budgets | database, sign-off |           |          |         |          |        | 722 SRAM         |
+|     | by group     |                    |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R14 | top with     | ECO on the routed  | +8.5      | 0        | +2.8    | 0        | 0      | 2,463 cells,     |
+|     | response     | database, sign-off |           |          |         |          |        | 2 x 361 SRAM     |
+|     | repeaters    | (VSS drop open)    |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
 
 2. Records
 ==========
@@ -73,3 +81,6 @@ judges in its sampled windows.
 * R11 and R12, and the two release runs: ``runs/r11_r12_partition_views.rst``
 * Release run 3 of R09 and R12, the release verdicts and the hand-off
   models: ``runs/release_run3.rst``
+* R13 and R14, the partition port budgets by group, the response repeaters,
+  the partition views written as the hand-off models and the exceptions'
+  endpoints: ``runs/r13_r14_partition_contract.rst``

@@ -11,84 +11,92 @@ over a slotted ring on its own clock. The block is implemented in ASAP7 with
 OpenROAD-flow-scripts at 1.1 GHz as a strip between the lane receive DSP
 (north) and the equalizer (south).
 
-![Top level as routed, run R12](runs/coquimbo_vce_routed.png)
+![Top level as routed, run R14](runs/coquimbo_vce_routed.png)
 
-The picture shows the routed top (run R12): the four partitions as placed
+The picture shows the routed top (run R14): the four partitions as placed
 from their abstract, the top core with the two coefficient banks between
-them, the north and south channels, and the top's signals and clock trunk
-over the partitions on M6 and M7. Supply straps are hidden. The routed
+them, the north and south channels (the south one holds the stream queues
+and the response repeaters), and the top's signals and clock trunk over the
+partitions on M6 and M7. Supply straps are hidden. The routed
 partition alone is in `runs/vce_lane_routed.png`, and the top's static drop
 map in `runs/coquimbo_vce_drop_vdd.png`.
 
 ## Status
 
-The block is signed off. Both levels read SIGNOFF PASS from the machine's
+Release 1.0 is signed off. Both levels read SIGNOFF PASS from the machine's
 `signoff` command in one `make signoff THREADS=8` from a clean checkout of
-commit d188fd3 (release run 3, a new clone beside the kept build folder,
-whose stage stamps kept every flow stage): the partition `vce_lane` with the
-stages of run R09 and the top `coquimbo_vce` with those of run R12. Every
-own check of that run passed: flat timing across both levels in `func` and
-`shift` at SS and FF, the clock report at SS and FF, the targets, the scan
-flush and each check's bad inputs. `signoff run --release` then read
-SIGNOFF PASS at both levels (runs/release_run3.rst).
+commit d188fd3 (release run 3), every own check of that run passed, and
+`signoff run --release` read SIGNOFF PASS at both levels
+(runs/release_run3.rst). Its hand-off views read back within 1.3 ps. Release
+1.0 is described in `doc/release.rst`.
 
-The hand-off views of `make handoff` were built on the same databases and
-read back: netlists, parasitics and plain SDCs within 0.01 ps of the
-databases, and the block and partition timing models within 1.3 ps of flat
-timing and of the partition's netlist at SS, TT and FF, where the tolerance
-is 10 ps. The drop-in check and every bad input of the hand-off pass.
+Release 1.1 is in work and not signed off. It makes the partition port
+budgets one set that both sides meet, and the partition views time the
+partition as its netlist does (`doc/release.rst`, section 6). Its changes
+are built and judged once, as runs R13 (partition) and R14 (top), from an
+empty build folder, stage by stage (runs/r13_r14_partition_contract.rst):
 
-Two items stay open in `signoff/pending`:
+* a response repeater register on every lane for the readout outputs, placed
+  in the south channel below its partition; the read takes 5 cycles of the 7
+  allowed on every lane (`make check-read-latency`);
+* partition port budgets by group, derived from the measured use of both
+  sides, with negative minimum delays where the top's leg is short, and a
+  budget check of both sides (`make check-budgets`);
+* partition views written as the hand-off models are, and read back against
+  the partition netlist (`make vce_lane-check-views`).
 
-* the stream queues and retiming registers are not held in their channels,
-  because no fence that the placers accept was found in four attempts
-  (runs/r10_top_closure.rst);
-* the flow's own partition views, by which the top's sign-off times the
-  partitions, read the partition's outputs up to 11.3 ps (setup, SS) and
-  17.8 ps (hold) more optimistic than its netlist in the hand-off's
-  partition session. Flat timing, which reads the partitions' netlists
-  instead, meets setup and hold (runs/release_run3.rst).
+The partition signs off (R13). The top reads SIGNOFF FAIL on one item, the
+VSS drop of 2.28% against 2% on one row rail of the north channel. Flat timing
+meets setup and hold in all four sessions, but the clock report misses its
+skew limit under OCV (126.5 ps at SS, 108.9 ps at FF). Every item still open
+stands in `signoff/pending`:
 
-The budget sheet's measured column (section 5) shows budget splits that the
-top overruns at the partition boundary while the whole paths meet. No run
-from an empty build folder was made.
-Release 1.0 is described in `doc/release.rst`.
+* the top's VSS drop and the skew over both levels, above;
+* the partition port budgets, which `make check-budgets` passes on R13 and
+  R14 (worst 7.9 ps of outside hold, on `scan_in` at shift FF), until it
+  passes in a release run;
+* the partition views' residue: one Liberty file a corner reads the outputs'
+  hold up to 31.9 ps optimistic at SS, and the top of R14 was built on views
+  written before a fix of their parasitics, whose lane inputs read up to
+  38.7 ps optimistic in hold;
+* the stream queues and retiming registers, which no fence that the placers
+  accept holds in their channels (runs/r10_top_closure.rst).
 
-The RTL is frozen, with the outlines of 137 x 85.05 um (partition) and 632 x
-105.05 um (block) and the pin positions of *Coquimbo-VCE partition pins* and
-*Coquimbo-VCE block pins* (`doc/`), as *Coquimbo-VCE specification* section
-6.4 states. Later RTL changes need a reason from a report, a review finding or
-a failing test.
+The RTL was frozen at release 1.0, with the outlines of 137 x 85.05 um
+(partition) and 632 x 105.05 um (block) and the pin positions of
+*Coquimbo-VCE partition pins* and *Coquimbo-VCE block pins* (`doc/`). The
+response repeater is the one change since, and *Coquimbo-VCE specification*
+section 6.4 gives its reason. Outlines and pins are unchanged.
 
-The table below gives the targets of the specification against release
-run 3 (commit d188fd3): the partition's figures are those of its R09
-stages and the top's those of R12, both judged again by that run. Each
-figure names its run, and the records are in `runs/`.
+The table below gives the targets of the specification against release run 3
+(commit d188fd3, runs R09 and R12) and against runs R13 and R14 of release
+1.1. The records are in `runs/`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.0 (R09, R12) | Release 1.1 work (R13, R14) |
 |---|---|---|---|
-| Sign-off, `vce_lane` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R09 |
-| Sign-off, `coquimbo_vce` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R12 |
-| Core clock, setup at SS | 909 ps, WNS >= 0 | +32.1 ps partition, +8.6 ps top | R09, R12 |
-| Hold, SS and FF | WNS >= 0 | +7.5 ps partition, +1.5 ps top (both at FF) | R09, R12 |
-| Flat timing over both levels, func and shift at SS and FF | WNS >= 0 | met in all four: setup +2.5 ps (func SS), hold +1.4 ps (shift FF) | R12 |
-| Estimate period (`bench_estimate_cycles`) | 22,528 cycles | 22,528 at T = 12 | R09, R12 |
-| Outline (`die_area_um2`) | 137 x 85.05 um, 632 x 105.05 um | 11,652 and 66,392 um2 | R09, R12 |
-| Partition utilization (cells over core less banks) | 53% +- 2 | 53.9% (about 115 um2 left before 55%) | R09 |
-| SLVT share | at most 32% | 25.4% partition, 0% top | R09, R12 |
-| Top channels | at most 12 um | 6 to 10 um | R12 |
-| Clock insertion | 595 ps | 408.4 ps at SS, 266.0 ps at FF | R12 |
-| Skew over both levels, under 5% OCV | 100 ps | 98.9 ps at SS, 80.5 ps at FF (nominal 52.8, 53.1) | R12 |
-| Partition pins, spread | within 15 ps | 1.0 ps at SS (145.3 to 146.3 ps) | R12 |
-| Clock-pin slew at TT | 60 ps | met (sign-off clocks) | R09, R12 |
-| Hold buffers | under 8% of cell area | 2.89% partition, 5.12% top | R09, R12 |
-| Static IR drop | 1% partition, 2% top | 0.21% partition; top 1.65% VDD, 1.75% VSS | R09, R12 |
-| DRC | no marker | none in the sampled windows at either level | R09, R12 |
-| Supply vias against the width rules | every via | pass at both levels (`make check-grid-vias`) | R09, R12 |
-| Drop-in: block and partition LEF against the frozen pin tables | unchanged | pass, 44 of 44 and 16 of 16 pin groups (`make check-dropin`) | R09, R12 |
-| Coverage, both levels | 90% of lines and branches | 100% and 100% | R09, R12 |
-| Mutants, both levels | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20 at the top (survivors below) | R12 |
-| Scan flush of every chain | all 8 chains | pass at both levels (`make check-scan`) | R09, R12 |
+| Sign-off, `vce_lane` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
+| Sign-off, `coquimbo_vce` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF FAIL on VSS drop |
+| Core clock, setup at SS | 909 ps, WNS >= 0 | +32.1 ps partition, +8.6 ps top | +45.3 ps partition, +8.5 ps top |
+| Hold, SS and FF | WNS >= 0 | +7.5 ps partition, +1.5 ps top | +9.8 ps partition, +2.8 ps top |
+| Flat timing over both levels, func and shift at SS and FF | WNS >= 0 | met: setup +2.5 ps, hold +1.4 ps | met: setup +8.5 ps (func SS), hold +2.8 ps (shift FF) |
+| Read latency, every lane | 7 cycles | 4 cycles | 5 cycles |
+| Estimate period (`bench_estimate_cycles`) | 22,528 cycles | 22,528 at T = 12 | 22,528 |
+| Outline (`die_area_um2`) | 137 x 85.05 um, 632 x 105.05 um | 11,652 and 66,392 um2 | 11,652 and 66,392 um2 |
+| Partition utilization (cells over core less banks) | 53% +- 2 | 53.9% | 54.2% |
+| SLVT share | at most 32% | 25.4% partition, 0% top | 25.2% partition, 0% top |
+| Top channels | at most 12 um | 6 to 10 um | 6 to 10 um |
+| Clock insertion | 595 ps | 408.4 ps at SS, 266.0 ps at FF | 420.6 ps at SS, 278.1 ps at FF |
+| Skew over both levels, under 5% OCV | 100 ps | 98.9 ps at SS, 80.5 ps at FF | 126.5 ps at SS, 108.9 ps at FF (miss) |
+| Partition pins, spread | within 15 ps | 1.0 ps at SS | 1.9 ps at SS (136.8 to 138.7 ps) |
+| Clock-pin slew at TT | 60 ps | met | met (49.6 ps in the partition) |
+| Hold buffers | under 8% of cell area | 2.89% partition, 5.12% top | 3.52% partition, 5.28% top |
+| Static IR drop | 1% partition, 2% top | 0.21%; top 1.65% VDD, 1.75% VSS | 0.19%; top 1.40% VDD, 2.28% VSS (miss) |
+| DRC | no marker | none in the sampled windows | none in the sampled windows |
+| Supply vias against the width rules | every via | pass at both levels (`make check-grid-vias`) | not run |
+| Drop-in: block and partition LEF against the frozen pin tables | unchanged | pass (`make check-dropin`) | not run |
+| Coverage, both levels | 90% of lines and branches | 100% and 100% | 100% and 100% |
+| Mutants, both levels | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20 at the top | 30 of 30 and 18 of 20 at the top |
+| Scan flush of every chain | all 8 chains | pass at both levels | pass at both levels |
 
 `TERMS_PER_PASS` is 12, and the estimate period follows as 2,048 x 11 =
 22,528 cycles, which the locked limit now states (runs/r03_lane_terms_per_pass.rst).
@@ -119,10 +127,13 @@ The test command, which `.ci/run` calls, is
 
 It runs, in parallel: `signoff run --only lock,design,bench,coverage,mutants`
 at both levels; the four-state Icarus check of the control outputs
-(`scripts/xcheck.sh`); and the partition flow through global placement,
+(`scripts/xcheck.sh`); the read latency of every lane
+(`make check-read-latency check-read-latency-bad`); and the partition flow
+through global placement,
 followed by `signoff run --early` on the placed partition, the floorplan and
 scan check (`scripts/check_floorplan.tcl`, also run on a copy with one pin
-moved, where it must fail), the partition views, the top's synthesis and
+moved, where it must fail), the partition views of the placed partition,
+the top's synthesis and
 `signoff run --early` on the top netlist. It ends with a line
 `ci: N passed, N failed`. A CI run took about 15 minutes on this machine.
 
@@ -158,6 +169,9 @@ moved, where it must fail), the partition views, the top's synthesis and
 | `make check-proofs`, `check-proofs-bad` | the formal proofs of the stream queue and of the idle-column enables (SymbiYosys, about 15 minutes), and each on a bad input |
 | `make check-bad-inputs` | each own timing, clock, target and scan check on a bad input, where it must fail |
 | `make handoff`, `handoff-readback`, `handoff-bad-inputs` | the hand-off views in `build/handoff/` from the final databases, their read-back against flat timing, and the read-back on a bad input |
+| `make check-budgets` | both sides of every partition port group against the partition SDC's budgets, at SS and FF, in `func` and `shift`, over the four placements, and the partition clock pin latencies; writes the budget sheet's measured column (`doc/budgets_measured.rst`) |
+| `make check-read-latency`, `check-read-latency-bad` | the testbench with a read latency monitor on the RTL: every lane read within 7 cycles, and the check with a limit of 4 |
+| `make vce_lane-check-views`, `vce_lane-check-views-bad` | each partition view read back against the partition netlist at SS, TT and FF, setup and hold, inputs and outputs, and the fast view read at SS, where it must fail |
 | `make handoff-budgets` | the measured column of the budget sheet (`build/handoff/budgets_measured.rst`): clock latency to the partition pins, port references, and the worst slack of each port group on both sides of the partition boundary |
 | `make check-dropin`, `check-dropin-bad` | the block and partition LEF against the frozen pin tables, and on a copy with one pin moved |
 | `make stamps-status-LEVEL`, `check-stamps` | which flow stages a run would keep or redo, and the cases of the stage stamps |
@@ -183,9 +197,14 @@ clock insertion and skew at every register and SRAM clock pin, nominal and
 under 5% OCV with common-path credit, for each partition placement
 (`scripts/clock_report.tcl`); utilization, channels, SLVT and hold-buffer
 share (`scripts/targets.tcl`); the scan flush (`scripts/scan_shift_sim.sh`);
-and the supply vias against the layer width rules (`scripts/grid_vias.tcl`).
+the supply vias against the layer width rules (`scripts/grid_vias.tcl`);
+both sides of every partition port budget (`scripts/handoff/budgets.tcl`);
+the read latency of every lane (`scripts/read_latency.sh`); and the
+partition views against the partition netlist (`vce_lane-check-views`).
 The static drop is judged by `signoff` itself at each level against the
 split of the specification (1% partition, 2% top), with each SRAM at 1.5 mW.
-Each own check has a bad input on which it is seen to fail. No `signoff`
-check is stood in for: the command served both levels, and no row of
-`signoff/pending` starts with `tool:`.
+Each own check has a bad input on which it is seen to fail. One row of
+`signoff/pending` starts with `tool:`: the top's sign-off reads one Liberty
+file a corner for the partition, so the late and early tables of its views
+cannot both be given, and flat timing, which reads the partition netlists,
+stands in for that part of the top's sign-off.
