@@ -326,7 +326,9 @@ The changes are listed below.
 Runs R13 and R14 built both levels with these changes from an empty build
 folder, stage by stage (*Coquimbo-VCE runs*, R13 and R14). The partition
 signs off. The top reads SIGNOFF FAIL on its VSS drop (2.28% against 2%),
-and the clock report misses the skew limit under OCV (126.5 ps at SS). The
+and the clock report misses the skew limit under OCV (126.5 ps at SS). A
+trial top, R15, with the rows beside the partition halos kept empty, meets
+the drop and reads 109.5 ps of skew at SS, with one slew miss of its ECO. The
 release run of 1.1 is one ``make signoff THREADS=8`` from an empty build
 folder, run after these are closed, followed by steps 2 to 9 of section 3
 and ``make vce_lane-check-views-bad check-read-latency-bad``.

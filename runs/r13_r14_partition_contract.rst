@@ -89,7 +89,12 @@ emptying its folder while the top's run read it. The VSS drop is a row rail
 at y = 96.12 um in the north channel, over the partitions' row halo: 216
 nodes of that rail read more than 10 mV, rising along x towards the clock
 delay buffers above ``u_lane1``, while the mean over the block is 0.6 mV.
-The rail is fed only at the top core, and the cause is not yet fixed.
+The rail lies on the edge of the partitions' row halo, which the top grid's
+macro grids exclude, so it gets no via from the grid and is fed only at the
+top core. A first fix, a placement blockage over the row beside each halo
+(in a clone with its own build folder), stopped the detailed placement of
+that trial with DPL-0033, because the tap cells of rows 29 and 354 stood
+inside the blockage. It was not kept, and the drop is not yet fixed.
 
 Flat timing meets setup and hold in all four sessions. The clock report
 misses its skew limit at both corners.
@@ -175,17 +180,60 @@ databases are no longer kept, so their links were counted from the figures,
 not named; those of R14 are listed by the script. A placed trial of the same
 RTL gave 29 links (222).
 
-6. Open
-=======
+6. Trial R15 of the top
+=======================
 
-* The VSS drop of the top, 2.28% against 2%, on one row rail of the north
-  channel.
-* The skew under OCV over both levels, 126.5 ps at SS and 108.9 ps at FF
-  against 100 ps.
+A second fix of the drop leaves the row beside each partition's halo empty
+and removes its tap cells, which serve no cell there, after the tap cells
+are placed (``flow/coquimbo_vce/pdn.tcl``). The top was rebuilt with it in a
+clone with a build folder of its own, on the R13 partition and on its views
+as written after the fix of section 4, so R15 is also the first top on
+those views. Synthesis was kept by its stamp.
+
+.. code-block:: text
+
+   2_4_floorplan_pdn   rows beside the partition halos kept empty, 44 tap cells removed
+   4_1_cts             [INFO RSZ-0032] Inserted 1047 hold buffers.
+   6_0_eco             eco before:   worst slack max 2.79    min -28.03
+                       [INFO RSZ-0032] Inserted 318 hold buffers.
+                       eco repaired: worst slack max 2.79    min 3.18
+
++------------------------------------------+--------------------+--------------------+
+| Figure                                   | R14                | R15                |
++==========================================+====================+====================+
+| Static drop, VDD and VSS                 | 1.40%, 2.28%       | 1.67%, 1.77%       |
++------------------------------------------+--------------------+--------------------+
+| Skew under OCV over both levels, SS / FF | 126.5 / 108.9 ps   | 109.5 / 96.8 ps    |
++------------------------------------------+--------------------+--------------------+
+| Earliest top register, SS                | 308.9 ps           | 352.0 ps           |
++------------------------------------------+--------------------+--------------------+
+| Flat setup, func SS                      | +8.5 ps            | +7.5 ps            |
++------------------------------------------+--------------------+--------------------+
+| Flat hold, worst (FF)                    | +2.8 ps            | +3.2 ps            |
++------------------------------------------+--------------------+--------------------+
+| Sign-off slew                            | met                | one pin over,      |
+|                                          |                    | ``place5074/Y``    |
+|                                          |                    | 330.9 ps at SS     |
+|                                          |                    | against 320 ps     |
++------------------------------------------+--------------------+--------------------+
+
+The drop is met, with the highest point no longer on the halo's edge. The
+skew at SS still misses by 9.5 ps between the latest partition flops and the
+lane retiming registers of ``u_rx_retime1``, and one net of the ECO misses
+the slew limit by 10.9 ps. The figures of R15 come from the clone's own
+sign-off run, clock report and flat timing, and its databases are not the
+ones in the project's build folder.
+
+7. Open
+========
+
+* The skew under OCV over both levels, 109.5 ps at SS in R15 (126.5 ps in
+  R14) against 100 ps.
+* One slew miss of the R15 ECO (330.9 ps against 320 ps).
 * The partition views' output residue of section 4, and the top of R14 on the
   earlier views.
 
-7. Budgets
+8. Budgets
 ==========
 
 The first ``make check-budgets`` on R13 and R14 met every group but the

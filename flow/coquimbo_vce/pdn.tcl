@@ -54,3 +54,57 @@ add_pdn_connect -grid lane -layers {M5 M6}
 define_pdn_grid -name bank -macro -cells fakeram7_128x64 -voltage_domains CORE \
     -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
 add_pdn_connect -grid bank -layers {M4 M5}
+
+# ----------------------------------------------------------------------------
+# Rows beside the partitions' halo
+# ----------------------------------------------------------------------------
+# The macro grids exclude the halo, so the row rail on the halo's edge above
+# and below a partition gets no via from the grid. In run R14 a clock delay
+# chain in that row read 16 mV of VSS drop. The row is kept empty, and its
+# tap cells, which serve no cell there, are removed.
+set block  [ord::get_db_block]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron])}]
+
+# The first whole row over the partition beyond the halo's edge, as y0 y1.
+# Rows that the halo cuts over the partition are passed over.
+proc row_beside {block x0 x1 edge direction} {
+    set slack 10
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] > $x0 || [$box xMax] < $x1} continue
+        if {$direction > 0 && [$box yMin] >= $edge - $slack} {
+            if {![llength $best] || [$box yMin] < [lindex $best 0]} { set best [list [$box yMin] [$box yMax]] }
+        }
+        if {$direction < 0 && [$box yMax] <= $edge + $slack} {
+            if {![llength $best] || [$box yMax] > [lindex $best 1]} { set best [list [$box yMin] [$box yMax]] }
+        }
+    }
+    return $best
+}
+
+set removed_taps 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "vce_lane"} continue
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    foreach span [list [row_beside $block $x0 $x1 [expr {[$box yMax] + $halo_y}] 1] \
+                       [row_beside $block $x0 $x1 [expr {[$box yMin] - $halo_y}] -1]] {
+        if {![llength $span]} {
+            utl::error FLW 30 "no row beside the halo of [$inst getName]"
+        }
+        lassign $span y0 y1
+        odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+        utl::report [format "rows: %s kept empty from y %.3f to %.3f um" [$inst getName] [expr {$y0 / 1000.0}] [expr {$y1 / 1000.0}]]
+        foreach tap [$block getInsts] {
+            if {![string match TAP_* [$tap getName]]} continue
+            set tap_box [$tap getBBox]
+            if {[$tap_box yMax] > $y0 && [$tap_box yMin] < $y1 && [$tap_box xMax] > $x0 && [$tap_box xMin] < $x1} {
+                odb::dbInst_destroy $tap
+                incr removed_taps
+            }
+        }
+    }
+}
+utl::report "rows beside the partition halos kept empty, $removed_taps tap cells removed"

@@ -45,13 +45,17 @@ empty build folder, stage by stage (runs/r13_r14_partition_contract.rst):
 * partition views written as the hand-off models are, and read back against
   the partition netlist (`make vce_lane-check-views`).
 
-The partition signs off (R13). The top reads SIGNOFF FAIL on one item, the
-VSS drop of 2.28% against 2% on one row rail of the north channel. Flat timing
-meets setup and hold in all four sessions, but the clock report misses its
-skew limit under OCV (126.5 ps at SS, 108.9 ps at FF). Every item still open
-stands in `signoff/pending`:
+The partition signs off (R13). The top of R14 reads SIGNOFF FAIL on one item,
+the VSS drop of 2.28% against 2% on the row rail beside the partitions' halo,
+which gets no via from the grid. Flat timing meets setup and hold in all four
+sessions, but the clock report misses its skew limit under OCV (126.5 ps at
+SS, 108.9 ps at FF). A trial top, R15, keeps those rows empty and stands on
+the partition views as fixed: its drop is met (1.77% VSS), flat timing meets
+setup and hold, and the skew reads 109.5 ps at SS and 96.8 ps at FF, while
+one net of its ECO misses the slew limit by 10.9 ps. The table gives R14.
+Every item still open stands in `signoff/pending`:
 
-* the top's VSS drop and the skew over both levels, above;
+* the skew over both levels at SS, and the slew miss of R15;
 * the partition port budgets, which `make check-budgets` passes on R13 and
   R14 (worst 7.9 ps of outside hold, on `scan_in` at shift FF), until it
   passes in a release run;
