@@ -217,7 +217,12 @@ those views. Synthesis was kept by its stamp.
 |                                          |                    | against 320 ps     |
 +------------------------------------------+--------------------+--------------------+
 
-The drop is met, with the highest point no longer on the halo's edge. The
+Its sign-off run read SIGNOFF FAIL on the slew miss below and on the
+pending row of the VSS drop, under which nothing failed any more, with
+setup +7.5 ps and hold +3.2 ps; DRC, LVS, clocks and the rest passed. Its
+``excepted_endpoints`` read 230, which is 31 clock-crossing chain links by the
+count of section 5. The drop is met, with the highest point no longer on
+the halo's edge. The
 skew at SS still misses by 9.5 ps between the latest partition flops and the
 lane retiming registers of ``u_rx_retime1``, and one net of the ECO misses
 the slew limit by 10.9 ps. The figures of R15 come from the clone's own

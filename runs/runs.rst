@@ -66,6 +66,11 @@ judges in its sampled windows.
 |     | response     | database, sign-off |           |          |         |          |        | 2 x 361 SRAM     |
 |     | repeaters    | (VSS drop open)    |           |          |         |          |        |                  |
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R15 | top trial,   | ECO on the routed  | +7.5      | 0        | +3.2    | 0        | 0      | 2,467 cells,     |
+|     | rows beside  | database, sign-off |           |          |         |          |        | 2 x 361 SRAM     |
+|     | the halos    | (one slew miss)    |           |          |         |          |        |                  |
+|     | empty        |                    |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
 
 2. Records
 ==========
@@ -81,6 +86,6 @@ judges in its sampled windows.
 * R11 and R12, and the two release runs: ``runs/r11_r12_partition_views.rst``
 * Release run 3 of R09 and R12, the release verdicts and the hand-off
   models: ``runs/release_run3.rst``
-* R13 and R14, the partition port budgets by group, the response repeaters,
+* R13, R14 and the top trial R15, the partition port budgets by group, the response repeaters,
   the partition views written as the hand-off models and the exceptions'
   endpoints: ``runs/r13_r14_partition_contract.rst``
