@@ -146,7 +146,7 @@ the top's synthesis and
 | Path | Contents |
 |---|---|
 | `rtl/` | RTL, one module per file; `rtl/models/` the SRAM model |
-| `tb/` | top-level testbench and the four-state check bench |
+| `tb/` | top-level testbench, the read latency monitor and the four-state check bench |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for each level, modes `func` and `shift` |
 | `flow/` | ORFS configurations and hooks of each level, common scan scripts |
