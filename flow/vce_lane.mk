@@ -97,8 +97,9 @@ vce_lane-do-%:
 # the derates at 1.0, so that the top's derates apply to them as to the
 # cells, and check values from the derated paths with the budget's driver on
 # every input, less that driver's delay into the model pin. The top reads one
-# file a corner: the late model at slow and typical, where setup binds, and
-# the early model at fast, where hold binds.
+# file a corner, which holds the late and the early output arcs side by side
+# under complementary conditions on the clock pin, so that setup reads the
+# late and hold the early arcs at every corner (scripts/handoff/merge_views.py).
 LANE_ABSTRACT_SOURCE ?= 6_final
 LANE_ABSTRACT_DIR     = $(if $(filter 6_%,$(LANE_ABSTRACT_SOURCE)),$(LANE_FINAL),$(LANE_RESULTS))
 LANE_VIEWS           ?= $(LANE_WORK)/views
@@ -114,7 +115,11 @@ LANE_MODEL_SESSION = HANDOFF_ROOT=$(LANE_REPO) HANDOFF_PLATFORM=$(FLOW_HOME)/pla
 LANE_MODEL_FILES = HANDOFF_CORNER=$(1) HANDOFF_CHECKS=$(LANE_MODELS)/vce_lane_$(1).checks \
     HANDOFF_MODEL=$(LANE_MODELS)/vce_lane_$(1).lib HANDOFF_MODEL_EARLY=$(LANE_MODELS)/vce_lane_$(1)_early.lib
 
-# $(1) corner, $(2) view name, $(3) late or early file for the top
+# $(1) corner, $(2) view name. Each view holds the late and the early output
+# arcs side by side (scripts/handoff/merge_views.py), so that the top reads
+# setup from the late and hold from the early tables at every corner, and
+# the register clock insertion behind the clock pin, with which the top
+# matches its own leaves (flow/coquimbo_vce/post_cts.tcl).
 define LANE_TIMING_VIEW
 	$(LANE_MODEL_SESSION) HANDOFF_MODE=func HANDOFF_CORNER=$(1) HANDOFF_SDC=$(LANE_REPO)/constraints/vce_lane.sdc \
 	    HANDOFF_OUT=$(LANE_MODELS)/vce_lane_func_$(1).sdc HANDOFF_SLACK=$(LANE_MODELS)/vce_lane_func_$(1).slack \
@@ -123,6 +128,7 @@ define LANE_TIMING_VIEW
 	$(LANE_MODEL_SESSION) $(call LANE_MODEL_FILES,$(1)) HANDOFF_SDC=$(LANE_MODELS)/vce_lane_model.sdc \
 	    HANDOFF_SOURCE_SDC=$(LANE_REPO)/constraints/vce_lane.sdc HANDOFF_OUT=$(LANE_MODELS)/vce_lane_$(1).lib \
 	    HANDOFF_EARLY=$(LANE_MODELS)/vce_lane_$(1)_early.lib \
+	    HANDOFF_CLOCK=$(LANE_VIEWS)/vce_lane_$(2).clock HANDOFF_CLOCK_DRIVER=$(LANE_CLOCK_DRIVER) \
 	    openroad -no_init -exit -threads $(LANE_CORES) $(LANE_REPO)/scripts/handoff/model.tcl \
 	    > $(LANE_WORK)/abstract_$(2).log 2>&1
 	$(LANE_MODEL_SESSION) $(call LANE_MODEL_FILES,$(1)) HANDOFF_NETLIST=$(LANE_MODELS)/vce_lane.v \
@@ -130,7 +136,8 @@ define LANE_TIMING_VIEW
 	    HANDOFF_OUT=$(LANE_MODELS)/vce_lane_$(1)_final.lib HANDOFF_EARLY=$(LANE_MODELS)/vce_lane_$(1)_final_early.lib \
 	    sta -no_init -exit -threads $(LANE_CORES) $(LANE_REPO)/scripts/handoff/model_drive.tcl \
 	    > $(LANE_WORK)/abstract_$(2)_drive.log 2>&1
-	cp $(LANE_MODELS)/vce_lane_$(1)_final$(if $(filter early,$(3)),_early).lib $(LANE_VIEWS)/vce_lane_$(2).lib
+	python3 $(LANE_REPO)/scripts/handoff/merge_views.py $(LANE_MODELS)/vce_lane_$(1)_final.lib \
+	    $(LANE_MODELS)/vce_lane_$(1)_final_early.lib $(LANE_VIEWS)/vce_lane_$(2).lib
 endef
 
 vce_lane-abstract:
@@ -146,9 +153,9 @@ vce_lane-abstract-run:
 	    openroad -no_init -exit $(LANE_REPO)/scripts/handoff/netlist.tcl > $(LANE_WORK)/abstract_netlist.log 2>&1
 	grep -q '^[[:space:]]*set_driving_cell' $(LANE_REPO)/constraints/vce_lane.sdc
 	sed '/^[[:space:]]*set_driving_cell/d' $(LANE_REPO)/constraints/vce_lane.sdc > $(LANE_MODELS)/vce_lane_model.sdc
-	$(call LANE_TIMING_VIEW,SS,slow,late)
-	$(call LANE_TIMING_VIEW,TT,typical,late)
-	$(call LANE_TIMING_VIEW,FF,fast,early)
+	$(call LANE_TIMING_VIEW,SS,slow)
+	$(call LANE_TIMING_VIEW,TT,typical)
+	$(call LANE_TIMING_VIEW,FF,fast)
 
 # ============================================================================
 # Views read back

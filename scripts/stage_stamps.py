@@ -93,8 +93,9 @@ ECO = Results(
     clean="{eco_results}/* {eco_logs}/* {eco_reports}/*")
 
 ABSTRACT = Results(
-    touch="{views}/vce_lane.lef {views}/vce_lane_*.lib",
-    markers="{views}/vce_lane.lef {views}/vce_lane_slow.lib {views}/vce_lane_typical.lib {views}/vce_lane_fast.lib",
+    touch="{views}/vce_lane.lef {views}/vce_lane_*.lib {views}/vce_lane_*.clock",
+    markers="{views}/vce_lane.lef {views}/vce_lane_slow.lib {views}/vce_lane_typical.lib {views}/vce_lane_fast.lib "
+            "{views}/vce_lane_slow.clock {views}/vce_lane_typical.clock {views}/vce_lane_fast.clock",
     clean="{work}/abstract_*.log")
 
 # ============================================================================
@@ -146,7 +147,7 @@ TABLES = {
             Stage("abstract", ABSTRACT,
                   files="flow/vce_lane/abstract.tcl scripts/timing_model.tcl scripts/handoff/session.tcl "
                         "scripts/handoff/netlist.tcl scripts/handoff/sdc.tcl scripts/handoff/model.tcl "
-                        "scripts/handoff/model_drive.tcl TYPICAL_LIB_FILES",
+                        "scripts/handoff/model_drive.tcl scripts/handoff/merge_views.py TYPICAL_LIB_FILES",
                   settings="ABSTRACT_SOURCE",
                   source="ABSTRACT_SOURCE"),
         ]),
@@ -175,7 +176,8 @@ TABLES = {
                   files="POST_DETAIL_PLACE_TCL",
                   settings="TNS_END_PERCENT SETUP_SLACK_MARGIN"),
             Stage("cts", CTS,
-                  files="PRE_CTS_TCL POST_CTS_TCL flow/coquimbo_vce/clock_common.tcl TOP_SDC_FILE TOP_LANE_LIB_SLOW",
+                  files="PRE_CTS_TCL POST_CTS_TCL flow/coquimbo_vce/clock_common.tcl TOP_SDC_FILE TOP_LANE_LIB_SLOW "
+                        "TOP_LANE_CLOCK_SLOW",
                   settings="SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN"),
             Stage("route", ROUTE,
                   files="PRE_GLOBAL_ROUTE_TCL"),

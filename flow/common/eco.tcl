@@ -50,6 +50,68 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# repair_design can leave a slew pin: in the top trial R15 a BUFx2 that
+# drives two partition pins 150 um apart kept 330.9 ps against 320 ps. Each
+# slew pin that is left gets its driver one size up, where the driver is a
+# buffer or an inverter, for up to three rounds; the nets keep their
+# extracted parasitics, since a resized cell stands where it stood.
+proc eco_slew_pins {} {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set found {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+proc eco_next_size {master} {
+    if {![regexp {^(BUF|INV)x([0-9]+)(p[0-9]+)?(f?)_(ASAP7_75t_[A-Z]+)$} $master -> kind drive part fast vt]} {
+        return ""
+    }
+    set current [expr {$drive + ($part eq "" ? 0 : double("0.[string range $part 1 end]"))}]
+    set best ""
+    set best_drive 1e9
+    foreach cell [get_lib_cells */${kind}x*_$vt] {
+        set name [get_name $cell]
+        if {![regexp "^${kind}x(\[0-9\]+)(p\[0-9\]+)?(f?)_$vt\$" $name -> size size_part]} continue
+        if {[get_property $cell dont_use]} continue
+        set value [expr {$size + ($size_part eq "" ? 0 : double("0.[string range $size_part 1 end]"))}]
+        if {$value > $current && $value < $best_drive} {
+            set best $name
+            set best_drive $value
+        }
+    }
+    return $best
+}
+
+for {set round 0} {$round < 3} {incr round} {
+    set pins [eco_slew_pins]
+    if {![llength $pins]} break
+    set drivers [dict create]
+    foreach name $pins {
+        set pin [get_pins $name]
+        set net [get_nets -of_objects $pin]
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    set resized 0
+    foreach inst [dict keys $drivers] {
+        set master [get_name [get_lib_cells -of_objects [get_cells $inst]]]
+        set larger [eco_next_size $master]
+        if {$larger eq ""} {
+            utl::report "eco slew: $inst ($master) has no larger size and is left"
+            continue
+        }
+        replace_cell [get_cells $inst] [lindex [get_lib_cells */$larger] 0]
+        utl::report "eco slew: $inst $master to $larger"
+        incr resized
+    }
+    if {!$resized} break
+}
 eco_report repaired
 
 # Only new and resized cells move in legalisation.

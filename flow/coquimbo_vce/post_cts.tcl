@@ -14,19 +14,21 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Target arrival
 # ----------------------------------------------------------------------------
-# The top's sinks are matched to the mean arrival of the partition flops at
-# the slow corner: the arrival at the partition pins plus the midpoint of
-# the partition's own insertion, from the clock_tree_path arcs of its view.
-set lane_view [open $::env(TOP_LANE_LIB_SLOW)]
-set lane_text [read $lane_view]
-close $lane_view
-foreach kind {min max} {
-    set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)} $kind]
-    if {![regexp $pattern $lane_text -> lane_tree($kind)]} {
-        utl::error FLW 20 "no $kind clock_tree_path arc in $::env(TOP_LANE_LIB_SLOW)"
-    }
+# The top's sinks are matched to the mean arrival of the partition
+# registers at the slow corner: the arrival at the partition pins plus the
+# partition's mean register insertion behind its pin, which the partition's
+# abstract stage measures with the pin driven as clock_lane drives it
+# (scripts/handoff/model.tcl). In R13/R14/R15 the midpoint of the view's
+# clock_tree_path arcs stood in for it; those arcs leave out the pin's own
+# net and slew, and the top's leaves ended about 20 ps ahead of the
+# partition registers at SS (runs/r13_r14_partition_contract.rst).
+set lane_clock [open $::env(TOP_LANE_CLOCK_SLOW)]
+set lane_text [read $lane_clock]
+close $lane_clock
+if {![regexp -line {^clk mean ([0-9.]+)$} $lane_text -> lane_insertion]} {
+    utl::error FLW 20 "no register insertion of clk in $::env(TOP_LANE_CLOCK_SLOW)"
 }
-set lane_insertion [expr {($lane_tree(min) + $lane_tree(max)) / 2.0}]
+utl::report [format "post_cts: partition register insertion %.1f ps behind its clock pin (slow)" $lane_insertion]
 
 # Arrival of a rising clock edge at a pin, in ps
 proc clock_arrival_ps {pin_name corner} {

@@ -52,6 +52,42 @@ puts "model: $output in [expr {[clock seconds] - $started}] s"
 
 source [file join [file dirname [info script]] .. timing_model.tcl]
 
+# ----------------------------------------------------------------------------
+# Register clock insertion behind the clock pin, as the top drives it
+# ----------------------------------------------------------------------------
+# The clock_tree_path arcs of the model give the earliest and latest edge
+# without the pin's own net and with an ideal edge at the pin. The top
+# matches its own registers to the mean of the partition's, so the mean is
+# measured here from the pin, with the pin driven by the cell that drives it
+# in the top (HANDOFF_CLOCK_DRIVER), and written to HANDOFF_CLOCK.
+set clock_file [handoff_setting HANDOFF_CLOCK none]
+if {$clock_file ne "none"} {
+    set clock_driver [handoff_setting HANDOFF_CLOCK_DRIVER]
+    set out [open $clock_file w]
+    puts $out "# Register clock insertion of $level at $corner behind its clock pin, in ps,"
+    puts $out "# with the pin driven by $clock_driver (written by scripts/handoff/model.tcl)"
+    if {![handoff_tree_built]} {
+        puts $out "# no clock tree in [handoff_setting HANDOFF_ODB]: no insertion to give"
+    }
+    set measured [expr {[handoff_tree_built] ? [all_clocks] : ""}]
+    foreach clock $measured {
+        set port [get_ports [get_full_name [get_property $clock sources]]]
+        set_driving_cell -lib_cell $clock_driver -pin Y $port
+        handoff_read_spef $spef
+        with_output_to_variable report { report_worst_slack -max }
+        set at_port [get_property $port arrival_max_rise]
+        set mean [mean_clock_arrival $clock]
+        if {![string is double -strict $at_port] || ![string is double -strict $mean]} {
+            error "model: no clock arrival at [get_full_name $port] or its registers"
+        }
+        set insertion [expr {$mean - $at_port}]
+        puts $out [format "%s mean %.2f" [get_name $clock] $insertion]
+        puts [format "model: %s register mean %.2f ps behind the pin driven by %s at %s" \
+            [get_name $clock] $insertion $clock_driver $corner]
+    }
+    close $out
+}
+
 set clock_sources [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 
 # ----------------------------------------------------------------------------
