@@ -75,7 +75,7 @@ if {$clock_file ne "none"} {
         set_driving_cell -lib_cell $clock_driver -pin Y $port
         handoff_read_spef $spef
         with_output_to_variable report { report_worst_slack -max }
-        set at_port [get_property $port arrival_max_rise]
+        set at_port [get_property [sta::get_port_pin_error pin [get_full_name $port]] arrival_max_rise]
         set mean [mean_clock_arrival $clock]
         if {![string is double -strict $at_port] || ![string is double -strict $mean]} {
             error "model: no clock arrival at [get_full_name $port] or its registers"
