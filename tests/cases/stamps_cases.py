@@ -32,7 +32,8 @@ OUTPUTS = {
               "6_final.spef 6_1_merged.gds 6_final.gds",
     "eco": "eco/5_route.sdc eco/6_1_fill.odb eco/6_1_fill.sdc ecologs/6_report.log eco/6_final.odb "
            "eco/6_final.def eco/6_final.v eco/6_final.spef eco/6_1_merged.gds eco/6_final.gds",
-    "abstract": "views/vce_lane.lef views/vce_lane_slow.lib views/vce_lane_typical.lib views/vce_lane_fast.lib",
+    "abstract": "views/vce_lane.lef views/vce_lane_slow.lib views/vce_lane_typical.lib views/vce_lane_fast.lib "
+                "views/vce_lane_slow.clock views/vce_lane_typical.clock views/vce_lane_fast.clock",
 }
 
 # Files that ORFS must find up to date after a stage was kept. The GDS is
