@@ -7,13 +7,13 @@ coquimbo_vce,bench_sustained_start_ns,331
 coquimbo_vce,cell_area_um2,2462.66
 coquimbo_vce,core_area_um2,65580.2
 coquimbo_vce,die_area_um2,66391.6
-coquimbo_vce,excepted_endpoints,214
+coquimbo_vce,excepted_endpoints,230
 coquimbo_vce,exceptions,11
-coquimbo_vce,hold_slack_ns,0.002766
+coquimbo_vce,hold_slack_ns,0.001066
 coquimbo_vce,max_delays_ns,0.9
 coquimbo_vce,period_ns,0.909
 coquimbo_vce,power_mw,190.584
-coquimbo_vce,setup_slack_ns,0.008514
+coquimbo_vce,setup_slack_ns,0.013213
 coquimbo_vce,synth_cells,13322
 coquimbo_vce,timed_endpoints,16166
 coquimbo_vce,wire_length_um,195431
