@@ -119,7 +119,13 @@ LANE_MODEL_FILES = HANDOFF_CORNER=$(1) HANDOFF_CHECKS=$(LANE_MODELS)/vce_lane_$(
 # arcs side by side (scripts/handoff/merge_views.py), so that the top reads
 # setup from the late and hold from the early tables at every corner, and
 # the register clock insertion behind the clock pin, with which the top
-# matches its own leaves (flow/coquimbo_vce/post_cts.tcl).
+# matches its own leaves (flow/coquimbo_vce/post_cts.tcl). Views of a placed
+# partition (CI) have no clock tree: the clock reaches its registers over one
+# unbuffered net's placement estimate (422 ps at SS in late analysis), and
+# the late and early tables, each taken less that arrival in its own
+# analysis, put the early tables up to 85 ps above the late ones, which
+# merge_views.py refuses. Those views keep the late model alone, for the
+# top's synthesis.
 define LANE_TIMING_VIEW
 	$(LANE_MODEL_SESSION) HANDOFF_MODE=func HANDOFF_CORNER=$(1) HANDOFF_SDC=$(LANE_REPO)/constraints/vce_lane.sdc \
 	    HANDOFF_OUT=$(LANE_MODELS)/vce_lane_func_$(1).sdc HANDOFF_SLACK=$(LANE_MODELS)/vce_lane_func_$(1).slack \
@@ -136,8 +142,9 @@ define LANE_TIMING_VIEW
 	    HANDOFF_OUT=$(LANE_MODELS)/vce_lane_$(1)_final.lib HANDOFF_EARLY=$(LANE_MODELS)/vce_lane_$(1)_final_early.lib \
 	    sta -no_init -exit -threads $(LANE_CORES) $(LANE_REPO)/scripts/handoff/model_drive.tcl \
 	    > $(LANE_WORK)/abstract_$(2)_drive.log 2>&1
-	python3 $(LANE_REPO)/scripts/handoff/merge_views.py $(LANE_MODELS)/vce_lane_$(1)_final.lib \
-	    $(LANE_MODELS)/vce_lane_$(1)_final_early.lib $(LANE_VIEWS)/vce_lane_$(2).lib
+	$(if $(filter 6_%,$(LANE_ABSTRACT_SOURCE)),python3 $(LANE_REPO)/scripts/handoff/merge_views.py \
+	    $(LANE_MODELS)/vce_lane_$(1)_final.lib $(LANE_MODELS)/vce_lane_$(1)_final_early.lib $(LANE_VIEWS)/vce_lane_$(2).lib,\
+	    cp $(LANE_MODELS)/vce_lane_$(1)_final.lib $(LANE_VIEWS)/vce_lane_$(2).lib)
 endef
 
 vce_lane-abstract:
