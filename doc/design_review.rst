@@ -314,12 +314,17 @@ R10 (top), as follows. Runs R07 and R08 are the earlier ones.
 | G5  | 53.9% of the core less the banks; the specification, section 8.5,    | R09           |
 |     | gives the 115 um2 left before 55%.                                   |               |
 +-----+----------------------------------------------------------------------+---------------+
-| C1  | The partition's shift session reads a figure on both sides of every  | R13, R14      |
-|     | group (scan_in inside hold 10.6 ps); ``scan_en`` reads held.         |               |
+| C1  | The partition's shift session reads a figure on both sides of every  | R13, R14;     |
+|     | group (scan_in inside hold 10.6 ps); ``scan_en`` reads held.         | R17, R18      |
+|     | ``make check-budgets`` passes in the release 1.1 run.                | (release)     |
 +-----+----------------------------------------------------------------------+---------------+
-| C2  | The views read back within 5.9 ps on the inputs; the outputs read    | R13           |
-|     | hold up to 31.9 ps (SS) and setup up to 13.6 ps (FF) optimistic,     |               |
-|     | which one Liberty file a corner cannot remove. Open.                 |               |
+| C2  | The views read back within 5.9 ps on the inputs; the outputs read    | R13; R16;     |
+|     | hold up to 31.9 ps (SS) and setup up to 13.6 ps (FF) optimistic      | R17           |
+|     | while each view held one table of a kind. Each view now holds the    | (release)     |
+|     | late and the early output arcs side by side under complementary      |               |
+|     | conditions on the clock pin, and every view reads back within        |               |
+|     | 5.9 ps at SS, TT and FF, setup and hold, inputs and outputs          |               |
+|     | (``make vce_lane-check-views``). Closed.                             |               |
 +-----+----------------------------------------------------------------------+---------------+
 | C3  | The sustained run gives 22,528 cycles per estimate, and every lane   | bench         |
 |     | reads in 5 cycles (``make check-read-latency``).                     |               |

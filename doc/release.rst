@@ -1,11 +1,14 @@
 ..
    ===========================================================================
-   release.rst : contents, rebuild and open items of release 1.0
+   release.rst : contents, rebuild and open items of releases 1.0 and 1.1
    ===========================================================================
 
-========================
-Coquimbo-VCE release 1.0
-========================
+=========================
+Coquimbo-VCE releases
+=========================
+
+Sections 1 to 5 describe release 1.0 (commit d188fd3) and section 6
+release 1.1 (commit df6e0e2), which is the current hand-off.
 
 1. Design
 =========
@@ -90,7 +93,7 @@ commit.
 | *Coquimbo-VCE integration notes*   | ``doc/integration.rst``        | placing, supplying, clocking and timing  |
 |                                    |                                | the block on the chip                    |
 +------------------------------------+--------------------------------+------------------------------------------+
-| *Coquimbo-VCE release 1.0*         | ``doc/release.rst``            | this document                            |
+| *Coquimbo-VCE releases*            | ``doc/release.rst``            | this document                            |
 +------------------------------------+--------------------------------+------------------------------------------+
 | *Coquimbo-VCE runs*                | ``runs/runs.rst``              | table of the runs, with a record of each |
 |                                    |                                | in ``runs/``                             |
@@ -297,17 +300,20 @@ The release itself has the following open items.
 * What was not checked for integration, such as LVS, whole-layout DRC and the
   SRAM layout, is listed in *Coquimbo-VCE integration notes*, section 11.
 
-6. Release 1.1, in work
-=======================
+6. Release 1.1
+==============
+
+6.1 Changes
+-----------
 
 Release 1.1 makes the partition a block with a contract: its port budgets
 are one set that both sides meet at SS and FF, in ``func`` and ``shift``, in
 all four placements, and the partition views by which the top is built and
 signed off time the partition as its netlist does. The block's ports,
-outline, pin tables, clocks and limits are those of release 1.0. Release
-1.1 is not released, and release 1.0 (commit d188fd3) stays the hand-off.
-
-The changes are listed below.
+outline, pin tables, clocks and limits are those of release 1.0. Release 1.1
+is built from commit df6e0e2; release 1.0 stays rebuildable from commit
+d188fd3 by section 3. Later commits change documents and the placed
+partition's views of CI only, no input of a flow stage.
 
 +-------------------------------------------+--------------------------------------------------+
 | Change                                    | Specified or checked in                          |
@@ -320,18 +326,109 @@ The changes are listed below.
 | from the measured use of both sides       | ``make check-budgets``                           |
 +-------------------------------------------+--------------------------------------------------+
 | partition views written as the hand-off   | ``make vce_lane-check-views``                    |
-| models are, one corner a session          |                                                  |
+| models are, one corner a session, each    |                                                  |
+| holding the late and the early output     |                                                  |
+| arcs of its corner                        |                                                  |
++-------------------------------------------+--------------------------------------------------+
+| the top's clock leaves matched to the     | ``make check-clocks``                            |
+| partition's register insertion behind its |                                                  |
+| clock pin, measured by the partition's    |                                                  |
+| abstract stage                            |                                                  |
++-------------------------------------------+--------------------------------------------------+
+| the rows beside the partition halos kept  | sign-off's ``ir`` check                          |
+| empty in the top's grid stage             |                                                  |
 +-------------------------------------------+--------------------------------------------------+
 
-Runs R13 and R14 built both levels with these changes from an empty build
-folder, stage by stage (*Coquimbo-VCE runs*, R13 and R14). The partition
-signs off. The top reads SIGNOFF FAIL on its VSS drop (2.28% against 2%),
-and the clock report misses the skew limit under OCV (126.5 ps at SS). A
-trial top, R15, with the rows beside the partition halos kept empty, meets
-the drop and reads 109.5 ps of skew at SS, with one slew miss of its ECO. The
-release run of 1.1 is one ``make signoff THREADS=8`` from an empty build
-folder, run after these are closed, followed by steps 2 to 9 of section 3
-and ``make vce_lane-check-views-bad check-read-latency-bad``.
+6.2 Release run
+---------------
 
-The layout pictures and the drop map in ``runs/`` now show runs R13 and R14,
-and the pin tables made from them equal those of release 1.0.
+The release run of 1.1 was one ``make signoff THREADS=10`` from an empty
+build folder in a clean clone (*Coquimbo-VCE runs*, R17 and R18). It was
+started at commit 418541a and, during the top's detailed routing, its
+checkout was moved to df6e0e2, which changes only the stage-stamp cases and
+the sign-off record of the top's figures (``runs/signoff.csv``), neither of
+which a flow stage reads; every stage of both levels therefore ran from the
+inputs of df6e0e2. It took 3 h 24 min and exited 0. Both levels read SIGNOFF PASS (28 and 29
+checks) and every own check of the run passed. Ten threads were used where
+section 3 gives eight: the thread count is in every stage's stamp, and the
+partition of R17 came out equal to that of R13, which was built at 14.
+
+Steps 2 to 9 of section 3 followed on the databases of the release run,
+with ``signoff run --release`` taken from the project's checkout, whose
+flow and sign-off inputs equal df6e0e2's.
+
+6.3 Figures
+-----------
+
+The README's table gives the targets against release 1.0 and release 1.1
+side by side. The release 1.1 column differs from release 1.0 as follows.
+
++----------------------------------------------+--------------------------+--------------------------+
+| Target                                       | Release 1.0              | Release 1.1              |
++==============================================+==========================+==========================+
+| Core clock, setup at SS                      | +32.1 ps, +8.6 ps        | +45.3 ps, +13.2 ps       |
++----------------------------------------------+--------------------------+--------------------------+
+| Hold, SS and FF                              | +7.5 ps, +1.5 ps (FF)    | +9.8 ps, +1.1 ps (FF)    |
++----------------------------------------------+--------------------------+--------------------------+
+| Flat timing over both levels                 | met, +2.5 / +1.4 ps      | met, +13.2 / +1.1 ps     |
++----------------------------------------------+--------------------------+--------------------------+
+| Read latency, every lane                     | 4 cycles                 | 5 cycles                 |
++----------------------------------------------+--------------------------+--------------------------+
+| Partition utilization                        | 53.9%                    | 54.2%                    |
++----------------------------------------------+--------------------------+--------------------------+
+| Clock insertion                              | 408.4 ps SS, 266.0 FF    | 422.3 ps SS, 279.0 FF    |
++----------------------------------------------+--------------------------+--------------------------+
+| Skew over both levels, under 5% OCV          | 98.9 ps SS, 80.5 FF      | 94.5 ps SS, 85.9 FF      |
++----------------------------------------------+--------------------------+--------------------------+
+| Hold buffers                                 | 2.89%, 5.12%             | 3.52%, 5.30%             |
++----------------------------------------------+--------------------------+--------------------------+
+| Static IR drop                               | 0.21%; 1.65 / 1.75%      | 0.19%; 1.67 / 1.77%      |
++----------------------------------------------+--------------------------+--------------------------+
+| Partition port budgets, both sides           | not checked              | met                      |
++----------------------------------------------+--------------------------+--------------------------+
+| Partition views against the netlist          | not checked              | within 5.9 ps            |
++----------------------------------------------+--------------------------+--------------------------+
+
+The release also has the checks of section 4 on its own databases (the
+hand-off steps 5 to 8 and the verdicts of step 9):
+
++----------------------------------------------+----------------------------+--------------------------+
+| Check                                        | Expected                   | Release 1.1              |
++==============================================+============================+==========================+
+| Hand-off read-back, netlists, parasitics and | 0.5 ps                     | pass, 0.01 ps at most    |
+| plain SDC                                    |                            |                          |
++----------------------------------------------+----------------------------+--------------------------+
+| Hand-off read-back, timing models and flat   | 10 ps                      | timing within 1.72 ps;   |
+| timing                                       |                            | FAIL on the block SDC in |
+|                                              |                            | the block model session  |
++----------------------------------------------+----------------------------+--------------------------+
+| Hand-off bad inputs and drop-in bad input    | each fails                 | each fails               |
++----------------------------------------------+----------------------------+--------------------------+
+| Drop-in of both abstracts                    | unchanged                  | pass                     |
++----------------------------------------------+----------------------------+--------------------------+
+| ``signoff run --release``, both levels       | SIGNOFF PASS               | SIGNOFF PASS, 29 and 30  |
+|                                              |                            | checks                   |
++----------------------------------------------+----------------------------+--------------------------+
+| Stage stamps before the run                  | every stage redone         | every stage redone at    |
+|                                              |                            | the run's first check of |
+|                                              |                            | each level               |
++----------------------------------------------+----------------------------+--------------------------+
+
+6.4 Open items
+--------------
+
+* ``handoff_sdc`` in ``signoff/pending``: the block's hand-off SDC holds the
+  top's case analysis on the partition pins ``u_laneN/rd_data[0..2]``, which
+  a session with the block as one model cannot find, so the hand-off
+  read-back fails its constraints item there at SS, TT and FF while the
+  model's timing reads back within 1.36 ps (*Coquimbo-VCE runs*, R17 and
+  R18, section 4).
+* ``channel_fences`` stays in ``signoff/pending`` as in section 5.
+* The ECO's new resize of a slew pin's driver found nothing to do in the
+  release run (``repair_design`` mended all five slew pins); it has not been
+  seen on a pin that ``repair_design`` leaves.
+* The top's excepted endpoints follow the scan stitch by location (230 in
+  R16 and R18, 31 links between ``clk`` and ``ring_clk`` registers), so a
+  new placement of the top moves the sign-off record.
+* What was not checked for integration is listed in *Coquimbo-VCE
+  integration notes*, section 11, as for release 1.0.

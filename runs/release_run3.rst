@@ -56,7 +56,7 @@ Every figure equals release run 2's, as the table below shows.
 |                                              | 1.75%               | 1.75%               |
 +----------------------------------------------+---------------------+---------------------+
 
-Steps 3 and 4 of the rebuild (*Coquimbo-VCE release 1.0*, section 3) ran in
+Steps 3 and 4 of the rebuild (*Coquimbo-VCE releases*, section 3) ran in
 the same clone after it, from 18:55 to 19:01 UTC, and passed.
 
 .. code-block:: text

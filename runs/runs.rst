@@ -71,6 +71,19 @@ judges in its sampled windows.
 |     | the halos    | (one slew miss)    |           |          |         |          |        |                  |
 |     | empty        |                    |           |          |         |          |        |                  |
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R16 | top trial,   | ECO on the routed  | +13.2     | 0        | +1.1    | 0        | 0      | 2,469 cells,     |
+|     | merged views | database, sign-off |           |          |         |          |        | 2 x 361 SRAM     |
+|     | and leaf     | (record only)      |           |          |         |          |        |                  |
+|     | target       |                    |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R17 | ``vce_lane`` | ECO on the routed  | +45.3     | 0        | +9.8    | 0        | 0      | 5,671 cells,     |
+|     | release 1.1  | database, sign-off |           |          |         |          |        | 722 SRAM         |
+|     | run          |                    |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R18 | top,         | ECO on the routed  | +13.2     | 0        | +1.1    | 0        | 0      | 2,469 cells,     |
+|     | release 1.1  | database, sign-off |           |          |         |          |        | 2 x 361 SRAM     |
+|     | run          |                    |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
 
 2. Records
 ==========
@@ -89,3 +102,5 @@ judges in its sampled windows.
 * R13, R14 and the top trial R15, the partition port budgets by group, the response repeaters,
   the partition views written as the hand-off models and the exceptions'
   endpoints: ``runs/r13_r14_partition_contract.rst``
+* The top trial R16, the merged partition views, the top's leaf target and
+  the release 1.1 run (R17 and R18): ``runs/r16_r18_release_1_1.rst``

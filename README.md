@@ -11,60 +11,55 @@ over a slotted ring on its own clock. The block is implemented in ASAP7 with
 OpenROAD-flow-scripts at 1.1 GHz as a strip between the lane receive DSP
 (north) and the equalizer (south).
 
-![Top level as routed, run R14](runs/coquimbo_vce_routed.png)
+![Top level as routed, run R18](runs/coquimbo_vce_routed.png)
 
-The picture shows the routed top (run R14): the four partitions as placed
-from their abstract, the top core with the two coefficient banks between
-them, the north and south channels (the south one holds the stream queues
-and the response repeaters), and the top's signals and clock trunk over the
-partitions on M6 and M7. Supply straps are hidden. The routed
-partition alone is in `runs/vce_lane_routed.png`, and the top's static drop
-map in `runs/coquimbo_vce_drop_vdd.png`.
+The picture shows the routed top of the release 1.1 run (R18): the four
+partitions as placed from their abstract, the top core with the two
+coefficient banks between them, the north and south channels (the south one
+holds the stream queues and the response repeaters), and the top's signals
+and clock trunk over the partitions on M6 and M7. Supply straps are hidden.
+The routed partition alone is in `runs/vce_lane_routed.png`, and the top's
+static drop map in `runs/coquimbo_vce_drop_vdd.png`.
 
 ## Status
 
-Release 1.0 is signed off. Both levels read SIGNOFF PASS from the machine's
-`signoff` command in one `make signoff THREADS=8` from a clean checkout of
-commit d188fd3 (release run 3), every own check of that run passed, and
-`signoff run --release` read SIGNOFF PASS at both levels
-(runs/release_run3.rst). Its hand-off views read back within 1.3 ps. Release
-1.0 is described in `doc/release.rst`.
+Release 1.1 is signed off. One `make signoff THREADS=10` from an empty build
+folder rebuilt both levels from synthesis (runs R17 and R18) and read
+SIGNOFF PASS from the machine's `signoff` command at both levels, with every
+own check of that run passing, `make check-budgets` included; `signoff run
+--release` then read SIGNOFF PASS at both levels
+(runs/r16_r18_release_1_1.rst). Release 1.1 and release 1.0 are described in
+`doc/release.rst`, with the commit of each.
 
-Release 1.1 is in work and not signed off. It makes the partition port
-budgets one set that both sides meet, and the partition views time the
-partition as its netlist does (`doc/release.rst`, section 6). Its changes
-are built and judged once, as runs R13 (partition) and R14 (top), from an
-empty build folder, stage by stage (runs/r13_r14_partition_contract.rst):
+Release 1.1 makes the partition a block with a contract:
 
 * a response repeater register on every lane for the readout outputs, placed
   in the south channel below its partition; the read takes 5 cycles of the 7
   allowed on every lane (`make check-read-latency`);
 * partition port budgets by group, derived from the measured use of both
   sides, with negative minimum delays where the top's leg is short, and a
-  budget check of both sides (`make check-budgets`);
-* partition views written as the hand-off models are, and read back against
-  the partition netlist (`make vce_lane-check-views`).
+  budget check of both sides at SS and FF, in `func` and `shift`, over the
+  four placements (`make check-budgets`);
+* partition views that hold the late and the early output arcs of each
+  corner, read back against the partition netlist within 5.9 ps at SS, TT
+  and FF, setup and hold (`make vce_lane-check-views`);
+* the top's clock leaves matched to the partition's register insertion
+  behind its clock pin, which the partition's abstract stage measures; the
+  skew over both levels under OCV is 94.5 ps at SS and 85.9 ps at FF.
 
-The partition signs off (R13). The top of R14 reads SIGNOFF FAIL on one item,
-the VSS drop of 2.28% against 2% on the row rail beside the partitions' halo,
-which gets no via from the grid. Flat timing meets setup and hold in all four
-sessions, but the clock report misses its skew limit under OCV (126.5 ps at
-SS, 108.9 ps at FF). A trial top, R15, keeps those rows empty and stands on
-the partition views as fixed: its drop is met (1.77% VSS), flat timing meets
-setup and hold, and the skew reads 109.5 ps at SS and 96.8 ps at FF, while
-one net of its ECO misses the slew limit by 10.9 ps. The table gives R14.
-Every item still open stands in `signoff/pending`:
+The hand-off was rebuilt on the release databases (`make handoff`). Its
+read-back passes every netlist, parasitics, flat and partition model
+session, and the block model's timing reads back within 1.36 ps, but the
+block model sessions fail their constraints item at SS, TT and FF: the
+block's hand-off SDC carries the top's case analysis on the partition pins
+`u_laneN/rd_data[0..2]`, which do not exist where the block is one model.
+Drop-in, bad inputs and the budget sheet pass.
 
-* the skew over both levels at SS, and the slew miss of R15;
-* the partition port budgets, which `make check-budgets` passes on R13 and
-  R14 (worst 7.9 ps of outside hold, on `scan_in` at shift FF), until it
-  passes in a release run;
-* the partition views' residue: one Liberty file a corner reads the outputs'
-  hold up to 31.9 ps optimistic at SS, and the top of R14 was built on views
-  written before a fix of their parasitics, whose lane inputs read up to
-  38.7 ps optimistic in hold;
-* the stream queues and retiming registers, which no fence that the placers
-  accept holds in their channels (runs/r10_top_closure.rst).
+Two rows stand in `signoff/pending`, both the project's own:
+
+* `handoff_sdc`, the read-back miss above;
+* `channel_fences`: the stream queues and retiming registers, which no fence
+  that the placers accept holds in their channels (runs/r10_top_closure.rst).
 
 The RTL was frozen at release 1.0, with the outlines of 137 x 85.05 um
 (partition) and 632 x 105.05 um (block) and the pin positions of
@@ -73,31 +68,33 @@ response repeater is the one change since, and *Coquimbo-VCE specification*
 section 6.4 gives its reason. Outlines and pins are unchanged.
 
 The table below gives the targets of the specification against release run 3
-(commit d188fd3, runs R09 and R12) and against runs R13 and R14 of release
-1.1. The records are in `runs/`.
+of release 1.0 (commit d188fd3, runs R09 and R12) and against the release
+1.1 run (commit df6e0e2, runs R17 and R18). The records are in `runs/`.
 
-| Target | Limit | Release 1.0 (R09, R12) | Release 1.1 work (R13, R14) |
+| Target | Limit | Release 1.0 (R09, R12) | Release 1.1 (R17, R18) |
 |---|---|---|---|
 | Sign-off, `vce_lane` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
-| Sign-off, `coquimbo_vce` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF FAIL on VSS drop |
-| Core clock, setup at SS | 909 ps, WNS >= 0 | +32.1 ps partition, +8.6 ps top | +45.3 ps partition, +8.5 ps top |
-| Hold, SS and FF | WNS >= 0 | +7.5 ps partition, +1.5 ps top | +9.8 ps partition, +2.8 ps top |
-| Flat timing over both levels, func and shift at SS and FF | WNS >= 0 | met: setup +2.5 ps, hold +1.4 ps | met: setup +8.5 ps (func SS), hold +2.8 ps (shift FF) |
+| Sign-off, `coquimbo_vce` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| Core clock, setup at SS | 909 ps, WNS >= 0 | +32.1 ps partition, +8.6 ps top | +45.3 ps partition, +13.2 ps top |
+| Hold, SS and FF | WNS >= 0 | +7.5 ps partition, +1.5 ps top | +9.8 ps partition, +1.1 ps top |
+| Flat timing over both levels, func and shift at SS and FF | WNS >= 0 | met: setup +2.5 ps, hold +1.4 ps | met: setup +13.2 ps (func SS), hold +1.1 ps (shift FF) |
+| Partition port budgets, both sides of every group, SS and FF, func and shift, four placements | slack >= 0 | not checked (half a period each side) | met (`make check-budgets`) |
+| Partition views against the partition netlist, SS, TT and FF, setup and hold | within 10 ps | not checked | within 5.9 ps |
 | Read latency, every lane | 7 cycles | 4 cycles | 5 cycles |
 | Estimate period (`bench_estimate_cycles`) | 22,528 cycles | 22,528 at T = 12 | 22,528 |
 | Outline (`die_area_um2`) | 137 x 85.05 um, 632 x 105.05 um | 11,652 and 66,392 um2 | 11,652 and 66,392 um2 |
 | Partition utilization (cells over core less banks) | 53% +- 2 | 53.9% | 54.2% |
 | SLVT share | at most 32% | 25.4% partition, 0% top | 25.2% partition, 0% top |
 | Top channels | at most 12 um | 6 to 10 um | 6 to 10 um |
-| Clock insertion | 595 ps | 408.4 ps at SS, 266.0 ps at FF | 420.6 ps at SS, 278.1 ps at FF |
-| Skew over both levels, under 5% OCV | 100 ps | 98.9 ps at SS, 80.5 ps at FF | 126.5 ps at SS, 108.9 ps at FF (miss) |
-| Partition pins, spread | within 15 ps | 1.0 ps at SS | 1.9 ps at SS (136.8 to 138.7 ps) |
-| Clock-pin slew at TT | 60 ps | met | met (49.6 ps in the partition) |
-| Hold buffers | under 8% of cell area | 2.89% partition, 5.12% top | 3.52% partition, 5.28% top |
-| Static IR drop | 1% partition, 2% top | 0.21%; top 1.65% VDD, 1.75% VSS | 0.19%; top 1.40% VDD, 2.28% VSS (miss) |
+| Clock insertion | 595 ps | 408.4 ps at SS, 266.0 ps at FF | 422.3 ps at SS, 279.0 ps at FF |
+| Skew over both levels, under 5% OCV | 100 ps | 98.9 ps at SS, 80.5 ps at FF | 94.5 ps at SS, 85.9 ps at FF |
+| Partition pins, spread | within 15 ps | 1.0 ps at SS | 2.0 ps at SS (147.5 to 149.5 ps) |
+| Clock-pin slew at TT | 60 ps | met | 49.6 ps partition, 44.0 ps top |
+| Hold buffers | under 8% of cell area | 2.89% partition, 5.12% top | 3.52% partition, 5.30% top |
+| Static IR drop | 1% partition, 2% top | 0.21%; top 1.65% VDD, 1.75% VSS | 0.19%; top 1.67% VDD, 1.77% VSS |
 | DRC | no marker | none in the sampled windows | none in the sampled windows |
-| Supply vias against the width rules | every via | pass at both levels (`make check-grid-vias`) | not run |
-| Drop-in: block and partition LEF against the frozen pin tables | unchanged | pass (`make check-dropin`) | not run |
+| Supply vias against the width rules | every via | pass at both levels (`make check-grid-vias`) | pass at both levels (`make check-grid-vias`) |
+| Drop-in: block and partition LEF against the frozen pin tables | unchanged | pass (`make check-dropin`) | pass (`make check-dropin`) |
 | Coverage, both levels | 90% of lines and branches | 100% and 100% | 100% and 100% |
 | Mutants, both levels | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20 at the top | 30 of 30 and 18 of 20 at the top |
 | Scan flush of every chain | all 8 chains | pass at both levels | pass at both levels |
@@ -207,8 +204,11 @@ the read latency of every lane (`scripts/read_latency.sh`); and the
 partition views against the partition netlist (`vce_lane-check-views`).
 The static drop is judged by `signoff` itself at each level against the
 split of the specification (1% partition, 2% top), with each SRAM at 1.5 mW.
-Each own check has a bad input on which it is seen to fail. One row of
-`signoff/pending` starts with `tool:`: the top's sign-off reads one Liberty
-file a corner for the partition, so the late and early tables of its views
-cannot both be given, and flat timing, which reads the partition netlists,
-stands in for that part of the top's sign-off.
+Each own check has a bad input on which it is seen to fail. No row of
+`signoff/pending` starts with `tool:`. The top's sign-off reads one Liberty
+file a corner for the partition; each such view holds the late and the early
+output arcs side by side under complementary conditions on the clock pin
+(`scripts/handoff/merge_views.py`), since the timer keeps only one arc of a
+kind between two pins without them. Flat timing, which reads the partition
+netlists, stays the check of record for paths that cross the partition
+boundary.
