@@ -34,6 +34,7 @@ include flow/stamps.mk
 -include flow/vce_lane.mk
 -include flow/coquimbo_vce.mk
 -include flow/handoff.mk
+include flow/coquimbo_vce_eco.mk
 include scripts/checks.mk
 include scripts/grid.mk
 include proofs/proofs.mk

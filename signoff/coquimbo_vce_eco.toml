@@ -1,0 +1,88 @@
+# ============================================================================
+# coquimbo_vce_eco.toml : sign-off of the release 1.2 ECO'd top
+# ============================================================================
+
+include = "signoff/coquimbo_vce.limits.toml"
+design  = "designs/coquimbo_vce_eco.json"
+name    = "coquimbo_vce_eco"
+
+[vars]
+lane_views = "build/flow/vce_lane/views"
+
+[files]
+synth = "build/eco/synth/results/asap7/coquimbo_vce/base/1_2_yosys.v"
+odb   = "build/eco/flow/6_final.odb"
+gds   = "build/eco/flow/6_final.gds"
+
+# ---------------------------------------------------------------- frozen
+# The start is the released top as make builds it. The ECO takes out the
+# fill and decap cells in its window beside the register block and fills
+# the window again, so those cells are excepted, and no other start cell
+# may move or go.
+[frozen]
+start  = "build/flow/coquimbo_vce/results/asap7/coquimbo_vce/eco/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["FILLER_*", "DECAP_*", "TAP_*"]
+reason = "fill and decap cells in the ECO window are removed and placed again around the new cells"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/coquimbo_vce.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/coquimbo_vce.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "vce_lane"
+lef  = "$lane_views/vce_lane.lef"
+gds  = "build/flow/vce_lane/results/asap7/vce_lane/eco/6_final.gds"
+lib  = { slow = "$lane_views/vce_lane_slow.lib", typical = "$lane_views/vce_lane_typical.lib", fast = "$lane_views/vce_lane_fast.lib" }
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, taken through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.core_request", "u_regs.ring_acknowledge", "u_reset.core_running"]
+reason = "four-phase handshake between the ring node and the registers, and the core reset state"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.core_write", "u_ring_node.core_address", "u_ring_node.held_data"]
+reason = "request fields held by the ring node while the synchronized request is high; synthesis merges the write data into the node's data holding register"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ring_error", "u_regs.ring_read_data"]
+reason = "response fields held by the registers while the synchronized acknowledge is high"
+
+# The partition ties these readout bits to 0 (the energy is a multiple of 8),
+# so its timing view gives them no arc and they read as unclocked here.
+[[crossing]]
+scheme = "static"
+from   = ["u_lane*.rd_data[0]", "u_lane*.rd_data[1]", "u_lane*.rd_data[2]"]
+reason = "constant 0 from each partition, the low bits of the zero-extended energy field"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after synthesis"
+
+# ---------------------------------------------------------------- power
+# Each bank is taken at 1.5 mW, its power at full activity, on top of the
+# workload's cell power, so that the static drop covers a bank read or
+# written in every cycle.
+[power]
+macro_mw.fakeram7_128x64 = 1.5
