@@ -42,23 +42,46 @@ include scripts/read_latency.mk
 
 # ---------------------------------------------------------------- sign-off
 # Both levels from the sources to GDS, the partition's views one corner a
-# session, a whole sign-off run at each level, then the project's own checks
-# (the partition views read back first), the layout pictures and the pin
-# tables.
+# session, then the release 1.2 ECO on the released top, a whole sign-off
+# run of each configuration, the project's own checks of release 1.1 (the
+# partition views read back first), the same checks on the ECO'd top with
+# the ECO's proofs and copies of the function checks, the layout pictures
+# and the pin tables.
 # Every step runs even when an earlier verdict is not PASS, and the target
 # fails at the end if any of them failed.
+CONFIGS := $(LEVELS) coquimbo_vce_eco
+
+BASE_CHECKS := vce_lane-check-views vce_lane-check-views-bad check-flat-timing check-clocks check-targets check-scan \
+               check-bad-inputs check-budgets check-read-latency pictures pin-tables
+ECO_CHECKS  := check-flat-timing check-clocks check-targets check-scan check-bad-inputs check-grid-vias \
+               check-grid-vias-bad drop-map eco-picture
+ECO_SOURCE_CHECKS := check-proof-eco check-proof-eco-bad eco-xcheck eco-check-read-latency
+ECO_CHECK_VARS = CHECK_TOP_OUT=$(CURDIR)/$(BUILD)/signoff/coquimbo_vce_eco CHECK_TOP_ODB=$(ECO_DATABASE) \
+                 CHECK_WORK=$(CURDIR)/$(BUILD)/checks/eco GRID_TOP_ODB=$(ECO_DATABASE) \
+                 GRID_WORK=$(CURDIR)/$(BUILD)/checks/eco/grid \
+                 DROP_VOLTAGES=$(BUILD)/signoff/coquimbo_vce_eco/ir/VDD.voltage.csv DROP_NAME=coquimbo_vce_eco \
+                 FLAT_THROUGH='eco_*/Y'
+
 signoff:
 	$(MAKE) vce_lane-final LANE_CORES=$(THREADS)
 	$(MAKE) vce_lane-eco LANE_CORES=$(THREADS)
 	$(MAKE) vce_lane-abstract LANE_CORES=$(THREADS)
 	$(MAKE) coquimbo_vce-final TOP_THREADS=$(THREADS)
 	$(MAKE) coquimbo_vce-eco TOP_THREADS=$(THREADS)
+	$(MAKE) eco-synth TOP_THREADS=$(THREADS)
+	$(MAKE) eco-layout TOP_THREADS=$(THREADS)
 	@failed=0; \
-	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || failed=1; \
+	for config in $(CONFIGS); do \
+	    $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) --out $(BUILD)/signoff/$$config || failed=1; \
 	done; \
-	for check in vce_lane-check-views vce_lane-check-views-bad check-flat-timing check-clocks check-targets check-scan check-bad-inputs check-budgets \
-	             check-read-latency pictures pin-tables; do \
+	for check in $(BASE_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	for check in $(ECO_CHECKS); do \
+	    echo "eco: $$check on the ECO'd top"; \
+	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || failed=1; \
+	done; \
+	for check in $(ECO_SOURCE_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	exit $$failed
@@ -76,11 +99,12 @@ pictures:
 
 # Static drop of VDD in the top, from the voltage file of its sign-off run
 DROP_VOLTAGES ?= $(BUILD)/signoff/coquimbo_vce/ir/VDD.voltage.csv
+DROP_NAME     ?= coquimbo_vce
 
 drop-map:
 	mkdir -p $(BUILD)/pictures
-	python3 scripts/drop_map.py $(DROP_VOLTAGES) 0.7 $(BUILD)/pictures/coquimbo_vce_drop_vdd.ppm 900
-	convert $(BUILD)/pictures/coquimbo_vce_drop_vdd.ppm -colors 24 -strip PNG8:runs/coquimbo_vce_drop_vdd.png
+	python3 scripts/drop_map.py $(DROP_VOLTAGES) 0.7 $(BUILD)/pictures/$(DROP_NAME)_drop_vdd.ppm 900
+	convert $(BUILD)/pictures/$(DROP_NAME)_drop_vdd.ppm -colors 24 -strip PNG8:runs/$(DROP_NAME)_drop_vdd.png
 
 # ---------------------------------------------------------------- pin tables
 # The frozen pin positions of both levels, from their final databases

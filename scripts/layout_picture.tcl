@@ -3,7 +3,9 @@
 # ============================================================================
 
 # Usage: openroad -no_init -gui -exit scripts/layout_picture.tcl
-# with PICTURE_ODB, PICTURE_PNG and PICTURE_WIDTH (pixels) in the environment
+# with PICTURE_ODB, PICTURE_PNG and PICTURE_WIDTH (pixels) in the environment,
+# and optionally PICTURE_AREA (x0 y0 x1 y1 in um) and PICTURE_HIGHLIGHT (an
+# instance name pattern)
 
 read_db $::env(PICTURE_ODB)
 
@@ -15,4 +17,10 @@ gui::set_display_controls "Misc/Instances/*" visible true
 set die [[ord::get_db_block] getDieArea]
 set scale [ord::dbu_to_microns 1]
 set area [list 0 0 [expr {[$die xMax] * $scale}] [expr {[$die yMax] * $scale}]]
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+    set area $::env(PICTURE_AREA)
+}
+if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+    select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+}
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)

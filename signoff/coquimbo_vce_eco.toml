@@ -11,8 +11,8 @@ lane_views = "build/flow/vce_lane/views"
 
 [files]
 synth = "build/eco/synth/results/asap7/coquimbo_vce/base/1_2_yosys.v"
-odb   = "build/eco/flow/6_final.odb"
-gds   = "build/eco/flow/6_final.gds"
+odb   = "build/eco/flow/results/asap7/coquimbo_vce/drop_count/6_final.odb"
+gds   = "build/eco/flow/results/asap7/coquimbo_vce/drop_count/6_final.gds"
 
 # ---------------------------------------------------------------- frozen
 # The start is the released top as make builds it. The ECO takes out the
@@ -59,7 +59,7 @@ reason = "four-phase handshake between the ring node and the registers, and the 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.core_write", "u_ring_node.core_address", "u_ring_node.held_data"]
-reason = "request fields held by the ring node while the synchronized request is high; synthesis merges the write data into the node's data holding register"
+reason = "request fields held by the ring node while the synchronized request is high; synthesis merges the write data into the node's data holding register; the address and write bit also reach the 64 DROP_COUNT inputs through the clear on read, which only a performed access enables, under the same 900 ps bound as the read data"
 
 [[crossing]]
 scheme = "qualified"
