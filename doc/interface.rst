@@ -21,6 +21,10 @@ outputs of the block are not defined while their valid is low, unless stated.
 Port timing budgets are referred to the mean clock arrival at the
 registers behind the port, not to the clock pin of the block.
 
+This document describes releases 1.1 and 1.2 of the block. They differ only
+in ``VCE_ID`` and ``DROP_COUNT`` (sections 5.3 and 5.4), and every other rule
+holds for both.
+
 2. Top-level ports
 ==================
 
@@ -248,28 +252,104 @@ caused the ERROR then returns the register to its reset value.
 The registers lie on ``clk`` and are reached only through the ring.
 Addresses not listed give an ERROR response.
 
-+---------+-----------------+--------+------------+---------------------------------------------+
-| Address | Name            | Access | Reset      | Function                                    |
-+=========+=================+========+============+=============================================+
-| 0x00    | ``VCE_ID``      | RO     | 0x56434501 | block identifier                            |
-+---------+-----------------+--------+------------+---------------------------------------------+
-| 0x01    | ``LANE_ENABLE`` | RW     | 0x0        | bit L enables lane L; bits 31:4 read 0      |
-+---------+-----------------+--------+------------+---------------------------------------------+
-| 0x10+L  | ``SET_COUNT``   | RO     | 0x0        | bits 15:0 count the sets of lane L closed   |
-|         |                 |        |            | by ``coefL_last``, modulo 2^16; 31:16 read 0|
-+---------+-----------------+--------+------------+---------------------------------------------+
-| 0x14+L  | ``DROP_COUNT``  | RO     | 0x0        | bits 15:0 count the estimates that          |
-|         |                 |        |            | partition L dropped (``est_dropped``),      |
-|         |                 |        |            | modulo 2^16; 31:16 read 0                   |
-+---------+-----------------+--------+------------+---------------------------------------------+
++---------+-----------------+----------+------------------+---------------------------------------------+
+| Address | Name            | Access   | Reset            | Function                                    |
++=========+=================+==========+==================+=============================================+
+| 0x00    | ``VCE_ID``      | RO       | 0x56434501 (1.1) | block identifier                            |
+|         |                 |          | 0x56434502 (1.2) |                                             |
++---------+-----------------+----------+------------------+---------------------------------------------+
+| 0x01    | ``LANE_ENABLE`` | RW       | 0x0              | bit L enables lane L; bits 31:4 read 0      |
++---------+-----------------+----------+------------------+---------------------------------------------+
+| 0x10+L  | ``SET_COUNT``   | RO       | 0x0              | bits 15:0 count the sets of lane L closed   |
+|         |                 |          |                  | by ``coefL_last``, modulo 2^16; 31:16 read 0|
++---------+-----------------+----------+------------------+---------------------------------------------+
+| 0x14+L  | ``DROP_COUNT``  | RO (1.1) | 0x0              | bits 15:0 count the estimates that          |
+|         |                 | RC (1.2) |                  | partition L dropped (``est_dropped``);      |
+|         |                 |          |                  | 31:16 read 0 (section 5.4)                  |
++---------+-----------------+----------+------------------+---------------------------------------------+
 
-Writes to ``LANE_ENABLE`` write bits 3:0 and ignore the rest. A register is
-written at the core edge at which the access is performed, and the OK
-response follows it. ``DROP_COUNT`` of lane L counts a drop at edge m+9,
-where edge m+7 is the edge at which the top samples ``est_dropped`` of
-partition L (section 8.3). A read performed at edge m+9 or earlier returns
-the count without that drop, and a read performed at edge m+10 or later
-includes it.
+RC is read-only and cleared by the read. A write to a RO or RC register is
+answered with ERROR and changes nothing. Writes to ``LANE_ENABLE`` write
+bits 3:0 and ignore the rest. A register is written at the core edge at
+which the access is performed, and the OK response follows it. A read takes
+its value at the same edge, from the register as it was before that edge.
+
+The core performs an access at one ``clk`` edge, after the ring edge that
+absorbs the request and before the node sends the response (section 5.2).
+The synchronizers of the handshake make that edge depend on the phase of
+the two clocks, and for the same ring traffic it can move by up to three
+core edges. A master therefore cannot place an access on a chosen core
+edge.
+
+5.4 Drop counters
+-----------------
+
+``DROP_COUNT`` of lane L counts a drop at edge m+9, where edge m+7 is the
+edge at which the top samples ``est_dropped`` of partition L (section 8.3).
+A read performed at edge m+9 or earlier returns the count without that drop,
+and a read performed at edge m+10 or later includes it. This holds in both
+releases. The releases differ as follows.
+
++-----------------+------------------------------------+------------------------------------+
+| Behaviour       | Release 1.1                        | Release 1.2                        |
++=================+====================================+====================================+
+| count           | modulo 2^16                        | saturates at 0xFFFF                |
++-----------------+------------------------------------+------------------------------------+
+| read            | leaves the count unchanged         | clears the count                   |
++-----------------+------------------------------------+------------------------------------+
+
+In release 1.2 a read of ``DROP_COUNT`` L performed at core edge r returns
+the count held before edge r, and the count is cleared at edge r. The clear
+only removes what the read returns. A drop counted at edge r itself is
+added to the cleared count, which then holds 1, so a drop is never lost
+between two reads. Each drop is returned by exactly one read, the first
+read of the lane performed at edge m+10 or later, unless the count has
+saturated or a reset has intervened. A master that reads a counter at
+intervals thus receives every drop once, as the sum of the values read.
+
+Only a performed read of the lane's own address clears the count. A write
+to ``DROP_COUNT``, an access to any other address and a request that the
+core does not perform leave it unchanged. ``SET_COUNT`` keeps the behaviour
+of release 1.1 and is not cleared by a read.
+
+The outcomes in release 1.2 wherever a request meets a drop or a reset on
+one counter are listed below. The count is that of lane L, read at edge r.
+
++---------------------------------------------+----------------------------------------------+
+| Case                                        | Outcome                                      |
++=============================================+==============================================+
+| read, no drop at edge r                     | returns the count, which is 0 after edge r   |
++---------------------------------------------+----------------------------------------------+
+| read and a drop on the same edge r          | returns the count without the drop, which is |
+| (r = m+9)                                   | 1 after edge r and is returned by the next   |
+|                                             | read                                         |
++---------------------------------------------+----------------------------------------------+
+| drop at a count of 0xFFFF, no read          | the count stays at 0xFFFF                    |
++---------------------------------------------+----------------------------------------------+
+| read at a count of 0xFFFF                   | returns 0xFFFF, and the count is 0 after     |
+|                                             | edge r, or 1 with a drop on the same edge    |
++---------------------------------------------+----------------------------------------------+
+| write to ``DROP_COUNT`` L, with or without  | ERROR response; the count is not cleared,    |
+| a drop on the same edge                     | and a drop is counted as without the write   |
++---------------------------------------------+----------------------------------------------+
+| ring reset alone with a read of             | a read that the core has performed completes |
+| ``DROP_COUNT`` L in flight                  | in the core: the count is cleared at edge r  |
+|                                             | and the value read is lost with the          |
+|                                             | response (section 7.2). A read that the core |
+|                                             | does not perform leaves the count unchanged. |
+|                                             | The next read returns the drops counted      |
+|                                             | after the last performed read.               |
++---------------------------------------------+----------------------------------------------+
+| core reset alone with a read of             | the response is OK or ERROR as section 5.2   |
+| ``DROP_COUNT`` L in flight                  | gives, and every count is 0 after the reset  |
+|                                             | whether or not the read was performed. A     |
+|                                             | read raised before or during the reset is    |
+|                                             | not performed after it (section 7.1).        |
++---------------------------------------------+----------------------------------------------+
+
+A ring reset thus loses the drops that the lost read returned. Software
+that resets the ring initializes the block again and takes these counts as
+lost.
 
 6. Lane enable
 ==============
@@ -338,7 +418,8 @@ While the node is in reset, ``ring_out_valid`` is low, slots at ``ring_in``
 are dropped, any request or response held by the node is lost, and the
 request to the core is low, which returns the core side of the handshake
 to idle. A request that the core was already performing completes in the
-core, and its response is lost. ``ring_in`` is ignored at the first two
+core, and its response is lost. In release 1.2 such a read of
+``DROP_COUNT`` has cleared the count (section 5.4). ``ring_in`` is ignored at the first two
 rising edges of ``ring_clk`` at which ``ring_rst_n`` is sampled high, and
 taken from the third. Until the node then sees the acknowledge from the core
 low, it is busy and answers BUSY. The core domain is not affected by a ring
@@ -464,7 +545,11 @@ The outcome wherever two requests meet on one resource is given below.
 | ``est_release`` at the end of an estimate   | a release up to edge m+5 counts, see 8.3     |
 +---------------------------------------------+----------------------------------------------+
 | ring read of ``DROP_COUNT`` and a drop of   | a read performed at edge m+10 or later       |
-| the same lane                               | counts the drop, see 5.3                     |
+| the same lane                               | counts the drop. In release 1.2 a read at    |
+|                                             | edge m+9 leaves the count at 1, see 5.4      |
++---------------------------------------------+----------------------------------------------+
+| write, ring reset or core reset against     | see the table of section 5.4                 |
+| ``DROP_COUNT`` in release 1.2               |                                              |
 +---------------------------------------------+----------------------------------------------+
 | reads against a bank swap                   | cannot meet, since the readout bank is held  |
 |                                             | until the release                            |
