@@ -33,6 +33,11 @@ in *Coquimbo-VCE ports and registers*, called the port specification below.
 This document refers to it by section and does not repeat it. Where the two
 differ, the port specification holds.
 
+Sections 1 to 8 describe the design as released in 1.1. Release 1.2 changes
+only the register block of the top, as a functional ECO on the routed top of
+release 1.1, and section 9 describes it. Where another section names
+``DROP_COUNT`` or ``VCE_ID``, it states both releases.
+
 Bit widths and the cycle counts of the data path follow from the design. The
 cell counts, cell areas and flop counts of the partition's first synthesis are
 measured, and so is every figure that names its run, such as the partition's
@@ -368,8 +373,10 @@ and the rest in the top core between ``u_lane1`` and ``u_lane2``.
 | ``vce_ring_node``     | 1     | top core           | ring slot logic on ``ring_clk`` and    |
 |                       |       |                    | the handshake to the registers         |
 +-----------------------+-------+--------------------+----------------------------------------+
-| ``vce_regs``          | 1     | top core           | lane enables and status counters on    |
-|                       |       |                    | ``clk``                                |
+| ``vce_regs``          | 1     | top core           | identifier, lane enables and status    |
+|                       |       |                    | counters on ``clk``. From release 1.2  |
+|                       |       |                    | the drop counters clear when read and  |
+|                       |       |                    | saturate (section 9)                   |
 +-----------------------+-------+--------------------+----------------------------------------+
 | ``vce_reset``         | 1     | top core           | reset synchronizers, the stretch of    |
 |                       |       |                    | the core reset and the reset pipeline  |
@@ -518,6 +525,10 @@ clock after the line changes, so a held field that arrives within 0.9 ns, less
 than one core period, has settled a full period before it is used. Toward the
 ring side the margin is a full ring period of 4.0 ns.
 
+In release 1.2 the held address also reaches the inputs of the 64 drop count
+flops, through the decode that clears a count when it is read. These inputs
+are crossings of the same kind, under the same bound (section 9.5).
+
 5.2 Reset of the core domain alone
 ----------------------------------
 
@@ -559,7 +570,8 @@ reset of the ring domain alone has the following effect.
   or response that it holds.
 * The request line to the core falls, which returns the core side of the
   handshake to idle. An access that the core has already started completes in
-  the core, and its response is lost.
+  the core, and its response is lost. In release 1.2 a read of
+  ``DROP_COUNT`` lost this way has still cleared the count (section 9.2).
 * The node takes slots again from the third rising edge of ``ring_clk`` that
   samples ``ring_rst_n`` high. It answers BUSY until it sees the acknowledge
   from the core low, which takes at most three ring edges once the core has
@@ -710,6 +722,8 @@ at x = 6, 151, 344 and 489 um and y = 10 um, all in orientation R0.
 
 The RTL changes made after the freeze are listed below with their reasons.
 The partition, the outlines and the pin positions are unchanged by them.
+Release 1.2 does not change the frozen RTL. Its change is a patch that the
+build applies to a copy (section 9.4).
 
 +----------------------------+------------------------------------------------------------+
 | Change                     | Reason                                                     |
@@ -895,7 +909,7 @@ entry through the one-bit write pointer of the buffer.
 flag of section 4.2, the drop count and ``est_release`` act one cycle later
 than they would on the partition's outputs directly. The swap rule at the
 partition port does not change. The cycles seen at the ports and registers
-are given in sections 5.3 and 8.3 of the port specification.
+are given in sections 5.3, 5.4 and 8.3 of the port specification.
 
 The pulse registers of the repeaters reset with the readout on the core
 reset, so they pass nothing to the readout or the registers while those are
@@ -1064,7 +1078,8 @@ node, registers and reset hold about 850. The response repeaters of section
 8.3 hold 4 x 52 = 208, for the valid, the two pulses and the 49 bits of the
 word that the readout uses, an estimate from the RTL until the top is
 synthesized again. At a planned 0.133 um2 for each other cell, the planned
-area of the top follows.
+area of the top follows. Release 1.2 adds about 100 logic cells and no flop to
+the register block (section 9.3), under 1% of the top's planned cells.
 
 +------------------------+----------+------------------+------------+
 | Cells                  | Planned  | Area each (um2)  | Planned    |
@@ -1198,3 +1213,251 @@ partition, and the stream queue of lane 0, fenced under its partition, adds
 the 70 nets of its bank port over u_lane1, so the top needs at most a few
 hundred tracks on M6 over any partition.
 
+
+9. Release 1.2 functional ECO
+=============================
+
+Release 1.1 is signed off and is the hand-off. Release 1.2 is the first
+functional change to it, made as an ECO. The RTL and the flow scripts of
+release 1.1 stay as they are, so that ``make`` still rebuilds its databases,
+and the change is a patch and a script applied on top of them. The change
+lies in ``vce_regs`` alone. The partition, its database and its sign-off are
+not touched, and the top's and the partition's configurations of release 1.1
+stay in place.
+
+9.1 Change and reason
+---------------------
+
+The registers of the two releases differ as follows.
+
++---------------------------+-----------------------------+-----------------------------+
+| Register                  | Release 1.1                 | Release 1.2                 |
++===========================+=============================+=============================+
+| ``VCE_ID`` (0x00)         | 0x56434501                  | 0x56434502                  |
++---------------------------+-----------------------------+-----------------------------+
+| ``DROP_COUNT`` L (0x14+L) | counts drops modulo 2^16,   | clears when read, and       |
+|                           | not changed by a read       | saturates at 0xFFFF         |
++---------------------------+-----------------------------+-----------------------------+
+| ``SET_COUNT`` L (0x10+L)  | counts sets modulo 2^16     | unchanged                   |
++---------------------------+-----------------------------+-----------------------------+
+
+Software polls ``DROP_COUNT`` to raise an alarm on lost estimates. With a
+wrapping count it must keep the last value of each lane, and it cannot tell
+65,536 drops between two polls from none. An error counter that clears when
+read and saturates is the usual form. The new identifier lets software tell
+the two releases apart.
+
+9.2 Rules
+---------
+
+The outcomes at the ports are given in section 5.4 of the port
+specification. The logic of release 1.2 keeps to the following rules.
+
+* A read of ``DROP_COUNT`` L performed at core edge r returns the count held
+  before edge r, and the count is cleared at edge r.
+* The clear selects the increment, not 0. A drop counted at the same edge r
+  (edge m+9 of the port specification, section 5.4) is added to the cleared
+  count, which then holds 1. Every drop is thus returned by exactly one read, unless the count
+  saturated or a reset intervened.
+* The clear is gated by the read. A write to ``DROP_COUNT`` is still
+  answered with ERROR and clears nothing.
+* At 0xFFFF a drop leaves the count at 0xFFFF. A read then returns 0xFFFF and
+  clears it.
+* A core reset alone returns the counts to 0, as in release 1.1.
+* A ring reset alone lets an access that the core has already performed
+  complete in the core, and its response is lost (section 5.3). A read of
+  ``DROP_COUNT`` lost this way has still cleared the count, and its value is
+  lost. This is accepted, because a ring reset is followed by the
+  initialization of the block by software. Keeping the value would need a
+  clear by writing back the value read, which costs a 16-bit subtractor in
+  each lane.
+* ``SET_COUNT`` does not change.
+
+9.3 Size and goals
+------------------
+
+The change adds logic cells to the register block and no register. The count
+flops of the released netlist have inverted outputs. A two-input OR on each
+of them, where it enters the counter's increment logic, forces the inverted
+bit to 1, and so the count seen by that logic to 0, while the lane's
+``DROP_COUNT`` is read. The increment logic then gives 1 for a drop on the
+same edge and 0 without one, which is the clear that selects the increment.
+The read data register still takes the flop outputs before the OR, so the
+read returns the count held before the clear. The planned cells are listed
+below.
+
++---------------------------------------------------+------------+---------------+
+| Part                                              | Each lane  | Block         |
++===================================================+============+===============+
+| OR on each of the 16 count flop outputs, where    | 16         | 64            |
+| they enter the increment logic                    |            |               |
++---------------------------------------------------+------------+---------------+
+| all-ones detector of the 16 count bits            | about 5    | about 20      |
++---------------------------------------------------+------------+---------------+
+| gate on the increment, which blocks it at 0xFFFF  | 1          | 4             |
+| unless the count is read                          |            |               |
++---------------------------------------------------+------------+---------------+
+| shared decode of a performed read of addresses    |            | about 6       |
+| 0x14 to 0x17                                      |            |               |
++---------------------------------------------------+------------+---------------+
+| term on bits 0 and 1 of the identifier for a      |            | about 4       |
+| performed read of address 0x00                    |            |               |
++---------------------------------------------------+------------+---------------+
+| logic cells added                                 | about 22   | about 100     |
++---------------------------------------------------+------------+---------------+
+
+The ECO's own goals are set from this estimate before the ECO is run. They
+count logic cells apart from fill, decap and tap cells.
+
++-----------------------+-------------+------------------------------------------------+
+| Goal                  | Bound       | Basis                                          |
++=======================+=============+================================================+
+| logic cells added     | at most 130 | the estimate of about 100 with a margin of     |
+|                       |             | 30%, which also holds the buffers of the       |
+|                       |             | timing repair on the touched nets              |
++-----------------------+-------------+------------------------------------------------+
+| logic cells removed   | 0           | no start logic cell is replaced                |
++-----------------------+-------------+------------------------------------------------+
+| logic cells moved     | 0           | the new cells are legalized alone              |
++-----------------------+-------------+------------------------------------------------+
+| nets rerouted         | at most 600 | the touched nets, and the neighbouring wires   |
+|                       |             | that the router moves in the window            |
++-----------------------+-------------+------------------------------------------------+
+
+The touched nets are the outputs of the new cells (about 100), the 64 count
+nets, which gain the new loads, the 4 drop pulse nets, the 2 D nets of the
+identifier bits and the inputs of the decode (the 8 address bits, the write
+bit and the handshake state, about 12). These come to about 180. The rest of
+the 600 is left for the wires of other nets that the incremental router
+moves in the window.
+
+9.4 Making the ECO
+------------------
+
+``rtl/`` stays at its release 1.1 content. The RTL change and every test
+change of release 1.2 (bench, model and generated cases) are patches in
+``eco/``. ``make eco-source`` applies them to a copy of the RTL, bench, model
+and cases in ``build/eco/source``, and ``ECO_SOURCE`` moves the copy
+elsewhere. The RTL patch changes ``vce_regs`` alone.
+
+The patched copy is synthesized with the top's own synthesis script, into a
+folder of its own (``build/eco/synth``). That netlist is the reference against
+which equivalence checks the ECO'd top.
+
+The ECO script starts from the final database of the top of release 1.1 as
+``make`` builds it, which is also the start of the ``[frozen]`` table of the
+ECO's configuration. Release 1.1 has no spare cells and its rows are filled,
+so this is an all-layer ECO that adds cells in place of fill. A metal-only
+change would need spare cells in the base. The script makes the following
+steps.
+
+1. Remove the fill and decap cells in a window beside the register block.
+2. Add the gates of section 9.3 in the window and connect them to the count
+   flop outputs, the drop pulses, the identifier bits and the held address,
+   without moving any logic cell.
+3. Legalize the new cells alone, with every other cell held in place.
+4. Fill the window again with fill and decap cells.
+5. Route the touched nets incrementally.
+6. Repair timing on the touched nets only.
+
+The flow's own ECO stage, which ends the flow of release 1.1, removes and
+places again every fill cell of the top, so it is not reused for this
+change. Placement of every logic cell, the clock tree (no register is added),
+the ports, the pins, the pin order and the outline are kept. The fill and
+decap cells that the window loses are named in the ``except`` list of the
+``[frozen]`` table, with the reason.
+
+The hand-off views are rebuilt on the ECO'd top. Its outline and pins are
+those of release 1.1, so the drop-in check holds for it as before. The
+block's hand-off SDC leaves out the case analysis on the partition pins,
+which the block model does not have.
+
+9.5 Timing and crossings
+------------------------
+
+The new logic lies on the path from the performed access to the 64 count
+flops. It is one decode and one gate deep, in the register block's corner of
+the top core, and is expected to meet the period with the margin of the
+existing counter paths.
+
+The decode reads the address that the ring node holds on ``ring_clk``, so
+the inputs of the 64 count flops become ring-to-core crossings. They fall
+under the existing bounded delay of 0.9 ns and are qualified by the
+synchronized request, as the read data register is (section 5.1). The
+excepted endpoints of the top therefore grow by about 64 for the count flops,
+and by at most 2 more for the identifier bits, against the 230 recorded for
+release 1.1. The ECO's configuration records its figures under its own name,
+``coquimbo_vce_eco``.
+
+9.6 Verification
+----------------
+
+The bench cannot see at its ports whether a read met a drop on the same
+edge. A read performed at edge m+8 and one performed at m+9 give the same
+ring traffic and both leave the drop for the next read, and the ring
+crossing moves the performed edge by up to three core edges. The same-edge
+rule is therefore proved on ``vce_regs``, and the bench checks the sum of
+the values read. Saturation needs 65,535 drops, more than a simulation can
+afford at one drop per estimate, so it is proved too, from any start value
+of the count, on which a wrapping counter fails in two steps.
+
+A non-zero count needs a held lane to drop its fourth estimate, about 90,000
+cycles in. The bench cases of release 1.2 therefore share one long run,
+``+test=drop_clear``, which holds all four lanes. It checks clear-on-read on
+every lane, a write to ``DROP_COUNT``, ``VCE_ID``, a ring reset alone with a
+read of a non-zero ``DROP_COUNT`` in flight (the next read returns only later
+drops), a core reset alone with a read in flight, judged by its response
+status because the counts return to 0 anyway, and an access in the first
+cycle after each reset ends. Over successive drops it moves the read from
+edge m+5 to m+13 and checks that the values read add up to the drops. The
+expectations of the existing runs that read ``DROP_COUNT`` twice change in
+the bench patch.
+
+The checks of the ECO are listed below. Their figures come from the release
+run of 1.2 and are recorded with it.
+
++-----------------------------------+-------------------------------------------------+
+| Check                             | Method and bar                                  |
++===================================+=================================================+
+| unit proof on ``vce_regs``        | ``make check-proof-eco``: the read, clear,      |
+|                                   | same-edge, write and saturation rules of        |
+|                                   | section 9.2, proved from any count, with a      |
+|                                   | cover of a read and a drop on the same edge     |
++-----------------------------------+-------------------------------------------------+
+| bad cases of the proof            | ``make check-proof-eco-bad``: a wrapping        |
+|                                   | counter and a clear that gives 0 must each fail |
++-----------------------------------+-------------------------------------------------+
+| bench                             | ``+test=drop_clear`` with the sum check, and    |
+|                                   | every run of release 1.1 on the patched copy    |
++-----------------------------------+-------------------------------------------------+
+| mutants and coverage              | on the patched RTL, at the bars of the top      |
++-----------------------------------+-------------------------------------------------+
+| four-state check                  | ``make xcheck`` on the patched copy: no control |
+|                                   | output unknown after reset                      |
++-----------------------------------+-------------------------------------------------+
+| read latency                      | ``make check-read-latency``: every lane within  |
+|                                   | 7 cycles (section 8.3)                          |
++-----------------------------------+-------------------------------------------------+
+| equivalence                       | the ECO'd top against the resynthesized patched |
+|                                   | copy                                            |
++-----------------------------------+-------------------------------------------------+
+| frozen layout and goals           | the ``[frozen]`` check of                       |
+|                                   | ``signoff/coquimbo_vce_eco.toml`` and the goals |
+|                                   | of section 9.3                                  |
++-----------------------------------+-------------------------------------------------+
+| crossings, exceptions and record  | the same configuration, with the crossings of   |
+|                                   | section 9.5                                     |
++-----------------------------------+-------------------------------------------------+
+| flat timing, clocks, targets,     | ``make check-flat-timing``, ``check-clocks``,   |
+| scan, supply vias, drop map and   | ``check-targets``, ``check-scan``,              |
+| drop-in                           | ``check-grid-vias``, ``drop-map`` and           |
+|                                   | ``check-dropin`` on the ECO'd top, at the       |
+|                                   | limits of release 1.1                           |
++-----------------------------------+-------------------------------------------------+
+| hand-off                          | the views rebuilt on the ECO'd top and read     |
+|                                   | back                                            |
++-----------------------------------+-------------------------------------------------+
+
+The ECO's configuration includes the same locked limits as the top, with the
+``[frozen]`` table and its own goals. Static drop, DRC and LVS run on the
+ECO'd top as on the top of release 1.1.
