@@ -17,7 +17,8 @@ design itself. Only faults shown by a failing case were kept. Findings R1 to
 R10 come from the first review of the plan, and S1 to S3 from a second review
 of the revised plan. C1 to C3 come from the review of release 1.1, which
 makes the partition port budgets one set and the partition views time the
-partition as its netlist does.
+partition as its netlist does. E1 to E5 come from the review of release 1.2,
+the functional ECO of the register block.
 
 Each finding is listed below with its failing case, its severity, the fix or
 the reason for none, and the check that covers it. The outcome of each check
@@ -207,6 +208,71 @@ runs R07 and R08.
 |     | division starts at t+12.           |            |                                      |                            |
 +-----+------------------------------------+------------+--------------------------------------+----------------------------+
 
+Findings E1 to E5 come from the review of release 1.2, the first functional
+ECO, which makes ``DROP_COUNT`` clear when read and saturate and changes
+``VCE_ID``. The rules of the port specification, section 5.4, were worked
+through the register block and the ring node of release 1.1 and hold. The
+read value is registered at the perform edge, one perform for each handshake
+gives one clear for each read, an absorbed request is performed before a ring
+reset can change the held address, and a core reset wins over a perform. The
+estimate of about 100 logic cells for four lanes was confirmed, and the
+change leaves the scan chains, the shift timing and the register names that
+equivalence compares untouched.
+
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| ID  | Failing case                       | Severity   | Fix, or reason for none            | Covered by                         |
++=====+====================================+============+====================================+====================================+
+| E1  | A read performed at edge m+8 and   | major      | The same-edge rule (a read and a   | ``make check-proof-eco`` (proof    |
+|     | one performed at m+9 give the same |            | drop on one edge leave 1) is       | and cover),                        |
+|     | ring traffic, and both leave the   |            | proved on ``vce_regs``, with a     | ``make check-proof-eco-bad`` (a    |
+|     | drop for the next read. The ring   |            | cover of that case. The bench      | clear that gives 0 must fail), and |
+|     | crossing moves the performed edge  |            | moves the read from edge m+5 to    | the sum check of the bench run     |
+|     | by up to three core edges. A clear |            | m+13 over successive drops and     | ``+test=drop_clear``               |
+|     | built as AND(~clear, next) gives 0 |            | checks that the values read add up |                                    |
+|     | when a read and a drop meet at     |            | to the drops (*Coquimbo-VCE        |                                    |
+|     | m+9, loses that drop, and still    |            | specification*, section 9.6).      |                                    |
+|     | passes a bench that checks single  |            |                                    |                                    |
+|     | reads.                             |            |                                    |                                    |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| E2  | The final database of release 1.1  | major      | An all-layer ECO removes fill and  | The ``[frozen]`` check and the     |
+|     | is filled with fill and decap      |            | decap cells only in a window       | goals of                           |
+|     | cells and has no spare cells. The  |            | beside ``vce_regs`` and names them | ``signoff/coquimbo_vce_eco.toml``  |
+|     | free sites of a metal-only ECO do  |            | in ``except``. Every logic cell    |                                    |
+|     | not exist, and a ``base_layers``   |            | keeps its place, and so do the     |                                    |
+|     | keep fails on the first added      |            | clock tree, pins and outline. The  |                                    |
+|     | cell.                              |            | goals count logic cells, at most   |                                    |
+|     |                                    |            | 130 added, none removed or moved,  |                                    |
+|     |                                    |            | and at most 600 nets rerouted      |                                    |
+|     |                                    |            | (*Coquimbo-VCE specification*,     |                                    |
+|     |                                    |            | section 9.3).                      |                                    |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| E3  | A saturation proof from reset      | minor      | The count starts from any value in | ``make check-proof-eco`` on the    |
+|     | cannot fail on a wrapping counter  |            | the proof.                         | patch, and                         |
+|     | within a bounded depth, because    |            |                                    | ``make check-proof-eco-bad``,      |
+|     | the wrap first shows at cycle      |            |                                    | which must fail in two steps on a  |
+|     | 65,537. Its bad case would time    |            |                                    | wrapping counter                   |
+|     | out instead of failing.            |            |                                    |                                    |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| E4  | A non-zero count needs a held lane | minor      | One long run that holds all four   | The bench run ``+test=drop_clear`` |
+|     | to drop its fourth estimate, about |            | lanes carries clear-on-read on     |                                    |
+|     | 90,000 cycles in, beyond the       |            | every lane, the write, the read    |                                    |
+|     | watchdogs of the existing runs. A  |            | sweep and the ring reset with a    |                                    |
+|     | core reset returns the counts to 0 |            | read in flight. The core-reset     |                                    |
+|     | whatever the read did, and an      |            | case is judged by its response     |                                    |
+|     | existing run expects the same      |            | status, and the existing           |                                    |
+|     | count from two reads.              |            | expectations change in the bench   |                                    |
+|     |                                    |            | patch.                             |                                    |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| E5  | The decode reads the address that  | minor      | The specification states the       | The crossings, exceptions and      |
+|     | the ring node holds on             |            | crossing and its qualification by  | record checks of                   |
+|     | ``ring_clk``, so the inputs of the |            | the synchronized request, as for   | ``signoff/coquimbo_vce_eco.toml``  |
+|     | 64 count flops become ring-to-core |            | the read data register, and the    |                                    |
+|     | crossings under the bounded delay. |            | ECO's configuration records its    |                                    |
+|     | The excepted endpoints grow by     |            | figures under its own name         |                                    |
+|     | about 64 against the 230 recorded  |            | (*Coquimbo-VCE specification*,     |                                    |
+|     | for release 1.1.                   |            | section 9.5).                      |                                    |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+
 2. Notes
 ========
 
@@ -258,7 +324,9 @@ each port group.
 -------------------------
 
 The checks of section 1 ran on the routed design of runs R09 (partition) and
-R10 (top), as follows. Runs R07 and R08 are the earlier ones.
+R10 (top), as follows. Runs R07 and R08 are the earlier ones. The checks of
+findings E1 to E5 belong to the release run of 1.2, which has not been made,
+so their rows give no result yet.
 
 +-----+----------------------------------------------------------------------+---------------+
 | ID  | Result                                                               | Run           |
@@ -328,6 +396,21 @@ R10 (top), as follows. Runs R07 and R08 are the earlier ones.
 +-----+----------------------------------------------------------------------+---------------+
 | C3  | The sustained run gives 22,528 cycles per estimate, and every lane   | bench         |
 |     | reads in 5 cycles (``make check-read-latency``).                     |               |
++-----+----------------------------------------------------------------------+---------------+
+| E1  | Not run yet.                                                         | release run   |
+|     |                                                                      | of 1.2        |
++-----+----------------------------------------------------------------------+---------------+
+| E2  | Not run yet.                                                         | release run   |
+|     |                                                                      | of 1.2        |
++-----+----------------------------------------------------------------------+---------------+
+| E3  | Not run yet.                                                         | release run   |
+|     |                                                                      | of 1.2        |
++-----+----------------------------------------------------------------------+---------------+
+| E4  | Not run yet.                                                         | release run   |
+|     |                                                                      | of 1.2        |
++-----+----------------------------------------------------------------------+---------------+
+| E5  | Not run yet.                                                         | release run   |
+|     |                                                                      | of 1.2        |
 +-----+----------------------------------------------------------------------+---------------+
 
 The partition was grown from the plan's 24,000 cells to 39,942 synthesized
