@@ -337,13 +337,13 @@ one counter are listed below. The count is that of lane L, read at edge r.
 |                                             | and the value read is lost with the          |
 |                                             | response (section 7.2). A read that the core |
 |                                             | does not perform leaves the count unchanged. |
-|                                             | The next read returns the drops counted      |
-|                                             | after the last performed read.               |
+|                                             | The next read returns the drops counted from |
+|                                             | the edge of the last performed read on.      |
 +---------------------------------------------+----------------------------------------------+
 | core reset alone with a read of             | the response is OK or ERROR as section 5.2   |
 | ``DROP_COUNT`` L in flight                  | gives, and every count is 0 after the reset  |
 |                                             | whether or not the read was performed. A     |
-|                                             | read raised before or during the reset is    |
+|                                             | request raised before or during the reset is |
 |                                             | not performed after it (section 7.1).        |
 +---------------------------------------------+----------------------------------------------+
 
@@ -416,10 +416,10 @@ Between the two the response is either.
 ``ring_rst_n`` is taken through a two-flop synchronizer on ``ring_clk``.
 While the node is in reset, ``ring_out_valid`` is low, slots at ``ring_in``
 are dropped, any request or response held by the node is lost, and the
-request to the core is low, which returns the core side of the handshake
-to idle. A request that the core was already performing completes in the
-core, and its response is lost. In release 1.2 such a read of
-``DROP_COUNT`` has cleared the count (section 5.4). ``ring_in`` is ignored at the first two
+request to the core is low, which returns the core side of the handshake to
+idle. A request that the core was already performing completes in the core,
+and its response is lost. In release 1.2 such a read of ``DROP_COUNT`` has
+cleared the count (section 5.4). ``ring_in`` is ignored at the first two
 rising edges of ``ring_clk`` at which ``ring_rst_n`` is sampled high, and
 taken from the third. Until the node then sees the acknowledge from the core
 low, it is busy and answers BUSY. The core domain is not affected by a ring

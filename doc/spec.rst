@@ -1257,8 +1257,8 @@ specification. The logic of release 1.2 keeps to the following rules.
   before edge r, and the count is cleared at edge r.
 * The clear selects the increment, not 0. A drop counted at the same edge r
   (edge m+9 of the port specification, section 5.4) is added to the cleared
-  count, which then holds 1. Every drop is thus returned by exactly one read, unless the count
-  saturated or a reset intervened.
+  count, which then holds 1. Every drop is thus returned by exactly one
+  read, unless the count saturated or a reset intervened.
 * The clear is gated by the read. A write to ``DROP_COUNT`` is still
   answered with ERROR and clears nothing.
 * At 0xFFFF a drop leaves the count at 0xFFFF. A read then returns 0xFFFF and
@@ -1278,10 +1278,11 @@ specification. The logic of release 1.2 keeps to the following rules.
 
 The change adds logic cells to the register block and no register. The count
 flops of the released netlist have inverted outputs. A two-input OR on each
-of them, where it enters the counter's increment logic, forces the inverted
-bit to 1, and so the count seen by that logic to 0, while the lane's
-``DROP_COUNT`` is read. The increment logic then gives 1 for a drop on the
-same edge and 0 without one, which is the clear that selects the increment.
+of them, where it enters the counter's next-state logic (the increment and
+its hold), forces the inverted bit to 1, and so the count seen by that logic
+to 0, while the lane's ``DROP_COUNT`` is read. The next-state logic then
+gives 1 for a drop on the same edge and 0 without one, which is the clear
+that selects the increment.
 The read data register still takes the flop outputs before the OR, so the
 read returns the count held before the clear. The planned cells are listed
 below.
@@ -1290,7 +1291,7 @@ below.
 | Part                                              | Each lane  | Block         |
 +===================================================+============+===============+
 | OR on each of the 16 count flop outputs, where    | 16         | 64            |
-| they enter the increment logic                    |            |               |
+| they enter the next-state logic                   |            |               |
 +---------------------------------------------------+------------+---------------+
 | all-ones detector of the 16 count bits            | about 5    | about 20      |
 +---------------------------------------------------+------------+---------------+
