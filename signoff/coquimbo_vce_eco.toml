@@ -22,7 +22,7 @@ gds   = "build/eco/flow/results/asap7/coquimbo_vce/drop_count/6_final.gds"
 [frozen]
 start  = "build/flow/coquimbo_vce/results/asap7/coquimbo_vce/eco/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*", "DECAP_*", "TAP_*"]
+except = ["FILLER_*"]
 reason = "fill and decap cells in the ECO window are removed and placed again around the new cells"
 
 # ---------------------------------------------------------------- modes

@@ -39,7 +39,7 @@ proc note {text} {
 set by_name [dict create]
 foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
-    if {[regexp {^u_regs\.|^u_ring_node\.core_} $name]} {
+    if {[regexp {^u_regs\.|^u_ring_node\.core_|^u_reset\.} $name]} {
         dict set by_name $name $inst
     }
 }
@@ -397,15 +397,33 @@ set address0   [add_cell read_decode INVx1_ASAP7_75t_R [dict create A $address_n
 # ----------------------------------------------------------------------------
 # Clear on read and saturation, each lane
 # ----------------------------------------------------------------------------
-# The count is forced to 0 at the inputs of the increment logic while the
-# lane's DROP_COUNT is read, so that a drop at the same edge leaves 1. The
-# drop is blocked at 0xFFFF unless the count is being read.
-set added_by_lane {}
+# The drop is blocked at the increment logic's input while the count is
+# 0xFFFF. The clear acts at the count inputs, behind the increment logic,
+# so that the ring address does not pass through the carry chain: bits 1 to
+# 15 are cleared, and bit 0 takes the drop, which core reset overrides as it
+# does in the increment logic.
+set sync_n    [inverted_output [register "u_reset.u_sync_core_reset.data_out"]]
+set stretch_n [inverted_output [register "u_reset.stretch_done"]]
+set in_reset  [add_cell reset OR2x2_ASAP7_75t_R [dict create A $sync_n B $stretch_n]]
+
+proc sole_load {net inst} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads != 1} {
+        error "eco: the input net of [$inst getName] has $loads loads"
+    }
+}
+
 for {set lane 0} {$lane < 4} {incr lane} {
     set first [llength $new_cells]
-    set low  [expr {$lane & 1 ? $address0 : $address_n(0)}]
-    set high [expr {$lane & 2 ? $address1 : $address_n(1)}]
-    set clear [add_cell clear$lane AND3x4_ASAP7_75t_R [dict create A $drop_read B $high C $low]]
+    set low    [expr {$lane & 1 ? $address0 : $address_n(0)}]
+    set high   [expr {$lane & 2 ? $address1 : $address_n(1)}]
+    set clear  [add_cell clear$lane AND3x2_ASAP7_75t_R [dict create A $drop_read B $high C $low]]
+    set keep   [add_cell clear$lane INVx3_ASAP7_75t_R [dict create A $clear]]
 
     set partial {}
     for {set group 0} {$group < 4} {incr group} {
@@ -417,37 +435,11 @@ for {set lane 0} {$lane < 4} {incr lane} {
     }
     set not_full [add_cell full$lane OR4x1_ASAP7_75t_R \
         [dict create A [lindex $partial 0] B [lindex $partial 1] C [lindex $partial 2] D [lindex $partial 3]]]
-    set saturated [add_cell full$lane NOR2x1_ASAP7_75t_R [dict create A $not_full B $clear]]
+    set full [add_cell full$lane INVx1_ASAP7_75t_R [dict create A $not_full]]
 
     set data [next_count_logic $lane]
-    set clear_n ""
-    for {set bit 0} {$bit < 16} {incr bit} {
-        set net [inverted_output $count($lane,$bit)]
-        set cuts [cut_pins $net 1 $data $lane]
-        if {![llength $cuts]} {
-            error "eco: count bit $lane.$bit reaches no increment logic"
-        }
-        set by_net [dict create]
-        foreach cut $cuts {
-            lassign $cut pin inverted
-            dict lappend by_net "[[$pin getNet] getName] $inverted" $pin
-        }
-        dict for {key pins} $by_net {
-            lassign $key name inverted
-            set source [$block findNet $name]
-            if {$inverted} {
-                set gated [add_cell count$lane OR2x2_ASAP7_75t_R [dict create A $source B $clear]]
-            } else {
-                if {$clear_n eq ""} {
-                    set clear_n [add_cell clear$lane INVx2_ASAP7_75t_R [dict create A $clear]]
-                }
-                set gated [add_cell count$lane AND2x2_ASAP7_75t_R [dict create A $source B $clear_n]]
-            }
-            move_loads $pins $gated
-        }
-    }
-
-    set cuts [cut_pins [inverted_output $seen($lane)] 1 $data $lane]
+    set drop_n [inverted_output $seen($lane)]
+    set cuts [cut_pins $drop_n 1 $data $lane]
     if {![llength $cuts]} {
         error "eco: the drop of lane $lane reaches no increment logic"
     }
@@ -457,8 +449,21 @@ for {set lane 0} {$lane < 4} {incr lane} {
             error "eco: the drop of lane $lane enters the increment logic uninverted at [[$pin getInst] getName]"
         }
     }
-    set gated [add_cell drop$lane OR2x2_ASAP7_75t_R [dict create A [inverted_output $seen($lane)] B $saturated]]
-    move_loads [lmap cut $cuts {lindex $cut 0}] $gated
+    set blocked [add_cell drop$lane OR2x2_ASAP7_75t_R [dict create A $drop_n B $full]]
+    move_loads [lmap cut $cuts {lindex $cut 0}] $blocked
+
+    for {set bit 1} {$bit < 16} {incr bit} {
+        set flop $count($lane,$bit)
+        set next [data_input $flop]
+        sole_load $next $flop
+        move_loads [list [$flop findITerm D]] [add_cell count$lane AND2x2_ASAP7_75t_R [dict create A $next B $keep]]
+    }
+    set flop $count($lane,0)
+    set next [data_input $flop]
+    sole_load $next $flop
+    set restart [add_cell count$lane NOR2x1_ASAP7_75t_R [dict create A $drop_n B $in_reset]]
+    move_loads [list [$flop findITerm D]] [add_cell count$lane AO22x1_ASAP7_75t_R \
+        [dict create A1 $restart A2 $clear B1 $next B2 $keep]]
     note "lane $lane: [expr {[llength $new_cells] - $first}] cells, [llength $cuts] drop pins moved"
 }
 
@@ -563,8 +568,8 @@ note "after the ECO, flow mode, both corners, extracted parasitics"
 endpoint_slack "DROP_COUNT inputs" [count_inputs]
 endpoint_slack "read data bits 0 and 1" [id_inputs]
 
-# Timing repair is limited to the new cells: each one on a path that misses
-# gets the next drive strength of its kind, for up to two rounds.
+# A path through the new cells that misses stops the stage, with the
+# database and the paths written for a look.
 set new_pins {}
 foreach inst $new_cells {
     lappend new_pins [get_pins [$inst getName]/Y]
@@ -583,9 +588,6 @@ foreach kind {max min} {
         incr repaired
     }
 }
-if {$repaired} {
-    error "eco: a path through the new cells misses; the new cells need sizing"
-}
 
 with_output_to_variable paths {
     report_checks -path_delay max -through $new_pins -group_path_count 3 -format full_clock_expanded \
@@ -596,6 +598,10 @@ with_output_to_variable paths {
 set file [open $::env(ECO_REPORTS)/drop_count_eco_paths.rpt w]
 puts $file $paths
 close $file
+if {$repaired} {
+    write_db $::env(ECO_OUT).failed
+    error "eco: a path through the new cells misses, see drop_count_eco_paths.rpt and [file tail $::env(ECO_OUT)].failed"
+}
 
 # ============================================================================
 # Changes and save
