@@ -1,5 +1,5 @@
 # ============================================================================
-# proofs.mk : formal proofs of the stream queue and dwell control
+# proofs.mk : formal proofs of the queue, dwell control and registers
 # ============================================================================
 
 PROOF_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -22,7 +22,7 @@ PROOF_MUST_FAIL = if $(1); then echo "FAIL  $(2): the check passed"; exit 1; fi;
     grep -q -- '$(3)' $(4) || { echo "FAIL  $(2): no '$(3)' in $(4)"; exit 1; }; \
     echo "PASS  $(2): failed as it must"
 
-.PHONY: check-proofs check-proofs-bad
+.PHONY: check-proofs check-proofs-bad check-proof-eco check-proof-eco-bad
 
 # ============================================================================
 # Proofs
@@ -67,3 +67,46 @@ check-proofs-bad:
 	fi
 	@sed -f $(PROOF_CASES)/bad_lane_control_idle.sed $(PROOF_ROOT)/rtl/vce_lane_control.v > $(PROOF_BAD)/idle_rtl/vce_lane_control.v
 	@$(call PROOF_MUST_FAIL,$(call PROOF_IDLE_SIM,$(PROOF_BAD)/idle_rtl,$(PROOF_BAD)/sim_idle,$(PROOF_BAD)/sim_idle.log),idle properties in simulation with column 9 clocked in the last group,Assertion failed,$(PROOF_BAD)/sim_idle.log)
+
+# ============================================================================
+# Release 1.2: DROP_COUNT of the patched registers
+# ============================================================================
+
+PROOF_ECO := $(PROOF_WORK)/eco
+
+# $(1) folder that gets rtl/ and proofs/, $(2) sed script for vce_regs.v
+PROOF_ECO_COPY = rm -rf $(1) && mkdir -p $(1)/rtl $(1)/proofs && \
+    cp $(ECO_SOURCE)/rtl/vce_sync.v $(1)/rtl/ && \
+    cp $(PROOF_ROOT)/proofs/vce_regs_drop.sby $(PROOF_ROOT)/proofs/vce_regs_drop.sv $(1)/proofs/ && \
+    $(if $(2),sed -f $(2),cat) $(ECO_SOURCE)/rtl/vce_regs.v > $(1)/rtl/vce_regs.v
+
+# A sed script that matches nothing would leave the patch to pass
+PROOF_ECO_CHANGED = if cmp -s $(ECO_SOURCE)/rtl/vce_regs.v $(1)/rtl/vce_regs.v; then \
+    echo "FAIL  $(2): $(notdir $(3)) changed nothing in vce_regs.v"; exit 1; fi
+
+check-proof-eco: eco-source
+	@$(call PROOF_ECO_COPY,$(PROOF_ECO)/patch,)
+	@failed=0; \
+	for task in prove cover; do \
+	    start=$$(date +%s); \
+	    if $(call PROOF_RUN,$(PROOF_ECO)/patch/proofs,$(PROOF_ECO)/regs_drop_$${task},vce_regs_drop.sby,$${task}); then \
+	        echo "PASS  DROP_COUNT of the patched registers ($${task}, $$(( $$(date +%s) - start )) s)"; \
+	    else \
+	        echo "FAIL  DROP_COUNT of the patched registers ($${task}), see $(PROOF_ECO)/regs_drop_$${task}.log"; failed=1; \
+	    fi; \
+	done; \
+	grep -h -E 'DONE|successful proof' $(PROOF_ECO)/regs_drop_prove.log $(PROOF_ECO)/regs_drop_cover.log | \
+	    sed -e 's/^SBY [0-9:]* //' -e 's/^/      /'; \
+	echo "      $$(grep -c 'Reached cover' $(PROOF_ECO)/regs_drop_cover.log) covers reached"; \
+	exit $$failed
+
+# The wrapping counter must fail at step 1, the first edge after the start
+# at any count, and not after 65,535 drops.
+check-proof-eco-bad: eco-source
+	@$(call PROOF_ECO_COPY,$(PROOF_ECO)/bad_wrap,$(ECO_SOURCE)/tests/cases/bad_regs_drop_wrap.sed)
+	@$(call PROOF_ECO_CHANGED,$(PROOF_ECO)/bad_wrap,DROP_COUNT proof on a wrapping count,bad_regs_drop_wrap.sed)
+	@$(call PROOF_MUST_FAIL,$(call PROOF_RUN,$(PROOF_ECO)/bad_wrap/proofs,$(PROOF_ECO)/regs_drop_wrap,vce_regs_drop.sby,prove),DROP_COUNT proof on a wrapping count,failed assertion .* step 1$$,$(PROOF_ECO)/regs_drop_wrap.log)
+	@$(call PROOF_ECO_COPY,$(PROOF_ECO)/bad_clear,$(ECO_SOURCE)/tests/cases/bad_regs_drop_clear.sed)
+	@$(call PROOF_ECO_CHANGED,$(PROOF_ECO)/bad_clear,DROP_COUNT proof on a read that clears to 0,bad_regs_drop_clear.sed)
+	@$(call PROOF_MUST_FAIL,$(call PROOF_RUN,$(PROOF_ECO)/bad_clear/proofs,$(PROOF_ECO)/regs_drop_clear,vce_regs_drop.sby,prove),DROP_COUNT proof on a read that clears to 0,failed assertion,$(PROOF_ECO)/regs_drop_clear.log)
+	@grep -h 'failed assertion' $(PROOF_ECO)/regs_drop_wrap.log $(PROOF_ECO)/regs_drop_clear.log | sed -e 's/^SBY [0-9:]* //' -e 's/^/      /'
