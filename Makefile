@@ -9,7 +9,7 @@ SIGNOFF      := signoff
 LEVELS       := vce_lane coquimbo_vce
 export TMPDIR := /tmp
 
-.PHONY: all ci test cases bench xcheck early check-floorplan signoff pictures drop-map pin-tables clean-signoff
+.PHONY: all ci test cases bench xcheck eco-xcheck eco-xcheck-bad early check-floorplan signoff pictures drop-map pin-tables clean-signoff
 
 all: ci
 
@@ -24,6 +24,30 @@ bench:
 
 xcheck:
 	bash scripts/xcheck.sh
+
+# Release 1.2: the patched copy, and the same without its reset, where the
+# outputs must be unknown
+ECO_XCHECK := $(BUILD)/eco/xcheck
+
+eco-xcheck: eco-source
+	@mkdir -p $(dir $(ECO_XCHECK))
+	@start=$$(date +%s); \
+	XCHECK_DIR=$(ECO_XCHECK) XCHECK_SOURCE=$(ECO_SOURCE) bash scripts/xcheck.sh > $(ECO_XCHECK).log 2>&1; \
+	status=$$?; \
+	grep '^XCHECK' $(ECO_XCHECK).log | sed 's/^/      /'; \
+	if [ $$status -eq 0 ]; then echo "PASS  four-state check of the patched copy ($$(( $$(date +%s) - start )) s)"; \
+	else echo "FAIL  four-state check of the patched copy (exit $$status), see $(ECO_XCHECK).log"; exit 1; fi
+
+eco-xcheck-bad: eco-source
+	@mkdir -p $(dir $(ECO_XCHECK))
+	@start=$$(date +%s); \
+	XCHECK_DIR=$(ECO_XCHECK)_bad XCHECK_SOURCE=$(ECO_SOURCE) bash scripts/xcheck.sh -D XCHECK_NO_RESET > $(ECO_XCHECK)_bad.log 2>&1; \
+	status=$$?; \
+	grep -m 3 '^XCHECK' $(ECO_XCHECK)_bad.log | sed 's/^/      /'; \
+	if [ $$status -ne 1 ]; then echo "FAIL  four-state check of the patched copy without reset: exit $$status, not 1"; exit 1; fi; \
+	grep -q '^XCHECK FAIL [0-9]* unknown control outputs' $(ECO_XCHECK)_bad.log || \
+	    { echo "FAIL  four-state check of the patched copy without reset: no count of unknown outputs"; exit 1; }; \
+	echo "PASS  four-state check of the patched copy without reset: failed as it must ($$(( $$(date +%s) - start )) s)"
 
 # ---------------------------------------------------------------- continuous integration
 ci test:
