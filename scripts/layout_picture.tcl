@@ -20,7 +20,9 @@ set area [list 0 0 [expr {[$die xMax] * $scale}] [expr {[$die yMax] * $scale}]]
 if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
     set area $::env(PICTURE_AREA)
 }
+# A highlighted picture shows cells alone, so that the wires hide nothing
 if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+    gui::set_display_controls "Nets/*" visible false
     select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
 }
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
