@@ -1277,35 +1277,43 @@ specification. The logic of release 1.2 keeps to the following rules.
 ------------------
 
 The change adds logic cells to the register block and no register. The count
-flops of the released netlist have inverted outputs. A two-input OR on each
-of them, where it enters the counter's next-state logic (the increment and
-its hold), forces the inverted bit to 1, and so the count seen by that logic
-to 0, while the lane's ``DROP_COUNT`` is read. The next-state logic then
-gives 1 for a drop on the same edge and 0 without one, which is the clear
-that selects the increment.
-The read data register still takes the flop outputs before the OR, so the
-read returns the count held before the clear. The planned cells are listed
-below.
+flops of the released netlist have inverted outputs, which the new gates
+take as they are. The clear acts at the D inputs of the count flops, behind
+the increment logic, so that the held address never passes through the carry
+chain. Bits 1 to 15 are gated to 0 while the lane's ``DROP_COUNT`` is read.
+Bit 0 then takes the drop of the same edge, unless the core is in reset, in
+which case it takes 0 as the increment logic does. The saturation blocks the
+drop where it enters the increment logic while all 16 bits are 1, so that a
+count of 0xFFFF is held. The read data register still takes the flop outputs
+as before, so the read returns the count held before the clear. The cells
+are listed below, as estimated and as built.
 
-+---------------------------------------------------+------------+---------------+
-| Part                                              | Each lane  | Block         |
-+===================================================+============+===============+
-| OR on each of the 16 count flop outputs, where    | 16         | 64            |
-| they enter the next-state logic                   |            |               |
-+---------------------------------------------------+------------+---------------+
-| all-ones detector of the 16 count bits            | about 5    | about 20      |
-+---------------------------------------------------+------------+---------------+
-| gate on the increment, which blocks it at 0xFFFF  | 1          | 4             |
-| unless the count is read                          |            |               |
-+---------------------------------------------------+------------+---------------+
-| shared decode of a performed read of addresses    |            | about 6       |
-| 0x14 to 0x17                                      |            |               |
-+---------------------------------------------------+------------+---------------+
-| term on bits 0 and 1 of the identifier for a      |            | about 4       |
-| performed read of address 0x00                    |            |               |
-+---------------------------------------------------+------------+---------------+
-| logic cells added                                 | about 22   | about 100     |
-+---------------------------------------------------+------------+---------------+
++---------------------------------------------------+------------------+------------------+
+| Part                                              | Estimate, block  | As built, block  |
++===================================================+==================+==================+
+| clear of the 16 count inputs of each lane (15     | 64               | 68               |
+| AND gates, and for bit 0 an AND-OR with the drop  |                  |                  |
+| gated by core reset)                              |                  |                  |
++---------------------------------------------------+------------------+------------------+
+| all-ones detector of the 16 count bits            | about 20         | 24               |
++---------------------------------------------------+------------------+------------------+
+| gate on the drop, which blocks it at 0xFFFF       | 4                | 4                |
++---------------------------------------------------+------------------+------------------+
+| decode of a performed read of addresses 0x14 to   | about 6          | 15               |
+| 0x17, with each lane's clear in both polarities   |                  |                  |
+| and the core reset term                           |                  |                  |
++---------------------------------------------------+------------------+------------------+
+| term on bits 0 and 1 of the identifier for a      | about 4          | 5                |
+| performed read of address 0x00                    |                  |                  |
++---------------------------------------------------+------------------+------------------+
+| logic cells added                                 | about 100        | 116              |
++---------------------------------------------------+------------------+------------------+
+
+The estimate was made for a clear at the inputs of the increment logic (an OR
+on each count flop output). That form was tried first on the release 1.1
+database, and it put the held address through the carry chain, which missed
+the 0.9 ns bound of the ring crossing by 57.6 ps. The clear was moved to the
+count inputs, which costs 16 more cells and keeps within the goals below.
 
 The ECO's own goals are set from this estimate before the ECO is run. They
 count logic cells apart from fill, decap and tap cells.
@@ -1314,8 +1322,8 @@ count logic cells apart from fill, decap and tap cells.
 | Goal                  | Bound       | Basis                                          |
 +=======================+=============+================================================+
 | logic cells added     | at most 130 | the estimate of about 100 with a margin of     |
-|                       |             | 30%, which also holds the buffers of the       |
-|                       |             | timing repair on the touched nets              |
+|                       |             | 30%, which also holds any cells of the timing  |
+|                       |             | repair on the touched nets                     |
 +-----------------------+-------------+------------------------------------------------+
 | logic cells removed   | 0           | no start logic cell is replaced                |
 +-----------------------+-------------+------------------------------------------------+
@@ -1325,12 +1333,16 @@ count logic cells apart from fill, decap and tap cells.
 |                       |             | that the router moves in the window            |
 +-----------------------+-------------+------------------------------------------------+
 
-The touched nets are the outputs of the new cells (about 100), the 64 count
-nets, which gain the new loads, the 4 drop pulse nets, the 2 D nets of the
-identifier bits and the inputs of the decode (the 8 address bits, the write
-bit and the handshake state, about 12). These come to about 180. The rest of
-the 600 is left for the wires of other nets that the incremental router
-moves in the window.
+The touched nets were estimated as the outputs of the new cells (about 100),
+the 64 count nets, which gain the new loads, the 4 drop pulse nets, the 2 D
+nets of the identifier bits and the inputs of the decode (the 8 address
+bits, the write bit and the handshake state, about 12), about 180 in all.
+The rest of the 600 is left for the wires of other nets that the incremental
+router moves in the window. As built, the script gives new wires to 264
+nets: the 116 new outputs, the 64 count flop outputs, which feed the
+all-ones detectors, the 64 next-state nets and the 2 identifier nets whose
+loads moved to the new gates, the 4 drop nets, and the 14 inputs of the
+decode and the reset term.
 
 9.4 Making the ECO
 ------------------
@@ -1364,9 +1376,10 @@ steps.
 The flow's own ECO stage, which ends the flow of release 1.1, removes and
 places again every fill cell of the top, so it is not reused for this
 change. Placement of every logic cell, the clock tree (no register is added),
-the ports, the pins, the pin order and the outline are kept. The fill and
-decap cells that the window loses are named in the ``except`` list of the
-``[frozen]`` table, with the reason.
+the ports, the pins, the pin order and the outline are kept. The sign-off
+command's ``frozen`` check counts no fill or decap cell as a change, so the
+cells that the window loses need no ``except`` entry, and the table has none.
+An entry that names them fails as matching no change.
 
 The hand-off views are rebuilt on the ECO'd top. Its outline and pins are
 those of release 1.1, so the drop-in check holds for it as before. The
@@ -1377,9 +1390,10 @@ which the block model does not have.
 ------------------------
 
 The new logic lies on the path from the performed access to the 64 count
-flops. It is one decode and one gate deep, in the register block's corner of
-the top core, and is expected to meet the period with the margin of the
-existing counter paths.
+flops. It is a decode, the clear and one gate deep, in the register block's
+corner of the top core, and is expected to meet the period with the margin of
+the existing counter paths. The saturation adds the all-ones detector and one
+gate ahead of the increment logic on the counter's own loop.
 
 The decode reads the address that the ring node holds on ``ring_clk``, so
 the inputs of the 64 count flops become ring-to-core crossings. They fall

@@ -15,15 +15,31 @@ odb   = "build/eco/flow/results/asap7/coquimbo_vce/drop_count/6_final.odb"
 gds   = "build/eco/flow/results/asap7/coquimbo_vce/drop_count/6_final.gds"
 
 # ---------------------------------------------------------------- frozen
-# The start is the released top as make builds it. The ECO takes out the
-# fill and decap cells in its window beside the register block and fills
-# the window again, so those cells are excepted, and no other start cell
-# may move or go.
+# The start is the released top as make builds it. The fill and decap cells
+# that the ECO's window loses are no change to this check, so nothing is
+# excepted.
 [frozen]
-start  = "build/flow/coquimbo_vce/results/asap7/coquimbo_vce/eco/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fill and decap cells in the ECO window are removed and placed again around the new cells"
+start = "build/flow/coquimbo_vce/results/asap7/coquimbo_vce/eco/6_final.odb"
+keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# ---------------------------------------------------------------- goals
+# Set from the specification's estimate of about 100 logic cells, before the
+# ECO was run (specification, section 9.3)
+[[goal]]
+figure = "cells_added"
+max    = 130
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 600
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -552,6 +552,10 @@ if {![design_is_routed]} {
     error "eco: nets left unrouted"
 }
 
+# The database is written ahead of extraction, which reorders every wire of
+# the block and drops the router's minimum-area patches on the way.
+write_db $::env(ECO_OUT)
+
 # ============================================================================
 # Timing after
 # ============================================================================
@@ -599,12 +603,12 @@ set file [open $::env(ECO_REPORTS)/drop_count_eco_paths.rpt w]
 puts $file $paths
 close $file
 if {$repaired} {
-    write_db $::env(ECO_OUT).failed
+    file rename -force $::env(ECO_OUT) $::env(ECO_OUT).failed
     error "eco: a path through the new cells misses, see drop_count_eco_paths.rpt and [file tail $::env(ECO_OUT)].failed"
 }
 
 # ============================================================================
-# Changes and save
+# Changes
 # ============================================================================
 
 set added 0
@@ -637,4 +641,3 @@ dict for {name state} $before {
 }
 note "logic cells added $added, removed $gone, moved $moved, resized $resized"
 close $report
-write_db $::env(ECO_OUT)
