@@ -69,7 +69,8 @@
       "+test=drop_enable",
       "+test=ring",
       "+test=windows",
-      "+test=rotation"
+      "+test=rotation",
+      "+test=drop_clear"
     ]
   },
   "spec": "doc/spec.rst",
