@@ -3,6 +3,20 @@
 # ============================================================================
 
 HANDOFF_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+# The top database: release, as make builds it, or eco, the ECO'd top of
+# release 1.2 on the same partition. The ECO'd top's views go to a folder of
+# their own, so that no view of the released top is kept by its file date.
+HANDOFF_TOP_DATABASE ?= release
+HANDOFF_RELEASE      ?= 1.2
+ifeq ($(filter release eco,$(HANDOFF_TOP_DATABASE)),)
+$(error HANDOFF_TOP_DATABASE is release or eco, not '$(HANDOFF_TOP_DATABASE)')
+endif
+
+ifeq ($(HANDOFF_TOP_DATABASE),eco)
+HANDOFF_ECO_WORK ?= $(or $(ECO_WORK),$(HANDOFF_ROOT)/build/eco)
+HANDOFF_WORK     ?= $(HANDOFF_ROOT)/build/handoff_eco
+endif
 HANDOFF_WORK     ?= $(HANDOFF_ROOT)/build/handoff
 HANDOFF_THREADS  ?= 3
 HANDOFF_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
@@ -14,6 +28,10 @@ HANDOFF_MODES    := func shift
 # Inputs
 # ============================================================================
 
+ifeq ($(HANDOFF_TOP_DATABASE),eco)
+HANDOFF_TOP_FINAL       ?= $(HANDOFF_ECO_WORK)/flow
+HANDOFF_TOP_SIGNOFF     ?= $(HANDOFF_ROOT)/build/signoff/coquimbo_vce_eco
+endif
 HANDOFF_TOP_FINAL       ?= $(HANDOFF_ROOT)/build/flow/coquimbo_vce/results/asap7/coquimbo_vce/eco
 HANDOFF_LANE_FINAL      ?= $(HANDOFF_ROOT)/build/flow/vce_lane/results/asap7/vce_lane/eco
 HANDOFF_LANE_VIEWS      ?= $(HANDOFF_ROOT)/build/flow/vce_lane/views
@@ -63,13 +81,21 @@ HANDOFF_OPENROAD = HANDOFF_ROOT=$(HANDOFF_ROOT) HANDOFF_PLATFORM=$(HANDOFF_PLATF
 HANDOFF_STA = HANDOFF_ROOT=$(HANDOFF_ROOT) HANDOFF_PLATFORM=$(HANDOFF_PLATFORM) \
     sta -no_init -exit -threads $(HANDOFF_THREADS)
 
-.PHONY: handoff handoff-readback handoff-budgets check-budgets handoff-bad-inputs check-dropin check-dropin-bad handoff-clean
+.PHONY: handoff handoff-readback handoff-budgets check-budgets handoff-bad-inputs check-dropin check-dropin-bad handoff-clean \
+        handoff-eco
 
 # One tool run at a time, each on HANDOFF_THREADS
 .NOTPARALLEL: handoff handoff-readback handoff-budgets check-budgets handoff-bad-inputs
 
 handoff: $(HANDOFF_FILES)
-	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/handoff/manifest.py $(H) $(HW)/rows.tsv $(H)/MANIFEST.csv $(HANDOFF_ROOT)
+	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/handoff/manifest.py $(H) $(HW)/rows.tsv $(H)/MANIFEST.csv $(HANDOFF_ROOT) \
+	    $(HANDOFF_RELEASE)
+
+# Release 1.2: the views, their read-back, drop-in and bad inputs on the
+# ECO'd top, in build/handoff_eco
+handoff-eco:
+	$(MAKE) --no-print-directory handoff handoff-readback handoff-bad-inputs check-dropin check-dropin-bad \
+	    HANDOFF_TOP_DATABASE=eco
 
 $(HW):
 	mkdir -p $(HW)/logs $(HW)/sdc
@@ -176,7 +202,7 @@ $(HANDOFF_TOP_LIBS): $(H)/coquimbo_vce_%.lib: $(HANDOFF_TOP_ODB) $(H)/coquimbo_v
 HANDOFF_MODE_OF   = $(word 1,$(subst _, ,$(1)))
 HANDOFF_CORNER_OF = $(word 2,$(subst _, ,$(1)))
 HANDOFF_SDC_RUN = HANDOFF_MODE=$(call HANDOFF_MODE_OF,$(1)) HANDOFF_CORNER=$(call HANDOFF_CORNER_OF,$(1)) \
-    HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/$(2).sdc HANDOFF_OUT=$(H)/$(2)_$(1).sdc \
+    HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/$(2).sdc HANDOFF_OUT=$(or $(3),$(H)/$(2)_$(1).sdc) \
     HANDOFF_SLACK=$(HW)/sdc/$(2)_$(1).slack HANDOFF_SPEF=$(H)/$(2)_$(call HANDOFF_CORNER_OF,$(1)).spef \
     $(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/scripts/handoff/sdc.tcl
 
@@ -186,14 +212,23 @@ $(HANDOFF_LANE_SDCS): $(H)/vce_lane_%.sdc: $(HANDOFF_LANE_ODB) $(HANDOFF_ROOT)/c
 	    $(call HANDOFF_SDC_RUN,$*,vce_lane))
 	@$(call HANDOFF_ROW,$@,scripts/handoff/sdc.tcl (write_sdc),constraints/vce_lane.sdc $(HANDOFF_LANE_ODB) $(H)/vce_lane_$(call HANDOFF_CORNER_OF,$*).spef)
 
+# The block's SDC as written leaves work/sdc/full, and the hand-off copy
+# leaves out the case analysis on tied partition pins, which the block
+# model does not have.
+HANDOFF_BLOCK_SDC_RUN = HANDOFF_IN=$(1) HANDOFF_OUT=$(2) HANDOFF_BLOCK_NETLIST=$(H)/coquimbo_vce.v \
+    HANDOFF_PARTITION_NETLIST=$(H)/vce_lane.v tclsh $(HANDOFF_ROOT)/scripts/handoff/block_sdc.tcl
+
 $(HANDOFF_TOP_SDCS): $(H)/coquimbo_vce_%.sdc: $(HANDOFF_TOP_ODB) $(HANDOFF_ROOT)/constraints/coquimbo_vce.sdc \
                      $(filter $(H)/coquimbo_vce_%,$(HANDOFF_SPEFS)) $(HANDOFF_LANE_LIBS) \
-                     $(HANDOFF_ROOT)/scripts/handoff/sdc.tcl | $(HW)
+                     $(H)/coquimbo_vce.v $(H)/vce_lane.v \
+                     $(HANDOFF_ROOT)/scripts/handoff/sdc.tcl $(HANDOFF_ROOT)/scripts/handoff/block_sdc.tcl | $(HW)
+	@mkdir -p $(HW)/sdc/full
 	@$(call HANDOFF_RUN,sdc_coquimbo_vce_$*,HANDOFF_LEVEL=coquimbo_vce HANDOFF_ODB=$(HANDOFF_TOP_ODB) \
 	    HANDOFF_PARTITION_MODEL=$(H)/vce_lane_$(call HANDOFF_CORNER_OF,$*).lib \
 	    HANDOFF_PARTITION_MODEL_EARLY=$(H)/vce_lane_$(call HANDOFF_CORNER_OF,$*)_early.lib \
-	    $(call HANDOFF_SDC_RUN,$*,coquimbo_vce))
-	@$(call HANDOFF_ROW,$@,scripts/handoff/sdc.tcl (write_sdc),constraints/coquimbo_vce.sdc $(HANDOFF_TOP_ODB) $(H)/coquimbo_vce_$(call HANDOFF_CORNER_OF,$*).spef)
+	    $(call HANDOFF_SDC_RUN,$*,coquimbo_vce,$(HW)/sdc/full/coquimbo_vce_$*.sdc))
+	@$(call HANDOFF_RUN,block_sdc_$*,$(call HANDOFF_BLOCK_SDC_RUN,$(HW)/sdc/full/coquimbo_vce_$*.sdc,$@))
+	@$(call HANDOFF_ROW,$@,scripts/handoff/sdc.tcl (write_sdc) and block_sdc.tcl,constraints/coquimbo_vce.sdc $(HANDOFF_TOP_ODB) $(H)/coquimbo_vce_$(call HANDOFF_CORNER_OF,$*).spef $(H)/vce_lane.v)
 
 # ============================================================================
 # Read-back
@@ -215,9 +250,10 @@ HANDOFF_TOP_SAMPLES       := rx0_sample[5] rx3_symbol[100] rx1_valid coef0_ready
                              coef3_valid coef1_last ring_in_data[7] ring_out_valid rst_n scan_in[2] scan_out[2]
 
 # One read-back session: $(1) step, $(2) level, $(3) mode, $(4) corner,
-# $(5) reference slack file or none, $(6) tolerance, $(7) log name
+# $(5) reference slack file or none, $(6) tolerance, $(7) log name, and
+# $(8) a views folder in place of the hand-off's
 HANDOFF_READBACK_RUN = HANDOFF_STEP=$(1) HANDOFF_LEVEL=$(2) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) \
-    HANDOFF_VIEWS=$(H) HANDOFF_SLACK=$(HANDOFF_READBACK)/$(7).slack HANDOFF_REFERENCE=$(5) \
+    HANDOFF_VIEWS=$(or $(8),$(H)) HANDOFF_SLACK=$(HANDOFF_READBACK)/$(7).slack HANDOFF_REFERENCE=$(5) \
     HANDOFF_TOLERANCE=$(6) HANDOFF_SAMPLES='$(if $(filter vce_lane,$(2)),$(HANDOFF_LANE_SAMPLES),$(HANDOFF_TOP_SAMPLES))' \
     $(HANDOFF_STA) $(HANDOFF_ROOT)/scripts/handoff/readback.tcl > $(HANDOFF_READBACK)/$(7).log 2>&1
 
@@ -377,7 +413,9 @@ check-dropin-bad: $(H)/coquimbo_vce.lef
 	@$(call HANDOFF_MUST_FAIL,$(call HANDOFF_DROPIN,coquimbo_vce,$(HANDOFF_BAD)/dropin/no_such.lef,$(HANDOFF_BAD)/dropin/missing.log),\
 	    drop-in without an abstract,MISS inputs: cannot read,$(HANDOFF_BAD)/dropin/missing.log)
 
-# The block model of FF read against flat timing at SS must fail. The flat
+# The block model of FF read against flat timing at SS must fail, and so
+# must the block model session on a block SDC that holds a partition pin
+# again, and the block SDC filter on a pin held against its tie. The flat
 # session runs first if the read-back has not left its slacks.
 handoff-bad-inputs: check-dropin-bad $(HANDOFF_FILES)
 	@mkdir -p $(HANDOFF_READBACK)
@@ -388,6 +426,19 @@ handoff-bad-inputs: check-dropin-bad $(HANDOFF_FILES)
 	@$(call HANDOFF_MUST_FAIL,HANDOFF_MODEL=$(H)/coquimbo_vce_FF.lib HANDOFF_MODEL_EARLY=$(H)/coquimbo_vce_FF_early.lib \
 	    $(call HANDOFF_READBACK_RUN,model,coquimbo_vce,func,SS,$(HANDOFF_READBACK)/flat_coquimbo_vce_func_SS.slack,$(HANDOFF_MODEL_TOLERANCE),bad_wrong_corner),\
 	    block model of the wrong corner,MISS setup: output coef0_data,$(HANDOFF_READBACK)/bad_wrong_corner.log)
+	@rm -rf $(HANDOFF_BAD)/sdc
+	@mkdir -p $(HANDOFF_BAD)/sdc
+	@ln -s $(H)/coquimbo_vce.v $(HANDOFF_BAD)/sdc/coquimbo_vce.v
+	@sed -f $(HANDOFF_ROOT)/tests/cases/bad_handoff_partition_pin.sed $(H)/coquimbo_vce_func_SS.sdc \
+	    > $(HANDOFF_BAD)/sdc/coquimbo_vce_func_SS.sdc
+	@$(call HANDOFF_MUST_FAIL,HANDOFF_MODEL=$(H)/coquimbo_vce_SS.lib HANDOFF_MODEL_EARLY=$(H)/coquimbo_vce_SS_early.lib \
+	    $(call HANDOFF_READBACK_RUN,model,coquimbo_vce,func,SS,$(HANDOFF_READBACK)/flat_coquimbo_vce_func_SS.slack,$(HANDOFF_MODEL_TOLERANCE),bad_partition_pin,$(HANDOFF_BAD)/sdc),\
+	    block SDC holding a partition pin,MISS constraints: .*pin .u_lane0/rd_data\[0\]. not found,$(HANDOFF_READBACK)/bad_partition_pin.log)
+	@sed -f $(HANDOFF_ROOT)/tests/cases/bad_block_sdc_untied_pin.sed $(H)/coquimbo_vce_func_SS.sdc \
+	    > $(HANDOFF_BAD)/sdc/untied_pin.sdc
+	@$(call HANDOFF_MUST_FAIL,$(call HANDOFF_BLOCK_SDC_RUN,$(HANDOFF_BAD)/sdc/untied_pin.sdc,$(HANDOFF_BAD)/sdc/untied_pin_out.sdc) \
+	    > $(HANDOFF_BAD)/sdc/untied_pin.log 2>&1,\
+	    block SDC filter on a pin held against its tie,does not tie rd_data\[1\] to 1,$(HANDOFF_BAD)/sdc/untied_pin.log)
 
 handoff-clean:
 	rm -rf $(HANDOFF_WORK)

@@ -7,7 +7,7 @@ import hashlib
 import os
 import sys
 
-folder, rows_path, manifest_path, root = sys.argv[1:5]
+folder, rows_path, manifest_path, root, release = sys.argv[1:6]
 
 
 def shown(path):
@@ -46,8 +46,9 @@ if failed:
 
 with open(manifest_path, "w", newline="") as output:
     table = csv.writer(output)
-    table.writerow(["file", "generator", "source", "sha256"])
+    table.writerow(["release", "file", "generator", "source", "sha256"])
     for name in present:
         generator, source = rows[name]
-        table.writerow([name, generator, " ".join(shown(part) for part in source.split()), digest(os.path.join(folder, name))])
-print(f"manifest: {len(present)} files in {manifest_path}")
+        table.writerow([release, name, generator, " ".join(shown(part) for part in source.split()),
+                        digest(os.path.join(folder, name))])
+print(f"manifest: release {release}, {len(present)} files in {manifest_path}")
