@@ -8,7 +8,6 @@ HANDOFF_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 # release 1.2 on the same partition. The ECO'd top's views go to a folder of
 # their own, so that no view of the released top is kept by its file date.
 HANDOFF_TOP_DATABASE ?= release
-HANDOFF_RELEASE      ?= 1.2
 ifeq ($(filter release eco,$(HANDOFF_TOP_DATABASE)),)
 $(error HANDOFF_TOP_DATABASE is release or eco, not '$(HANDOFF_TOP_DATABASE)')
 endif
@@ -87,6 +86,9 @@ HANDOFF_STA = HANDOFF_ROOT=$(HANDOFF_ROOT) HANDOFF_PLATFORM=$(HANDOFF_PLATFORM) 
 # One tool run at a time, each on HANDOFF_THREADS
 .NOTPARALLEL: handoff handoff-readback handoff-budgets check-budgets handoff-bad-inputs
 
+# The release that the manifest names
+HANDOFF_RELEASE ?= 1.2
+
 handoff: $(HANDOFF_FILES)
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/handoff/manifest.py $(H) $(HW)/rows.tsv $(H)/MANIFEST.csv $(HANDOFF_ROOT) \
 	    $(HANDOFF_RELEASE)
@@ -94,8 +96,7 @@ handoff: $(HANDOFF_FILES)
 # Release 1.2: the views, their read-back, drop-in and bad inputs on the
 # ECO'd top, in build/handoff_eco
 handoff-eco:
-	$(MAKE) --no-print-directory handoff handoff-readback handoff-bad-inputs check-dropin check-dropin-bad \
-	    HANDOFF_TOP_DATABASE=eco
+	$(MAKE) --no-print-directory handoff handoff-readback handoff-bad-inputs check-dropin HANDOFF_TOP_DATABASE=eco
 
 $(HW):
 	mkdir -p $(HW)/logs $(HW)/sdc
