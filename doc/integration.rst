@@ -362,8 +362,10 @@ BUSY to a second one.
 
 ``make handoff`` builds the views below in ``build/handoff/`` from the final
 databases of both levels and from the extraction and netlists of their
-sign-off runs, so it runs after ``make signoff``. C stands for the corners SS,
-TT and FF, and M for the modes ``func`` and ``shift``.
+sign-off runs, so it runs after ``make signoff``. With
+``HANDOFF_TOP_DATABASE=eco`` (``make handoff-eco``) the top is the ECO'd top
+of release 1.2 and the views go to ``build/handoff_eco/``. C stands for the
+corners SS, TT and FF, and M for the modes ``func`` and ``shift``.
 
 +--------------------------------+------------------------------+--------------------------------------+
 | File                           | Contents                     | Made by                              |
@@ -395,15 +397,22 @@ TT and FF, and M for the modes ``func`` and ``shift``.
 | ``vce_lane_C.lib``,            | partition timing model of    | as the block model                   |
 | ``vce_lane_C_early.lib``       | ``func``, late and early     |                                      |
 +--------------------------------+------------------------------+--------------------------------------+
-| ``coquimbo_vce_M_C.sdc``,      | plain constraints of each    | ``scripts/handoff/sdc.tcl``          |
-| ``vce_lane_M_C.sdc``           | level, mode and corner, port |                                      |
-|                                | delays as figures from the   |                                      |
+| ``coquimbo_vce_M_C.sdc``,      | plain constraints of each    | ``scripts/handoff/sdc.tcl``, and for |
+| ``vce_lane_M_C.sdc``           | level, mode and corner, port | the block                            |
+|                                | delays as figures from the   | ``scripts/handoff/block_sdc.tcl``    |
 |                                | clock pin                    |                                      |
 +--------------------------------+------------------------------+--------------------------------------+
-| ``MANIFEST.csv``               | every file with its          | ``scripts/handoff/manifest.py``      |
-|                                | generator, its source and    |                                      |
-|                                | its SHA-256 checksum         |                                      |
+| ``MANIFEST.csv``               | every file with its release, | ``scripts/handoff/manifest.py``      |
+|                                | generator, source and        |                                      |
+|                                | SHA-256 checksum             |                                      |
 +--------------------------------+------------------------------+--------------------------------------+
+
+The block's SDC leaves out the case analysis that the top's SDC puts on the
+partition pins ``u_laneN/rd_data[0..2]``, because a session that reads the
+block as one model has no such pins. Each of them is tied to 0 inside the
+partition, and ``block_sdc.tcl`` leaves a line out only where the partition
+netlist ties the pin to the held value. The header of the file names the
+pins.
 
 The timing models are of the ``func`` mode. Each is a pair, a late file for
 setup and an early file for hold, and must be read as such. Their setup and
@@ -436,10 +445,12 @@ and so is a port that one session times and the other does not.
 | corner                                                         |            |
 +----------------------------------------------------------------+------------+
 
-``make handoff-bad-inputs`` reads the block model of the wrong corner and must
-see the read-back fail, and ``make check-dropin-bad`` moves one pin of the
-abstract and must see the drop-in check fail. The state of the hand-off on the
-databases of R09 and R12 is given in section 11.
+``make handoff-bad-inputs`` reads the block model of the wrong corner, and a
+block SDC that holds ``u_lane0/rd_data[0]`` again, and must see the read-back
+fail on each. It also holds ``u_lane2/rd_data[1]`` at 1, against its tie,
+and must see ``block_sdc.tcl`` refuse it. ``make check-dropin-bad`` moves one
+pin of the abstract and must see the drop-in check fail. The state of the
+hand-off on the databases of R09 and R12 is given in section 11.
 
 10. SRAM models
 ===============

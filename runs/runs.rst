@@ -104,3 +104,5 @@ judges in its sampled windows.
   endpoints: ``runs/r13_r14_partition_contract.rst``
 * The top trial R16, the merged partition views, the top's leaf target and
   the release 1.1 run (R17 and R18): ``runs/r16_r18_release_1_1.rst``
+* The hand-off of R17 and R18 with the block SDC left without the partition
+  pin constants: ``runs/r17_r18_handoff_sdc.rst``

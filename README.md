@@ -48,18 +48,19 @@ Release 1.1 makes the partition a block with a contract:
   skew over both levels under OCV is 94.5 ps at SS and 85.9 ps at FF.
 
 The hand-off was rebuilt on the release databases (`make handoff`). Its
-read-back passes every netlist, parasitics, flat and partition model
-session, and the block model's timing reads back within 1.36 ps, but the
-block model sessions fail their constraints item at SS, TT and FF: the
-block's hand-off SDC carries the top's case analysis on the partition pins
-`u_laneN/rd_data[0..2]`, which do not exist where the block is one model.
-Drop-in, bad inputs and the budget sheet pass.
+read-back failed the constraints item of the block model sessions at SS, TT
+and FF, because the block's hand-off SDC carried the top's case analysis on
+the partition pins `u_laneN/rd_data[0..2]`, which do not exist where the
+block is one model. The block's hand-off SDC now leaves those lines out
+(`scripts/handoff/block_sdc.tcl`), since the partition netlist ties the pins
+to 0. Rebuilt on the same databases, the hand-off reads back in every
+session, with the block model's timing within 1.36 ps and every port slack
+unchanged (runs/r17_r18_handoff_sdc.rst). Drop-in and the bad inputs pass.
+The budget sheet passed in the release steps and was not made again.
 
-Two rows stand in `signoff/pending`, both the project's own:
-
-* `handoff_sdc`, the read-back miss above;
-* `channel_fences`: the stream queues and retiming registers, which no fence
-  that the placers accept holds in their channels (runs/r10_top_closure.rst).
+One row stands in `signoff/pending`, the project's own:
+`channel_fences`, the stream queues and retiming registers, which no fence
+that the placers accept holds in their channels (runs/r10_top_closure.rst).
 
 The RTL was frozen at release 1.0, with the outlines of 137 x 85.05 um
 (partition) and 632 x 105.05 um (block) and the pin positions of
@@ -169,7 +170,8 @@ the top's synthesis and
 | `make check-grid-vias`, `check-grid-vias-bad` | every supply stripe and via of both levels against the layer width rules, and the check on a bad via |
 | `make check-proofs`, `check-proofs-bad` | the formal proofs of the stream queue and of the idle-column enables (SymbiYosys, about 15 minutes), and each on a bad input |
 | `make check-bad-inputs` | each own timing, clock, target and scan check on a bad input, where it must fail |
-| `make handoff`, `handoff-readback`, `handoff-bad-inputs` | the hand-off views in `build/handoff/` from the final databases, their read-back against flat timing, and the read-back on a bad input |
+| `make handoff`, `handoff-readback`, `handoff-bad-inputs` | the hand-off views in `build/handoff/` from the final databases, their read-back against flat timing, and the read-back and the block SDC filter on bad inputs |
+| `make handoff-eco` | the same and the drop-in on release 1.2's ECO'd top (`HANDOFF_TOP_DATABASE=eco`), in `build/handoff_eco/` |
 | `make check-budgets` | both sides of every partition port group against the partition SDC's budgets, at SS and FF, in `func` and `shift`, over the four placements, and the partition clock pin latencies; writes the budget sheet's measured column (`doc/budgets_measured.rst`) |
 | `make check-read-latency`, `check-read-latency-bad` | the testbench with a read latency monitor on the RTL: every lane read within 7 cycles, and the check with a limit of 4 |
 | `make vce_lane-check-views`, `vce_lane-check-views-bad` | each partition view read back against the partition netlist at SS, TT and FF, setup and hold, inputs and outputs, and the fast view read at SS, where it must fail |
