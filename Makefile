@@ -78,7 +78,7 @@ CONFIGS := $(LEVELS) coquimbo_vce_eco
 BASE_CHECKS := vce_lane-check-views vce_lane-check-views-bad check-flat-timing check-clocks check-targets check-scan \
                check-bad-inputs check-budgets check-read-latency pictures pin-tables
 ECO_CHECKS  := check-flat-timing check-clocks check-targets check-scan check-bad-inputs check-grid-vias \
-               check-grid-vias-bad drop-map eco-picture
+               check-grid-vias-bad drop-map eco-picture check-dropin check-dropin-bad
 ECO_SOURCE_CHECKS := check-proof-eco check-proof-eco-bad eco-xcheck eco-xcheck-bad eco-check-read-latency \
                      eco-check-read-latency-bad
 ECO_CHECK_VARS = CHECK_TOP_OUT=$(CURDIR)/$(BUILD)/signoff/coquimbo_vce_eco CHECK_TOP_ODB=$(ECO_DATABASE) \
