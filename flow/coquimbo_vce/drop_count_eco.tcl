@@ -593,15 +593,11 @@ foreach kind {max min} {
     }
 }
 
-with_output_to_variable paths {
-    report_checks -path_delay max -through $new_pins -group_path_count 3 -format full_clock_expanded \
-        -fields {slew cap fanout}
-    report_checks -path_delay min -through $new_pins -group_path_count 3 -format full_clock_expanded \
-        -fields {slew cap fanout}
-}
-set file [open $::env(ECO_REPORTS)/drop_count_eco_paths.rpt w]
-puts $file $paths
-close $file
+set paths $::env(ECO_REPORTS)/drop_count_eco_paths.rpt
+report_checks -path_delay max -through $new_pins -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} > $paths
+report_checks -path_delay min -through $new_pins -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} >> $paths
 if {$repaired} {
     file rename -force $::env(ECO_OUT) $::env(ECO_OUT).failed
     error "eco: a path through the new cells misses, see drop_count_eco_paths.rpt and [file tail $::env(ECO_OUT)].failed"
