@@ -1,14 +1,16 @@
 ..
    ===========================================================================
-   release.rst : contents, rebuild and open items of releases 1.0 and 1.1
+   release.rst : contents, rebuild and open items of releases 1.0 to 1.2
    ===========================================================================
 
 =========================
 Coquimbo-VCE releases
 =========================
 
-Sections 1 to 5 describe release 1.0 (commit d188fd3) and section 6
-release 1.1 (commit df6e0e2), which is the current hand-off.
+Sections 1 to 5 describe release 1.0 (commit d188fd3), section 6 release
+1.1 (commit df6e0e2), which is the current hand-off, and section 7 release
+1.2, the first functional ECO, which is built and checked on trial R19 but
+has had no release run.
 
 1. Design
 =========
@@ -432,3 +434,74 @@ hand-off steps 5 to 8 and the verdicts of step 9):
   new placement of the top moves the sign-off record.
 * What was not checked for integration is listed in *Coquimbo-VCE
   integration notes*, section 11, as for release 1.0.
+
+7. Release 1.2
+==============
+
+7.1 Changes
+-----------
+
+Release 1.2 changes two registers of the top as an ECO on the released top
+(*Coquimbo-VCE specification*, section 9): ``VCE_ID`` reads 0x56434502, and
+``DROP_COUNT`` clears when read and saturates at 0xFFFF. The partition, the
+outlines, the pins, the clocks and the limits are those of release 1.1.
+``rtl/`` stays at its release 1.1 content, so ``make`` still builds the
+release 1.1 top, and the flow scripts of both levels are unchanged. The
+changes of release 1.2 are the following.
+
++-------------------------------------------+--------------------------------------------------+
+| Change                                    | Made or checked by                               |
++===========================================+==================================================+
+| RTL patch of the register block           | ``eco/vce_regs.patch``, applied to a copy by     |
+|                                           | ``make eco-source``                              |
++-------------------------------------------+--------------------------------------------------+
+| bench patch with the ``drop_clear`` run   | ``eco/coquimbo_vce_tb.patch``                    |
++-------------------------------------------+--------------------------------------------------+
+| reference netlist of the patched copy     | ``make eco-synth``, the top's synthesis into     |
+|                                           | ``build/eco/synth``                              |
++-------------------------------------------+--------------------------------------------------+
+| ECO stage on the top's final database     | ``make eco-layout``                              |
+|                                           | (``flow/coquimbo_vce/drop_count_eco.tcl``)       |
++-------------------------------------------+--------------------------------------------------+
+| sign-off of the ECO'd top, with           | ``signoff/coquimbo_vce_eco.toml``                |
+| ``[frozen]`` and goals                    |                                                  |
++-------------------------------------------+--------------------------------------------------+
+| unit proof of the new counter             | ``make check-proof-eco``, ``check-proof-eco-bad``|
++-------------------------------------------+--------------------------------------------------+
+| four-state and read latency checks on the | ``make eco-xcheck``, ``eco-check-read-latency``  |
+| patched copy                              | and their bad inputs                             |
++-------------------------------------------+--------------------------------------------------+
+| block hand-off SDC without the case       | ``scripts/handoff/block_sdc.tcl``                |
+| analysis on the partition pins            |                                                  |
++-------------------------------------------+--------------------------------------------------+
+
+``make signoff`` builds both levels of release 1.1, then the ECO, and runs
+the three configurations, the own checks of release 1.1, the same checks on
+the ECO'd top with the drop map, the window picture and the drop-in check,
+and the checks of the patched copy. ``make handoff`` builds the views of
+the ECO'd block in ``build/handoff``, with release 1.2 in its manifest, and
+``HANDOFF_TOP_DATABASE=release`` builds those of release 1.1 in
+``build/handoff_1_1``.
+
+7.2 Trial R19
+-------------
+
+Trial R19 made the ECO on the release 1.1 databases (R17 and R18) in a
+development build folder (*Coquimbo-VCE runs*, R19). The ECO's
+configuration read SIGNOFF PASS with 30 checks. The ECO added 116 logic
+cells, removed, moved and resized none, and rerouted 269 nets. Setup and
+hold slack of the top, skew, clock insertion, static drop and power are those
+of release 1.1 within 0.1 ps, 0.1 ps and 0.01 mW. The excepted endpoints
+grew from 230 to 358, since the 64 count inputs fall under both the bound
+and the hold false path of the ring crossing.
+
+7.3 Open items
+--------------
+
+* No release run of 1.2 has been made. Release 1.2 is signed off only by one
+  ``make signoff`` from an empty build folder that gives SIGNOFF PASS for
+  ``vce_lane``, ``coquimbo_vce`` and ``coquimbo_vce_eco`` with every own
+  check passing, followed by ``signoff run --release`` on all three and the
+  hand-off of that run with its read-back.
+* ``channel_fences`` stays in ``signoff/pending`` as in section 5.
+

@@ -84,6 +84,10 @@ judges in its sampled windows.
 |     | release 1.1  | database, sign-off |           |          |         |          |        | 2 x 361 SRAM     |
 |     | run          |                    |           |          |         |          |        |                  |
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R19 | top trial,   | ECO of release 1.2 | +13.2     | 0        | +1.2    | 0        | 0      | 2,479 um2 cells, |
+|     | release 1.2  | on the routed R18, |           |          |         |          |        | 116 added        |
+|     | ECO          | sign-off           |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
 
 2. Records
 ==========
@@ -106,3 +110,5 @@ judges in its sampled windows.
   the release 1.1 run (R17 and R18): ``runs/r16_r18_release_1_1.rst``
 * The hand-off of R17 and R18 with the block SDC left without the partition
   pin constants: ``runs/r17_r18_handoff_sdc.rst``
+* The trial R19, the release 1.2 ECO on the release 1.1 top:
+  ``runs/r19_drop_count_eco.rst``

@@ -23,13 +23,36 @@ static drop map in `runs/coquimbo_vce_drop_vdd.png`.
 
 ## Status
 
-Release 1.1 is signed off. One `make signoff THREADS=10` from an empty build
-folder rebuilt both levels from synthesis (runs R17 and R18) and read
-SIGNOFF PASS from the machine's `signoff` command at both levels, with every
-own check of that run passing, `make check-budgets` included; `signoff run
---release` then read SIGNOFF PASS at both levels
-(runs/r16_r18_release_1_1.rst). Release 1.1 and release 1.0 are described in
+Release 1.1 is signed off and is the hand-off. One `make signoff THREADS=10`
+from an empty build folder rebuilt both levels from synthesis (runs R17 and
+R18) and read SIGNOFF PASS from the machine's `signoff` command at both
+levels, with every own check of that run passing, `make check-budgets`
+included; `signoff run --release` then read SIGNOFF PASS at both levels
+(runs/r16_r18_release_1_1.rst). Releases 1.0, 1.1 and 1.2 are described in
 `doc/release.rst`, with the commit of each.
+
+Release 1.2 is the first functional change, made as an ECO on the released
+top: `VCE_ID` becomes 0x56434502, and `DROP_COUNT` clears when read and
+saturates at 0xFFFF (*Coquimbo-VCE specification*, section 9). `rtl/` stays
+at its release 1.1 content. The RTL and bench changes are patches in `eco/`,
+which `make eco-source` applies to a copy in `build/eco/source`. `make
+eco-synth` synthesizes that copy with the top's own script for equivalence,
+and `make eco-layout` adds 116 gates in a window beside the register block
+of the top's final database (`flow/coquimbo_vce/drop_count_eco.tcl`). The
+ECO has its own sign-off configuration, `signoff/coquimbo_vce_eco.toml`,
+with a `[frozen]` table on the released top and goals on the cells and nets
+it changes.
+
+Release 1.2 is not yet signed off, because its release run has not been
+made. Trial R19 made the ECO on the release 1.1 databases in a development
+build folder (runs/r19_drop_count_eco.rst). It read SIGNOFF PASS for
+`coquimbo_vce_eco` (30 checks, with 116 logic cells added, none removed or
+moved, and 269 nets rerouted), and flat timing, the clock report, the
+targets, the supply vias, the unit proof of the new counter and the copies
+of the function checks passed on it. The paths through the new cells have
+80.8 ps of setup slack at SS. What is left is one `make signoff` from an
+empty build folder, now with the ECO, then `signoff run --release` on all
+three configurations and the hand-off of that run.
 
 Release 1.1 makes the partition a block with a contract:
 
@@ -69,36 +92,38 @@ response repeater is the one change since, and *Coquimbo-VCE specification*
 section 6.4 gives its reason. Outlines and pins are unchanged.
 
 The table below gives the targets of the specification against release run 3
-of release 1.0 (commit d188fd3, runs R09 and R12) and against the release
-1.1 run (commit df6e0e2, runs R17 and R18). The records are in `runs/`.
+of release 1.0 (commit d188fd3, runs R09 and R12), against the release 1.1
+run (commit df6e0e2, runs R17 and R18) and against trial R19 of release 1.2,
+the ECO on the R18 top in a development build folder, which is no release
+run. The records are in `runs/`.
 
-| Target | Limit | Release 1.0 (R09, R12) | Release 1.1 (R17, R18) |
-|---|---|---|---|
-| Sign-off, `vce_lane` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
-| Sign-off, `coquimbo_vce` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
-| Core clock, setup at SS | 909 ps, WNS >= 0 | +32.1 ps partition, +8.6 ps top | +45.3 ps partition, +13.2 ps top |
-| Hold, SS and FF | WNS >= 0 | +7.5 ps partition, +1.5 ps top | +9.8 ps partition, +1.1 ps top |
-| Flat timing over both levels, func and shift at SS and FF | WNS >= 0 | met: setup +2.5 ps, hold +1.4 ps | met: setup +13.2 ps (func SS), hold +1.1 ps (shift FF) |
-| Partition port budgets, both sides of every group, SS and FF, func and shift, four placements | slack >= 0 | not checked (half a period each side) | met (`make check-budgets`) |
-| Partition views against the partition netlist, SS, TT and FF, setup and hold | within 10 ps | not checked | within 5.9 ps |
-| Read latency, every lane | 7 cycles | 4 cycles | 5 cycles |
-| Estimate period (`bench_estimate_cycles`) | 22,528 cycles | 22,528 at T = 12 | 22,528 |
-| Outline (`die_area_um2`) | 137 x 85.05 um, 632 x 105.05 um | 11,652 and 66,392 um2 | 11,652 and 66,392 um2 |
-| Partition utilization (cells over core less banks) | 53% +- 2 | 53.9% | 54.2% |
-| SLVT share | at most 32% | 25.4% partition, 0% top | 25.2% partition, 0% top |
-| Top channels | at most 12 um | 6 to 10 um | 6 to 10 um |
-| Clock insertion | 595 ps | 408.4 ps at SS, 266.0 ps at FF | 422.3 ps at SS, 279.0 ps at FF |
-| Skew over both levels, under 5% OCV | 100 ps | 98.9 ps at SS, 80.5 ps at FF | 94.5 ps at SS, 85.9 ps at FF |
-| Partition pins, spread | within 15 ps | 1.0 ps at SS | 2.0 ps at SS (147.5 to 149.5 ps) |
-| Clock-pin slew at TT | 60 ps | met | 49.6 ps partition, 44.0 ps top |
-| Hold buffers | under 8% of cell area | 2.89% partition, 5.12% top | 3.52% partition, 5.30% top |
-| Static IR drop | 1% partition, 2% top | 0.21%; top 1.65% VDD, 1.75% VSS | 0.19%; top 1.67% VDD, 1.77% VSS |
-| DRC | no marker | none in the sampled windows | none in the sampled windows |
-| Supply vias against the width rules | every via | pass at both levels (`make check-grid-vias`) | pass at both levels (`make check-grid-vias`) |
-| Drop-in: block and partition LEF against the frozen pin tables | unchanged | pass (`make check-dropin`) | pass (`make check-dropin`) |
-| Coverage, both levels | 90% of lines and branches | 100% and 100% | 100% and 100% |
-| Mutants, both levels | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20 at the top | 30 of 30 and 18 of 20 at the top |
-| Scan flush of every chain | all 8 chains | pass at both levels | pass at both levels |
+| Target | Limit | Release 1.0 (R09, R12) | Release 1.1 (R17, R18) | Release 1.2 trial (R19) |
+|---|---|---|---|---|
+| Sign-off, `vce_lane` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | partition of R17, unchanged |
+| Sign-off, `coquimbo_vce` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | `coquimbo_vce_eco`: SIGNOFF PASS, 30 checks |
+| Core clock, setup at SS | 909 ps, WNS >= 0 | +32.1 ps partition, +8.6 ps top | +45.3 ps partition, +13.2 ps top | +13.2 ps top; +80.8 ps through the new cells |
+| Hold, SS and FF | WNS >= 0 | +7.5 ps partition, +1.5 ps top | +9.8 ps partition, +1.1 ps top | +1.2 ps top |
+| Flat timing over both levels, func and shift at SS and FF | WNS >= 0 | met: setup +2.5 ps, hold +1.4 ps | met: setup +13.2 ps (func SS), hold +1.1 ps (shift FF) | met: setup +13.2 ps (func SS), hold +1.2 ps (FF) |
+| Partition port budgets, both sides of every group, SS and FF, func and shift, four placements | slack >= 0 | not checked (half a period each side) | met (`make check-budgets`) | not run on R19 |
+| Partition views against the partition netlist, SS, TT and FF, setup and hold | within 10 ps | not checked | within 5.9 ps | partition of R17, unchanged |
+| Read latency, every lane | 7 cycles | 4 cycles | 5 cycles | 5 cycles (patched copy) |
+| Estimate period (`bench_estimate_cycles`) | 22,528 cycles | 22,528 at T = 12 | 22,528 | 22,528 |
+| Outline (`die_area_um2`) | 137 x 85.05 um, 632 x 105.05 um | 11,652 and 66,392 um2 | 11,652 and 66,392 um2 | 66,392 um2, unchanged (`frozen`) |
+| Partition utilization (cells over core less banks) | 53% +- 2 | 53.9% | 54.2% | 54.2% |
+| SLVT share | at most 32% | 25.4% partition, 0% top | 25.2% partition, 0% top | 25.2% partition, 0% top |
+| Top channels | at most 12 um | 6 to 10 um | 6 to 10 um | 6 to 10 um |
+| Clock insertion | 595 ps | 408.4 ps at SS, 266.0 ps at FF | 422.3 ps at SS, 279.0 ps at FF | 422.3 ps at SS, 279.0 ps at FF |
+| Skew over both levels, under 5% OCV | 100 ps | 98.9 ps at SS, 80.5 ps at FF | 94.5 ps at SS, 85.9 ps at FF | 94.5 ps at SS, 85.9 ps at FF |
+| Partition pins, spread | within 15 ps | 1.0 ps at SS | 2.0 ps at SS (147.5 to 149.5 ps) | not run on R19 |
+| Clock-pin slew at TT | 60 ps | met | 49.6 ps partition, 44.0 ps top | met (sign-off's clocks check) |
+| Hold buffers | under 8% of cell area | 2.89% partition, 5.12% top | 3.52% partition, 5.30% top | 3.52% partition, 5.27% top |
+| Static IR drop | 1% partition, 2% top | 0.21%; top 1.65% VDD, 1.75% VSS | 0.19%; top 1.67% VDD, 1.77% VSS | top 1.67% VDD, 1.77% VSS |
+| DRC | no marker | none in the sampled windows | none in the sampled windows | none in the sampled windows |
+| Supply vias against the width rules | every via | pass at both levels (`make check-grid-vias`) | pass at both levels (`make check-grid-vias`) | pass on the ECO'd top |
+| Drop-in: block and partition LEF against the frozen pin tables | unchanged | pass (`make check-dropin`) | pass (`make check-dropin`) | DROPIN |
+| Coverage, both levels | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (patched copy) |
+| Mutants, both levels | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20 at the top | 30 of 30 and 18 of 20 at the top | 30 of 30 and 18 of 20 (patched copy) |
+| Scan flush of every chain | all 8 chains | pass at both levels | pass at both levels | SCAN |
 
 `TERMS_PER_PASS` is 12, and the estimate period follows as 2,048 x 11 =
 22,528 cycles, which the locked limit now states (runs/r03_lane_terms_per_pass.rst).
@@ -128,7 +153,8 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs, in parallel: `signoff run --only lock,design,bench,coverage,mutants`
-at both levels; the four-state Icarus check of the control outputs
+at both levels and for the ECO's configuration on the patched copy; the
+unit proof of the ECO with its bad inputs; the four-state Icarus check of the control outputs
 (`scripts/xcheck.sh`); the read latency of every lane
 (`make check-read-latency check-read-latency-bad`); and the partition flow
 through global placement,
@@ -164,14 +190,19 @@ the top's synthesis and
 | `make vce_lane-synth`, `-floorplan`, `-global-place`, `-place`, `-cts`, `-route`, `-final`, `-abstract` | partition flow stages and views |
 | `make vce_lane-eco` | the partition's ECO stage on its routed database (flow variant `eco`) |
 | `make coquimbo_vce-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-final`, `-eco` | top flow stages and its ECO stage |
-| `make signoff` | both levels from the sources to GDS, views, a whole `signoff run` at each level, the own checks below, pictures and pin tables |
+| `make signoff` | both levels from the sources to GDS, views, the release 1.2 ECO on the top, a whole `signoff run` of `vce_lane`, `coquimbo_vce` and `coquimbo_vce_eco`, the own checks below on the released and on the ECO'd top, the ECO's proof and checks of the patched copy, pictures and pin tables |
 | `make check-flat-timing`, `check-clocks` | flat timing across both levels, and clock insertion and skew at every flop and SRAM pin, at SS and FF, from the sign-off runs' netlists and parasitics |
 | `make check-targets`, `check-scan` | utilization, channels, SLVT and hold-buffer share; the scan shift simulation of every chain at both levels |
 | `make check-grid-vias`, `check-grid-vias-bad` | every supply stripe and via of both levels against the layer width rules, and the check on a bad via |
 | `make check-proofs`, `check-proofs-bad` | the formal proofs of the stream queue and of the idle-column enables (SymbiYosys, about 15 minutes), and each on a bad input |
 | `make check-bad-inputs` | each own timing, clock, target and scan check on a bad input, where it must fail |
-| `make handoff`, `handoff-readback`, `handoff-bad-inputs` | the hand-off views in `build/handoff/` from the final databases, their read-back against flat timing, and the read-back and the block SDC filter on bad inputs |
-| `make handoff-eco` | the same and the drop-in on release 1.2's ECO'd top (`HANDOFF_TOP_DATABASE=eco`), in `build/handoff_eco/` |
+| `make handoff`, `handoff-readback`, `handoff-bad-inputs` | the hand-off views of the ECO'd block of release 1.2 in `build/handoff/`, their read-back against flat timing, and the read-back and the block SDC filter on bad inputs; with `HANDOFF_TOP_DATABASE=release` the same for the release 1.1 top in `build/handoff_1_1/` |
+| `make handoff-eco` | `handoff`, `handoff-readback`, `handoff-bad-inputs` and `check-dropin` on the ECO'd block |
+| `make eco-source` | the RTL, bench, model and cases with the patches of `eco/` applied, in `build/eco/source` (`ECO_SOURCE`) |
+| `make eco-synth`, `eco-layout` | the patched copy through the top's synthesis (the ECO's reference netlist), and the ECO stage on the top's final database (`build/eco/flow`, flow variant `drop_count`), each kept while the content of its inputs is unchanged |
+| `make eco-picture` | the ECO's window with the new cells highlighted (`runs/coquimbo_vce_eco_window.png`) |
+| `make check-proof-eco`, `check-proof-eco-bad` | the unit proof of `DROP_COUNT` on the patched register block, and the proof on a wrapping count and on a clear that gives 0 |
+| `make eco-xcheck`, `eco-check-read-latency` and their `-bad` targets | the four-state and read latency checks on the patched copy |
 | `make check-budgets` | both sides of every partition port group against the partition SDC's budgets, at SS and FF, in `func` and `shift`, over the four placements, and the partition clock pin latencies; writes the budget sheet's measured column (`doc/budgets_measured.rst`) |
 | `make check-read-latency`, `check-read-latency-bad` | the testbench with a read latency monitor on the RTL: every lane read within 7 cycles, and the check with a limit of 4 |
 | `make vce_lane-check-views`, `vce_lane-check-views-bad` | each partition view read back against the partition netlist at SS, TT and FF, setup and hold, inputs and outputs, and the fast view read at SS, where it must fail |
