@@ -194,18 +194,48 @@ the ECO'd top (``ECO_CHECK_VARS`` of the Makefile).
 | ``check-grid-vias`` and its bad | PASS, and both bad inputs fail as they must    |
 | inputs                          |                                                |
 +---------------------------------+------------------------------------------------+
+| ``check-scan``                  | PASS: all 8 chains of both levels flush        |
++---------------------------------+------------------------------------------------+
+| ``check-bad-inputs``            | PASS: each of the 14 bad inputs fails as it    |
+|                                 | must                                           |
++---------------------------------+------------------------------------------------+
+| ``drop-map``                    | worst drop 11.7 mV (1.67%) at x 558.0 y 52.5   |
+|                                 | um, as R18                                     |
++---------------------------------+------------------------------------------------+
+| ``check-budgets``               | PASS, the figures within 1.1 ps of R18's       |
++---------------------------------+------------------------------------------------+
+
+``make handoff`` built the 35 views of the ECO'd block in 21 min 28 s at 6
+threads, with release 1.2 in its manifest, and ``make handoff-readback`` then
+passed all 22 sessions in 5 min 51 s. In the block model sessions the
+constraints item now reads without messages, and the model is within
+1.36 ps of flat timing at SS, TT and FF, as on the release 1.1 databases
+(runs/r17_r18_handoff_sdc.rst):
+
+.. code-block:: text
+
+   ok   constraints: .../coquimbo_vce_func_SS.sdc reads in a plain session without messages
+   largest setup difference +1.27 ps at coef0_data[4], tolerance 10.0 ps
+   largest hold difference +1.03 ps at rx0_sample[86], tolerance 10.0 ps
+
+``handoff-bad-inputs`` (5 cases), ``check-dropin`` at both levels and
+``check-dropin-bad`` passed.
 
 The unit proof and the copies of the function checks ran on the patched
 copy: ``check-proof-eco`` passes by k-induction with its 20 covers reached,
 ``check-proof-eco-bad`` fails on the wrapping counter and on the clear that
-gives 0, and ``eco-xcheck``, ``eco-check-read-latency`` and their bad inputs
-behave as the release 1.1 targets do.
+gives 0, ``eco-xcheck`` passes (1,240 core and 282 ring edges) and fails
+without reset, and ``eco-check-read-latency`` reads every lane within 7
+cycles and fails at a limit of 4.
 
 6. Not done or open
 ===================
 
 * This is no release run. ``make signoff`` from an empty build folder, the
   release bars and the hand-off of the release run are still to be made.
+* The hand-off has 35 files: the budget sheet's measured column is not
+  among them, and *Coquimbo-VCE budget sheet* keeps the figures of R17 and
+  R18, since R19 is a trial.
 * The bench's ``drop_clear`` run aims its reads from a model of the ring
   crossing, which it checks against its own plan but cannot see.
 * The resynthesized copy is the reference of equivalence only. The ECO

@@ -19,7 +19,10 @@ coefficient banks between them, the north and south channels (the south one
 holds the stream queues and the response repeaters), and the top's signals
 and clock trunk over the partitions on M6 and M7. Supply straps are hidden.
 The routed partition alone is in `runs/vce_lane_routed.png`, and the top's
-static drop map in `runs/coquimbo_vce_drop_vdd.png`.
+static drop map in `runs/coquimbo_vce_drop_vdd.png`. The release 1.2 ECO's
+window, with its new cells highlighted, is in `runs/coquimbo_vce_eco_window.png`,
+and the ECO'd top's drop map in `runs/coquimbo_vce_eco_drop_vdd.png`, both
+from trial R19.
 
 ## Status
 
@@ -104,7 +107,7 @@ run. The records are in `runs/`.
 | Core clock, setup at SS | 909 ps, WNS >= 0 | +32.1 ps partition, +8.6 ps top | +45.3 ps partition, +13.2 ps top | +13.2 ps top; +80.8 ps through the new cells |
 | Hold, SS and FF | WNS >= 0 | +7.5 ps partition, +1.5 ps top | +9.8 ps partition, +1.1 ps top | +1.2 ps top |
 | Flat timing over both levels, func and shift at SS and FF | WNS >= 0 | met: setup +2.5 ps, hold +1.4 ps | met: setup +13.2 ps (func SS), hold +1.1 ps (shift FF) | met: setup +13.2 ps (func SS), hold +1.2 ps (FF) |
-| Partition port budgets, both sides of every group, SS and FF, func and shift, four placements | slack >= 0 | not checked (half a period each side) | met (`make check-budgets`) | not run on R19 |
+| Partition port budgets, both sides of every group, SS and FF, func and shift, four placements | slack >= 0 | not checked (half a period each side) | met (`make check-budgets`) | met (`make check-budgets`) |
 | Partition views against the partition netlist, SS, TT and FF, setup and hold | within 10 ps | not checked | within 5.9 ps | partition of R17, unchanged |
 | Read latency, every lane | 7 cycles | 4 cycles | 5 cycles | 5 cycles (patched copy) |
 | Estimate period (`bench_estimate_cycles`) | 22,528 cycles | 22,528 at T = 12 | 22,528 | 22,528 |
@@ -114,16 +117,16 @@ run. The records are in `runs/`.
 | Top channels | at most 12 um | 6 to 10 um | 6 to 10 um | 6 to 10 um |
 | Clock insertion | 595 ps | 408.4 ps at SS, 266.0 ps at FF | 422.3 ps at SS, 279.0 ps at FF | 422.3 ps at SS, 279.0 ps at FF |
 | Skew over both levels, under 5% OCV | 100 ps | 98.9 ps at SS, 80.5 ps at FF | 94.5 ps at SS, 85.9 ps at FF | 94.5 ps at SS, 85.9 ps at FF |
-| Partition pins, spread | within 15 ps | 1.0 ps at SS | 2.0 ps at SS (147.5 to 149.5 ps) | not run on R19 |
+| Partition pins, spread | within 15 ps | 1.0 ps at SS | 2.0 ps at SS (147.5 to 149.5 ps) | pin latency 137.8 to 139.9 ps at SS, as R18 (`make check-budgets`) |
 | Clock-pin slew at TT | 60 ps | met | 49.6 ps partition, 44.0 ps top | met (sign-off's clocks check) |
 | Hold buffers | under 8% of cell area | 2.89% partition, 5.12% top | 3.52% partition, 5.30% top | 3.52% partition, 5.27% top |
 | Static IR drop | 1% partition, 2% top | 0.21%; top 1.65% VDD, 1.75% VSS | 0.19%; top 1.67% VDD, 1.77% VSS | top 1.67% VDD, 1.77% VSS |
 | DRC | no marker | none in the sampled windows | none in the sampled windows | none in the sampled windows |
 | Supply vias against the width rules | every via | pass at both levels (`make check-grid-vias`) | pass at both levels (`make check-grid-vias`) | pass on the ECO'd top |
-| Drop-in: block and partition LEF against the frozen pin tables | unchanged | pass (`make check-dropin`) | pass (`make check-dropin`) | DROPIN |
+| Drop-in: block and partition LEF against the frozen pin tables | unchanged | pass (`make check-dropin`) | pass (`make check-dropin`) | pass on the ECO'd block (`make check-dropin`) |
 | Coverage, both levels | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (patched copy) |
 | Mutants, both levels | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20 at the top | 30 of 30 and 18 of 20 at the top | 30 of 30 and 18 of 20 (patched copy) |
-| Scan flush of every chain | all 8 chains | pass at both levels | pass at both levels | SCAN |
+| Scan flush of every chain | all 8 chains | pass at both levels | pass at both levels | pass at both levels |
 
 `TERMS_PER_PASS` is 12, and the estimate period follows as 2,048 x 11 =
 22,528 cycles, which the locked limit now states (runs/r03_lane_terms_per_pass.rst).
@@ -163,7 +166,8 @@ scan check (`scripts/check_floorplan.tcl`, also run on a copy with one pin
 moved, where it must fail), the partition views of the placed partition,
 the top's synthesis and
 `signoff run --early` on the top netlist. It ends with a line
-`ci: N passed, N failed`. A CI run took about 15 minutes on this machine.
+`ci: N passed, N failed`. A CI run took 13.7 minutes on this machine (a dry run in a fresh clone
+with an empty HOME, beside other work).
 
 ## Layout
 
