@@ -105,8 +105,8 @@ The partition's three model sessions take most of ``handoff`` (192 to
 * ``handoff-budgets`` and ``check-budgets`` were not run, so the manifest
   has no budget table (36 files in release 1.1). ``check-budgets`` also
   writes ``doc/budgets_measured.rst``, and neither script was changed.
-* The hand-off was not built on the ECO'd top of release 1.2, which does
-  not exist yet. ``make handoff-eco`` (``HANDOFF_TOP_DATABASE=eco``) takes it
-  from ``build/eco/flow`` and ``build/signoff/coquimbo_vce_eco`` into
-  ``build/handoff_eco``. Only the variables it sets were checked, with
-  ``make --eval``.
+* The hand-off was not built on the ECO'd top of release 1.2 in this run.
+  It was built on trial R19 later (runs/r19_drop_count_eco.rst), after
+  ``make handoff`` was made to take the ECO'd top by default into
+  ``build/handoff``, with ``HANDOFF_TOP_DATABASE=release`` for the released
+  top into ``build/handoff_1_1``.
