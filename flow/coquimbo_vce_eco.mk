@@ -46,16 +46,20 @@ ECO_SYNTH_STAMP  = $(ECO_WORK)/synth.sha256
 ECO_SYNTH_INPUTS = cd $(ECO_SOURCE) && sha256sum $$(ls rtl/*.v | grep -v '/vce_lane\.v$$'); \
                    cat $(TOP_WORK)/stamps/synth.sha256
 
+# The check, the clearing and the stamp stand on lines of their own without
+# $(MAKE), so that make -n, which runs every line that calls make, clears
+# nothing.
 .PHONY: eco-synth
 eco-synth: eco-source
 	@if $(call ECO_STAMP_SAME,$(ECO_SYNTH_STAMP),$(ECO_SYNTH_INPUTS)) && [ -f $(ECO_SYNTH) ]; then \
-	    echo "eco-synth: kept, inputs unchanged"; \
+	    echo "eco-synth: kept, inputs unchanged"; touch $(ECO_WORK)/synth.kept; \
 	else \
-	    rm -rf $(ECO_SYNTH_WORK) $(ECO_SYNTH_STAMP) && \
-	    $(TOP_ORFS) WORK_HOME=$(ECO_SYNTH_WORK) \
-	        VERILOG_FILES="$$(ls $(ECO_SOURCE)/rtl/*.v | grep -v '/vce_lane\.v$$' | tr '\n' ' ')" synth && \
-	    $(call ECO_STAMP_SAVE,$(ECO_SYNTH_STAMP),$(ECO_SYNTH_INPUTS)); \
+	    rm -f $(ECO_WORK)/synth.kept; \
 	fi
+	@[ -f $(ECO_WORK)/synth.kept ] || rm -rf $(ECO_SYNTH_WORK) $(ECO_SYNTH_STAMP)
+	[ -f $(ECO_WORK)/synth.kept ] || $(TOP_ORFS) WORK_HOME=$(ECO_SYNTH_WORK) \
+	    VERILOG_FILES="$$(ls $(ECO_SOURCE)/rtl/*.v | grep -v '/vce_lane\.v$$' | tr '\n' ' ')" synth
+	@[ -f $(ECO_WORK)/synth.kept ] || $(call ECO_STAMP_SAVE,$(ECO_SYNTH_STAMP),$(ECO_SYNTH_INPUTS))
 
 # ============================================================================
 # ECO stage
@@ -78,14 +82,16 @@ ECO_ORFS          = $(TOP_ORFS) WORK_HOME=$(ECO_FLOW_WORK) FLOW_VARIANT=$(ECO_VA
 
 .PHONY: eco-layout eco-layout-run
 eco-layout:
+	@mkdir -p $(ECO_WORK)
 	@if $(call ECO_STAMP_SAME,$(ECO_LAYOUT_STAMP),$(ECO_LAYOUT_INPUTS)) && \
 	    [ -f $(ECO_RESULTS)/6_final.odb ] && [ -f $(ECO_RESULTS)/6_final.gds ]; then \
-	    echo "eco-layout: kept, inputs unchanged"; \
+	    echo "eco-layout: kept, inputs unchanged"; touch $(ECO_WORK)/layout.kept; \
 	else \
-	    rm -rf $(ECO_FLOW_WORK) $(ECO_LAYOUT_STAMP) && \
-	    $(MAKE) --no-print-directory eco-layout-run && \
-	    $(call ECO_STAMP_SAVE,$(ECO_LAYOUT_STAMP),$(ECO_LAYOUT_INPUTS)); \
+	    rm -f $(ECO_WORK)/layout.kept; \
 	fi
+	@[ -f $(ECO_WORK)/layout.kept ] || rm -rf $(ECO_FLOW_WORK) $(ECO_LAYOUT_STAMP)
+	[ -f $(ECO_WORK)/layout.kept ] || $(MAKE) --no-print-directory eco-layout-run
+	@[ -f $(ECO_WORK)/layout.kept ] || $(call ECO_STAMP_SAVE,$(ECO_LAYOUT_STAMP),$(ECO_LAYOUT_INPUTS))
 
 eco-layout-run:
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
