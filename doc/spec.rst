@@ -1371,7 +1371,12 @@ steps.
 3. Legalize the new cells alone, with every other cell held in place.
 4. Fill the window again with fill and decap cells.
 5. Route the touched nets incrementally.
-6. Repair timing on the touched nets only.
+6. Time the paths through the new cells with extracted parasitics in the
+   flow's mode at SS and FF, and stop on a miss.
+
+The sixth step checks and does not repair: in trial R19 the paths through
+the new cells met setup by 80.8 ps and hold by 46.7 ps, so no repair was
+written. A miss there is to be met by sizing the new cells in the script.
 
 The flow's own ECO stage, which ends the flow of release 1.1, removes and
 places again every fill cell of the top, so it is not reused for this
@@ -1428,8 +1433,9 @@ edge m+5 to m+13 and checks that the values read add up to the drops. The
 expectations of the existing runs that read ``DROP_COUNT`` twice change in
 the bench patch.
 
-The checks of the ECO are listed below. Their figures come from the release
-run of 1.2 and are recorded with it.
+The checks of the ECO are listed below. The figures of trial R19 are in
+*Coquimbo-VCE runs*, R19. Those of the release run of 1.2 will be recorded
+with it.
 
 +-----------------------------------+-------------------------------------------------+
 | Check                             | Method and bar                                  |
@@ -1447,11 +1453,11 @@ run of 1.2 and are recorded with it.
 +-----------------------------------+-------------------------------------------------+
 | mutants and coverage              | on the patched RTL, at the bars of the top      |
 +-----------------------------------+-------------------------------------------------+
-| four-state check                  | ``make xcheck`` on the patched copy: no control |
-|                                   | output unknown after reset                      |
+| four-state check                  | ``make eco-xcheck`` on the patched copy: no     |
+|                                   | control output unknown after reset              |
 +-----------------------------------+-------------------------------------------------+
-| read latency                      | ``make check-read-latency``: every lane within  |
-|                                   | 7 cycles (section 8.3)                          |
+| read latency                      | ``make eco-check-read-latency``: every lane     |
+|                                   | within 7 cycles (section 8.3)                   |
 +-----------------------------------+-------------------------------------------------+
 | equivalence                       | the ECO'd top against the resynthesized patched |
 |                                   | copy                                            |
