@@ -488,7 +488,7 @@ the ECO'd block in ``build/handoff``, with release 1.2 in its manifest, and
 
 Trial R19 made the ECO on the release 1.1 databases (R17 and R18) in a
 development build folder (*Coquimbo-VCE runs*, R19). The ECO's
-configuration read SIGNOFF PASS with 30 checks. The ECO added 116 logic
+configuration read SIGNOFF PASS with 31 checks. The ECO added 116 logic
 cells, removed, moved and resized none, and rerouted 269 nets. Setup and
 hold slack of the top, skew, clock insertion, static drop and power are those
 of release 1.1 within 0.1 ps, 0.1 ps and 0.01 mW. The excepted endpoints

@@ -19,8 +19,15 @@ on the ECO'd top. It is a trial, not the release run of 1.2, which is one
 ``make signoff`` from an empty build folder and has not been made.
 
 The resynthesis of the patched copy took 35 s and gave 13,484 cells (13,322
-for release 1.1). The ECO stage took about 25 minutes, of which the router
-took 10. The final report and the GDS merge followed.
+for release 1.1). The ECO stage took about 25 minutes at 8 threads, of which
+the router took 10, with the final report and the GDS merge after it.
+
+The stage was run once more at 10 threads (12 min 17 s), after its paths
+report was written by redirection (the captured text had come out empty)
+and the stamp steps were made safe under ``make -n``. Its report equals the
+first one line for line, and its database equals it in every cell's master
+and place and in every net's wires. The sign-off figures below are those of
+this database.
 
 2. First trials
 ===============
@@ -94,15 +101,28 @@ crossing into the count inputs at SS, within the 0.9 ns bound.
 | shift   | FF     | +9,562.9          | +46.7            |
 +---------+--------+-------------------+------------------+
 
+The stage's own report of the paths through the new cells gives, for the
+group of the ring crossing's bound, the identifier bits first:
+
+.. code-block:: text
+
+   Startpoint: u_ring_node.core_address[1]$_SDFFE_PN0P_
+   Endpoint: u_regs.ring_read_data[1]$_SDFFE_PN0P_
+   Path Group: path delay
+                                   242.72   slack (MET)
+
 ``runs/coquimbo_vce_eco_window.png`` shows the window with the new cells
 highlighted.
 
 4. Sign-off
 ===========
 
-The ECO's configuration read SIGNOFF PASS, with 30 checks passed and
-antenna, rebuilt and faults not applicable. Its figures were recorded in
-``runs/signoff.csv`` under ``coquimbo_vce_eco`` by this run.
+The first sign-off of the ECO's configuration, on the 8-thread database,
+read SIGNOFF PASS with 30 checks passed and antenna, rebuilt, faults and
+record not applicable, and its figures were recorded in ``runs/signoff.csv``
+under ``coquimbo_vce_eco`` by that run (``--record``). The sign-off of the
+10-thread database, without ``--record``, read SIGNOFF PASS with 31 checks,
+the record among them:
 
 .. code-block:: text
 
@@ -110,7 +130,8 @@ antenna, rebuilt and faults not applicable. Its figures were recorded in
    PASS  equiv        6 of 6 items passed, 106 s
    PASS  crossings    7 of 7 items passed, 55 s
    PASS  goals        7 of 7 items passed, 0 s
-   SIGNOFF PASS coquimbo_vce_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS coquimbo_vce_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 The ``frozen`` figures and the goals of the specification, section 9.3, are
 as follows.

@@ -49,7 +49,7 @@ it changes.
 Release 1.2 is not yet signed off, because its release run has not been
 made. Trial R19 made the ECO on the release 1.1 databases in a development
 build folder (runs/r19_drop_count_eco.rst). It read SIGNOFF PASS for
-`coquimbo_vce_eco` (30 checks, with 116 logic cells added, none removed or
+`coquimbo_vce_eco` (31 checks, with 116 logic cells added, none removed or
 moved, and 269 nets rerouted), and flat timing, the clock report, the
 targets, the supply vias, the unit proof of the new counter and the copies
 of the function checks passed on it. The paths through the new cells have
@@ -103,7 +103,7 @@ run. The records are in `runs/`.
 | Target | Limit | Release 1.0 (R09, R12) | Release 1.1 (R17, R18) | Release 1.2 trial (R19) |
 |---|---|---|---|---|
 | Sign-off, `vce_lane` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | partition of R17, unchanged |
-| Sign-off, `coquimbo_vce` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | `coquimbo_vce_eco`: SIGNOFF PASS, 30 checks |
+| Sign-off, `coquimbo_vce` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | `coquimbo_vce_eco`: SIGNOFF PASS, 31 checks |
 | Core clock, setup at SS | 909 ps, WNS >= 0 | +32.1 ps partition, +8.6 ps top | +45.3 ps partition, +13.2 ps top | +13.2 ps top; +80.8 ps through the new cells |
 | Hold, SS and FF | WNS >= 0 | +7.5 ps partition, +1.5 ps top | +9.8 ps partition, +1.1 ps top | +1.2 ps top |
 | Flat timing over both levels, func and shift at SS and FF | WNS >= 0 | met: setup +2.5 ps, hold +1.4 ps | met: setup +13.2 ps (func SS), hold +1.1 ps (shift FF) | met: setup +13.2 ps (func SS), hold +1.2 ps (FF) |
