@@ -1,5 +1,5 @@
 # ============================================================================
-# proofs.mk : formal proofs of the queue, dwell control and registers
+# proofs.mk : formal proofs of queue, dwell, enables and registers
 # ============================================================================
 
 PROOF_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -16,6 +16,15 @@ PROOF_IDLE_SIM = verilator --binary --timing --assert -j 1 -Wno-fatal -Wno-lint 
     --top-module vce_lane_idle_sim -Mdir $(2) $(1)/vce_lane_control.v \
     $(PROOF_ROOT)/proofs/vce_lane_idle.sv $(PROOF_CASES)/vce_lane_idle_sim.sv > $(3).build 2>&1 && \
     $(2)/Vvce_lane_idle_sim > $(3) 2>&1
+
+# $(1) folder that gets rtl/ and proofs/, $(2) RTL file, $(3) sed script,
+# $(4) proof. A sed script that matches nothing would leave the proof to pass.
+PROOF_BAD_COPY = rm -rf $(1) && mkdir -p $(1)/rtl $(1)/proofs && \
+    cp $(PROOF_ROOT)/rtl/*.v $(1)/rtl/ && \
+    sed -f $(PROOF_CASES)/$(3) $(PROOF_ROOT)/rtl/$(2) > $(1)/rtl/$(2) && \
+    cp $(PROOF_ROOT)/proofs/$(4).sby $(PROOF_ROOT)/proofs/$(4).sv $(1)/proofs/ && \
+    if cmp -s $(PROOF_ROOT)/rtl/$(2) $(1)/rtl/$(2); then \
+        echo "FAIL  $(3) changed nothing in $(2)"; exit 1; fi
 
 # A bad case passes when its check fails with the expected line
 PROOF_MUST_FAIL = if $(1); then echo "FAIL  $(2): the check passed"; exit 1; fi; \
@@ -43,7 +52,15 @@ check-proofs:
 	else \
 	    echo "FAIL  idle column clock enables, see $(PROOF_WORK)/idle.log"; failed=1; \
 	fi; \
-	grep -h 'DONE' $(PROOF_WORK)/stream_prove.log $(PROOF_WORK)/stream_cover.log $(PROOF_WORK)/idle.log | sed 's/^/      /'; \
+	for task in prove cover; do \
+	    if $(call PROOF_RUN,$(PROOF_ROOT)/proofs,$(PROOF_WORK)/enable_$${task},vce_enable_reset.sby,$${task}); then \
+	        echo "PASS  partition enables through a core reset ($${task})"; \
+	    else \
+	        echo "FAIL  partition enables through a core reset ($${task}), see $(PROOF_WORK)/enable_$${task}.log"; failed=1; \
+	    fi; \
+	done; \
+	grep -h 'DONE' $(PROOF_WORK)/stream_prove.log $(PROOF_WORK)/stream_cover.log $(PROOF_WORK)/idle.log \
+	    $(PROOF_WORK)/enable_prove.log $(PROOF_WORK)/enable_cover.log | sed 's/^/      /'; \
 	exit $$failed
 
 # ============================================================================
@@ -67,6 +84,16 @@ check-proofs-bad:
 	fi
 	@sed -f $(PROOF_CASES)/bad_lane_control_idle.sed $(PROOF_ROOT)/rtl/vce_lane_control.v > $(PROOF_BAD)/idle_rtl/vce_lane_control.v
 	@$(call PROOF_MUST_FAIL,$(call PROOF_IDLE_SIM,$(PROOF_BAD)/idle_rtl,$(PROOF_BAD)/sim_idle,$(PROOF_BAD)/sim_idle.log),idle properties in simulation with column 9 clocked in the last group,Assertion failed,$(PROOF_BAD)/sim_idle.log)
+	@# The three cases below carry the faults of mutants that no port shows:
+	@# a lane enabled at its partition during a core reset, a stream queue
+	@# that takes words of a cut set, and the sample multiples clocked for a
+	@# disabled lane (mutants 22, 93 and 104 of the draw with seed 2).
+	@$(call PROOF_BAD_COPY,$(PROOF_BAD)/enable,coquimbo_vce.v,bad_top_enable_reset.sed,vce_enable_reset)
+	@$(call PROOF_MUST_FAIL,$(call PROOF_RUN,$(PROOF_BAD)/enable/proofs,$(PROOF_BAD)/enable_reset,vce_enable_reset.sby,prove),enable proof on lane 0 enabled during a core reset,failed assertion,$(PROOF_BAD)/enable_reset.log)
+	@$(call PROOF_BAD_COPY,$(PROOF_BAD)/stream,vce_stream.v,bad_stream_cut.sed,vce_stream_credit)
+	@$(call PROOF_MUST_FAIL,$(call PROOF_RUN,$(PROOF_BAD)/stream/proofs,$(PROOF_BAD)/stream_cut,vce_stream_credit.sby,prove),stream queue proof on words of a cut set taken,failed assertion,$(PROOF_BAD)/stream_cut.log)
+	@$(call PROOF_BAD_COPY,$(PROOF_BAD)/accept,vce_lane_control.v,bad_lane_control_accept.sed,vce_lane_idle)
+	@$(call PROOF_MUST_FAIL,$(call PROOF_RUN,$(PROOF_BAD)/accept/proofs,$(PROOF_BAD)/idle_accept,vce_lane_idle.sby,),idle proof on multiples clocked for a disabled lane,failed assertion,$(PROOF_BAD)/idle_accept.log)
 
 # ============================================================================
 # Release 1.2: DROP_COUNT of the patched registers
