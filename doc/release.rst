@@ -145,8 +145,9 @@ in this order. The first step takes about six hours on the project's machine.
 | 3     | ``make check-grid-vias check-grid-vias-bad``   | the supply vias of both levels against the width   |
 |       |                                                | rules, and the check on a bad via                  |
 +-------+------------------------------------------------+----------------------------------------------------+
-| 4     | ``make check-proofs check-proofs-bad``         | the proofs of the stream queue and of the          |
-|       |                                                | idle-column enables, and each on a bad input       |
+| 4     | ``make check-proofs check-proofs-bad``         | the proofs of the stream queue, of the idle-column |
+|       |                                                | enables and of the partition enables through a     |
+|       |                                                | core reset, and each on a bad input                |
 +-------+------------------------------------------------+----------------------------------------------------+
 | 5     | ``make handoff``                               | the views of *Coquimbo-VCE integration notes*,     |
 |       |                                                | section 9                                          |

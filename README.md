@@ -141,6 +141,32 @@ fault (`make check-proofs`). Mutant 99 changes the fourth entry of a stream
 queue in a cycle that the bank's four credits per lane never allow, which
 `proofs/vce_stream_credit.sv` proves for every output of the queue.
 
+A second draw of the top's mutants, `signoff run signoff/coquimbo_vce.toml
+--only mutants --seed 2`, passes both bars with three survivors, and none of
+them can be seen at a port either. This was reasoned from the RTL and is not
+proved at the ports. Mutant 22 holds `cfg_enable` of lane 0 high while the
+core is in reset. The partition samples that value in one cycle only, the
+one before its own reset acts, when the retiming registers are already in
+reset and give it no valid word, and the enable falls at the first edge
+after the core leaves reset, two edges before the partition does. Mutant 93
+lets the stream queue of lane 0 take words of a cut set. The coefficient
+bank starts every set at beat 0 once a lane is enabled again, and a word is
+in flight from the bank to the queue for three cycles, while two writes of
+`LANE_ENABLE` over the ring lie many more cycles apart. Mutant 104 clocks the
+sample multiples of lane 2 for every valid word while the lane is disabled,
+which costs power only, because a disabled lane writes no bank and ends no
+estimate, and every dwell after the enable starts with a load. Each fault is
+caught by a proof instead. `proofs/vce_enable_reset.sv` proves on the top,
+with every instance but the reset block and the registers cut out, that
+each `cfg_enable` is 0 after every edge in core reset and follows
+`LANE_ENABLE` one edge later otherwise. The stream queue proof holds words
+of a cut set back until the next beat 0, and the idle column proof holds the
+multiples' enable to a valid word of an enabled lane. `make check-proofs-bad`
+runs each of the three proofs on the fault of its mutant
+(`tests/cases/bad_top_enable_reset.sed`, `bad_stream_cut.sed` and
+`bad_lane_control_accept.sed`), where it must fail. The three stay
+survivors of the seed 2 draw in sign-off.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is the project's
@@ -198,7 +224,7 @@ with an empty HOME, beside other work).
 | `make check-flat-timing`, `check-clocks` | flat timing across both levels, and clock insertion and skew at every flop and SRAM pin, at SS and FF, from the sign-off runs' netlists and parasitics |
 | `make check-targets`, `check-scan` | utilization, channels, SLVT and hold-buffer share; the scan shift simulation of every chain at both levels |
 | `make check-grid-vias`, `check-grid-vias-bad` | every supply stripe and via of both levels against the layer width rules, and the check on a bad via |
-| `make check-proofs`, `check-proofs-bad` | the formal proofs of the stream queue and of the idle-column enables (SymbiYosys, about 15 minutes), and each on a bad input |
+| `make check-proofs`, `check-proofs-bad` | the formal proofs of the stream queue, of the idle-column enables and of the partition enables through a core reset (SymbiYosys, about 15 minutes), and each on a bad input |
 | `make check-bad-inputs` | each own timing, clock, target and scan check on a bad input, where it must fail |
 | `make handoff`, `handoff-readback`, `handoff-bad-inputs` | the hand-off views of the ECO'd block of release 1.2 in `build/handoff/`, their read-back against flat timing, and the read-back and the block SDC filter on bad inputs; with `HANDOFF_TOP_DATABASE=release` the same for the release 1.1 top in `build/handoff_1_1/` |
 | `make handoff-eco` | `handoff`, `handoff-readback`, `handoff-bad-inputs` and `check-dropin` on the ECO'd block |
