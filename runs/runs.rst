@@ -112,3 +112,5 @@ judges in its sampled windows.
   pin constants: ``runs/r17_r18_handoff_sdc.rst``
 * The trial R19, the release 1.2 ECO on the release 1.1 top:
   ``runs/r19_drop_count_eco.rst``
+* The second mutant draw of the top (seed 2) and the proofs that answer its
+  three survivors: ``runs/mutants_seed2.rst``
