@@ -88,6 +88,18 @@ judges in its sampled windows.
 |     | release 1.2  | on the routed R18, |           |          |         |          |        | 116 added        |
 |     | ECO          | sign-off           |           |          |         |          |        |                  |
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R20 | ``vce_lane`` | ECO on the routed  | +45.3     | 0        | +9.8    | 0        | 0      | 5,671 cells,     |
+|     | release 1.2  | database, sign-off |           |          |         |          |        | 722 SRAM         |
+|     | run          |                    |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R21 | top,         | ECO on the routed  | +13.2     | 0        | +1.1    | 0        | 0      | 2,469 cells,     |
+|     | release 1.2  | database, sign-off |           |          |         |          |        | 2 x 361 SRAM     |
+|     | run          |                    |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R22 | top,         | ECO of release 1.2 | +13.2     | 0        | +1.2    | 0        | 0      | 2,479 um2 cells, |
+|     | release 1.2  | on the routed R21, |           |          |         |          |        | 116 added        |
+|     | run          | sign-off           |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
 
 2. Records
 ==========
@@ -114,3 +126,5 @@ judges in its sampled windows.
   ``runs/r19_drop_count_eco.rst``
 * The second mutant draw of the top (seed 2) and the proofs that answer its
   three survivors: ``runs/mutants_seed2.rst``
+* The release 1.2 run (R20 to R22) and its release steps:
+  ``runs/r20_r22_release_1_2.rst``
