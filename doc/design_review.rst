@@ -326,8 +326,9 @@ each port group.
 The checks of section 1 ran on the routed design of runs R09 (partition) and
 R10 (top), as follows. Runs R07 and R08 are the earlier ones. The checks of
 findings E1 to E5 ran on trial R19, the ECO on the release 1.1 top (R18)
-made in a development build folder. The release run of 1.2 has not been
-made, and its figures will take their place.
+made in a development build folder, and again in the release run of 1.2
+(R20 to R22), where every figure below came out the same and the bench's
+``drop_clear`` log equals R19's line for line.
 
 +-----+----------------------------------------------------------------------+---------------+
 | ID  | Result                                                               | Run           |
@@ -398,26 +399,26 @@ made, and its figures will take their place.
 | C3  | The sustained run gives 22,528 cycles per estimate, and every lane   | bench         |
 |     | reads in 5 cycles (``make check-read-latency``).                     |               |
 +-----+----------------------------------------------------------------------+---------------+
-| E1  | The unit proof passes by k-induction, with its cover of a read       | R19 (trial)   |
+| E1  | The unit proof passes by k-induction, with its cover of a read       | R19, R22      |
 |     | meeting a drop reached, and fails at step 1 on a clear that gives 0  |               |
 |     | (``make check-proof-eco-bad``). In the bench's ``drop_clear`` run,   |               |
 |     | reads aimed at m+5 to m+9 returned 0 and at m+10 to m+13 returned    |               |
 |     | 1, and the reads of each lane add up to its 3 drops with the one     |               |
 |     | value lost to the ring reset.                                        |               |
 +-----+----------------------------------------------------------------------+---------------+
-| E2  | The ECO configuration's ``frozen`` check passes: 116 logic cells     | R19 (trial)   |
+| E2  | The ECO configuration's ``frozen`` check passes: 116 logic cells     | R19, R22      |
 |     | added, none removed, moved or resized, 269 nets rerouted, against    |               |
 |     | goals of 130, 0, 0 and 600. The fill of the window is no change to   |               |
 |     | the check, so ``except`` names nothing.                              |               |
 +-----+----------------------------------------------------------------------+---------------+
-| E3  | The unit proof starts every register of the register block from any  | R19 (trial)   |
+| E3  | The unit proof starts every register of the register block from any  | R19, R22      |
 |     | value and fails at step 1 on a wrapping counter.                     |               |
 +-----+----------------------------------------------------------------------+---------------+
-| E4  | ``drop_clear`` (149,404 cycles) holds all four lanes and passes;     | R19 (trial)   |
+| E4  | ``drop_clear`` (149,404 cycles) holds all four lanes and passes;     | R19, R22      |
 |     | drop_enable's second read now expects 0. Coverage 100% of lines and  |               |
 |     | branches, mutants 30 of 30 and 18 of 20.                             |               |
 +-----+----------------------------------------------------------------------+---------------+
-| E5  | The crossing check passes with the address reaching the count        | R19 (trial)   |
+| E5  | The crossing check passes with the address reaching the count        | R19, R22      |
 |     | inputs under the qualified entry, and the excepted endpoints went    |               |
 |     | from 230 to 358 (the 64 count inputs under the bound and under the   |               |
 |     | hold false path of the ring crossing), recorded under                |               |

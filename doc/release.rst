@@ -8,9 +8,8 @@ Coquimbo-VCE releases
 =========================
 
 Sections 1 to 5 describe release 1.0 (commit d188fd3), section 6 release
-1.1 (commit df6e0e2), which is the current hand-off, and section 7 release
-1.2, the first functional ECO, which is built and checked on trial R19 but
-has had no release run.
+1.1 (commit df6e0e2), and section 7 release 1.2 (commit 9384d08), the first
+functional ECO, which is the current hand-off.
 
 1. Design
 =========
@@ -496,13 +495,99 @@ of release 1.1 within 0.1 ps, 0.1 ps and 0.01 mW. The excepted endpoints
 grew from 230 to 358, since the 64 count inputs fall under both the bound
 and the hold false path of the ring crossing.
 
-7.3 Open items
+7.3 Rebuilding release 1.2
+--------------------------
+
+Release 1.2 is built from a clean checkout of commit 9384d08 with an empty
+``build/`` folder, by the steps below in this order. Steps 1 to 6 run in
+the checkout of the release commit, and step 7 in a checkout beside the
+locked limits, since the lock check reads not applicable elsewhere.
+
++-------+--------------------------------------------------+----------------------------------------------------+
+| Step  | Command                                          | Makes                                              |
++=======+==================================================+====================================================+
+| 1     | ``make signoff THREADS=10``                      | both levels of release 1.1 from the sources to     |
+|       |                                                  | GDS, the patched copy, its synthesis and the ECO   |
+|       |                                                  | stage, the three sign-off runs, the own checks on  |
+|       |                                                  | the released and on the ECO'd top, the drop map,   |
+|       |                                                  | the window picture, the drop-in check and the      |
+|       |                                                  | checks of the patched copy                         |
++-------+--------------------------------------------------+----------------------------------------------------+
+| 2     | ``make check-proofs check-proofs-bad``           | the proofs of release 1.1, and each on a bad input |
++-------+--------------------------------------------------+----------------------------------------------------+
+| 3     | ``make handoff``                                 | the views of the ECO'd block, with release 1.2 in  |
+|       |                                                  | the manifest                                       |
++-------+--------------------------------------------------+----------------------------------------------------+
+| 4     | ``make handoff-readback handoff-bad-inputs``     | the read-back of every view, and its bad inputs    |
++-------+--------------------------------------------------+----------------------------------------------------+
+| 5     | ``make check-dropin check-dropin-bad``           | both abstracts of the hand-off against the frozen  |
+|       |                                                  | pin tables, and the check with one pin moved       |
++-------+--------------------------------------------------+----------------------------------------------------+
+| 6     | ``make handoff-budgets check-budgets``           | the budget sheet's measured column from the        |
+|       | ``HANDOFF_BUDGET_RUNS=...``                      | hand-off's views, copied into                      |
+|       |                                                  | ``doc/budgets_measured.rst``                       |
++-------+--------------------------------------------------+----------------------------------------------------+
+| 7     | ``signoff run signoff/CONFIG.toml --release``    | the release verdict of ``vce_lane``,               |
+|       | ``-j 4 --out build/signoff_release/CONFIG``      | ``coquimbo_vce`` and ``coquimbo_vce_eco``          |
++-------+--------------------------------------------------+----------------------------------------------------+
+
+Steps 3 to 6 can run beside the own checks of step 1 once its sign-off run
+of ``coquimbo_vce_eco`` has ended, with ``HANDOFF_WORK`` naming a folder of
+their own, since those checks build some of the views in ``build/handoff``.
+
+7.4 Release run
+---------------
+
+The release run of 1.2 was one ``make signoff THREADS=10`` from an empty
+build folder in a clean clone of commit 9384d08, whose checkout was not
+moved during the run (*Coquimbo-VCE runs*, R20 to R22). It took 4 h 36 min
+and exited 0. The partition R20 and the top R21 came out equal to R17 and
+R18 of release 1.1 in every sign-off figure, and the ECO'd top R22 equal to
+trial R19. The three configurations read SIGNOFF PASS in the run, with 28,
+29 and 30 checks, and every own check of the run passed.
+
+Steps 2 to 6 of section 7.3 followed on the run's databases, and step 7
+from the project's checkout, whose flow and sign-off inputs equal those of
+9384d08. The results are listed below.
+
++----------------------------------------------+----------------------------+--------------------------+
+| Check                                        | Expected                   | Release 1.2              |
++==============================================+============================+==========================+
+| ``check-proofs`` and its bad inputs          | each proof passes, each    | pass; the partition      |
+|                                              | bad input fails            | enable proof added after |
+|                                              |                            | 9384d08 among them       |
++----------------------------------------------+----------------------------+--------------------------+
+| Hand-off read-back, netlists, parasitics and | 0.5 ps                     | pass, 0.01 ps at most    |
+| plain SDC                                    |                            |                          |
++----------------------------------------------+----------------------------+--------------------------+
+| Hand-off read-back, timing models and flat   | 10 ps                      | pass in all 22 sessions, |
+| timing                                       |                            | 1.72 ps at most          |
++----------------------------------------------+----------------------------+--------------------------+
+| Hand-off bad inputs and drop-in bad inputs   | each fails                 | each fails               |
++----------------------------------------------+----------------------------+--------------------------+
+| Drop-in of both abstracts                    | unchanged                  | pass                     |
++----------------------------------------------+----------------------------+--------------------------+
+| Budget sheet (``check-budgets``)             | no miss                    | no miss, figures within  |
+|                                              |                            | 1.4 ps of release 1.1's  |
++----------------------------------------------+----------------------------+--------------------------+
+| ``signoff run --release``                    | SIGNOFF PASS               | SIGNOFF PASS, 29, 30 and |
+|                                              |                            | 31 checks                |
++----------------------------------------------+----------------------------+--------------------------+
+
+The hand-off of release 1.2 holds 35 files. Its budget sheet is
+*Coquimbo-VCE budget sheet*, measured on R20 and R22. Later commits change
+documents, records and proofs only, no input of a flow stage or of a
+sign-off configuration.
+
+7.5 Open items
 --------------
 
-* No release run of 1.2 has been made. Release 1.2 is signed off only by one
-  ``make signoff`` from an empty build folder that gives SIGNOFF PASS for
-  ``vce_lane``, ``coquimbo_vce`` and ``coquimbo_vce_eco`` with every own
-  check passing, followed by ``signoff run --release`` on all three and the
-  hand-off of that run with its read-back.
+* The ECO stage checks the paths through its new cells and has no repair
+  step, since none missed in R19 or R22 (*Coquimbo-VCE specification*,
+  section 9.4).
 * ``channel_fences`` stays in ``signoff/pending`` as in section 5.
-
+* A second draw of the top's mutants (``--seed 2``) leaves three survivors
+  of release 1.1 logic that no port shows. Each fault is caught by a proof
+  of ``make check-proofs-bad`` instead (README, surviving mutants).
+* What was not checked for integration is listed in *Coquimbo-VCE
+  integration notes*, section 11, as for release 1.0.

@@ -1374,9 +1374,9 @@ steps.
 6. Time the paths through the new cells with extracted parasitics in the
    flow's mode at SS and FF, and stop on a miss.
 
-The sixth step checks and does not repair: in trial R19 the paths through
-the new cells met setup by 80.8 ps and hold by 46.7 ps, so no repair was
-written. A miss there is to be met by sizing the new cells in the script.
+The sixth step checks and does not repair: in trial R19 and in the release
+run (R22) the paths through the new cells met setup by 80.8 ps and hold by
+46.7 ps, so no repair was written. A miss there is to be met by sizing the new cells in the script.
 
 The flow's own ECO stage, which ends the flow of release 1.1, removes and
 places again every fill cell of the top, so it is not reused for this
@@ -1434,8 +1434,8 @@ expectations of the existing runs that read ``DROP_COUNT`` twice change in
 the bench patch.
 
 The checks of the ECO are listed below. The figures of trial R19 are in
-*Coquimbo-VCE runs*, R19. Those of the release run of 1.2 will be recorded
-with it.
+*Coquimbo-VCE runs*, R19, and those of the release run of 1.2 under R20 to
+R22.
 
 +-----------------------------------+-------------------------------------------------+
 | Check                             | Method and bar                                  |

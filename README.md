@@ -21,18 +21,21 @@ and clock trunk over the partitions on M6 and M7. Supply straps are hidden.
 The routed partition alone is in `runs/vce_lane_routed.png`, and the top's
 static drop map in `runs/coquimbo_vce_drop_vdd.png`. The release 1.2 ECO's
 window, with its new cells highlighted, is in `runs/coquimbo_vce_eco_window.png`,
-and the ECO'd top's drop map in `runs/coquimbo_vce_eco_drop_vdd.png`, both
-from trial R19.
+and the ECO'd top's drop map in `runs/coquimbo_vce_eco_drop_vdd.png`. The
+release 1.2 run (R20 to R22) made the same pictures again.
 
 ## Status
 
-Release 1.1 is signed off and is the hand-off. One `make signoff THREADS=10`
-from an empty build folder rebuilt both levels from synthesis (runs R17 and
-R18) and read SIGNOFF PASS from the machine's `signoff` command at both
-levels, with every own check of that run passing, `make check-budgets`
-included; `signoff run --release` then read SIGNOFF PASS at both levels
-(runs/r16_r18_release_1_1.rst). Releases 1.0, 1.1 and 1.2 are described in
-`doc/release.rst`, with the commit of each.
+Release 1.2 is signed off and is the hand-off. One `make signoff THREADS=10`
+from an empty build folder, in a clean clone of commit 9384d08 that was not
+moved during the run, rebuilt both levels of release 1.1 from synthesis
+(runs R20 and R21), made the ECO on the rebuilt top (R22), and read SIGNOFF
+PASS from the machine's `signoff` command for `vce_lane`, `coquimbo_vce`
+and `coquimbo_vce_eco`, with every own check of the run passing. It took
+4 h 36 min. `signoff run --release` then read SIGNOFF PASS for all three
+configurations from the project's checkout, and the hand-off of R22 reads
+back in every session (runs/r20_r22_release_1_2.rst). Releases 1.0, 1.1 and
+1.2 are described in `doc/release.rst`, with the commit of each.
 
 Release 1.2 is the first functional change, made as an ECO on the released
 top: `VCE_ID` becomes 0x56434502, and `DROP_COUNT` clears when read and
@@ -44,18 +47,19 @@ and `make eco-layout` adds 116 gates in a window beside the register block
 of the top's final database (`flow/coquimbo_vce/drop_count_eco.tcl`). The
 ECO has its own sign-off configuration, `signoff/coquimbo_vce_eco.toml`,
 with a `[frozen]` table on the released top and goals on the cells and nets
-it changes.
+it changes. It added 116 logic cells, removed, moved and resized none, and
+rerouted 269 nets. The paths through the new cells have 80.8 ps of setup
+slack at SS and 46.7 ps of hold. The trial R19, the same ECO on the release
+1.1 databases, gave the same figures (runs/r19_drop_count_eco.rst).
 
-Release 1.2 is not yet signed off, because its release run has not been
-made. Trial R19 made the ECO on the release 1.1 databases in a development
-build folder (runs/r19_drop_count_eco.rst). It read SIGNOFF PASS for
-`coquimbo_vce_eco` (31 checks, with 116 logic cells added, none removed or
-moved, and 269 nets rerouted), and flat timing, the clock report, the
-targets, the supply vias, the unit proof of the new counter and the copies
-of the function checks passed on it. The paths through the new cells have
-80.8 ps of setup slack at SS. What is left is one `make signoff` from an
-empty build folder, now with the ECO, then `signoff run --release` on all
-three configurations and the hand-off of that run.
+The ECO stage times the paths through its new cells and stops on a miss,
+but has no repair step, since nothing has missed. A change that misses there
+needs sizing written into the stage script (*Coquimbo-VCE specification*,
+section 9.4).
+
+Release 1.1 is the hand-off before it, signed off by its own release run
+(runs R17 and R18, runs/r16_r18_release_1_1.rst). `make` still builds it,
+and `make handoff HANDOFF_TOP_DATABASE=release` builds its views.
 
 Release 1.1 makes the partition a block with a contract:
 
@@ -96,37 +100,37 @@ section 6.4 gives its reason. Outlines and pins are unchanged.
 
 The table below gives the targets of the specification against release run 3
 of release 1.0 (commit d188fd3, runs R09 and R12), against the release 1.1
-run (commit df6e0e2, runs R17 and R18) and against trial R19 of release 1.2,
-the ECO on the R18 top in a development build folder, which is no release
-run. The records are in `runs/`.
+run (commit df6e0e2, runs R17 and R18) and against the release 1.2 run
+(commit 9384d08, runs R20 to R22, where R22 is the ECO'd top). The records
+are in `runs/`.
 
-| Target | Limit | Release 1.0 (R09, R12) | Release 1.1 (R17, R18) | Release 1.2 trial (R19) |
+| Target | Limit | Release 1.0 (R09, R12) | Release 1.1 (R17, R18) | Release 1.2 (R20 to R22) |
 |---|---|---|---|---|
-| Sign-off, `vce_lane` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | partition of R17, unchanged |
-| Sign-off, `coquimbo_vce` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | `coquimbo_vce_eco`: SIGNOFF PASS, 31 checks |
-| Core clock, setup at SS | 909 ps, WNS >= 0 | +32.1 ps partition, +8.6 ps top | +45.3 ps partition, +13.2 ps top | +13.2 ps top; +80.8 ps through the new cells |
-| Hold, SS and FF | WNS >= 0 | +7.5 ps partition, +1.5 ps top | +9.8 ps partition, +1.1 ps top | +1.2 ps top |
-| Flat timing over both levels, func and shift at SS and FF | WNS >= 0 | met: setup +2.5 ps, hold +1.4 ps | met: setup +13.2 ps (func SS), hold +1.1 ps (shift FF) | met: setup +13.2 ps (func SS), hold +1.2 ps (FF) |
+| Sign-off, `vce_lane` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks (R20) |
+| Sign-off, `coquimbo_vce` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (R21); `coquimbo_vce_eco`: SIGNOFF PASS, 30 checks (R22) |
+| Core clock, setup at SS | 909 ps, WNS >= 0 | +32.1 ps partition, +8.6 ps top | +45.3 ps partition, +13.2 ps top | +45.3 ps partition, +13.2 ps top; +80.8 ps through the new cells |
+| Hold, SS and FF | WNS >= 0 | +7.5 ps partition, +1.5 ps top | +9.8 ps partition, +1.1 ps top | +9.8 ps partition, +1.2 ps top |
+| Flat timing over both levels, func and shift at SS and FF | WNS >= 0 | met: setup +2.5 ps, hold +1.4 ps | met: setup +13.2 ps (func SS), hold +1.1 ps (shift FF) | met: setup +13.2 ps (func SS), hold +1.2 ps (func and shift FF) |
 | Partition port budgets, both sides of every group, SS and FF, func and shift, four placements | slack >= 0 | not checked (half a period each side) | met (`make check-budgets`) | met (`make check-budgets`) |
-| Partition views against the partition netlist, SS, TT and FF, setup and hold | within 10 ps | not checked | within 5.9 ps | partition of R17, unchanged |
-| Read latency, every lane | 7 cycles | 4 cycles | 5 cycles | 5 cycles (patched copy) |
+| Partition views against the partition netlist, SS, TT and FF, setup and hold | within 10 ps | not checked | within 5.9 ps | within 5.9 ps |
+| Read latency, every lane | 7 cycles | 4 cycles | 5 cycles | 5 cycles, released and patched copy |
 | Estimate period (`bench_estimate_cycles`) | 22,528 cycles | 22,528 at T = 12 | 22,528 | 22,528 |
-| Outline (`die_area_um2`) | 137 x 85.05 um, 632 x 105.05 um | 11,652 and 66,392 um2 | 11,652 and 66,392 um2 | 66,392 um2, unchanged (`frozen`) |
+| Outline (`die_area_um2`) | 137 x 85.05 um, 632 x 105.05 um | 11,652 and 66,392 um2 | 11,652 and 66,392 um2 | 11,652 and 66,392 um2, unchanged (`frozen`) |
 | Partition utilization (cells over core less banks) | 53% +- 2 | 53.9% | 54.2% | 54.2% |
 | SLVT share | at most 32% | 25.4% partition, 0% top | 25.2% partition, 0% top | 25.2% partition, 0% top |
 | Top channels | at most 12 um | 6 to 10 um | 6 to 10 um | 6 to 10 um |
 | Clock insertion | 595 ps | 408.4 ps at SS, 266.0 ps at FF | 422.3 ps at SS, 279.0 ps at FF | 422.3 ps at SS, 279.0 ps at FF |
 | Skew over both levels, under 5% OCV | 100 ps | 98.9 ps at SS, 80.5 ps at FF | 94.5 ps at SS, 85.9 ps at FF | 94.5 ps at SS, 85.9 ps at FF |
-| Partition pins, spread | within 15 ps | 1.0 ps at SS | 2.0 ps at SS (147.5 to 149.5 ps) | pin latency 137.8 to 139.9 ps at SS, as R18 (`make check-budgets`) |
+| Partition pins, spread | within 15 ps | 1.0 ps at SS | 2.0 ps at SS (147.5 to 149.5 ps) | pin latency 137.8 to 139.9 ps at SS (`make check-budgets`) |
 | Clock-pin slew at TT | 60 ps | met | 49.6 ps partition, 44.0 ps top | met (sign-off's clocks check) |
 | Hold buffers | under 8% of cell area | 2.89% partition, 5.12% top | 3.52% partition, 5.30% top | 3.52% partition, 5.27% top |
-| Static IR drop | 1% partition, 2% top | 0.21%; top 1.65% VDD, 1.75% VSS | 0.19%; top 1.67% VDD, 1.77% VSS | top 1.67% VDD, 1.77% VSS |
+| Static IR drop | 1% partition, 2% top | 0.21%; top 1.65% VDD, 1.75% VSS | 0.19%; top 1.67% VDD, 1.77% VSS | 0.19%; top 1.67% VDD, 1.77% VSS |
 | DRC | no marker | none in the sampled windows | none in the sampled windows | none in the sampled windows |
-| Supply vias against the width rules | every via | pass at both levels (`make check-grid-vias`) | pass at both levels (`make check-grid-vias`) | pass on the ECO'd top |
+| Supply vias against the width rules | every via | pass at both levels (`make check-grid-vias`) | pass at both levels (`make check-grid-vias`) | pass at both levels, on the ECO'd top |
 | Drop-in: block and partition LEF against the frozen pin tables | unchanged | pass (`make check-dropin`) | pass (`make check-dropin`) | pass on the ECO'd block (`make check-dropin`) |
 | Coverage, both levels | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (patched copy) |
 | Mutants, both levels | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20 at the top | 30 of 30 and 18 of 20 at the top | 30 of 30 and 18 of 20 (patched copy) |
-| Scan flush of every chain | all 8 chains | pass at both levels | pass at both levels | pass at both levels |
+| Scan flush of every chain | all 8 chains | pass at both levels | pass at both levels | pass at both levels, on the ECO'd top |
 
 `TERMS_PER_PASS` is 12, and the estimate period follows as 2,048 x 11 =
 22,528 cycles, which the locked limit now states (runs/r03_lane_terms_per_pass.rst).
@@ -224,7 +228,7 @@ with an empty HOME, beside other work).
 | `make check-flat-timing`, `check-clocks` | flat timing across both levels, and clock insertion and skew at every flop and SRAM pin, at SS and FF, from the sign-off runs' netlists and parasitics |
 | `make check-targets`, `check-scan` | utilization, channels, SLVT and hold-buffer share; the scan shift simulation of every chain at both levels |
 | `make check-grid-vias`, `check-grid-vias-bad` | every supply stripe and via of both levels against the layer width rules, and the check on a bad via |
-| `make check-proofs`, `check-proofs-bad` | the formal proofs of the stream queue, of the idle-column enables and of the partition enables through a core reset (SymbiYosys, about 15 minutes), and each on a bad input |
+| `make check-proofs`, `check-proofs-bad` | the formal proofs of the stream queue, of the idle-column enables and of the partition enables through a core reset (SymbiYosys, 4 min 22 s with the bad inputs in the release 1.2 steps), and each on a bad input |
 | `make check-bad-inputs` | each own timing, clock, target and scan check on a bad input, where it must fail |
 | `make handoff`, `handoff-readback`, `handoff-bad-inputs` | the hand-off views of the ECO'd block of release 1.2 in `build/handoff/`, their read-back against flat timing, and the read-back and the block SDC filter on bad inputs; with `HANDOFF_TOP_DATABASE=release` the same for the release 1.1 top in `build/handoff_1_1/` |
 | `make handoff-eco` | `handoff`, `handoff-readback`, `handoff-bad-inputs` and `check-dropin` on the ECO'd block |
