@@ -14,8 +14,11 @@ export LANE_FLOW LANE_ROOT
 # Sources
 # ============================================================================
 
-# Every module file of the project; synthesis keeps what vce_lane uses
-export VERILOG_FILES ?= $(sort $(wildcard $(LANE_ROOT)/rtl/vce_*.v))
+# The module files that the partition's design description lists, so that a
+# change to a top-only module leaves the partition's stages as they are
+LANE_DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                       $(LANE_ROOT)/designs/vce_lane.json)
+export VERILOG_FILES ?= $(addprefix $(LANE_ROOT)/,$(LANE_DESIGN_FILES))
 
 # The flow reads the mode-free form of the SDC. SDC_FILE is unset after the
 # tree is built, so the hooks take the path from LANE_SDC.

@@ -1,0 +1,410 @@
+# ============================================================================
+# spares.tcl : spare cell groups after global placement
+# ============================================================================
+
+# Settings, given by the level's hook before it sources this file
+#   ::spare_radius       coverage distance at placement, um
+#   ::spare_lattice      {columns rows} of groups over the core, or {}
+#   ::spare_core_units   instance prefixes of the register block and ring node
+#   ::spare_core_groups  groups within ::spare_core_reach of those units
+#   ::spare_keepouts     {x0 y0 x1 y1} boxes in um that no group may touch
+global spare_radius spare_lattice spare_core_units spare_core_groups spare_core_reach spare_keepouts
+foreach {name value} {spare_radius 22.0 spare_lattice {} spare_core_units {} spare_core_groups 0
+                      spare_core_reach 40.0 spare_keepouts {}} {
+    if {![info exists ::$name]} {
+        set ::$name $value
+    }
+}
+
+global block db dbu core site_width row_height bin_width
+global spare_masters spare_rows spare_rows_by_y spare_blocked spare_density spare_groups spare_untouchable
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+# ----------------------------------------------------------------------------
+# Group contents
+# ----------------------------------------------------------------------------
+# Cells in row order, the tie near the middle to keep its net short. Core
+# groups, near the register block, trade an AOI22 and an OAI21 for the
+# four-input forms.
+set spare_masters [dict create \
+    sdff  SDFHx1_ASAP7_75t_L \
+    nand2 NAND2x1_ASAP7_75t_L \
+    nor2  NOR2x1_ASAP7_75t_L \
+    inv   INVx1_ASAP7_75t_L \
+    buf   BUFx4_ASAP7_75t_L \
+    aoi22 AOI22x1_ASAP7_75t_L \
+    oai21 OAI21x1_ASAP7_75t_L \
+    nand4 NAND4xp25_ASAP7_75t_L \
+    nor4  NOR4xp25_ASAP7_75t_L \
+    tie   TIELOx1_ASAP7_75t_L]
+set spare_rows [dict create \
+    core  {sdff nand2 nor2 inv nand2 aoi22 nand4 tie nor4 oai21 nor2 inv buf nand2 nor2 inv} \
+    plain {sdff nand2 nor2 inv aoi22 nand2 oai21 tie nor2 inv buf aoi22 nand2 oai21 nor2 inv}]
+
+proc spare_row_width {kind} {
+    set width 0
+    foreach cell [dict get $::spare_rows $kind] {
+        incr width [[$::db findMaster [dict get $::spare_masters $cell]] getWidth]
+    }
+    return $width
+}
+
+# ----------------------------------------------------------------------------
+# Rows and obstructions
+# ----------------------------------------------------------------------------
+set site_width  [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
+set spare_rows_by_y [dict create]
+foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    set x1 [expr {$x + [$row getSiteCount] * $site_width}]
+    dict lappend spare_rows_by_y $y [list $x $x1 [$row getOrient]]
+}
+
+# Blocked spans of each row: fixed cells, macros, blockages and keep-outs
+set spare_blocked [dict create]
+proc spare_block_box {x0 y0 x1 y1} {
+    dict for {y rows} $::spare_rows_by_y {
+        if {$y + $::row_height <= $y0 || $y >= $y1} continue
+        dict lappend ::spare_blocked $y [list $x0 $x1]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+    set box [$inst getBBox]
+    spare_block_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    spare_block_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+foreach box $spare_keepouts {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    spare_block_box $x0 $y0 $x1 $y1
+}
+
+# ----------------------------------------------------------------------------
+# Logic cells and their density
+# ----------------------------------------------------------------------------
+# Cell area in bins of ten sites along each row, from the global placement
+set bin_width [expr {10 * $site_width}]
+set spare_density [dict create]
+set logic_cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [string match spare_* [$inst getName]]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set box [$inst getBBox]
+    lappend logic_cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set y [expr {[$core yMin] + (([$box yMin] - [$core yMin]) / $row_height) * $row_height}]
+    for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
+        dict incr spare_density "$y,$bin" [expr {[$master getWidth] / $site_width}]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Free spans
+# ----------------------------------------------------------------------------
+set spare_groups {}
+set spare_untouchable {}
+
+proc spare_span_free {y x0 x1} {
+    set inside 0
+    foreach row [dict get $::spare_rows_by_y $y] {
+        lassign $row rx0 rx1
+        if {$x0 >= $rx0 && $x1 <= $rx1} {
+            set inside 1
+        }
+    }
+    if {!$inside} {
+        return 0
+    }
+    if {[dict exists $::spare_blocked $y]} {
+        foreach span [dict get $::spare_blocked $y] {
+            lassign $span bx0 bx1
+            if {$x0 < $bx1 && $x1 > $bx0} {
+                return 0
+            }
+        }
+    }
+    # Two rows and one site between groups
+    foreach group $::spare_groups {
+        lassign $group name kind gx0 gy gx1
+        if {abs($gy - $y) <= 2 * $::row_height && $x0 < $gx1 + $::site_width && $x1 > $gx0 - $::site_width} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc spare_span_load {y x0 x1} {
+    set load 0
+    foreach row_y [list [expr {$y - $::row_height}] $y [expr {$y + $::row_height}]] {
+        for {set bin [expr {$x0 / $::bin_width}]} {$bin <= $x1 / $::bin_width} {incr bin} {
+            if {[dict exists $::spare_density "$row_y,$bin"]} {
+                incr load [dict get $::spare_density "$row_y,$bin"]
+            }
+        }
+    }
+    return $load
+}
+
+# The least loaded free span near a point, searched within reach um; a
+# site of load weighs as much as 0.5 um of distance
+proc spare_find_span {kind cx cy reach} {
+    set width [spare_row_width $kind]
+    set step  [expr {4 * $::site_width}]
+    set reach [expr {round($reach * $::dbu)}]
+    set best ""
+    set best_cost 0
+    dict for {y rows} $::spare_rows_by_y {
+        set dy [expr {abs($y + $::row_height / 2 - $cy)}]
+        if {$dy > $reach} continue
+        set first [expr {$cx - $reach - $width / 2}]
+        set first [expr {[$::core xMin] + (($first - [$::core xMin]) / $::site_width) * $::site_width}]
+        for {set x0 $first} {$x0 + $width / 2 <= $cx + $reach} {incr x0 $step} {
+            set x1 [expr {$x0 + $width}]
+            set dx [expr {abs(($x0 + $x1) / 2 - $cx)}]
+            if {$dx + $dy > $reach} continue
+            if {![spare_span_free $y $x0 $x1]} continue
+            set cost [expr {($dx + $dy) / double($::dbu) + 0.5 * [spare_span_load $y $x0 $x1]}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best [list $x0 $y]
+                set best_cost $cost
+            }
+        }
+    }
+    return $best
+}
+
+# ----------------------------------------------------------------------------
+# Group creation
+# ----------------------------------------------------------------------------
+proc spare_create {kind x0 y} {
+    set index [format %02d [llength $::spare_groups]]
+    set orient ""
+    foreach row [dict get $::spare_rows_by_y $y] {
+        lassign $row rx0 rx1 row_orient
+        if {$x0 >= $rx0 && $x0 < $rx1} {
+            set orient $row_orient
+        }
+    }
+    set net [odb::dbNet_create $::block spare_${index}_low]
+    set counts [dict create]
+    set x $x0
+    set first_center ""
+    foreach cell [dict get $::spare_rows $kind] {
+        set master [$::db findMaster [dict get $::spare_masters $cell]]
+        set number [dict get [dict incr counts $cell] $cell]
+        set name [expr {$cell eq "tie" ? "spare_${index}_tie" : "spare_${index}_${cell}_[expr {$number - 1}]"}]
+        set inst [odb::dbInst_create $::block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type eq "POWER" || $type eq "GROUND"} continue
+            if {[$iterm isInputSignal] || ($cell eq "tie" && [$iterm isOutputSignal])} {
+                $iterm connect $net
+            }
+        }
+        if {$cell ne "sdff"} {
+            lappend ::spare_untouchable $inst
+        }
+        if {$first_center eq ""} {
+            set first_center [expr {$x + [$master getWidth] / 2}]
+        }
+        set last_center [expr {$x + [$master getWidth] / 2}]
+        incr x [$master getWidth]
+    }
+    lappend ::spare_untouchable $net
+    lappend ::spare_groups [list spare_$index $kind $x0 $y $x $first_center $last_center]
+    utl::report [format "spare group spare_%s (%s) at %.3f %.3f, %.3f um" $index $kind \
+        [expr {$x0 / double($::dbu)}] [expr {$y / double($::dbu)}] [expr {($x - $x0) / double($::dbu)}]]
+}
+
+# Manhattan distance in dbu from a point to the nearest cell centre of a group
+proc spare_distance {group px py} {
+    lassign $group name kind x0 y x1 c0 c1
+    set cy [expr {$y + $::row_height / 2}]
+    set dx [expr {$px < $c0 ? $c0 - $px : ($px > $c1 ? $px - $c1 : 0)}]
+    return [expr {$dx + abs($py - $cy)}]
+}
+
+# ----------------------------------------------------------------------------
+# Groups near the register block and the ring node
+# ----------------------------------------------------------------------------
+if {$spare_core_groups > 0} {
+    set centers {}
+    foreach unit $spare_core_units {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach inst [$block getInsts] {
+            if {![string match "$unit.*" [$inst getName]]} continue
+            set box [$inst getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr count
+        }
+        if {$count == 0} {
+            utl::error FLW 60 "spares: no cell of $unit found"
+        }
+        lappend centers [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+    set mid_x [expr {[tcl::mathop::+ {*}[lmap point $centers {lindex $point 0}]] / [llength $centers]}]
+    set mid_y [expr {[tcl::mathop::+ {*}[lmap point $centers {lindex $point 1}]] / [llength $centers]}]
+    utl::report [format "spares: register block and ring node around %.3f %.3f" \
+        [expr {$mid_x / double($dbu)}] [expr {$mid_y / double($dbu)}]]
+
+    # Targets on a lattice of 10 x 8 um around the midpoint, nearest first
+    set targets {}
+    for {set i -6} {$i <= 6} {incr i} {
+        for {set j -6} {$j <= 6} {incr j} {
+            set tx [expr {$mid_x + round($i * 10.0 * $dbu)}]
+            set ty [expr {$mid_y + round($j * 8.0 * $dbu)}]
+            lappend targets [list [expr {abs($tx - $mid_x) + abs($ty - $mid_y)}] $tx $ty]
+        }
+    }
+    set reach [expr {round($spare_core_reach * $dbu)}]
+    set placed 0
+    foreach target [lsort -integer -index 0 $targets] {
+        if {$placed == $spare_core_groups} break
+        lassign $target distance tx ty
+        set span [spare_find_span core $tx $ty 3.0]
+        if {$span eq ""} continue
+        lassign $span x0 y
+        set gx [expr {$x0 + [spare_row_width core] / 2}]
+        set near 1
+        foreach point $centers {
+            if {abs($gx - [lindex $point 0]) + abs($y - [lindex $point 1]) > $reach} {
+                set near 0
+            }
+        }
+        if {!$near} continue
+        spare_create core $x0 $y
+        incr placed
+    }
+    if {$placed < $spare_core_groups} {
+        utl::error FLW 61 "spares: only $placed of $spare_core_groups groups fit near the register block"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Lattice over the core
+# ----------------------------------------------------------------------------
+if {[llength $spare_lattice] == 2} {
+    lassign $spare_lattice columns rows
+    set pitch_x [expr {([$core xMax] - [$core xMin]) / double($columns)}]
+    set pitch_y [expr {([$core yMax] - [$core yMin]) / double($rows)}]
+    for {set j 0} {$j < $rows} {incr j} {
+        for {set i 0} {$i < $columns} {incr i} {
+            set tx [expr {round([$core xMin] + ($i + 0.5) * $pitch_x)}]
+            set ty [expr {round([$core yMin] + ($j + 0.5) * $pitch_y)}]
+            set span [spare_find_span plain $tx $ty 4.0]
+            if {$span ne ""} {
+                spare_create plain {*}$span
+            }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+# Each cell farther than the radius from every group gets a group at the
+# free span that covers most of the cells still uncovered around it.
+set radius [expr {round($spare_radius * $dbu)}]
+proc spare_uncovered {cells radius} {
+    set left {}
+    foreach cell $cells {
+        lassign $cell x y
+        set covered 0
+        foreach group $::spare_groups {
+            if {[spare_distance $group $x $y] <= $radius} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            lappend left $cell
+        }
+    }
+    return $left
+}
+
+set left [spare_uncovered $logic_cells $radius]
+set rounds 0
+while {[llength $left] > 0} {
+    if {[incr rounds] > 200} {
+        utl::error FLW 62 "spares: [llength $left] cells still uncovered after 200 groups"
+    }
+    lassign [lindex [lsort -integer -index 0 [lsort -integer -index 1 $left]] 0] ux uy
+    set nearby {}
+    foreach cell $left {
+        lassign $cell x y
+        if {abs($x - $ux) + abs($y - $uy) <= 2 * $radius} {
+            lappend nearby $cell
+        }
+    }
+    set best ""
+    set best_count -1
+    set step [expr {round(4.0 * $dbu)}]
+    for {set dx [expr {-$radius}]} {$dx <= $radius} {incr dx $step} {
+        for {set dy [expr {-$radius}]} {$dy <= $radius} {incr dy $step} {
+            if {abs($dx) + abs($dy) > $radius} continue
+            set span [spare_find_span plain [expr {$ux + $dx}] [expr {$uy + $dy}] 2.0]
+            if {$span eq ""} continue
+            lassign $span x0 y
+            set probe [list probe plain $x0 $y 0 $x0 [expr {$x0 + [spare_row_width plain]}]]
+            if {[spare_distance $probe $ux $uy] > $radius} continue
+            set count 0
+            foreach cell $nearby {
+                if {[spare_distance $probe {*}$cell] <= $radius} {
+                    incr count
+                }
+            }
+            if {$count > $best_count} {
+                set best $span
+                set best_count $count
+            }
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 63 [format "spares: no free span within %.1f um of the cell at %.3f %.3f" \
+            $spare_radius [expr {$ux / double($dbu)}] [expr {$uy / double($dbu)}]]
+    }
+    spare_create plain {*}$best
+    set left [spare_uncovered $left $radius]
+}
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+# Gates, ties and tie nets are dont_touch, so that repair neither sizes,
+# buffers nor removes them. A dont_touch flop stops the tree builder, so
+# flops stay free. global_connect skips dont_touch cells, so it runs first.
+global_connect
+foreach object $spare_untouchable {
+    $object setDoNotTouch 1
+}
+
+set spare_area 0
+set logic_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_area $area
+    } else {
+        incr logic_area $area
+    }
+}
+utl::report [format "spares: %d groups, %d cells, %.1f um2, %.2f%% of the cell area, radius %.1f um at placement" \
+    [llength $spare_groups] [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] spare_*]] \
+    [expr {$spare_area / double($dbu * $dbu)}] [expr {100.0 * $spare_area / ($spare_area + $logic_area)}] $spare_radius]
