@@ -117,7 +117,7 @@ TOOLS = dict(
 
 TABLES = {
     "vce_lane": dict(
-        helpers="LANE_FLOW LANE_ROOT LANE_WIDTH LANE_HEIGHT LANE_MARGIN",
+        helpers="LANE_FLOW LANE_ROOT LANE_DESIGN_FILES LANE_WIDTH LANE_HEIGHT LANE_MARGIN",
         stages=[
             Stage("synth", SYNTH,
                   files="VERILOG_FILES SDC_FILE /opt/signoff/sdc.tcl LIB_FILES ADDITIONAL_LIBS SLOW_LIB_FILES "
@@ -131,7 +131,7 @@ TABLES = {
                   settings="DIE_AREA CORE_AREA LANE_BANK_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y "
                            "MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER"),
             Stage("global_place", GLOBAL_PLACE,
-                  files="POST_GLOBAL_PLACE_TCL flow/common/scan_stitch.tcl",
+                  files="POST_GLOBAL_PLACE_TCL flow/common/scan_stitch.tcl flow/common/spares.tcl",
                   settings="PLACE_DENSITY"),
             Stage("place", PLACE),
             Stage("cts", CTS,
@@ -170,7 +170,7 @@ TABLES = {
                   settings="DIE_AREA CORE_AREA MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MACRO_PLACE_HALO "
                            "MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SKIP_REPORT_METRICS"),
             Stage("global_place", GLOBAL_PLACE,
-                  files="PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL flow/common/scan_stitch.tcl",
+                  files="PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL flow/common/scan_stitch.tcl flow/common/spares.tcl",
                   settings="PLACE_DENSITY TOP_FENCE_HALO_Y"),
             Stage("place", PLACE,
                   files="POST_DETAIL_PLACE_TCL",
