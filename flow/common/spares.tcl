@@ -8,9 +8,11 @@
 #   ::spare_core_units   instance prefixes of the register block and ring node
 #   ::spare_core_groups  groups within ::spare_core_reach of those units
 #   ::spare_keepouts     {x0 y0 x1 y1} boxes in um that no group may touch
+#   ::spare_lines        {x0 y0 x1 y1 count} segments in um with groups evenly along them
 global spare_radius spare_lattice spare_core_units spare_core_groups spare_core_reach spare_keepouts
+global spare_lines
 foreach {name value} {spare_radius 22.0 spare_lattice {} spare_core_units {} spare_core_groups 0
-                      spare_core_reach 40.0 spare_keepouts {}} {
+                      spare_core_reach 40.0 spare_keepouts {} spare_lines {}} {
     if {![info exists ::$name]} {
         set ::$name $value
     }
@@ -93,7 +95,37 @@ foreach box $spare_keepouts {
 # ----------------------------------------------------------------------------
 # Logic cells and their density
 # ----------------------------------------------------------------------------
-# Cell area in bins of ten sites along each row, from the global placement
+# Cell area in bins of ten sites along each row, from the global placement.
+# The global placer leaves some cells over a macro or its halo, which
+# legalization moves to the nearest row: coverage takes them there.
+proc spare_legal_point {x y} {
+    set row_y [expr {[$::spare_core yMin] + (($y - [$::spare_core yMin]) / $::spare_row_height) * $::spare_row_height}]
+    if {[dict exists $::spare_rows_by_y $row_y]} {
+        foreach row [dict get $::spare_rows_by_y $row_y] {
+            lassign $row x0 x1
+            if {$x >= $x0 && $x <= $x1} {
+                return [list $x $y]
+            }
+        }
+    }
+    set best ""
+    set best_distance 0
+    dict for {row_y rows} $::spare_rows_by_y {
+        set center_y [expr {$row_y + $::spare_row_height / 2}]
+        if {abs($center_y - $y) > 20 * $::spare_dbu} continue
+        foreach row $rows {
+            lassign $row x0 x1
+            set near_x [expr {max($x0, min($x1, $x))}]
+            set distance [expr {abs($near_x - $x) + abs($center_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best [list $near_x $center_y]
+                set best_distance $distance
+            }
+        }
+    }
+    return [expr {$best eq "" ? [list $x $y] : $best}]
+}
+
 set spare_bin_width [expr {10 * $spare_site_width}]
 set spare_density [dict create]
 set logic_cells {}
@@ -102,7 +134,7 @@ foreach inst [$spare_block getInsts] {
     if {![$master isCore] || [string match spare_* [$inst getName]]} continue
     if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     set box [$inst getBBox]
-    lappend logic_cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend logic_cells [spare_legal_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     set y [expr {[$spare_core yMin] + (([$box yMin] - [$spare_core yMin]) / $spare_row_height) * $spare_row_height}]
     for {set bin [expr {[$box xMin] / $spare_bin_width}]} {$bin <= [$box xMax] / $spare_bin_width} {incr bin} {
         dict incr spare_density "$y,$bin" [expr {[$master getWidth] / $spare_site_width}]
@@ -346,6 +378,47 @@ if {[llength $spare_lattice] == 2} {
 }
 
 # ----------------------------------------------------------------------------
+# Lines along channels
+# ----------------------------------------------------------------------------
+# A point gets a group only if some logic cell lies within the radius of it
+# and of no group made so far.
+foreach line $spare_lines {
+    lassign $line x0 y0 x1 y1 count
+    for {set k 0} {$k < $count} {incr k} {
+        set tx [expr {round(($x0 + ($k + 0.5) * ($x1 - $x0) / $count) * $spare_dbu)}]
+        set ty [expr {round(($y0 + ($k + 0.5) * ($y1 - $y0) / $count) * $spare_dbu)}]
+        set radius [expr {round($spare_radius * $spare_dbu)}]
+        set needed 0
+        foreach cell $logic_cells {
+            lassign $cell x y
+            if {abs($x - $tx) + abs($y - $ty) > $radius} continue
+            set covered 0
+            foreach group $spare_groups {
+                if {[spare_distance $group $x $y] <= $radius} {
+                    set covered 1
+                    break
+                }
+            }
+            if {!$covered} {
+                set needed 1
+                break
+            }
+        }
+        if {!$needed} continue
+        set made 0
+        foreach reach {1.5 3.0} {
+            foreach kind {plain narrow} {
+                set span [spare_find_span $kind $tx $ty $reach]
+                if {$span ne "" && !$made} {
+                    spare_create $kind {*}$span
+                    set made 1
+                }
+            }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------
 # Each cell farther than the radius from every group gets a group at the
@@ -376,15 +449,25 @@ while {[llength $left] > 0} {
         utl::error FLW 62 "spares: [llength $left] cells still uncovered after 200 groups"
     }
     lassign [lindex [lsort -integer -index 0 [lsort -integer -index 1 $left]] 0] ux uy
+    if {[info exists ::env(SPARE_DEBUG)]} {
+        utl::report "spares: [llength $left] uncovered, first at [expr {$ux / double($spare_dbu)}] [expr {$uy / double($spare_dbu)}]"
+    }
     set nearby {}
+    set sum_x 0
+    set sum_y 0
     foreach cell $left {
         lassign $cell x y
         if {abs($x - $ux) + abs($y - $uy) <= 2 * $radius} {
             lappend nearby $cell
+            incr sum_x $x
+            incr sum_y $y
         }
     }
+    set mean_x [expr {$sum_x / [llength $nearby]}]
+    set mean_y [expr {$sum_y / [llength $nearby]}]
     set best ""
     set best_count -1
+    set best_spread 0
     set step [expr {round(4.0 * $spare_dbu)}]
     foreach kind {plain narrow} {
         for {set dx [expr {-$radius}]} {$dx <= $radius} {incr dx $step} {
@@ -401,9 +484,11 @@ while {[llength $left] > 0} {
                         incr count
                     }
                 }
-                if {$count > $best_count} {
+                set spread [spare_distance $probe $mean_x $mean_y]
+                if {$count > $best_count || ($count == $best_count && $spread < $best_spread)} {
                     set best [list $kind {*}$span]
                     set best_count $count
+                    set best_spread $spread
                 }
             }
         }

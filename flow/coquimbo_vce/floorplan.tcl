@@ -104,6 +104,24 @@ foreach inst $banks {
 utl::report "top core [format {%.3f to %.3f} $core_x0 $core_x1] um, [format {%.3f} [expr {$core_x1 - $core_x0}]] um wide"
 
 # ----------------------------------------------------------------------------
+# Revision cells
+# ----------------------------------------------------------------------------
+# The tie pairs of the metal revision are dont_touch before the tie-fanout
+# repair runs, so that it neither replaces nor renames them. They are
+# placed beside the register block after global placement.
+set revision_cells {}
+foreach inst [$block getInsts] {
+    if {[string match u_regs.u_revision.bit* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend revision_cells [$inst getName]
+    }
+}
+if {[llength $revision_cells] != 8} {
+    utl::error FLW 6 "expected the eight tie cells of u_regs.u_revision, found [llength $revision_cells]"
+}
+utl::report "revision cells dont_touch: [lsort -dictionary $revision_cells]"
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 # North and south pins on M5, west and east pins on M4, all on tracks.
