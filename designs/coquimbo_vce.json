@@ -21,6 +21,7 @@
     "rtl/vce_coef_bank.v",
     "rtl/vce_stream.v",
     "rtl/vce_ring_node.v",
+    "rtl/vce_revision.v",
     "rtl/vce_regs.v",
     "rtl/vce_reset.v",
     "rtl/coquimbo_vce.v"
@@ -69,7 +70,8 @@
       "+test=drop_enable",
       "+test=ring",
       "+test=windows",
-      "+test=rotation"
+      "+test=rotation",
+      "+test=drop_clear"
     ]
   },
   "spec": "doc/spec.rst",

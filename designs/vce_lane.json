@@ -38,6 +38,7 @@
       "rtl/vce_coef_bank.v",
       "rtl/vce_stream.v",
       "rtl/vce_ring_node.v",
+      "rtl/vce_revision.v",
       "rtl/vce_regs.v",
       "rtl/vce_reset.v",
       "rtl/coquimbo_vce.v",

@@ -201,6 +201,25 @@ class BankControl:
         self.readout_held = False
 
 
+class DropCount:
+    """DROP_COUNT of one lane. A read returns the count held before its edge
+    and clears it, and a drop on the same edge is added to the cleared
+    count. The count saturates at 0xFFFF."""
+
+    LIMIT = 0xFFFF
+
+    def __init__(self):
+        self.count = 0
+
+    def edge(self, drop=False, read=False):
+        value = self.count
+        if read:
+            self.count = 1 if drop else 0
+        elif drop:
+            self.count = min(self.count + 1, self.LIMIT)
+        return value
+
+
 def readout_order():
     """Term order of the 128 reads of one estimate."""
     return list(range(TERMS))
@@ -327,6 +346,16 @@ def self_check():
     assert banks.end_of_estimate() == "done"
     assert banks.end_of_estimate() == "dropped"
     assert banks.end_of_estimate(release=True) == "done"
+
+    counter = DropCount()
+    counter.edge(drop=True)
+    assert counter.edge(read=True) == 1 and counter.count == 0
+    counter.edge(drop=True)
+    assert counter.edge(drop=True, read=True) == 1 and counter.count == 1
+    counter.count = DropCount.LIMIT
+    counter.edge(drop=True)
+    assert counter.count == DropCount.LIMIT
+    assert counter.edge(read=True) == DropCount.LIMIT and counter.count == 0
 
     # A stream that never takes its first set: the fourth estimate drops
     flow = LaneFlow()

@@ -17,10 +17,12 @@ PROOF_IDLE_SIM = verilator --binary --timing --assert -j 1 -Wno-fatal -Wno-lint 
     $(PROOF_ROOT)/proofs/vce_lane_idle.sv $(PROOF_CASES)/vce_lane_idle_sim.sv > $(3).build 2>&1 && \
     $(2)/Vvce_lane_idle_sim > $(3) 2>&1
 
-# $(1) folder that gets rtl/ and proofs/, $(2) RTL file, $(3) sed script,
-# $(4) proof. A sed script that matches nothing would leave the proof to pass.
-PROOF_BAD_COPY = rm -rf $(1) && mkdir -p $(1)/rtl $(1)/proofs && \
+# $(1) folder that gets rtl/, the tie cell model and proofs/, $(2) RTL file,
+# $(3) sed script, $(4) proof. A sed script that matches nothing would leave
+# the proof to pass.
+PROOF_BAD_COPY = rm -rf $(1) && mkdir -p $(1)/rtl $(1)/tb/models $(1)/proofs && \
     cp $(PROOF_ROOT)/rtl/*.v $(1)/rtl/ && \
+    cp $(PROOF_ROOT)/tb/models/vce_tie_cells.v $(1)/tb/models/ && \
     sed -f $(PROOF_CASES)/$(3) $(PROOF_ROOT)/rtl/$(2) > $(1)/rtl/$(2) && \
     cp $(PROOF_ROOT)/proofs/$(4).sby $(PROOF_ROOT)/proofs/$(4).sv $(1)/proofs/ && \
     if cmp -s $(PROOF_ROOT)/rtl/$(2) $(1)/rtl/$(2); then \
@@ -31,7 +33,7 @@ PROOF_MUST_FAIL = if $(1); then echo "FAIL  $(2): the check passed"; exit 1; fi;
     grep -q -- '$(3)' $(4) || { echo "FAIL  $(2): no '$(3)' in $(4)"; exit 1; }; \
     echo "PASS  $(2): failed as it must"
 
-.PHONY: check-proofs check-proofs-bad check-proof-eco check-proof-eco-bad
+.PHONY: check-proofs check-proofs-bad check-proof-regs check-proof-regs-bad
 
 # ============================================================================
 # Proofs
@@ -96,44 +98,33 @@ check-proofs-bad:
 	@$(call PROOF_MUST_FAIL,$(call PROOF_RUN,$(PROOF_BAD)/accept/proofs,$(PROOF_BAD)/idle_accept,vce_lane_idle.sby,),idle proof on multiples clocked for a disabled lane,failed assertion,$(PROOF_BAD)/idle_accept.log)
 
 # ============================================================================
-# Release 1.2: DROP_COUNT of the patched registers
+# DROP_COUNT of the register block
 # ============================================================================
 
-PROOF_ECO := $(PROOF_WORK)/eco
+PROOF_REGS := $(PROOF_WORK)/regs
 
-# $(1) folder that gets rtl/ and proofs/, $(2) sed script for vce_regs.v
-PROOF_ECO_COPY = rm -rf $(1) && mkdir -p $(1)/rtl $(1)/proofs && \
-    cp $(ECO_SOURCE)/rtl/vce_sync.v $(1)/rtl/ && \
-    cp $(PROOF_ROOT)/proofs/vce_regs_drop.sby $(PROOF_ROOT)/proofs/vce_regs_drop.sv $(1)/proofs/ && \
-    $(if $(2),sed -f $(2),cat) $(ECO_SOURCE)/rtl/vce_regs.v > $(1)/rtl/vce_regs.v
-
-# A sed script that matches nothing would leave the patch to pass
-PROOF_ECO_CHANGED = if cmp -s $(ECO_SOURCE)/rtl/vce_regs.v $(1)/rtl/vce_regs.v; then \
-    echo "FAIL  $(2): $(notdir $(3)) changed nothing in vce_regs.v"; exit 1; fi
-
-check-proof-eco: eco-source
-	@$(call PROOF_ECO_COPY,$(PROOF_ECO)/patch,)
+check-proof-regs:
+	@mkdir -p $(PROOF_REGS)
 	@failed=0; \
 	for task in prove cover; do \
 	    start=$$(date +%s); \
-	    if $(call PROOF_RUN,$(PROOF_ECO)/patch/proofs,$(PROOF_ECO)/regs_drop_$${task},vce_regs_drop.sby,$${task}); then \
-	        echo "PASS  DROP_COUNT of the patched registers ($${task}, $$(( $$(date +%s) - start )) s)"; \
+	    if $(call PROOF_RUN,$(PROOF_ROOT)/proofs,$(PROOF_REGS)/drop_$${task},vce_regs_drop.sby,$${task}); then \
+	        echo "PASS  DROP_COUNT of the register block ($${task}, $$(( $$(date +%s) - start )) s)"; \
 	    else \
-	        echo "FAIL  DROP_COUNT of the patched registers ($${task}), see $(PROOF_ECO)/regs_drop_$${task}.log"; failed=1; \
+	        echo "FAIL  DROP_COUNT of the register block ($${task}), see $(PROOF_REGS)/drop_$${task}.log"; failed=1; \
 	    fi; \
 	done; \
-	grep -h -E 'DONE|successful proof' $(PROOF_ECO)/regs_drop_prove.log $(PROOF_ECO)/regs_drop_cover.log | \
+	grep -h -E 'DONE|successful proof' $(PROOF_REGS)/drop_prove.log $(PROOF_REGS)/drop_cover.log | \
 	    sed -e 's/^SBY [0-9:]* //' -e 's/^/      /'; \
-	echo "      $$(grep -c 'Reached cover' $(PROOF_ECO)/regs_drop_cover.log) covers reached"; \
+	echo "      $$(grep -c 'Reached cover' $(PROOF_REGS)/drop_cover.log) covers reached"; \
 	exit $$failed
 
 # The wrapping counter must fail at step 1, the first edge after the start
 # at any count, and not after 65,535 drops.
-check-proof-eco-bad: eco-source
-	@$(call PROOF_ECO_COPY,$(PROOF_ECO)/bad_wrap,$(ECO_SOURCE)/tests/cases/bad_regs_drop_wrap.sed)
-	@$(call PROOF_ECO_CHANGED,$(PROOF_ECO)/bad_wrap,DROP_COUNT proof on a wrapping count,bad_regs_drop_wrap.sed)
-	@$(call PROOF_MUST_FAIL,$(call PROOF_RUN,$(PROOF_ECO)/bad_wrap/proofs,$(PROOF_ECO)/regs_drop_wrap,vce_regs_drop.sby,prove),DROP_COUNT proof on a wrapping count,failed assertion .* step 1$$,$(PROOF_ECO)/regs_drop_wrap.log)
-	@$(call PROOF_ECO_COPY,$(PROOF_ECO)/bad_clear,$(ECO_SOURCE)/tests/cases/bad_regs_drop_clear.sed)
-	@$(call PROOF_ECO_CHANGED,$(PROOF_ECO)/bad_clear,DROP_COUNT proof on a read that clears to 0,bad_regs_drop_clear.sed)
-	@$(call PROOF_MUST_FAIL,$(call PROOF_RUN,$(PROOF_ECO)/bad_clear/proofs,$(PROOF_ECO)/regs_drop_clear,vce_regs_drop.sby,prove),DROP_COUNT proof on a read that clears to 0,failed assertion,$(PROOF_ECO)/regs_drop_clear.log)
-	@grep -h 'failed assertion' $(PROOF_ECO)/regs_drop_wrap.log $(PROOF_ECO)/regs_drop_clear.log | sed -e 's/^SBY [0-9:]* //' -e 's/^/      /'
+check-proof-regs-bad:
+	@rm -rf $(PROOF_REGS)/bad
+	@$(call PROOF_BAD_COPY,$(PROOF_REGS)/bad/wrap,vce_regs.v,bad_regs_drop_wrap.sed,vce_regs_drop)
+	@$(call PROOF_MUST_FAIL,$(call PROOF_RUN,$(PROOF_REGS)/bad/wrap/proofs,$(PROOF_REGS)/bad/drop_wrap,vce_regs_drop.sby,prove),DROP_COUNT proof on a wrapping count,failed assertion .* step 1$$,$(PROOF_REGS)/bad/drop_wrap.log)
+	@$(call PROOF_BAD_COPY,$(PROOF_REGS)/bad/clear,vce_regs.v,bad_regs_drop_clear.sed,vce_regs_drop)
+	@$(call PROOF_MUST_FAIL,$(call PROOF_RUN,$(PROOF_REGS)/bad/clear/proofs,$(PROOF_REGS)/bad/drop_clear,vce_regs_drop.sby,prove),DROP_COUNT proof on a read that clears to 0,failed assertion,$(PROOF_REGS)/bad/drop_clear.log)
+	@grep -h 'failed assertion' $(PROOF_REGS)/bad/drop_wrap.log $(PROOF_REGS)/bad/drop_clear.log | sed -e 's/^SBY [0-9:]* //' -e 's/^/      /'

@@ -17,7 +17,7 @@ module vce_regs_drop (
     input  wire [15:0] count3
 );
 
-    localparam [31:0] VCE_ID = 32'h5643_4502;
+    localparam [31:0] VCE_ID = 32'h5643_4520;
 
     // Only the flags of this module have initial values. Every register of
     // vce_regs, the counts included, starts from any value, so that a count
@@ -39,7 +39,7 @@ module vce_regs_drop (
     // ------------------------------------------------------------------------
 
     // An access is performed where vce_regs raises perform. The handshake
-    // behind it is that of release 1.1 and is not proved here.
+    // behind it is not proved here.
 
     reg was_reset;
     reg was_id_read;

@@ -21,7 +21,9 @@ module vce_regs (
     input  wire [3:0]  est_dropped
 );
 
-    localparam [31:0] VCE_ID = 32'h5643_4501;
+    // The low byte is the revision: base in the upper nibble, metal
+    // revision from u_revision in the lower one
+    localparam [31:0] VCE_ID = 32'h5643_4520;
 
     wire        request_seen;
     reg         request_armed;
@@ -29,6 +31,9 @@ module vce_regs (
     reg  [3:0]  dropped_seen;
     reg  [15:0] set_count [0:3];
     reg  [15:0] drop_count [0:3];
+    wire        drop_count_read;
+    wire [3:0]  drop_read;
+    wire [3:0]  revision;
     reg  [31:0] read_value;
     reg         mapped;
     reg         writable;
@@ -69,12 +74,16 @@ module vce_regs (
     // Address decode
     // ------------------------------------------------------------------------
 
+    vce_revision u_revision (
+        .revision (revision)
+    );
+
     always @(*) begin
         read_value = 32'd0;
         mapped     = 1'b1;
         writable   = 1'b0;
         case (ring_address)
-            8'h00: read_value = VCE_ID;
+            8'h00: read_value = {VCE_ID[31:4], revision};
             8'h01: begin
                 read_value = {28'd0, lane_enable};
                 writable   = 1'b1;
@@ -111,6 +120,11 @@ module vce_regs (
     // Status counters
     // ------------------------------------------------------------------------
 
+    // A performed read of DROP_COUNT clears it. A drop counted at the same
+    // edge is added to the cleared count, so that the next read returns it.
+    assign drop_count_read = perform & ~ring_write & ({ring_address[7:2], 2'b00} == 8'h14);
+    assign drop_read       = drop_count_read ? 4'b0001 << ring_address[1:0] : 4'd0;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             dropped_seen <= 4'd0;
@@ -123,7 +137,9 @@ module vce_regs (
             for (lane = 0; lane < 4; lane = lane + 1) begin
                 if (set_closed[lane])
                     set_count[lane] <= set_count[lane] + 16'd1;
-                if (dropped_seen[lane])
+                if (drop_read[lane])
+                    drop_count[lane] <= {15'd0, dropped_seen[lane]};
+                else if (dropped_seen[lane] && drop_count[lane] != 16'hFFFF)
                     drop_count[lane] <= drop_count[lane] + 16'd1;
             end
         end

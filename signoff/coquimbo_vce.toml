@@ -47,7 +47,7 @@ reason = "four-phase handshake between the ring node and the registers, and the 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.core_write", "u_ring_node.core_address", "u_ring_node.held_data"]
-reason = "request fields held by the ring node while the synchronized request is high; synthesis merges the write data into the node's data holding register"
+reason = "request fields held by the ring node while the synchronized request is high; synthesis merges the write data into the node's data holding register; the address and write bit also reach the 64 DROP_COUNT inputs through the clear on read, which only a performed access enables, under the same 900 ps bound as the read data"
 
 [[crossing]]
 scheme = "qualified"
