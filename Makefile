@@ -9,7 +9,7 @@ SIGNOFF      := signoff
 LEVELS       := vce_lane coquimbo_vce
 export TMPDIR := /tmp
 
-.PHONY: all ci test cases bench xcheck eco-xcheck eco-xcheck-bad early check-floorplan signoff pictures drop-map pin-tables clean-signoff
+.PHONY: all ci test cases bench xcheck xcheck-bad early check-floorplan signoff pictures drop-map pin-tables clean-signoff
 
 all: ci
 
@@ -25,29 +25,18 @@ bench:
 xcheck:
 	bash scripts/xcheck.sh
 
-# Release 1.2: the patched copy, and the same without its reset, where the
-# outputs must be unknown
-ECO_XCHECK := $(BUILD)/eco/xcheck
+# The same check without its reset, where the outputs must be unknown
+XCHECK_BAD := $(BUILD)/xcheck_bad
 
-eco-xcheck: eco-source
-	@mkdir -p $(dir $(ECO_XCHECK))
-	@start=$$(date +%s); \
-	XCHECK_DIR=$(ECO_XCHECK) XCHECK_SOURCE=$(ECO_SOURCE) bash scripts/xcheck.sh > $(ECO_XCHECK).log 2>&1; \
+xcheck-bad:
+	@mkdir -p $(XCHECK_BAD)
+	@XCHECK_DIR=$(XCHECK_BAD) bash scripts/xcheck.sh -D XCHECK_NO_RESET > $(XCHECK_BAD).log 2>&1; \
 	status=$$?; \
-	grep '^XCHECK' $(ECO_XCHECK).log | sed 's/^/      /'; \
-	if [ $$status -eq 0 ]; then echo "PASS  four-state check of the patched copy ($$(( $$(date +%s) - start )) s)"; \
-	else echo "FAIL  four-state check of the patched copy (exit $$status), see $(ECO_XCHECK).log"; exit 1; fi
-
-eco-xcheck-bad: eco-source
-	@mkdir -p $(dir $(ECO_XCHECK))
-	@start=$$(date +%s); \
-	XCHECK_DIR=$(ECO_XCHECK)_bad XCHECK_SOURCE=$(ECO_SOURCE) bash scripts/xcheck.sh -D XCHECK_NO_RESET > $(ECO_XCHECK)_bad.log 2>&1; \
-	status=$$?; \
-	grep -m 3 '^XCHECK' $(ECO_XCHECK)_bad.log | sed 's/^/      /'; \
-	if [ $$status -ne 1 ]; then echo "FAIL  four-state check of the patched copy without reset: exit $$status, not 1"; exit 1; fi; \
-	grep -q '^XCHECK FAIL [0-9]* unknown control outputs' $(ECO_XCHECK)_bad.log || \
-	    { echo "FAIL  four-state check of the patched copy without reset: no count of unknown outputs"; exit 1; }; \
-	echo "PASS  four-state check of the patched copy without reset: failed as it must ($$(( $$(date +%s) - start )) s)"
+	grep -m 3 '^XCHECK' $(XCHECK_BAD).log | sed 's/^/      /'; \
+	if [ $$status -ne 1 ]; then echo "FAIL  four-state check without reset: exit $$status, not 1"; exit 1; fi; \
+	grep -q '^XCHECK FAIL [0-9]* unknown control outputs' $(XCHECK_BAD).log || \
+	    { echo "FAIL  four-state check without reset: no count of unknown outputs"; exit 1; }; \
+	echo "PASS  four-state check without reset: failed as it must"
 
 # ---------------------------------------------------------------- continuous integration
 ci test:
@@ -58,7 +47,6 @@ include flow/stamps.mk
 -include flow/vce_lane.mk
 -include flow/coquimbo_vce.mk
 -include flow/handoff.mk
-include flow/coquimbo_vce_eco.mk
 include scripts/checks.mk
 include scripts/grid.mk
 include proofs/proofs.mk
@@ -66,26 +54,14 @@ include scripts/read_latency.mk
 
 # ---------------------------------------------------------------- sign-off
 # Both levels from the sources to GDS, the partition's views one corner a
-# session, then the release 1.2 ECO on the released top, a whole sign-off
-# run of each configuration, the project's own checks of release 1.1 (the
-# partition views read back first), the same checks on the ECO'd top with
-# the ECO's proofs and copies of the function checks, the layout pictures
-# and the pin tables.
-# Every step runs even when an earlier verdict is not PASS, and the target
-# fails at the end if any of them failed.
-CONFIGS := $(LEVELS) coquimbo_vce_eco
-
+# session, a whole sign-off run of each level, then the project's own checks
+# (the partition views read back first), the layout pictures and the pin
+# tables. Every step runs even when an earlier verdict is not PASS, and the
+# target fails at the end if any of them failed.
 BASE_CHECKS := vce_lane-check-views vce_lane-check-views-bad check-flat-timing check-clocks check-targets check-scan \
-               check-bad-inputs check-budgets check-read-latency pictures pin-tables
-ECO_CHECKS  := check-flat-timing check-clocks check-targets check-scan check-bad-inputs check-grid-vias \
-               check-grid-vias-bad drop-map eco-picture check-dropin check-dropin-bad
-ECO_SOURCE_CHECKS := check-proof-eco check-proof-eco-bad eco-xcheck eco-xcheck-bad eco-check-read-latency \
-                     eco-check-read-latency-bad
-ECO_CHECK_VARS = CHECK_TOP_OUT=$(CURDIR)/$(BUILD)/signoff/coquimbo_vce_eco CHECK_TOP_ODB=$(ECO_DATABASE) \
-                 CHECK_WORK=$(CURDIR)/$(BUILD)/checks/eco GRID_TOP_ODB=$(ECO_DATABASE) \
-                 GRID_WORK=$(CURDIR)/$(BUILD)/checks/eco/grid \
-                 DROP_VOLTAGES=$(BUILD)/signoff/coquimbo_vce_eco/ir/VDD.voltage.csv DROP_NAME=coquimbo_vce_eco \
-                 FLAT_THROUGH='eco_*/Y'
+               check-bad-inputs check-budgets check-read-latency check-read-latency-bad check-grid-vias \
+               check-grid-vias-bad drop-map check-dropin check-dropin-bad check-proof-regs check-proof-regs-bad \
+               xcheck xcheck-bad pictures pin-tables
 
 signoff:
 	$(MAKE) vce_lane-final LANE_CORES=$(THREADS)
@@ -93,20 +69,11 @@ signoff:
 	$(MAKE) vce_lane-abstract LANE_CORES=$(THREADS)
 	$(MAKE) coquimbo_vce-final TOP_THREADS=$(THREADS)
 	$(MAKE) coquimbo_vce-eco TOP_THREADS=$(THREADS)
-	$(MAKE) eco-synth TOP_THREADS=$(THREADS)
-	$(MAKE) eco-layout TOP_THREADS=$(THREADS)
 	@failed=0; \
-	for config in $(CONFIGS); do \
+	for config in $(LEVELS); do \
 	    $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) --out $(BUILD)/signoff/$$config || failed=1; \
 	done; \
 	for check in $(BASE_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed=1; \
-	done; \
-	for check in $(ECO_CHECKS); do \
-	    echo "eco: $$check on the ECO'd top"; \
-	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || failed=1; \
-	done; \
-	for check in $(ECO_SOURCE_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	exit $$failed

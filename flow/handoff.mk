@@ -4,23 +4,9 @@
 
 HANDOFF_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
-# The top database: eco, the ECO'd top of release 1.2, which is the hand-off,
-# or release, the released top of release 1.1 as make builds it, on the
-# same partition. Each has a work folder of its own, so that no view of one
-# is kept for the other by its file date.
-HANDOFF_TOP_DATABASE ?= eco
-ifeq ($(filter release eco,$(HANDOFF_TOP_DATABASE)),)
-$(error HANDOFF_TOP_DATABASE is release or eco, not '$(HANDOFF_TOP_DATABASE)')
-endif
-
-ifeq ($(HANDOFF_TOP_DATABASE),eco)
-HANDOFF_ECO_WORK ?= $(or $(ECO_WORK),$(HANDOFF_ROOT)/build/eco)
+# The views come from the final databases of both levels, those of the
+# flow's hold repair stage (variant eco), as make signoff builds them.
 HANDOFF_WORK     ?= $(HANDOFF_ROOT)/build/handoff
-HANDOFF_RELEASE  ?= 1.2
-else
-HANDOFF_WORK     ?= $(HANDOFF_ROOT)/build/handoff_1_1
-HANDOFF_RELEASE  ?= 1.1
-endif
 HANDOFF_THREADS  ?= 3
 HANDOFF_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 HANDOFF_PYTHON   ?= $(or $(PYTHON_EXE),python3)
@@ -31,10 +17,6 @@ HANDOFF_MODES    := func shift
 # Inputs
 # ============================================================================
 
-ifeq ($(HANDOFF_TOP_DATABASE),eco)
-HANDOFF_TOP_FINAL       ?= $(HANDOFF_ECO_WORK)/flow/results/asap7/coquimbo_vce/drop_count
-HANDOFF_TOP_SIGNOFF     ?= $(HANDOFF_ROOT)/build/signoff/coquimbo_vce_eco
-endif
 HANDOFF_TOP_FINAL       ?= $(HANDOFF_ROOT)/build/flow/coquimbo_vce/results/asap7/coquimbo_vce/eco
 HANDOFF_LANE_FINAL      ?= $(HANDOFF_ROOT)/build/flow/vce_lane/results/asap7/vce_lane/eco
 HANDOFF_LANE_VIEWS      ?= $(HANDOFF_ROOT)/build/flow/vce_lane/views
@@ -84,20 +66,17 @@ HANDOFF_OPENROAD = HANDOFF_ROOT=$(HANDOFF_ROOT) HANDOFF_PLATFORM=$(HANDOFF_PLATF
 HANDOFF_STA = HANDOFF_ROOT=$(HANDOFF_ROOT) HANDOFF_PLATFORM=$(HANDOFF_PLATFORM) \
     sta -no_init -exit -threads $(HANDOFF_THREADS)
 
-.PHONY: handoff handoff-readback handoff-budgets check-budgets handoff-bad-inputs check-dropin check-dropin-bad handoff-clean \
-        handoff-eco
+.PHONY: handoff handoff-readback handoff-budgets check-budgets handoff-bad-inputs check-dropin check-dropin-bad handoff-clean
 
 # One tool run at a time, each on HANDOFF_THREADS
 .NOTPARALLEL: handoff handoff-readback handoff-budgets check-budgets handoff-bad-inputs
 
+# The release that the manifest names
+HANDOFF_RELEASE ?= 2.0
+
 handoff: $(HANDOFF_FILES)
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/handoff/manifest.py $(H) $(HW)/rows.tsv $(H)/MANIFEST.csv $(HANDOFF_ROOT) \
 	    $(HANDOFF_RELEASE)
-
-# Release 1.2: the views, their read-back, drop-in and bad inputs on the
-# ECO'd top
-handoff-eco:
-	$(MAKE) --no-print-directory handoff handoff-readback handoff-bad-inputs check-dropin HANDOFF_TOP_DATABASE=eco
 
 $(HW):
 	mkdir -p $(HW)/logs $(HW)/sdc

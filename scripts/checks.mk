@@ -56,7 +56,7 @@ check-flat-timing:
 	    else \
 	        echo "FAIL  flat timing $${mode} $${corner} ($$(( $$(date +%s) - start )) s), see $${log}"; failed=1; \
 	    fi; \
-	    grep -E '^(MISS|mode|func|shift|reference|flat mean|through) ' $${log} | sed 's/^/      /'; \
+	    grep -E '^(MISS|mode|func|shift|reference|flat mean) ' $${log} | sed 's/^/      /'; \
 	done; done; \
 	exit $$failed
 

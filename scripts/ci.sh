@@ -41,18 +41,8 @@ step function_top signoff run signoff/coquimbo_vce.toml --only "$function_checks
     --out build/signoff/ci_function_top
 step function_lane signoff run signoff/vce_lane.toml --only "$function_checks" -j 3 \
     --out build/signoff/ci_function_lane
-# The ECO's configuration reads the patched copy in build/eco/source, made
-# here once; the unit proof makes a copy of its own.
-make --no-print-directory eco-source > "$out/eco_source.log" 2>&1 || {
-    cat "$out/eco_source.log"
-    echo "ci: the ECO patches do not apply"
-    echo "0 passed, 1 failed"
-    exit 1
-}
-step function_eco signoff run signoff/coquimbo_vce_eco.toml --only "$function_checks" -j 3 \
-    --out build/signoff/ci_function_eco
-step proof_eco make --no-print-directory check-proof-eco check-proof-eco-bad ECO_SOURCE=$PWD/build/ci/eco_source_proof
-step xcheck bash scripts/xcheck.sh
+step proof_regs make --no-print-directory check-proof-regs check-proof-regs-bad
+step xcheck make --no-print-directory xcheck xcheck-bad
 step read_latency make --no-print-directory check-read-latency check-read-latency-bad
 # The top is synthesized on partition views written from the placed
 # partition of this run, so it waits for the partition flow. The thread

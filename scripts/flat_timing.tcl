@@ -369,33 +369,6 @@ foreach {check side} {setup max hold min} {
     flat_time "$check timed"
 }
 
-# Paths through the outputs of the cells that FLAT_THROUGH names (the ECO's
-# new cells), kept with their worst slack
-set flat_through [flat_setting FLAT_THROUGH ""]
-if {$flat_through ne ""} {
-    set through_pins [get_pins -quiet $flat_through]
-    if {![llength $through_pins]} {
-        flat_miss through "no pin matches $flat_through"
-    } else {
-        foreach {check side} {setup max hold min} {
-            set worst INF
-            foreach pin $through_pins {
-                set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
-                if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
-                    set worst $slack
-                }
-            }
-            puts [format "through %s %s %s: %d pins, worst slack %s ps" $flat_mode $flat_corner $check \
-                [llength $through_pins] [expr {$worst eq "INF" ? "untimed" : [format %.1f $worst]}]]
-            if {$flat_reports ne ""} {
-                report_checks -path_delay $side -through $through_pins -group_path_count 5 \
-                    -fields {slew capacitance fanout} -digits 1 \
-                    > [file join $flat_reports through_${check}_${flat_mode}_${flat_corner}.rpt]
-            }
-        }
-    }
-}
-
 puts ""
 puts [format "%-6s %-6s %-6s %10s %12s %10s" mode corner check "WNS (ps)" "TNS (ps)" violations]
 foreach check {setup hold} {

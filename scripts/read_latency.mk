@@ -22,7 +22,7 @@ READ_LATENCY_MUST_FAIL = $(1); status=$$?; \
 READ_LATENCY_LIMIT_LINE := read took [0-9]* cycles, limit 4
 READ_LATENCY_SCAN_LINE  := scan_en is 1 in a functional run
 
-.PHONY: check-read-latency check-read-latency-bad eco-check-read-latency eco-check-read-latency-bad
+.PHONY: check-read-latency check-read-latency-bad
 
 # ============================================================================
 # Read latency of every lane
@@ -52,35 +52,3 @@ check-read-latency-bad:
 	@sed -f $(READ_LATENCY_CASES)/bad_bench_scan_enable.sed $(READ_LATENCY_ROOT)/tb/coquimbo_vce_tb.sv \
 	    > $(READ_LATENCY_BAD)/scan_enable/tb/coquimbo_vce_tb.sv
 	@$(call READ_LATENCY_MUST_FAIL,$(call READ_LATENCY_RUN,$(READ_LATENCY_BAD)/scan_enable,$(READ_LATENCY_BAD)/scan_enable.log,-t workload $(READ_LATENCY_BAD)/scan_enable/tb/coquimbo_vce_tb.sv),scan_en raised in the sustained run,$(READ_LATENCY_SCAN_LINE),$(READ_LATENCY_BAD)/scan_enable.log)
-
-# ============================================================================
-# Release 1.2: the same runs and bad inputs on the patched copy
-# ============================================================================
-
-READ_LATENCY_ECO     ?= $(READ_LATENCY_ROOT)/build/eco/read_latency
-READ_LATENCY_ECO_BAD := $(READ_LATENCY_ECO)/bad
-
-# The bad inputs come from the copy's own tests/cases, so that a test patch
-# that moves a line of the bench carries its bad input along.
-READ_LATENCY_ECO_RUN = READ_LATENCY_SOURCE=$(ECO_SOURCE) $(call READ_LATENCY_RUN,$(1),$(2),$(3))
-
-eco-check-read-latency: eco-source
-	@mkdir -p $(READ_LATENCY_ECO)
-	@start=$$(date +%s); \
-	if $(call READ_LATENCY_ECO_RUN,$(READ_LATENCY_ECO),$(READ_LATENCY_ECO)/check.log,); then \
-	    echo "PASS  read latency of every lane, patched copy ($$(( $$(date +%s) - start )) s)"; failed=0; \
-	else \
-	    echo "FAIL  read latency of every lane, patched copy ($$(( $$(date +%s) - start )) s), see $(READ_LATENCY_ECO)/check.log"; failed=1; \
-	fi; \
-	grep -E '^(run |FIGURE|READ LATENCY|[a-z_]*: BENCH FAIL)' $(READ_LATENCY_ECO)/check.log | sed 's/^/      /'; \
-	exit $$failed
-
-eco-check-read-latency-bad: eco-source
-	@rm -rf $(READ_LATENCY_ECO_BAD)
-	@mkdir -p $(READ_LATENCY_ECO_BAD)/limit/tb $(READ_LATENCY_ECO_BAD)/scan_enable/tb
-	@sed -f $(ECO_SOURCE)/tests/cases/bad_read_latency_limit.sed $(ECO_SOURCE)/tb/vce_read_latency.sv \
-	    > $(READ_LATENCY_ECO_BAD)/limit/tb/vce_read_latency.sv
-	@$(call READ_LATENCY_MUST_FAIL,$(call READ_LATENCY_ECO_RUN,$(READ_LATENCY_ECO_BAD)/limit,$(READ_LATENCY_ECO_BAD)/limit.log,-t workload $(READ_LATENCY_ECO_BAD)/limit/tb/vce_read_latency.sv),read latency limit of 4 cycles on the patched copy,$(READ_LATENCY_LIMIT_LINE),$(READ_LATENCY_ECO_BAD)/limit.log)
-	@sed -f $(ECO_SOURCE)/tests/cases/bad_bench_scan_enable.sed $(ECO_SOURCE)/tb/coquimbo_vce_tb.sv \
-	    > $(READ_LATENCY_ECO_BAD)/scan_enable/tb/coquimbo_vce_tb.sv
-	@$(call READ_LATENCY_MUST_FAIL,$(call READ_LATENCY_ECO_RUN,$(READ_LATENCY_ECO_BAD)/scan_enable,$(READ_LATENCY_ECO_BAD)/scan_enable.log,-t workload $(READ_LATENCY_ECO_BAD)/scan_enable/tb/coquimbo_vce_tb.sv),scan_en raised in the sustained run of the patched copy,$(READ_LATENCY_SCAN_LINE),$(READ_LATENCY_ECO_BAD)/scan_enable.log)
