@@ -219,12 +219,16 @@ estimate of about 100 logic cells for four lanes was confirmed, and the
 change leaves the scan chains, the shift timing and the register names that
 equivalence compares untouched.
 
+Release 2.0 takes the change into the RTL, and the unit proof and its bad
+cases run on ``rtl/vce_regs.v``. The ECO configuration that E2 and E5 name
+is that of commit 9384d08, from which release 1.2 is rebuilt.
+
 +-----+------------------------------------+------------+------------------------------------+------------------------------------+
 | ID  | Failing case                       | Severity   | Fix, or reason for none            | Covered by                         |
 +=====+====================================+============+====================================+====================================+
-| E1  | A read performed at edge m+8 and   | major      | The same-edge rule (a read and a   | ``make check-proof-eco`` (proof    |
+| E1  | A read performed at edge m+8 and   | major      | The same-edge rule (a read and a   | ``make check-proof-regs`` (proof   |
 |     | one performed at m+9 give the same |            | drop on one edge leave 1) is       | and cover),                        |
-|     | ring traffic, and both leave the   |            | proved on ``vce_regs``, with a     | ``make check-proof-eco-bad`` (a    |
+|     | ring traffic, and both leave the   |            | proved on ``vce_regs``, with a     | ``make check-proof-regs-bad`` (a   |
 |     | drop for the next read. The ring   |            | cover of that case. The bench      | clear that gives 0 must fail), and |
 |     | crossing moves the performed edge  |            | moves the read from edge m+5 to    | the sum check of the bench run     |
 |     | by up to three core edges. A clear |            | m+13 over successive drops and     | ``+test=drop_clear``               |
@@ -246,9 +250,9 @@ equivalence compares untouched.
 |     |                                    |            | (*Coquimbo-VCE specification*,     |                                    |
 |     |                                    |            | section 9.3).                      |                                    |
 +-----+------------------------------------+------------+------------------------------------+------------------------------------+
-| E3  | A saturation proof from reset      | minor      | The count starts from any value in | ``make check-proof-eco`` on the    |
-|     | cannot fail on a wrapping counter  |            | the proof.                         | patch, and                         |
-|     | within a bounded depth, because    |            |                                    | ``make check-proof-eco-bad``,      |
+| E3  | A saturation proof from reset      | minor      | The count starts from any value in | ``make check-proof-regs`` on the   |
+|     | cannot fail on a wrapping counter  |            | the proof.                         | register block, and                |
+|     | within a bounded depth, because    |            |                                    | ``make check-proof-regs-bad``,     |
 |     | the wrap first shows at cycle      |            |                                    | which must fail in two steps on a  |
 |     | 65,537. Its bad case would time    |            |                                    | wrapping counter                   |
 |     | out instead of failing.            |            |                                    |                                    |
@@ -401,7 +405,7 @@ made in a development build folder, and again in the release run of 1.2
 +-----+----------------------------------------------------------------------+---------------+
 | E1  | The unit proof passes by k-induction, with its cover of a read       | R19, R22      |
 |     | meeting a drop reached, and fails at step 1 on a clear that gives 0  |               |
-|     | (``make check-proof-eco-bad``). In the bench's ``drop_clear`` run,   |               |
+|     | (``make check-proof-regs-bad``). In the bench's ``drop_clear`` run,  |               |
 |     | reads aimed at m+5 to m+9 returned 0 and at m+10 to m+13 returned    |               |
 |     | 1, and the reads of each lane add up to its 3 drops with the one     |               |
 |     | value lost to the ring reset.                                        |               |

@@ -362,11 +362,11 @@ BUSY to a second one.
 
 ``make handoff`` builds the views below in ``build/handoff/`` from the final
 databases of both levels and from the extraction and netlists of their
-sign-off runs, so it runs after ``make signoff``. The top is the ECO'd top of
-release 1.2, and the manifest names release 1.2. With
-``HANDOFF_TOP_DATABASE=release`` the top is the released top of release 1.1
-and the views go to ``build/handoff_1_1/``. C stands for the corners SS, TT
-and FF, and M for the modes ``func`` and ``shift``.
+sign-off runs, so it runs after ``make signoff``. The manifest names
+release 2.0 (``HANDOFF_RELEASE``). The views of releases 1.1 and 1.2 are
+built from the commits of those releases (*Coquimbo-VCE releases*, section
+8). C stands for the corners SS, TT and FF, and M for the modes ``func``
+and ``shift``.
 
 +--------------------------------+------------------------------+--------------------------------------+
 | File                           | Contents                     | Made by                              |

@@ -21,9 +21,9 @@ outputs of the block are not defined while their valid is low, unless stated.
 Port timing budgets are referred to the mean clock arrival at the
 registers behind the port, not to the clock pin of the block.
 
-This document describes releases 1.1 and 1.2 of the block. They differ only
-in ``VCE_ID`` and ``DROP_COUNT`` (sections 5.3 and 5.4), and every other rule
-holds for both.
+This document describes releases 1.1, 1.2 and 2.0 of the block. They differ
+only in ``VCE_ID`` and ``DROP_COUNT`` (sections 5.3 and 5.4), and every other
+rule holds for all three. Release 2.0 keeps the ``DROP_COUNT`` of release 1.2.
 
 2. Top-level ports
 ==================
@@ -255,8 +255,9 @@ Addresses not listed give an ERROR response.
 +---------+-----------------+----------+------------------+---------------------------------------------+
 | Address | Name            | Access   | Reset            | Function                                    |
 +=========+=================+==========+==================+=============================================+
-| 0x00    | ``VCE_ID``      | RO       | 0x56434501 (1.1) | block identifier                            |
-|         |                 |          | 0x56434502 (1.2) |                                             |
+| 0x00    | ``VCE_ID``      | RO       | 0x56434501 (1.1) | block identifier; bits 7:0 are the revision |
+|         |                 |          | 0x56434502 (1.2) | (section 5.5)                               |
+|         |                 |          | 0x56434520 (2.0) |                                             |
 +---------+-----------------+----------+------------------+---------------------------------------------+
 | 0x01    | ``LANE_ENABLE`` | RW       | 0x0              | bit L enables lane L; bits 31:4 read 0      |
 +---------+-----------------+----------+------------------+---------------------------------------------+
@@ -264,8 +265,8 @@ Addresses not listed give an ERROR response.
 |         |                 |          |                  | by ``coefL_last``, modulo 2^16; 31:16 read 0|
 +---------+-----------------+----------+------------------+---------------------------------------------+
 | 0x14+L  | ``DROP_COUNT``  | RO (1.1) | 0x0              | bits 15:0 count the estimates that          |
-|         |                 | RC (1.2) |                  | partition L dropped (``est_dropped``);      |
-|         |                 |          |                  | 31:16 read 0 (section 5.4)                  |
+|         |                 | RC (1.2, |                  | partition L dropped (``est_dropped``);      |
+|         |                 | 2.0)     |                  | 31:16 read 0 (section 5.4)                  |
 +---------+-----------------+----------+------------------+---------------------------------------------+
 
 RC is read-only and cleared by the read. A write to a RO or RC register is
@@ -287,20 +288,21 @@ edge.
 ``DROP_COUNT`` of lane L counts a drop at edge m+9, where edge m+7 is the
 edge at which the top samples ``est_dropped`` of partition L (section 8.3).
 A read performed at edge m+9 or earlier returns the count without that drop,
-and a read performed at edge m+10 or later includes it. This holds in both
-releases. The releases differ as follows.
+and a read performed at edge m+10 or later includes it. This holds in every
+release. Release 1.2 changed the counter as follows, and release 2.0 keeps
+the counter of release 1.2.
 
 +-----------------+------------------------------------+------------------------------------+
-| Behaviour       | Release 1.1                        | Release 1.2                        |
+| Behaviour       | Release 1.1                        | Releases 1.2 and 2.0               |
 +=================+====================================+====================================+
 | count           | modulo 2^16                        | saturates at 0xFFFF                |
 +-----------------+------------------------------------+------------------------------------+
 | read            | leaves the count unchanged         | clears the count                   |
 +-----------------+------------------------------------+------------------------------------+
 
-In release 1.2 a read of ``DROP_COUNT`` L performed at core edge r returns
-the count held before edge r, and the count is cleared at edge r. The clear
-only removes what the read returns. A drop counted at edge r itself is
+From release 1.2 on, a read of ``DROP_COUNT`` L performed at core edge r
+returns the count held before edge r, and the count is cleared at edge r.
+The clear only removes what the read returns. A drop counted at edge r itself is
 added to the cleared count, which then holds 1, so a drop is never lost
 between two reads. Each drop is returned by exactly one read, the first
 read of the lane performed at edge m+10 or later, unless the count has
@@ -312,8 +314,8 @@ to ``DROP_COUNT``, an access to any other address and a request that the
 core does not perform leave it unchanged. ``SET_COUNT`` keeps the behaviour
 of release 1.1 and is not cleared by a read.
 
-The outcomes in release 1.2 wherever a request meets a drop or a reset on
-one counter are listed below. The count is that of lane L, read at edge r.
+The outcomes from release 1.2 on, wherever a request meets a drop or a reset
+on one counter, are listed below. The count is that of lane L, read at edge r.
 
 +---------------------------------------------+----------------------------------------------+
 | Case                                        | Outcome                                      |
@@ -350,6 +352,30 @@ one counter are listed below. The count is that of lane L, read at edge r.
 A ring reset thus loses the drops that the lost read returned. Software
 that resets the ring initializes the block again and takes these counts as
 lost.
+
+5.5 Identifier and revision
+---------------------------
+
+``VCE_ID`` holds 0x564345 in bits 31:8 and the revision of the block in bits
+7:0. From 0x20 on, the upper nibble of the revision is the base, a release
+made on all layers, and the lower nibble is the metal revision, a change of
+the metal layers alone on that base. Revisions below 0x20 are whole release
+numbers. The revisions are listed below.
+
++-----------+----------+---------------------------------------------------+
+| Revision  | Release  | Made as                                           |
++===========+==========+===================================================+
+| 0x01      | 1.1      | all layers                                        |
++-----------+----------+---------------------------------------------------+
+| 0x02      | 1.2      | all layers, an ECO on release 1.1                 |
++-----------+----------+---------------------------------------------------+
+| 0x20      | 2.0      | all layers, base 2 with metal revision 0          |
++-----------+----------+---------------------------------------------------+
+| 0x21 to   |          | metal revisions 1 to 15 of base 2                 |
+| 0x2F      |          |                                                   |
++-----------+----------+---------------------------------------------------+
+
+The value is fixed by the layout and is not changed by a reset.
 
 6. Lane enable
 ==============
@@ -418,8 +444,8 @@ While the node is in reset, ``ring_out_valid`` is low, slots at ``ring_in``
 are dropped, any request or response held by the node is lost, and the
 request to the core is low, which returns the core side of the handshake to
 idle. A request that the core was already performing completes in the core,
-and its response is lost. In release 1.2 such a read of ``DROP_COUNT`` has
-cleared the count (section 5.4). ``ring_in`` is ignored at the first two
+and its response is lost. From release 1.2 on, such a read of ``DROP_COUNT``
+has cleared the count (section 5.4). ``ring_in`` is ignored at the first two
 rising edges of ``ring_clk`` at which ``ring_rst_n`` is sampled high, and
 taken from the third. Until the node then sees the acknowledge from the core
 low, it is busy and answers BUSY. The core domain is not affected by a ring
@@ -545,11 +571,11 @@ The outcome wherever two requests meet on one resource is given below.
 | ``est_release`` at the end of an estimate   | a release up to edge m+5 counts, see 8.3     |
 +---------------------------------------------+----------------------------------------------+
 | ring read of ``DROP_COUNT`` and a drop of   | a read performed at edge m+10 or later       |
-| the same lane                               | counts the drop. In release 1.2 a read at    |
-|                                             | edge m+9 leaves the count at 1, see 5.4      |
+| the same lane                               | counts the drop. From release 1.2 on, a read |
+|                                             | at edge m+9 leaves the count at 1, see 5.4   |
 +---------------------------------------------+----------------------------------------------+
 | write, ring reset or core reset against     | see the table of section 5.4                 |
-| ``DROP_COUNT`` in release 1.2               |                                              |
+| ``DROP_COUNT`` from release 1.2 on          |                                              |
 +---------------------------------------------+----------------------------------------------+
 | reads against a bank swap                   | cannot meet, since the readout bank is held  |
 |                                             | until the release                            |

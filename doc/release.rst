@@ -9,7 +9,8 @@ Coquimbo-VCE releases
 
 Sections 1 to 5 describe release 1.0 (commit d188fd3), section 6 release
 1.1 (commit df6e0e2), and section 7 release 1.2 (commit 9384d08), the first
-functional ECO, which is the current hand-off.
+functional ECO, which is the current hand-off. Each of them is rebuilt from
+its own commit (section 8).
 
 1. Design
 =========
@@ -475,13 +476,13 @@ changes of release 1.2 are the following.
 | analysis on the partition pins            |                                                  |
 +-------------------------------------------+--------------------------------------------------+
 
-``make signoff`` builds both levels of release 1.1, then the ECO, and runs
-the three configurations, the own checks of release 1.1, the same checks on
-the ECO'd top with the drop map, the window picture and the drop-in check,
-and the checks of the patched copy. ``make handoff`` builds the views of
-the ECO'd block in ``build/handoff``, with release 1.2 in its manifest, and
-``HANDOFF_TOP_DATABASE=release`` builds those of release 1.1 in
-``build/handoff_1_1``.
+At commit 9384d08, ``make signoff`` builds both levels of release 1.1, then
+the ECO, and runs the three configurations, the own checks of release 1.1,
+the same checks on the ECO'd top with the drop map, the window picture and
+the drop-in check, and the checks of the patched copy. ``make handoff``
+builds the views of the ECO'd block in ``build/handoff``, with release 1.2
+in its manifest, and ``HANDOFF_TOP_DATABASE=release`` builds those of
+release 1.1 in ``build/handoff_1_1``.
 
 7.2 Trial R19
 -------------
@@ -591,3 +592,33 @@ sign-off configuration.
   of ``make check-proofs-bad`` instead (README, surviving mutants).
 * What was not checked for integration is listed in *Coquimbo-VCE
   integration notes*, section 11, as for release 1.0.
+
+8. Rebuilding releases 1.0 to 1.2
+=================================
+
+Each release is rebuilt from a clean checkout of its own commit, with an
+empty ``build/`` folder, by the steps that its section gives. A later
+commit does not rebuild it. Release 2.0 takes the function of release 1.2
+into ``rtl/`` and retires the ECO's patches, stage, make targets and
+sign-off configuration, so that from then on ``make`` builds neither the
+release 1.1 top nor the ECO'd top. The commits and steps are listed below.
+
++----------+-------------+------------------------------------------------+------------------------------+
+| Release  | Commit      | Steps                                          | Records                      |
++==========+=============+================================================+==============================+
+| 1.0      | d188fd3     | section 3                                      | release run 3, R09 and R12   |
++----------+-------------+------------------------------------------------+------------------------------+
+| 1.1      | df6e0e2     | section 3, with ``THREADS=10`` as in the       | R16 to R18                   |
+|          |             | release run (section 6.2)                      |                              |
++----------+-------------+------------------------------------------------+------------------------------+
+| 1.2      | 9384d08     | section 7.3. The commit holds the patches of   | R19 to R22                   |
+|          |             | ``eco/``, ``make eco-source``, ``eco-synth``   |                              |
+|          |             | and ``eco-layout``, the ECO stage script and   |                              |
+|          |             | ``signoff/coquimbo_vce_eco.toml``, which its   |                              |
+|          |             | ``make signoff`` runs on the release 1.1 top   |                              |
+|          |             | that it builds first                           |                              |
++----------+-------------+------------------------------------------------+------------------------------+
+
+The run records of every release stay in ``runs/``, with the pictures of
+the release 1.2 ECO (``runs/coquimbo_vce_eco_window.png`` and
+``runs/coquimbo_vce_eco_drop_vdd.png``), which no later commit remakes.

@@ -570,7 +570,7 @@ reset of the ring domain alone has the following effect.
   or response that it holds.
 * The request line to the core falls, which returns the core side of the
   handshake to idle. An access that the core has already started completes in
-  the core, and its response is lost. In release 1.2 a read of
+  the core, and its response is lost. From release 1.2 on, a read of
   ``DROP_COUNT`` lost this way has still cleared the count (section 9.2).
 * The node takes slots again from the third rising edge of ``ring_clk`` that
   samples ``ring_rst_n`` high. It answers BUSY until it sees the acknowledge
@@ -722,8 +722,9 @@ at x = 6, 151, 344 and 489 um and y = 10 um, all in orientation R0.
 
 The RTL changes made after the freeze are listed below with their reasons.
 The partition, the outlines and the pin positions are unchanged by them.
-Release 1.2 does not change the frozen RTL. Its change is a patch that the
-build applies to a copy (section 9.4).
+Release 1.2 did not change the frozen RTL, and its change was a patch that
+the build applied to a copy (section 9.4). Release 2.0 is a new base made on
+all layers, and it takes that change into the RTL.
 
 +----------------------------+------------------------------------------------------------+
 | Change                     | Reason                                                     |
@@ -735,6 +736,20 @@ build applies to a copy (section 9.4).
 | ``est_dropped``            | sheet*, section 5, read -292.4 ps of setup slack on the    |
 | (``vce_read_repeater``,    | top's side of these ports at SS in ``func`` (runs R09 and  |
 | section 8.3)               | R12).                                                      |
++----------------------------+------------------------------------------------------------+
+| ``DROP_COUNT`` clears when | The change of release 1.2 (section 9), which was signed    |
+| read and saturates at      | off as an ECO on the routed top of release 1.1. A new base |
+| 0xFFFF (``vce_regs``)      | is built from the RTL, so the RTL takes the change and the |
+|                            | patch, the ECO stage and its own sign-off configuration    |
+|                            | are retired.                                               |
++----------------------------+------------------------------------------------------------+
+| ``VCE_ID`` reads           | Software must tell a change of the metal layers alone from |
+| 0x56434520, with its low   | its base. The low byte becomes a revision field, base in   |
+| nibble from tie cell pairs | the upper nibble and metal revision in the lower one (port |
+| (``vce_revision``)         | specification, section 5.5). Each bit of the metal         |
+|                            | revision has a tie-low and a tie-high cell side by side,   |
+|                            | so that a metal-only change can set it by moving the bit's |
+|                            | net from one to the other.                                 |
 +----------------------------+------------------------------------------------------------+
 
 7. Clock tree
@@ -1224,6 +1239,16 @@ and the change is a patch and a script applied on top of them. The change
 lies in ``vce_regs`` alone. The partition, its database and its sign-off are
 not touched, and the top's and the partition's configurations of release 1.1
 stay in place.
+
+Release 2.0 takes this change into the RTL (section 6.4), and the ECO's
+patches, stage, make targets and sign-off configuration leave the
+repository. This section describes release 1.2 as it was made and as it is
+rebuilt from its own commit, 9384d08 (*Coquimbo-VCE releases*, section 7),
+and the make targets that it names are those of that commit. In release
+2.0 the unit proof and its bad cases run on ``rtl/vce_regs.v`` as ``make
+check-proof-regs check-proof-regs-bad``, the ``drop_clear`` run is part of
+the bench, and the four-state and read latency checks run on ``rtl/`` as
+for every other change.
 
 9.1 Change and reason
 ---------------------

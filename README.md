@@ -186,9 +186,11 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs, in parallel: `signoff run --only lock,design,bench,coverage,mutants`
-at both levels and for the ECO's configuration on the patched copy; the
-unit proof of the ECO with its bad inputs; the four-state Icarus check of the control outputs
-(`scripts/xcheck.sh`); the read latency of every lane
+at both levels; the unit proof of `DROP_COUNT` on the register block with
+its bad inputs (`make check-proof-regs check-proof-regs-bad`); the
+four-state Icarus check of the control outputs (`scripts/xcheck.sh`) and
+the same check without reset, where it must fail (`make xcheck xcheck-bad`);
+the read latency of every lane
 (`make check-read-latency check-read-latency-bad`); and the partition flow
 through global placement,
 followed by `signoff run --early` on the placed partition, the floorplan and
@@ -204,7 +206,9 @@ with an empty HOME, beside other work).
 | Path | Contents |
 |---|---|
 | `rtl/` | RTL, one module per file; `rtl/models/` the SRAM model |
-| `tb/` | top-level testbench, the read latency monitor and the four-state check bench |
+| `tb/` | top-level testbench, the read latency monitor and the four-state check bench; `tb/models/` the tie cells for the project's own simulations and proofs |
+| `proofs/` | formal proofs (SymbiYosys) of the stream queue, the idle columns, the partition enables and `DROP_COUNT` |
+| `tests/cases/` | generated vectors and expected sets, and the bad inputs of the own checks |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for each level, modes `func` and `shift` |
 | `flow/` | ORFS configurations and hooks of each level, common scan scripts |
@@ -224,19 +228,15 @@ with an empty HOME, beside other work).
 | `make vce_lane-synth`, `-floorplan`, `-global-place`, `-place`, `-cts`, `-route`, `-final`, `-abstract` | partition flow stages and views |
 | `make vce_lane-eco` | the partition's ECO stage on its routed database (flow variant `eco`) |
 | `make coquimbo_vce-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-final`, `-eco` | top flow stages and its ECO stage |
-| `make signoff` | both levels from the sources to GDS, views, the release 1.2 ECO on the top, a whole `signoff run` of `vce_lane`, `coquimbo_vce` and `coquimbo_vce_eco`, the own checks below on the released and on the ECO'd top, the ECO's proof and checks of the patched copy, pictures and pin tables |
+| `make signoff` | both levels from the sources to GDS, views, a whole `signoff run` of `vce_lane` and `coquimbo_vce`, the own checks below with their bad inputs, the drop map, pictures and pin tables |
 | `make check-flat-timing`, `check-clocks` | flat timing across both levels, and clock insertion and skew at every flop and SRAM pin, at SS and FF, from the sign-off runs' netlists and parasitics |
 | `make check-targets`, `check-scan` | utilization, channels, SLVT and hold-buffer share; the scan shift simulation of every chain at both levels |
 | `make check-grid-vias`, `check-grid-vias-bad` | every supply stripe and via of both levels against the layer width rules, and the check on a bad via |
 | `make check-proofs`, `check-proofs-bad` | the formal proofs of the stream queue, of the idle-column enables and of the partition enables through a core reset (SymbiYosys, 4 min 22 s with the bad inputs in the release 1.2 steps), and each on a bad input |
 | `make check-bad-inputs` | each own timing, clock, target and scan check on a bad input, where it must fail |
-| `make handoff`, `handoff-readback`, `handoff-bad-inputs` | the hand-off views of the ECO'd block of release 1.2 in `build/handoff/`, their read-back against flat timing, and the read-back and the block SDC filter on bad inputs; with `HANDOFF_TOP_DATABASE=release` the same for the release 1.1 top in `build/handoff_1_1/` |
-| `make handoff-eco` | `handoff`, `handoff-readback`, `handoff-bad-inputs` and `check-dropin` on the ECO'd block |
-| `make eco-source` | the RTL, bench, model and cases with the patches of `eco/` applied, in `build/eco/source` (`ECO_SOURCE`) |
-| `make eco-synth`, `eco-layout` | the patched copy through the top's synthesis (the ECO's reference netlist), and the ECO stage on the top's final database (`build/eco/flow`, flow variant `drop_count`), each kept while the content of its inputs is unchanged |
-| `make eco-picture` | the ECO's window with the new cells highlighted (`runs/coquimbo_vce_eco_window.png`) |
-| `make check-proof-eco`, `check-proof-eco-bad` | the unit proof of `DROP_COUNT` on the patched register block, and the proof on a wrapping count and on a clear that gives 0 |
-| `make eco-xcheck`, `eco-check-read-latency` and their `-bad` targets | the four-state and read latency checks on the patched copy |
+| `make handoff`, `handoff-readback`, `handoff-bad-inputs` | the hand-off views of the block in `build/handoff/`, with release 2.0 in the manifest, their read-back against flat timing, and the read-back and the block SDC filter on bad inputs |
+| `make check-proof-regs`, `check-proof-regs-bad` | the unit proof of `DROP_COUNT` on `rtl/vce_regs.v` (clear on read, a drop on the read's edge, saturation, writes), and the proof on a wrapping count and on a clear that gives 0 |
+| `make xcheck`, `xcheck-bad` | the four-state check of the control outputs after reset, and the check without reset, where it must fail |
 | `make check-budgets` | both sides of every partition port group against the partition SDC's budgets, at SS and FF, in `func` and `shift`, over the four placements, and the partition clock pin latencies; writes the budget sheet's measured column (`doc/budgets_measured.rst`) |
 | `make check-read-latency`, `check-read-latency-bad` | the testbench with a read latency monitor on the RTL: every lane read within 7 cycles, and the check with a limit of 4 |
 | `make vce_lane-check-views`, `vce_lane-check-views-bad` | each partition view read back against the partition netlist at SS, TT and FF, setup and hold, inputs and outputs, and the fast view read at SS, where it must fail |
