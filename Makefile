@@ -61,6 +61,7 @@ include flow/stamps.mk
 include flow/coquimbo_vce_eco.mk
 include scripts/checks.mk
 include scripts/grid.mk
+include scripts/spares.mk
 include proofs/proofs.mk
 include scripts/read_latency.mk
 
