@@ -167,3 +167,6 @@ check-bad-inputs:
 	@python3 $(CHECK_CASES)/bad_scan_netlist.py enable $(CHECK_LANE_NETLIST) $(CHECK_BAD)/scan_enable.v
 	@$(call CHECK_MUST_FAIL,cd $(CHECK_ROOT) && SCAN_WORK=$(CHECK_BAD)/scan_enable scripts/scan_shift_sim.sh vce_lane \
 	    $(CHECK_BAD)/scan_enable.v > $(CHECK_BAD)/scan_enable.log 2>&1,scan shift with a flop out of shift,SCAN SIM FAIL,$(CHECK_BAD)/scan_enable.log)
+	@python3 $(CHECK_CASES)/bad_scan_netlist.py spare_clock $(CHECK_LANE_NETLIST) $(CHECK_BAD)/scan_spare_clock.v
+	@$(call CHECK_MUST_FAIL,cd $(CHECK_ROOT) && SCAN_WORK=$(CHECK_BAD)/scan_spare_clock scripts/scan_shift_sim.sh vce_lane \
+	    $(CHECK_BAD)/scan_spare_clock.v > $(CHECK_BAD)/scan_spare_clock.log 2>&1,scan shift with a spare flop on the clock,MISS spare spare_[0-9]*_sdff_[0-9]*: CLK not on the net of D,$(CHECK_BAD)/scan_spare_clock.log)

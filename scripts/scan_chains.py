@@ -9,6 +9,9 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE_FLOP = re.compile(r"^(.*?)spare_(\d+)_sdff_\d+$")
+TIE_LOW = re.compile(r"^TIELO")
+TIED_PINS = ("D", "SI", "SE", "CLK")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 
@@ -36,17 +39,20 @@ def main():
 
     # ------------------------------------------------------------ connectivity
     loads = {}
+    drivers = {}
     flops = set()
     for name, cell in module["cells"].items():
         if SCAN_FLOP.match(cell["type"]):
             flops.add(name)
         directions = cell.get("port_directions", {})
         for pin, bits in cell["connections"].items():
-            if directions.get(pin) != "input":
-                continue
             for bit in bits:
-                if isinstance(bit, int):
+                if not isinstance(bit, int):
+                    continue
+                if directions.get(pin) == "input":
                     loads.setdefault(bit, []).append((name, pin))
+                elif directions.get(pin) == "output":
+                    drivers.setdefault(bit, []).append(name)
     cells = module["cells"]
     out_chain = {bit: chain for chain, bit in enumerate(scan_out)}
 
@@ -125,12 +131,43 @@ def main():
             rows.append((chain, length, inversions % 2))
             print(f"ok   chain {chain}: {length} flops, {inversions} inversions, last {last}")
 
-    left = sorted(flops - on_chain)
+    # Spare flops stay off the chains, with D, SI, SE and CLK on the tie
+    # cell of their own group. Any other flop off a chain is a miss.
+    def tied_spare(name):
+        match = SPARE_FLOP.match(name)
+        if not match:
+            return None
+        prefix, group = match.groups()
+        connections = cells[name]["connections"]
+        bits = {pin: connections.get(pin, []) for pin in TIED_PINS}
+        if any(len(pin_bits) != 1 or not isinstance(pin_bits[0], int) for pin_bits in bits.values()):
+            return f"{name}: {', '.join(TIED_PINS)} are not all on nets"
+        net = bits["D"][0]
+        loose = [pin for pin in TIED_PINS if bits[pin][0] != net]
+        if loose:
+            return f"{name}: {', '.join(loose)} not on the net of D"
+        tie = f"{prefix}spare_{group}_tie"
+        if drivers.get(net) != [tie] or not TIE_LOW.match(cells[tie]["type"]):
+            driven = ", ".join(drivers.get(net, [])) or "nothing"
+            return f"{name}: {', '.join(TIED_PINS)} are driven by {driven}, not by the tie cell {tie}"
+        return ""
+
+    spares = set()
+    for name in sorted(flops - on_chain):
+        fault = tied_spare(name)
+        if fault == "":
+            spares.add(name)
+        elif fault is not None:
+            print(f"MISS spare {fault}")
+            misses += 1
+    print(f"ok   spares: {len(spares)} spare flops on no chain, each tied off by its group")
+
+    left = sorted(flops - on_chain - spares)
     if left:
         print(f"MISS flops: {len(left)} of {len(flops)} scan flops on no chain, first: {', '.join(left[:5])}")
         misses += 1
     else:
-        print(f"ok   flops: all {len(flops)} scan flops on a chain")
+        print(f"ok   flops: all {len(flops) - len(spares)} scan flops but the spares on a chain")
 
     with open(arguments.table, "w") as handle:
         for chain, length, parity in rows:
