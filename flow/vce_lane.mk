@@ -242,7 +242,8 @@ LANE_CHECK    = CHECK_LEVEL=vce_lane CHECK_CONFIG=$(LANE_REPO)/flow/vce_lane/con
 vce_lane-check-floorplan:
 	CHECK_ODB=$(LANE_CHECKED) $(LANE_CHECK)
 
-# The check must fail on a copy with one pin moved, and without a database
+# The check must fail on a copy with one pin moved, on a copy with a spare
+# flop on the clock, and without a database
 vce_lane-check-floorplan-fault:
 	CASE_ODB=$(LANE_CHECKED) CASE_OUT=$(LANE_WORK)/moved_pin.odb \
 	    openroad -no_init -exit $(LANE_REPO)/tests/cases/check_floorplan_moved_pin.tcl \
@@ -250,6 +251,12 @@ vce_lane-check-floorplan-fault:
 	if CHECK_ODB=$(LANE_WORK)/moved_pin.odb $(LANE_CHECK) > $(LANE_WORK)/check_moved_pin.log 2>&1; then \
 	    echo "check_floorplan passed a moved pin"; exit 1; fi
 	grep 'MISS pins rx_sample\[5\]: on south edge, wanted north' $(LANE_WORK)/check_moved_pin.log
+	CASE_ODB=$(LANE_CHECKED) CASE_OUT=$(LANE_WORK)/spare_clock.odb \
+	    openroad -no_init -exit $(LANE_REPO)/tests/cases/check_floorplan_spare_clock.tcl \
+	    > $(LANE_WORK)/spare_clock.log 2>&1
+	if CHECK_ODB=$(LANE_WORK)/spare_clock.odb $(LANE_CHECK) > $(LANE_WORK)/check_spare_clock.log 2>&1; then \
+	    echo "check_floorplan passed a spare flop on the clock"; exit 1; fi
+	grep 'MISS chains: 1 of [0-9]* scan flops are on no chain' $(LANE_WORK)/check_spare_clock.log
 	if CHECK_ODB=$(LANE_WORK)/no_such.odb $(LANE_CHECK) > $(LANE_WORK)/check_no_odb.log 2>&1; then \
 	    echo "check_floorplan passed without a database"; exit 1; fi
 	grep 'MISS inputs' $(LANE_WORK)/check_no_odb.log

@@ -496,12 +496,33 @@ proc net_source {net} {
     return "nothing"
 }
 
+# A spare flop stays off the chains with D, SI, SE and CLK on the tie cell
+# of its own group, and is counted apart. One wired otherwise is held to
+# the chains like any other flop.
+proc tied_spare {inst} {
+    if {![regexp {^(spare_\d+)_sdff_\d+$} [$inst getName] -> group]} { return 0 }
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL" || [$net getName] ne "${group}_low" || [llength [$net getBTerms]]} { return 0 }
+    foreach pin {SI SE CLK} {
+        if {[[$inst findITerm $pin] getNet] ne $net} { return 0 }
+    }
+    set drivers [lmap iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        $iterm getInst
+    }]
+    return [expr {[llength $drivers] == 1 && [[lindex $drivers 0] getName] eq "${group}_tie"
+                  && [string match TIELO* [[[lindex $drivers 0] getMaster] getName]]}]
+}
+
 set scan_flops {}
 set unscanned {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![sequential $master]} continue
-    if {[string match $flop_pattern [$master getName]]} {
+    if {[string match $flop_pattern [$master getName]] && [tied_spare $inst]} {
+        incr spare_flops
+    } elseif {[string match $flop_pattern [$master getName]]} {
         dict set scan_flops $inst 0
     } elseif {[string match DFF* [$master getName]] && ![kept [$inst getName]]} {
         lappend unscanned [$inst getName]
@@ -510,6 +531,7 @@ foreach inst [$block getInsts] {
 if {[llength $unscanned]} {
     miss chains "[llength $unscanned] plain flops outside every chain, e.g. [lindex $unscanned 0]"
 }
+puts "note chains: $spare_flops spare flops tied off by their groups, left off the chains"
 
 set enable [dict get $chain_targets enable]
 set wrong_enable {}
