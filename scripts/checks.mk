@@ -96,7 +96,7 @@ check-targets:
 	    else \
 	        echo "FAIL  targets $${level}, see $${log}"; failed=1; \
 	    fi; \
-	    grep -E '^(MISS|ok  ) |channels: top core' $${log} | sed 's/^/      /'; \
+	    grep -E '^(MISS|ok  ) |channels: top core|^note spares' $${log} | sed 's/^/      /'; \
 	done; \
 	exit $$failed
 

@@ -104,6 +104,9 @@ set hold_count  0
 set hold_area   0.0
 set macro_area  0.0
 set macros      {}
+set spare_count 0
+set spare_area  0.0
+set spare_slvt  0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
@@ -122,6 +125,16 @@ foreach inst [$block getInsts] {
         incr slvt_count
     }
 
+    # Spare cells count as cells in every target, as the specification
+    # counts them, and are reported apart below.
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_count
+        set spare_area [expr {$spare_area + [area_um2 $master]}]
+        if {[string match *_ASAP7_75t_SL $name]} {
+            incr spare_slvt
+        }
+    }
+
     # Hold buffers are the cells that hold repair inserted: OpenROAD's
     # repair_timing names each one hold<N>.
     if {[string match hold* [$inst getName]]} {
@@ -133,6 +146,8 @@ if {$cell_count == 0} {
     miss inputs "$odb holds no standard cells"
     finish
 }
+puts [format "note spares: %d cells (%.2f%% of cells, %d SLVT), %.1f um2 (%.2f%% of cell area), counted in every target below" \
+    $spare_count [expr {100.0 * $spare_count / $cell_count}] $spare_slvt $spare_area [expr {100.0 * $spare_area / $cell_area}]]
 
 # ============================================================================
 # Partition utilization
@@ -151,6 +166,8 @@ if {"utilization" in $checked} {
     set utilization [expr {100.0 * $cell_area / $free_area}]
     set figure [format "%.1f%% (%.0f um2 of cells in %.0f um2 of core less %.0f um2 of SRAM), target %.1f +- %.1f" \
         $utilization $cell_area $core_area $sram_area $utilization_target $utilization_tolerance]
+    puts [format "note spares: utilization %.1f%% without the spare cells" \
+        [expr {100.0 * ($cell_area - $spare_area) / $free_area}]]
     if {abs($utilization - $utilization_target) > $utilization_tolerance} {
         miss utilization $figure
     } else {
