@@ -321,13 +321,57 @@ rule [expr {![llength $incomplete] && [llength $groups]}] groups $figure
 # Manhattan distance from each logic cell's centre to the nearest centre of
 # a cell of a complete group. A group lies in one row, so its row distance
 # bounds the search before its centres are looked at.
+#
+# Global placement leaves some cells over the SRAMs and their halos, where
+# there is no row. Such a cell is measured from the nearest point of a row,
+# where legalization will put it, and the count of them is printed. After
+# detailed placement there are none.
+set row_boxes {}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+dict for {y rows} $rows_by_y {
+    foreach row $rows {
+        lassign $row x0 x1
+        lappend row_boxes [list [expr {2 * $x0}] [expr {2 * $y}] [expr {2 * $x1}] [expr {2 * ($y + $row_height)}]]
+    }
+}
+set row_bottom [tcl::mathfunc::min {*}[dict keys $rows_by_y]]
+
+proc on_row {px py} {
+    set y [expr {$::row_bottom + (($py / 2 - $::row_bottom) / $::row_height) * $::row_height}]
+    if {[dict exists $::rows_by_y $y]} {
+        foreach row [dict get $::rows_by_y $y] {
+            lassign $row x0 x1
+            if {$px >= 2 * $x0 && $px <= 2 * $x1} {
+                return [list $px $py]
+            }
+        }
+    }
+    set best ""
+    foreach box $::row_boxes {
+        lassign $box x0 y0 x1 y1
+        set nx [expr {max($x0, min($x1, $px))}]
+        set ny [expr {max($y0, min($y1, $py))}]
+        set distance [expr {abs($nx - $px) + abs($ny - $py)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $nx $ny]
+        }
+    }
+    return [lrange $best 1 2]
+}
+
 set worst -1
 set worst_cell ""
 set worst_group ""
 set beyond 0
+set off_rows 0
 set limit [expr {round(2 * $coverage_limit * $dbu)}]
 foreach inst $logic_cells {
     lassign [centre $inst] px py
+    set point [on_row $px $py]
+    if {$point ne [list $px $py]} {
+        incr off_rows
+        lassign $point px py
+    }
     set best ""
     set nearest ""
     foreach group $groups {
@@ -357,8 +401,8 @@ foreach inst $logic_cells {
 if {![llength $groups]} {
     rule 0 coverage "no complete group, [llength $logic_cells] logic cells uncovered"
 } else {
-    rule [expr {$worst <= $limit}] coverage [format "worst %s um at %s (nearest group %s), %d of %d logic cells beyond %.0f um" \
-        [um $worst] $worst_cell $worst_group $beyond [llength $logic_cells] $coverage_limit]
+    rule [expr {$worst <= $limit}] coverage [format "worst %s um at %s (nearest group %s), %d of %d logic cells beyond %.0f um, %d off the rows measured at the nearest row" \
+        [um $worst] $worst_cell $worst_group $beyond [llength $logic_cells] $coverage_limit $off_rows]
 }
 
 # ============================================================================
