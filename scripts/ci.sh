@@ -61,6 +61,7 @@ step flow env LANE_CORES=6 TOP_THREADS=6 bash -c "make vce_lane-global-place && 
     signoff run signoff/vce_lane.toml --early $lane_placed --out build/signoff/ci_early_lane && \
     make vce_lane-check-floorplan && \
     make vce_lane-check-floorplan-fault && \
+    make check-spares-placed && \
     make vce_lane-abstract LANE_ABSTRACT_SOURCE=3_3_place_gp && \
     make coquimbo_vce-synth && \
     signoff run signoff/coquimbo_vce.toml --early $top_synth --out build/signoff/ci_early_top"

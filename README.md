@@ -193,7 +193,9 @@ unit proof of the ECO with its bad inputs; the four-state Icarus check of the co
 through global placement,
 followed by `signoff run --early` on the placed partition, the floorplan and
 scan check (`scripts/check_floorplan.tcl`, also run on a copy with one pin
-moved, where it must fail), the partition views of the placed partition,
+moved and on a copy with a spare flop on the clock, where it must fail), the
+spare cell rules on the placed partition (`make check-spares-placed`), the
+partition views of the placed partition,
 the top's synthesis and
 `signoff run --early` on the top netlist. It ends with a line
 `ci: N passed, N failed`. A CI run took 13.7 minutes on this machine (a dry run in a fresh clone
@@ -227,6 +229,8 @@ with an empty HOME, beside other work).
 | `make signoff` | both levels from the sources to GDS, views, the release 1.2 ECO on the top, a whole `signoff run` of `vce_lane`, `coquimbo_vce` and `coquimbo_vce_eco`, the own checks below on the released and on the ECO'd top, the ECO's proof and checks of the patched copy, pictures and pin tables |
 | `make check-flat-timing`, `check-clocks` | flat timing across both levels, and clock insertion and skew at every flop and SRAM pin, at SS and FF, from the sign-off runs' netlists and parasitics |
 | `make check-targets`, `check-scan` | utilization, channels, SLVT and hold-buffer share; the scan shift simulation of every chain at both levels |
+| `make check-spares`, `check-spares-placed` | the spare cell rules (`scripts/spare_check.tcl`) on the final databases of both levels, and on the placed partition |
+| `make check-spares-bad` | the spare rules on a copy of each level without one group (a core group at the top, whose count near the register block must drop), against a unit far from the register block, and without a database, where each must fail |
 | `make check-grid-vias`, `check-grid-vias-bad` | every supply stripe and via of both levels against the layer width rules, and the check on a bad via |
 | `make check-proofs`, `check-proofs-bad` | the formal proofs of the stream queue, of the idle-column enables and of the partition enables through a core reset (SymbiYosys, 4 min 22 s with the bad inputs in the release 1.2 steps), and each on a bad input |
 | `make check-bad-inputs` | each own timing, clock, target and scan check on a bad input, where it must fail |
@@ -267,6 +271,9 @@ under 5% OCV with common-path credit, for each partition placement
 share (`scripts/targets.tcl`); the scan flush (`scripts/scan_shift_sim.sh`);
 the supply vias against the layer width rules (`scripts/grid_vias.tcl`);
 both sides of every partition port budget (`scripts/handoff/budgets.tcl`);
+the spare cell groups, their coverage of every logic cell, the count near
+the register block and ring node, their area, cells and `dont_touch`
+(`scripts/spare_check.tcl`);
 the read latency of every lane (`scripts/read_latency.sh`); and the
 partition views against the partition netlist (`vce_lane-check-views`).
 The static drop is judged by `signoff` itself at each level against the
