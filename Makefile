@@ -49,6 +49,7 @@ include flow/stamps.mk
 -include flow/handoff.mk
 include scripts/checks.mk
 include scripts/grid.mk
+include scripts/spares.mk
 include proofs/proofs.mk
 include scripts/read_latency.mk
 
