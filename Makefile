@@ -63,6 +63,7 @@ include scripts/checks.mk
 include scripts/grid.mk
 include proofs/proofs.mk
 include scripts/read_latency.mk
+include scripts/revision.mk
 
 # ---------------------------------------------------------------- sign-off
 # Both levels from the sources to GDS, the partition's views one corner a
