@@ -121,11 +121,11 @@ for index in "${!runs[@]}"; do
         verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
             --top-module vce_revision_tb -Mdir "$work/obj_$run" -o revision_sim "${sources[@]}" \
             > "$work/build_$run.log" 2>&1 || cannot_run "verilator build of $run failed, see $work/build_$run.log"
-        "$work/obj_$run/revision_sim" +expect=${expects[$index]} > "$log" 2>&1
+        timeout 600 "$work/obj_$run/revision_sim" +expect=${expects[$index]} > "$log" 2>&1
     else
         iverilog -g2012 -s vce_revision_tb -o "$work/$run.vvp" "${sources[@]}" \
             > "$work/build_$run.log" 2>&1 || cannot_run "iverilog build of $run failed, see $work/build_$run.log"
-        vvp -n "$work/$run.vvp" +expect=${expects[$index]} > "$log" 2>&1
+        timeout 600 vvp -n "$work/$run.vvp" +expect=${expects[$index]} > "$log" 2>&1
     fi
     seconds=$(( $(date +%s) - start ))
     if grep -q "^REVISION SIM PASS" "$log"; then
@@ -134,7 +134,7 @@ for index in "${!runs[@]}"; do
         echo "REVISION FAIL $run: $(grep -m 1 '^REVISION SIM FAIL' "$log" | sed 's/^REVISION SIM FAIL: //') ($seconds s)"
         failed=1
     else
-        cannot_run "$run ended without a verdict, see $log"
+        cannot_run "$run ended without a verdict (time limit 600 s), see $log"
     fi
 done
 
