@@ -52,6 +52,7 @@ include scripts/grid.mk
 include scripts/spares.mk
 include proofs/proofs.mk
 include scripts/read_latency.mk
+include scripts/revision.mk
 
 # ---------------------------------------------------------------- sign-off
 # Both levels from the sources to GDS, the partition's views one corner a
