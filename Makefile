@@ -62,7 +62,8 @@ include scripts/revision.mk
 # target fails at the end if any of them failed.
 BASE_CHECKS := vce_lane-check-views vce_lane-check-views-bad check-flat-timing check-clocks check-targets check-scan \
                check-bad-inputs check-budgets check-read-latency check-read-latency-bad check-grid-vias \
-               check-grid-vias-bad drop-map check-dropin check-dropin-bad check-proof-regs check-proof-regs-bad \
+               check-grid-vias-bad drop-map check-dropin check-dropin-bad check-spares check-spares-bad \
+               check-revision check-revision-bad check-proof-regs check-proof-regs-bad check-proofs check-proofs-bad \
                xcheck xcheck-bad pictures pin-tables
 
 signoff:
@@ -81,15 +82,18 @@ signoff:
 	exit $$failed
 
 # ---------------------------------------------------------------- pictures
-# Routed layouts of both levels for runs/, reduced to 24 colours
+# Routed layouts of both levels for runs/, reduced to 24 colours, and the
+# top's cells with its spare groups highlighted
 PICTURE = mkdir -p $(BUILD)/pictures && \
-    PICTURE_ODB=$(1) PICTURE_PNG=$(BUILD)/pictures/$(notdir $(2)) PICTURE_WIDTH=$(3) QT_QPA_PLATFORM=offscreen \
+    PICTURE_ODB=$(1) PICTURE_PNG=$(BUILD)/pictures/$(notdir $(2)) PICTURE_WIDTH=$(3) PICTURE_HIGHLIGHT='$(4)' \
+    QT_QPA_PLATFORM=offscreen \
     openroad -no_init -gui -exit scripts/layout_picture.tcl > $(BUILD)/pictures/$(notdir $(2)).log 2>&1 && \
     convert $(BUILD)/pictures/$(notdir $(2)) -colors 24 -strip PNG8:$(2)
 
 pictures:
 	$(call PICTURE,build/flow/vce_lane/results/asap7/vce_lane/eco/6_final.odb,runs/vce_lane_routed.png,480)
 	$(call PICTURE,build/flow/coquimbo_vce/results/asap7/coquimbo_vce/eco/6_final.odb,runs/coquimbo_vce_routed.png,900)
+	$(call PICTURE,build/flow/coquimbo_vce/results/asap7/coquimbo_vce/eco/6_final.odb,runs/coquimbo_vce_spares.png,900,spare_*)
 
 # Static drop of VDD in the top, from the voltage file of its sign-off run
 DROP_VOLTAGES ?= $(BUILD)/signoff/coquimbo_vce/ir/VDD.voltage.csv
