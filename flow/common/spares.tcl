@@ -380,31 +380,13 @@ if {[llength $spare_lattice] == 2} {
 # ----------------------------------------------------------------------------
 # Lines along channels
 # ----------------------------------------------------------------------------
-# A point gets a group only if some logic cell lies within the radius of it
-# and of no group made so far.
+# Every point of a line gets a group, also where global placement left no
+# cell near it, because repair buffers land there later.
 foreach line $spare_lines {
     lassign $line x0 y0 x1 y1 count
     for {set k 0} {$k < $count} {incr k} {
         set tx [expr {round(($x0 + ($k + 0.5) * ($x1 - $x0) / $count) * $spare_dbu)}]
         set ty [expr {round(($y0 + ($k + 0.5) * ($y1 - $y0) / $count) * $spare_dbu)}]
-        set radius [expr {round($spare_radius * $spare_dbu)}]
-        set needed 0
-        foreach cell $logic_cells {
-            lassign $cell x y
-            if {abs($x - $tx) + abs($y - $ty) > $radius} continue
-            set covered 0
-            foreach group $spare_groups {
-                if {[spare_distance $group $x $y] <= $radius} {
-                    set covered 1
-                    break
-                }
-            }
-            if {!$covered} {
-                set needed 1
-                break
-            }
-        }
-        if {!$needed} continue
         set made 0
         foreach reach {1.5 3.0} {
             foreach kind {plain narrow} {
@@ -414,6 +396,10 @@ foreach line $spare_lines {
                     set made 1
                 }
             }
+        }
+        if {!$made} {
+            utl::warn FLW 64 [format "spares: no free span near the line point %.3f %.3f" \
+                [expr {$tx / double($spare_dbu)}] [expr {$ty / double($spare_dbu)}]]
         }
     }
 }
