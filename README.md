@@ -198,8 +198,9 @@ scan check (`scripts/check_floorplan.tcl`, also run on a copy with one pin
 moved, where it must fail), the partition views of the placed partition,
 the top's synthesis and
 `signoff run --early` on the top netlist. It ends with a line
-`ci: N passed, N failed`. A CI run took 13.7 minutes on this machine (a dry run in a fresh clone
-with an empty HOME, beside other work).
+`ci: N passed, N failed`. A CI run took 17.9 minutes on this machine (6 of
+6 steps passed, in a fresh clone with an empty HOME, beside other work that
+kept the load at about 14 on 15 cores), most of it in the partition flow.
 
 ## Layout
 
