@@ -277,6 +277,64 @@ is that of commit 9384d08, from which release 1.2 is rebuilt.
 |     | for release 1.1.                   |            | section 9.5).                      |                                    |
 +-----+------------------------------------+------------+------------------------------------+------------------------------------+
 
+Findings F1 to F6 come from the review of release 2.0, a new base on all
+layers with release 1.2's function in the RTL, spare cell groups at both
+levels and a revision field that a metal-only change can set
+(*Coquimbo-VCE specification*, section 10). No fault was found in the move
+of ``DROP_COUNT`` into the RTL, the value 0x56434520, the partition's
+utilization, the SLVT share, skew, hold buffers, channel widths or the
+static drop.
+
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| ID  | Failing case                       | Severity   | Fix, or reason for none            | Covered by                         |
++=====+====================================+============+====================================+====================================+
+| F1  | The spares near the register block | serious    | Eleven core groups of 14 gates     | The near-block count of ``make     |
+|     | are too few for a change the size  |            | each, four-input NAND and NOR      | check-spares`` (at least 140 gates |
+|     | of release 1.2: 116 cells with     |            | among them, and one scan flop      | with both four-input forms and 8   |
+|     | complex gates, about 140 in        |            | each, within 40 um of the          | flops within 50 um), and ``make    |
+|     | two-input form, against 78 gates   |            | centroids of the register block    | check-spares-bad`` with one core   |
+|     | in the six top-core groups first   |            | and the ring node (section 10.2).  | group removed                      |
+|     | planned, 24 of them NAND2.         |            |                                    |                                    |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| F2  | A used plain spare flop can never  | serious    | Every spare flop is SDFHx1 with D, | The cell rule of ``make            |
+|     | join a scan chain, since a metal   |            | SI, SE and CLK tied to its group's | check-spares``, the spare flop     |
+|     | change cannot make it a scan flop, |            | TIELO. A used one takes a spare    | rule of ``make check-scan`` (a     |
+|     | so the first release that uses one |            | gate for its reset.                | flop off the chains passes only    |
+|     | breaks full scan unseen by the     |            |                                    | when tied by its group), and the   |
+|     | shift simulation.                  |            |                                    | scan flush of release 2.1          |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| F3  | An ``except`` that names the       | serious    | Release 2.1 is judged with         | The ``[frozen]`` check of release  |
+|     | spares a metal-only release uses   |            | ``keep`` of ``base_layers``,       | 2.1                                |
+|     | also excuses them from             |            | ``placement``, ``pins``,           |                                    |
+|     | ``base_layers``, so a spare        |            | ``pin_order`` and ``outline`` and  |                                    |
+|     | upsized or moved by one site would |            | no ``except``. Equivalence covers  |                                    |
+|     | pass as metal-only.                |            | the function. The spares are FIRM  |                                    |
+|     |                                    |            | from their creation.               |                                    |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| F4  | The first counts miss the 25 um    | minor      | Groups follow from the rule on the | The coverage rule of ``make        |
+|     | rule: a 4 x 3 grid over the        |            | real outlines: a 5 x 4 lattice     | check-spares`` on the placed and   |
+|     | partition leaves a corner about 29 |            | over the partition, lines along    | final databases of both levels,    |
+|     | um from its group, and 10 groups   |            | the top's channels with a pitch    | and ``make check-spares-placed``   |
+|     | along a 552 um channel leave a     |            | from the radius, and more groups   | in CI                              |
+|     | retiming flop about 28 um from a   |            | wherever a cell is still uncovered |                                    |
+|     | spare.                             |            | at placement.                      |                                    |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| F5  | A ``dont_touch`` spare flop stops  | minor      | Spare gates, group ties and their  | ``make check-revision`` on the     |
+|     | the tree builder (ODB-0370), the   |            | nets are ``dont_touch`` from their | final top database and netlist,    |
+|     | tie-fanout repair replaces and     |            | creation, and spare flops stay     | each bit moved in turn, ``make     |
+|     | renames tie cells, and a revision  |            | free. The revision cells are       | check-revision-bad`` (a split and  |
+|     | check on a netlist copy would pass |            | ``_R`` masters, which the          | a renamed pair), and the           |
+|     | whatever the layout did to the tie |            | tie-fanout repair does not take,   | ``dont_touch`` rule of ``make      |
+|     | pairs.                             |            | and ``dont_touch`` from the        | check-spares``                     |
+|     |                                    |            | floorplan on.                      |                                    |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| F6  | Under the new split, 0x01 and 0x02 | minor      | The split applies from 0x20 on.    | The ``VCE_ID`` row and section 5.5 |
+|     | read as base 0 with metal          |            | Lower values are whole release     | of the port specification, and the |
+|     | revisions 1 and 2, although        |            | numbers.                           | bench's read of ``VCE_ID`` at the  |
+|     | release 1.2 was an all-layer       |            |                                    | end of every run                   |
+|     | change.                            |            |                                    |                                    |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+
 2. Notes
 ========
 
