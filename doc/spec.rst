@@ -35,8 +35,10 @@ differ, the port specification holds.
 
 Sections 1 to 8 describe the design as released in 1.1. Release 1.2 changes
 only the register block of the top, as a functional ECO on the routed top of
-release 1.1, and section 9 describes it. Where another section names
-``DROP_COUNT`` or ``VCE_ID``, it states both releases.
+release 1.1, and section 9 describes it. Release 2.0 is a new base on all
+layers with that change in the RTL, spare cell groups at both levels and a
+metal revision field, and section 10 describes it. Where another section
+names ``DROP_COUNT`` or ``VCE_ID``, it states the releases that differ.
 
 Bit widths and the cycle counts of the data path follow from the design. The
 cell counts, cell areas and flop counts of the partition's first synthesis are
@@ -113,6 +115,12 @@ budgets are given in *Coquimbo-VCE budget sheet*.
 | Hold buffers                       | under 8% of the cell area                  |
 +------------------------------------+--------------------------------------------+
 | Static IR drop                     | at most 3% of each rail                    |
++------------------------------------+--------------------------------------------+
+| Spare cells (release 2.0)          | every logic cell within 25 um of a spare   |
+|                                    | group, at least 140 spare gates and 8      |
+|                                    | spare flops within 50 um of the register   |
+|                                    | block and the ring node, under 3% of each  |
+|                                    | level's cell area (section 10)             |
 +------------------------------------+--------------------------------------------+
 
 2. Kernel terms and data formats
@@ -1507,3 +1515,150 @@ R22.
 The ECO's configuration includes the same locked limits as the top, with the
 ``[frozen]`` table and its own goals. Static drop, DRC and LVS run on the
 ECO'd top as on the top of release 1.1.
+
+10. Release 2.0 base with spare cells
+=====================================
+
+Release 2.0 is a new base made on all layers. Release 1.2's function enters
+the RTL (section 6.4), both levels carry groups of spare cells, and the top
+carries a revision field, so that the next change can be made in the metal
+layers alone. Outlines, pins, the clock plan, the partition budgets and
+every target of section 1.2 stay as they were, and the block drops in where
+release 1.2 did.
+
+10.1 Revision field
+-------------------
+
+``VCE_ID`` reads 0x56434520. From 0x20 on its low byte is the revision, the
+base in the upper nibble and the metal revision in the lower one (port
+specification, section 5.5). The four bits of the metal revision come from
+``vce_revision`` in ``vce_regs``. Bit k has a ``TIELOx1_ASAP7_75t_R`` named
+``bit<k>_low``, which drives the bit's net in revision 0, and a
+``TIEHIx1_ASAP7_75t_R`` named ``bit<k>_high`` beside it with its output
+open. A metal-only change that sets bit k moves the bit's net from the one
+cell to the other.
+
+Synthesis keeps both cells of each pair, and the floorplan script makes them
+``dont_touch`` before the flow's tie-fanout repair runs. That repair takes
+the ``_L`` tie masters only, so it does not touch the ``_R`` pairs. After
+global placement the four pairs are placed abutted in one row beside the
+centre of the register block and are fixed there (FIRM) for the rest of the
+flow.
+
+10.2 Spare groups
+-----------------
+
+A spare group is a row of abutted LVT cells whose inputs are all tied to the
+group's own TIELO and whose outputs are open. Its flop is the design's scan
+flop, SDFHx1, with data, scan input, scan enable and clock tied, so that a
+metal change can join it to ``scan_en``, the clock and a nearby chain and
+keep full scan. No flop of the design has an asynchronous reset, and a used
+spare flop takes a spare gate for its reset. The three forms are listed
+below.
+
++------------+-------+-----------------------------------------------------+---------+
+| Form       | Cells | Contents                                            | Length  |
++============+=======+=====================================================+=========+
+| core       | 16    | 1 SDFHx1, 3 NAND2, 3 NOR2, 3 INV, 1 BUFx4, 1 AOI22, | 4.91 um |
+|            |       | 1 OAI21, 1 NAND4, 1 NOR4, 1 TIELO                   |         |
++------------+-------+-----------------------------------------------------+---------+
+| plain      | 16    | 1 SDFHx1, 3 NAND2, 3 NOR2, 3 INV, 1 BUFx4, 2 AOI22, | 4.86 um |
+|            |       | 2 OAI21, 1 TIELO                                    |         |
++------------+-------+-----------------------------------------------------+---------+
+| narrow     | 14    | 1 SDFHx1, 3 NAND2, 3 NOR2, 4 INV, 1 AOI22, 1 OAI21, | 4.05 um |
+|            |       | 1 TIELO                                             |         |
++------------+-------+-----------------------------------------------------+---------+
+
+The two-input and complex gates are the xp5 and xp33 sizes, and the
+four-input gates xp25, the only sizes of those functions. Core groups stand
+near the register block, where a change like that of release 1.2 (116 cells
+with complex gates, about 140 in two-input form) would be made. Narrow
+groups fit the 4.2 um between the taps of the top's edge channels, where a
+plain group does not.
+
+The groups are made by ``flow/common/spares.tcl`` after global placement,
+once the scan chains are stitched, so that no spare flop is on a chain. Each
+group is placed in a free span of a row found by query, away from fixed
+cells, blockages, other groups and the clock trunk's buffers, on the least
+crowded span near its point, and is fixed there (FIRM). Detailed placement
+then moves the other cells around it. Gates, ties and tie nets are
+``dont_touch``, so that repair neither sizes, buffers nor removes them. The
+flops stay free, because a ``dont_touch`` flop stops the tree builder, and
+their tied clock keeps them off the tree and out of timing.
+
+The points of the groups follow from the coverage rule of section 10.3,
+measured at global placement with a margin for the cells that the tree and
+repair add later. A cell that global placement leaves over a macro or its
+halo is taken at the nearest row, where legalization will put it.
+
++------------------+-------------------------------------------------------------+--------+
+| Level            | Points                                                      | Radius |
++==================+=============================================================+========+
+| ``vce_lane``     | a 5 x 4 lattice over the core (27 x 21 um), then a group    | 22 um  |
+|                  | wherever a cell is still farther than the radius from every |        |
+|                  | group                                                       |        |
++------------------+-------------------------------------------------------------+--------+
+| ``coquimbo_vce`` | 11 core groups within 40 um of the centroids of the         | 23.5   |
+|                  | register block and the ring node, groups along the mid rows | um     |
+|                  | of the north and south channels every 2 (r - h) plus a      |        |
+|                  | group's length, where h is half the channel's height, two   |        |
+|                  | along each channel beside a partition, then a group         |        |
+|                  | wherever a cell is still uncovered                          |        |
++------------------+-------------------------------------------------------------+--------+
+
+In the top's channels the groups are fixed before detailed placement, which
+then legalizes the retiming registers, stream queues and response repeaters
+around them. The channels keep their widths.
+
+10.3 Rules
+----------
+
+The rules below are measured by the project's own script,
+``scripts/spare_check.tcl``, on the placed partition in CI (``make
+check-spares-placed``) and on the final databases of both levels in ``make
+signoff`` (``make check-spares``). ``make check-spares-bad`` runs it on a
+copy of each level with one group removed, where it must fail.
+
++--------------------------------------+------------------------------------------------------+
+| Rule                                 | Measure                                              |
++======================================+======================================================+
+| complete groups                      | every cell present, abutted in one row, every input  |
+|                                      | on the group's TIELO net, every other output open    |
++--------------------------------------+------------------------------------------------------+
+| coverage                             | every logic cell (not fill, decap, tap or spare)     |
+|                                      | within 25 um, Manhattan, from its centre to the      |
+|                                      | centre of the nearest cell of a complete group       |
++--------------------------------------+------------------------------------------------------+
+| near the register block (top)        | at least 140 gates, NAND4 and NOR4 among them, and 8 |
+|                                      | flops in groups whose every cell lies within 50 um   |
+|                                      | of the centroid of the register block and of the     |
+|                                      | ring node                                            |
++--------------------------------------+------------------------------------------------------+
+| area                                 | spare cells under 3% of the level's standard cell    |
+|                                      | area without fill, decap and tap                     |
++--------------------------------------+------------------------------------------------------+
+| cells                                | spare flops SDFHx1, every spare cell regular or low  |
+|                                      | threshold                                            |
++--------------------------------------+------------------------------------------------------+
+| ``dont_touch``                       | on gates, ties and tie nets, never on flops          |
++--------------------------------------+------------------------------------------------------+
+
+Spares are counted in the partition's utilization, the SLVT share and the
+hold buffer share, as the targets of section 1.2 count every cell.
+``make check-targets`` also gives the utilization without them. If the
+coverage rule and the partition's utilization could not both hold, the
+utilization would win and the coverage distance of the partition would be
+recorded with its figure.
+
+The project's own checks take a spare flop as such only when its data, scan
+input, scan enable and clock sit on its group's tie net driven by the
+group's TIELO alone: the scan trace counts it off the chains, and the clock
+report and flat timing count it apart from the clocked registers. Any other
+flop without a clock or off the chains still fails them.
+
+10.4 Sizes
+----------
+
+Cell counts and areas are given for the function and the spares apart. The
+figures of the release 2.0 development runs are those of runs/r24_r25_release_2_0_trial.rst.
+

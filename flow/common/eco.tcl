@@ -145,17 +145,75 @@ foreach inst [$block getInsts] {
         }
     }
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+
+# The router stops on a pin of an untouched cell whose old access point a new
+# or moved neighbour now blocks (DRT-1231, seen on the partition's scan
+# enable pins). The signal nets of every cell that abuts a changed cell in
+# its row are rerouted too, so that their pins get new access points. When
+# the route still stops, the same is done within two rows and 2 um, once.
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc eco_neighbour_nets {moved reach_x reach_rows} {
+    upvar touched touched rows rows row_height row_height
+    set added 0
+    foreach inst $moved {
+        set box [$inst getBBox]
+        for {set row -$reach_rows} {$row <= $reach_rows} {incr row} {
+            set y [expr {[$box yMin] + $row * $row_height}]
+            if {![dict exists $rows $y]} continue
+            foreach entry [dict get $rows $y] {
+                lassign $entry x0 x1 other
+                if {$x1 < [$box xMin] - $reach_x || $x0 > [$box xMax] + $reach_x} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+                    if {![dict exists $touched [$net getName]]} {
+                        dict set touched [$net getName] $net
+                        incr added
+                    }
+                }
+            }
+        }
+    }
+    return $added
+}
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        lappend moved $inst
     }
 }
-utl::report "eco: [llength $changed] new or resized cells, [dict size $touched] nets rerouted"
+set neighbour_nets [eco_neighbour_nets $moved $site_width 0]
+
+proc eco_destroy_wires {} {
+    upvar touched touched
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+eco_destroy_wires
+utl::report "eco: [llength $changed] new or resized cells, [dict size $touched] nets rerouted,\
+    $neighbour_nets of them beside a changed cell"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1 \
-    -droute_end_iter [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
+set route_iterations [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
+if {[catch {detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1 \
+               -droute_end_iter $route_iterations} message]} {
+    set wider [eco_neighbour_nets $moved [expr {round(2.0 * [$block getDbUnitsPerMicron])}] 2]
+    utl::report "eco: detailed route stopped ($message), rerouting $wider more nets within two rows and 2 um"
+    eco_destroy_wires
+    detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1 -droute_end_iter $route_iterations
+}
 
 # ============================================================================
 # Fill and save
