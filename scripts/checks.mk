@@ -157,6 +157,9 @@ check-bad-inputs:
 	    FLAT_REPORTS=$(CHECK_BAD)/reports FLAT_SDC=$(CHECK_CASES)/bad_clock_report_slow_tree.sdc),clock report on a slow tree,MISS insertion,$(CHECK_BAD)/clocks_slow.log)
 	@$(call CHECK_MUST_FAIL,$(call CHECK_FLAT,func,FF,clock_report.tcl,$(CHECK_BAD)/clocks_ocv.log,\
 	    FLAT_REPORTS=$(CHECK_BAD)/reports FLAT_SDC=$(CHECK_CASES)/bad_clock_report_ocv_derate.sdc),clock report with 50% clock OCV at FF,MISS skew: [2-9][0-9][0-9]\.[0-9] ps under OCV,$(CHECK_BAD)/clocks_ocv.log)
+	@python3 $(CHECK_CASES)/bad_scan_netlist.py spare_clock_low $(CHECK_LANE_NETLIST) $(CHECK_BAD)/clocks_spare.v
+	@$(call CHECK_MUST_FAIL,$(call CHECK_FLAT,func,SS,clock_report.tcl,$(CHECK_BAD)/clocks_spare.log,\
+	    FLAT_REPORTS=$(CHECK_BAD)/reports FLAT_LANE_NETLIST=$(CHECK_BAD)/clocks_spare.v),clock report with a spare flop clocked by 0,MISS sinks: [0-9]* flop or SRAM clock pins get no rising edge.*spare_[0-9]*_sdff_[0-9]*/CLK,$(CHECK_BAD)/clocks_spare.log)
 	@$(call CHECK_MUST_FAIL,$(call CHECK_TARGETS,$(CHECK_BAD)/no_such.odb,$(CHECK_BAD)/targets_missing.log),targets without a database,MISS inputs: cannot read database,$(CHECK_BAD)/targets_missing.log)
 	@cd $(CHECK_ROOT) && CASE_ODB=$(CHECK_TOP_ODB) CASE_OUT=$(CHECK_BAD)/wide_channel.odb \
 	    openroad -no_init -exit $(CHECK_CASES)/bad_targets_wide_channel.tcl > $(CHECK_BAD)/wide_channel_make.log 2>&1

@@ -82,6 +82,7 @@ foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
 set sinks {}
 set unclocked {}
 set rerouted {}
+set spares 0
 set sink_pins [all_registers -edge_triggered -clock_pins]
 foreach sram [get_cells -hierarchical -filter "ref_name==$sram_cell"] {
     lappend sink_pins [get_pins -of_objects $sram -filter "name==clk"]
@@ -90,6 +91,10 @@ foreach pin [lsort -unique $sink_pins] {
     set name [get_full_name $pin]
     if {[dict exists $ring_pins $name]} continue
     set arrivals [expr {[dict exists $clocked $name] ? [clock_paths $pin] : {}}]
+    if {$arrivals eq "" && [flat_tied_spare $pin]} {
+        incr spares
+        continue
+    }
     if {$arrivals eq ""} {
         lappend unclocked $name
         continue
@@ -119,6 +124,7 @@ if {[llength $rerouted]} {
     flat_miss sinks "[llength $rerouted] sinks have early and late clock paths that differ or do not start at $clock_name, first: [join [lrange [lsort $rerouted] 0 4] {, }]"
 }
 puts "note: [dict size $ring_pins] ring registers on $ring_clock_name left out"
+puts "note: $spares spare flops tied off by their groups left out"
 flat_time "clock paths traced"
 
 # ============================================================================

@@ -37,6 +37,23 @@ proc flat_setting {name default} {
     return $default
 }
 
+# A spare flop with D, SI, SE and CLK on the tie net of its own group has
+# no clock by design and is left out of the clock checks.
+proc flat_tied_spare {clock_pin} {
+    set flop [get_full_name [get_cells -of_objects $clock_pin]]
+    if {![regexp {^(.*/)?(spare_\d+)_sdff_\d+$} $flop -> prefix group]} { return 0 }
+    set net [get_nets -quiet -of_objects $clock_pin]
+    if {$net eq "" || [get_full_name $net] ne "$prefix${group}_low"} { return 0 }
+    foreach name {D SI SE} {
+        set pin [get_pins -quiet $flop/$name]
+        if {$pin eq "" || [get_full_name [get_nets -quiet -of_objects $pin]] ne [get_full_name $net]} { return 0 }
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} { return 0 }
+    set tie [get_cells -of_objects $drivers]
+    return [expr {[get_full_name $tie] eq "$prefix${group}_tie" && [string match TIELO* [get_property $tie ref_name]]}]
+}
+
 # ============================================================================
 # Inputs
 # ============================================================================
@@ -343,17 +360,22 @@ foreach clock [all_clocks] {
     }
 }
 set unclocked {}
+set spares    0
 set registers [all_registers -edge_triggered -clock_pins]
 foreach pin $registers {
     set name [get_full_name $pin]
     if {![dict exists $clocked $name] || [get_property $pin arrival_max_rise] eq "-INF"} {
-        lappend unclocked $name
+        if {[flat_tied_spare $pin]} {
+            incr spares
+        } else {
+            lappend unclocked $name
+        }
     }
 }
 if {[llength $unclocked]} {
     flat_miss clocks "[llength $unclocked] of [llength $registers] register clock pins see no rising clock edge, first: [join [lrange $unclocked 0 4] {, }]"
 } else {
-    flat_pass clocks "all [llength $registers] register clock pins see a rising clock edge"
+    flat_pass clocks "all [expr {[llength $registers] - $spares}] register clock pins see a rising clock edge, $spares spare flops tied off"
 }
 
 # ============================================================================

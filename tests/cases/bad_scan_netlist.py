@@ -7,8 +7,10 @@
 # first design flop low, so the chain ends there, and "enable" ties its SE
 # low, so the chain still traces but the flop captures D while the others
 # shift. "spare_clock" puts the CLK of the first spare flop on the clock net
-# of the first design flop, so that spare is no longer tied off.
-# scan_shift_sim.sh must fail on every copy.
+# of the first design flop, so that spare is no longer tied off, and
+# scan_shift_sim.sh must fail on every copy. "spare_clock_low" ties that CLK
+# to 0 instead, so the flop sees no clock and is no longer tied off either,
+# and clock_report.tcl must fail on it.
 
 import re
 import sys
@@ -36,12 +38,12 @@ def connection(instance, pin):
     return found.group(1)
 
 
-if fault == "spare_clock":
+if fault.startswith("spare_clock"):
     if not spares:
         sys.exit(f"bad_scan_netlist: no spare flop in {source}")
     start = spares[0]
     pin = "CLK"
-    net = connection(instance_text(design[0]), "CLK")
+    net = connection(instance_text(design[0]), "CLK") if fault == "spare_clock" else "1'b0"
 else:
     start = design[0]
     pin = {"cut": "SI", "enable": "SE"}[fault]
