@@ -219,12 +219,16 @@ estimate of about 100 logic cells for four lanes was confirmed, and the
 change leaves the scan chains, the shift timing and the register names that
 equivalence compares untouched.
 
+Release 2.0 takes the change into the RTL, and the unit proof and its bad
+cases run on ``rtl/vce_regs.v``. The ECO configuration that E2 and E5 name
+is that of commit 9384d08, from which release 1.2 is rebuilt.
+
 +-----+------------------------------------+------------+------------------------------------+------------------------------------+
 | ID  | Failing case                       | Severity   | Fix, or reason for none            | Covered by                         |
 +=====+====================================+============+====================================+====================================+
-| E1  | A read performed at edge m+8 and   | major      | The same-edge rule (a read and a   | ``make check-proof-eco`` (proof    |
+| E1  | A read performed at edge m+8 and   | major      | The same-edge rule (a read and a   | ``make check-proof-regs`` (proof   |
 |     | one performed at m+9 give the same |            | drop on one edge leave 1) is       | and cover),                        |
-|     | ring traffic, and both leave the   |            | proved on ``vce_regs``, with a     | ``make check-proof-eco-bad`` (a    |
+|     | ring traffic, and both leave the   |            | proved on ``vce_regs``, with a     | ``make check-proof-regs-bad`` (a   |
 |     | drop for the next read. The ring   |            | cover of that case. The bench      | clear that gives 0 must fail), and |
 |     | crossing moves the performed edge  |            | moves the read from edge m+5 to    | the sum check of the bench run     |
 |     | by up to three core edges. A clear |            | m+13 over successive drops and     | ``+test=drop_clear``               |
@@ -246,9 +250,9 @@ equivalence compares untouched.
 |     |                                    |            | (*Coquimbo-VCE specification*,     |                                    |
 |     |                                    |            | section 9.3).                      |                                    |
 +-----+------------------------------------+------------+------------------------------------+------------------------------------+
-| E3  | A saturation proof from reset      | minor      | The count starts from any value in | ``make check-proof-eco`` on the    |
-|     | cannot fail on a wrapping counter  |            | the proof.                         | patch, and                         |
-|     | within a bounded depth, because    |            |                                    | ``make check-proof-eco-bad``,      |
+| E3  | A saturation proof from reset      | minor      | The count starts from any value in | ``make check-proof-regs`` on the   |
+|     | cannot fail on a wrapping counter  |            | the proof.                         | register block, and                |
+|     | within a bounded depth, because    |            |                                    | ``make check-proof-regs-bad``,     |
 |     | the wrap first shows at cycle      |            |                                    | which must fail in two steps on a  |
 |     | 65,537. Its bad case would time    |            |                                    | wrapping counter                   |
 |     | out instead of failing.            |            |                                    |                                    |
@@ -271,6 +275,64 @@ equivalence compares untouched.
 |     | The excepted endpoints grow by     |            | figures under its own name         |                                    |
 |     | about 64 against the 230 recorded  |            | (*Coquimbo-VCE specification*,     |                                    |
 |     | for release 1.1.                   |            | section 9.5).                      |                                    |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+
+Findings F1 to F6 come from the review of release 2.0, a new base on all
+layers with release 1.2's function in the RTL, spare cell groups at both
+levels and a revision field that a metal-only change can set
+(*Coquimbo-VCE specification*, section 10). No fault was found in the move
+of ``DROP_COUNT`` into the RTL, the value 0x56434520, the partition's
+utilization, the SLVT share, skew, hold buffers, channel widths or the
+static drop.
+
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| ID  | Failing case                       | Severity   | Fix, or reason for none            | Covered by                         |
++=====+====================================+============+====================================+====================================+
+| F1  | The spares near the register block | serious    | Eleven core groups of 14 gates     | The near-block count of ``make     |
+|     | are too few for a change the size  |            | each, four-input NAND and NOR      | check-spares`` (at least 140 gates |
+|     | of release 1.2: 116 cells with     |            | among them, and one scan flop      | with both four-input forms and 8   |
+|     | complex gates, about 140 in        |            | each, within 40 um of the          | flops within 50 um), and ``make    |
+|     | two-input form, against 78 gates   |            | centroids of the register block    | check-spares-bad`` with one core   |
+|     | in the six top-core groups first   |            | and the ring node (section 10.2).  | group removed                      |
+|     | planned, 24 of them NAND2.         |            |                                    |                                    |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| F2  | A used plain spare flop can never  | serious    | Every spare flop is SDFHx1 with D, | The cell rule of ``make            |
+|     | join a scan chain, since a metal   |            | SI, SE and CLK tied to its group's | check-spares``, the spare flop     |
+|     | change cannot make it a scan flop, |            | TIELO. A used one takes a spare    | rule of ``make check-scan`` (a     |
+|     | so the first release that uses one |            | gate for its reset.                | flop off the chains passes only    |
+|     | breaks full scan unseen by the     |            |                                    | when tied by its group), and the   |
+|     | shift simulation.                  |            |                                    | scan flush of release 2.1          |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| F3  | An ``except`` that names the       | serious    | Release 2.1 is judged with         | The ``[frozen]`` check of release  |
+|     | spares a metal-only release uses   |            | ``keep`` of ``base_layers``,       | 2.1                                |
+|     | also excuses them from             |            | ``placement``, ``pins``,           |                                    |
+|     | ``base_layers``, so a spare        |            | ``pin_order`` and ``outline`` and  |                                    |
+|     | upsized or moved by one site would |            | no ``except``. Equivalence covers  |                                    |
+|     | pass as metal-only.                |            | the function. The spares are FIRM  |                                    |
+|     |                                    |            | from their creation.               |                                    |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| F4  | The first counts miss the 25 um    | minor      | Groups follow from the rule on the | The coverage rule of ``make        |
+|     | rule: a 4 x 3 grid over the        |            | real outlines: a 5 x 4 lattice     | check-spares`` on the placed and   |
+|     | partition leaves a corner about 29 |            | over the partition, lines along    | final databases of both levels,    |
+|     | um from its group, and 10 groups   |            | the top's channels with a pitch    | and ``make check-spares-placed``   |
+|     | along a 552 um channel leave a     |            | from the radius, and more groups   | in CI                              |
+|     | retiming flop about 28 um from a   |            | wherever a cell is still uncovered |                                    |
+|     | spare.                             |            | at placement.                      |                                    |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| F5  | A ``dont_touch`` spare flop stops  | minor      | Spare gates, group ties and their  | ``make check-revision`` on the     |
+|     | the tree builder (ODB-0370), the   |            | nets are ``dont_touch`` from their | final top database and netlist,    |
+|     | tie-fanout repair replaces and     |            | creation, and spare flops stay     | each bit moved in turn, ``make     |
+|     | renames tie cells, and a revision  |            | free. The revision cells are       | check-revision-bad`` (a split and  |
+|     | check on a netlist copy would pass |            | ``_R`` masters, which the          | a renamed pair), and the           |
+|     | whatever the layout did to the tie |            | tie-fanout repair does not take,   | ``dont_touch`` rule of ``make      |
+|     | pairs.                             |            | and ``dont_touch`` from the        | check-spares``                     |
+|     |                                    |            | floorplan on.                      |                                    |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| F6  | Under the new split, 0x01 and 0x02 | minor      | The split applies from 0x20 on.    | The ``VCE_ID`` row and section 5.5 |
+|     | read as base 0 with metal          |            | Lower values are whole release     | of the port specification, and the |
+|     | revisions 1 and 2, although        |            | numbers.                           | bench's read of ``VCE_ID`` at the  |
+|     | release 1.2 was an all-layer       |            |                                    | end of every run                   |
+|     | change.                            |            |                                    |                                    |
 +-----+------------------------------------+------------+------------------------------------+------------------------------------+
 
 2. Notes
@@ -401,7 +463,7 @@ made in a development build folder, and again in the release run of 1.2
 +-----+----------------------------------------------------------------------+---------------+
 | E1  | The unit proof passes by k-induction, with its cover of a read       | R19, R22      |
 |     | meeting a drop reached, and fails at step 1 on a clear that gives 0  |               |
-|     | (``make check-proof-eco-bad``). In the bench's ``drop_clear`` run,   |               |
+|     | (``make check-proof-regs-bad``). In the bench's ``drop_clear`` run,  |               |
 |     | reads aimed at m+5 to m+9 returned 0 and at m+10 to m+13 returned    |               |
 |     | 1, and the reads of each lane add up to its 3 drops with the one     |               |
 |     | value lost to the ring reset.                                        |               |
