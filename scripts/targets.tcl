@@ -290,6 +290,8 @@ if {"hold" in $checked} {
     set share [expr {100.0 * $hold_area / $cell_area}]
     set figure [format "%.2f%% of cell area (%d cells, %.1f of %.0f um2), limit under %.0f%%" \
         $share $hold_count $hold_area $cell_area $hold_limit]
+    puts [format "note spares: hold buffers %.2f%% of the cell area without the spare cells" \
+        [expr {100.0 * $hold_area / ($cell_area - $spare_area)}]]
     if {$share >= $hold_limit} {
         miss hold $figure
     } else {
