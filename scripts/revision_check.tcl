@@ -16,6 +16,11 @@ proc cannot_run {message} {
     exit 2
 }
 
+# Database names keep the escapes of bus brackets, which the report drops
+proc plain {name} {
+    string map {\\[ [ \\] ]} $name
+}
+
 proc um {value} {
     format %.3f [expr {$value / double($::dbu)}]
 }
@@ -60,7 +65,7 @@ proc net_loads {net own} {
     }
     foreach iterm [$net getITerms] {
         if {$iterm ne $own && [$iterm isInputSignal]} {
-            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            lappend loads "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
         }
     }
     foreach bterm [$net getBTerms] {
@@ -76,7 +81,7 @@ proc net_drivers {net own} {
     set drivers {}
     foreach iterm [$net getITerms] {
         if {$iterm ne $own && [$iterm isOutputSignal]} {
-            lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            lappend drivers "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
         }
     }
     foreach bterm [$net getBTerms] {
@@ -164,7 +169,7 @@ foreach bit $bits {
             set nets [lmap side {low high} {
                 set net [dict get $cells $side net]
                 format "%s on %s with %d load(s)" [dict get $cells $side pin] \
-                    [expr {$net eq "NULL" ? "no net" : [$net getName]}] [llength [dict get $cells $side loads]]
+                    [expr {$net eq "NULL" ? "no net" : [plain [$net getName]]}] [llength [dict get $cells $side loads]]
             }]
             lappend problems "expected exactly one output with loads, [join $nets {, }]"
         } else {
@@ -172,7 +177,7 @@ foreach bit $bits {
             set net  [dict get $cells $side net]
             set drivers [net_drivers $net [dict get $cells $side iterm]]
             if {[llength $drivers] > 0} {
-                lappend problems "[$net getName] has another driver, [join $drivers {, }]"
+                lappend problems "[plain [$net getName]] has another driver, [join $drivers {, }]"
             }
             if {$side eq "high"} {
                 set revision [expr {$revision | (1 << $bit)}]
@@ -193,8 +198,8 @@ foreach bit $bits {
     puts [format "REVISION PASS bit%d: %s and %s abutted in %s (%s) at %s %s um, dont_touch, %s on %s (%d load(s), %s), %s %s, reads %d" \
         $bit [dict get $cells low name] [dict get $cells high name] [$low_row getName] [$low getOrient] \
         [um [expr {min([$low_box xMin], [$high_box xMin])}]] [um [$low_box yMin]] \
-        [dict get $cells $side pin] [$net getName] [llength $loads] [lindex $loads 0] \
-        [dict get $cells $open pin] [expr {$open_net eq "NULL" ? "open" : "on [$open_net getName] without loads"}] \
+        [dict get $cells $side pin] [plain [$net getName]] [llength $loads] [lindex $loads 0] \
+        [dict get $cells $open pin] [expr {$open_net eq "NULL" ? "open" : "on [plain [$open_net getName]] without loads"}] \
         [expr {$side eq "high"}]]
 }
 
