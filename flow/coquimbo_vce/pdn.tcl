@@ -7,7 +7,20 @@
 # ----------------------------------------------------------------------------
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+
+# global_connect skips dont_touch cells, so the revision cells, dont_touch
+# since the floorplan, are released for it alone
+set revision_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_regs.u_revision.bit* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        lappend revision_cells $inst
+    }
+}
 global_connect
+foreach inst $revision_cells {
+    $inst setDoNotTouch 1
+}
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
