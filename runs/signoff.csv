@@ -1,22 +1,22 @@
 name,figure,value
-coquimbo_vce,bench_cycles,52401
+coquimbo_vce,bench_cycles,52489
 coquimbo_vce,bench_drain_cycles,6214
 coquimbo_vce,bench_estimate_cycles,22528
 coquimbo_vce,bench_sustained_end_ns,46942
 coquimbo_vce,bench_sustained_start_ns,331
-coquimbo_vce,cell_area_um2,2462.66
+coquimbo_vce,cell_area_um2,2540.36
 coquimbo_vce,core_area_um2,65580.2
 coquimbo_vce,die_area_um2,66391.6
-coquimbo_vce,excepted_endpoints,230
+coquimbo_vce,excepted_endpoints,334
 coquimbo_vce,exceptions,11
-coquimbo_vce,hold_slack_ns,0.001066
+coquimbo_vce,hold_slack_ns,0.002495
 coquimbo_vce,max_delays_ns,0.9
 coquimbo_vce,period_ns,0.909
-coquimbo_vce,power_mw,190.584
-coquimbo_vce,setup_slack_ns,0.013213
-coquimbo_vce,synth_cells,13322
+coquimbo_vce,power_mw,190.731
+coquimbo_vce,setup_slack_ns,0.012654
+coquimbo_vce,synth_cells,13606
 coquimbo_vce,timed_endpoints,16166
-coquimbo_vce,wire_length_um,195431
+coquimbo_vce,wire_length_um,194909
 coquimbo_vce_eco,bench_cycles,52489
 coquimbo_vce_eco,bench_drain_cycles,6214
 coquimbo_vce_eco,bench_estimate_cycles,22528

@@ -235,6 +235,7 @@ kept the load at about 14 on 15 cores), most of it in the partition flow.
 | `make check-flat-timing`, `check-clocks` | flat timing across both levels, and clock insertion and skew at every flop and SRAM pin, at SS and FF, from the sign-off runs' netlists and parasitics |
 | `make check-targets`, `check-scan` | utilization, channels, SLVT and hold-buffer share; the scan shift simulation of every chain at both levels |
 | `make check-spares`, `check-spares-placed` | the spare cell rules (`scripts/spare_check.tcl`) on the final databases of both levels, and on the placed partition |
+| `make check-revision`, `check-revision-bad` | the revision tie pairs on the top's final database (names, masters, abutted, `dont_touch`, one output on the bit's net and the other open) and `VCE_ID` read from its final netlist, then from four copies each with one bit's net moved to the other cell; and the check on a split pair, a renamed cell and a read against metal revision 1, where each must fail |
 | `make check-spares-bad` | the spare rules on a copy of each level without one group (a core group at the top, whose count near the register block must drop), against a unit far from the register block, and without a database, where each must fail |
 | `make check-grid-vias`, `check-grid-vias-bad` | every supply stripe and via of both levels against the layer width rules, and the check on a bad via |
 | `make check-proofs`, `check-proofs-bad` | the formal proofs of the stream queue, of the idle-column enables and of the partition enables through a core reset (SymbiYosys, 4 min 22 s with the bad inputs in the release 1.2 steps), and each on a bad input |
