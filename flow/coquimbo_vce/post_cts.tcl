@@ -174,41 +174,6 @@ for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
 }
 
-# ----------------------------------------------------------------------------
-# Early sinks
-# ----------------------------------------------------------------------------
-# The tree builder can hang a few sinks of a large group right below its
-# tap, 40 ps ahead of the rest (R25: a register of the coefficient bank and
-# the core reset synchronizer in the core group, which set the skew to the
-# partition registers). Each sink a stage or more ahead of its group's mean
-# gets delay buffers of its own in front of its clock pin.
-set early 0
-dict for {group sinks} $groups {
-    if {[llength $sinks] < 2} continue
-    set mean [group_mean $sinks slow]
-    foreach pin $sinks {
-        set arrival [clock_arrival_ps $pin slow]
-        if {$arrival eq "" || $mean - $arrival < $stage_ps} continue
-        set stages [expr {round(($mean - $arrival) / $stage_ps)}]
-        set slash [string last / $pin]
-        set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
-        lassign [clock_pin_center $iterm] x y
-        for {set step 0} {$step < $stages} {incr step} {
-            set net [$iterm getNet]
-            set buffer [clock_buffer clock_early_$early BUFx2_ASAP7_75t_L $x $y]
-            clock_connect $buffer A $net
-            set out [clock_net clock_early_${early}_out]
-            clock_connect $buffer Y $out
-            clock_move $iterm $out
-            incr early
-        }
-        utl::report [format "post_cts: %s %s %.1f ps ahead of its group, %d stages" $group $pin [expr {$mean - $arrival}] $stages]
-    }
-}
-if {$early} {
-    estimate_parasitics -placement
-}
-
 detailed_placement
 estimate_parasitics -placement
 
