@@ -622,3 +622,44 @@ release 1.1 top nor the ECO'd top. The commits and steps are listed below.
 The run records of every release stay in ``runs/``, with the pictures of
 the release 1.2 ECO (``runs/coquimbo_vce_eco_window.png`` and
 ``runs/coquimbo_vce_eco_drop_vdd.png``), which no later commit remakes.
+
+9. Release 2.0
+==============
+
+9.1 Changes
+-----------
+
+Release 2.0 is a new base on all layers with the outlines, pins, clock
+plan and partition budgets of release 1.2 (*Coquimbo-VCE specification*,
+section 10).
+
++------------------------------+-----------------------------------------------------------+
+| Change                       | Where                                                     |
++==============================+===========================================================+
+| ``DROP_COUNT`` clear on read | ``rtl/vce_regs.v``, the bench's ``drop_clear`` run, the   |
+| and saturation in the RTL    | unit proof on ``rtl/`` (``make check-proof-regs``)        |
++------------------------------+-----------------------------------------------------------+
+| ``VCE_ID`` 0x56434520 with a | ``rtl/vce_revision.v``, the top's floorplan, PDN and      |
+| metal revision field         | global placement scripts, ``make check-revision``         |
++------------------------------+-----------------------------------------------------------+
+| spare groups at both levels  | ``flow/common/spares.tcl`` after global placement,        |
+|                              | ``make check-spares``                                     |
++------------------------------+-----------------------------------------------------------+
+| ECO stage                    | nets beside changed cells are rerouted, and once more in  |
+|                              | a wider window if detailed routing stops (DRT-1231)       |
++------------------------------+-----------------------------------------------------------+
+| release 1.2 ECO machinery    | retired from ``main``, rebuilt from 9384d08 (section 8)   |
++------------------------------+-----------------------------------------------------------+
+
+9.2 State
+---------
+
+No release run of 2.0 has been made. The development runs R24 to R27
+(runs/r24_r27_release_2_0_development.rst) gave SIGNOFF PASS for the
+partition and SIGNOFF FAIL for the top on the revision cells' supply pins,
+which the PDN script now connects. The skew over both levels read 103.0 ps
+at SS under OCV in R25, against the limit of 100 ps, and stays open. The
+release run is one ``make signoff THREADS=10`` from an empty build folder
+in a clean clone of one commit, followed by ``signoff run --release`` on
+both configurations and ``make handoff`` with its checks, as for release
+1.2 (section 7.3).

@@ -100,6 +100,25 @@ judges in its sampled windows.
 |     | release 1.2  | on the routed R21, |           |          |         |          |        | 116 added        |
 |     | run          | sign-off           |           |          |         |          |        |                  |
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R23 | both, trial  | spare groups on    | not       | n/a      | +1.2    | n/a      | n/a    | 3 and 4 groups   |
+|     | on release   | copies of R20 and  | changed   |          | top     |          |        |                  |
+|     | 1.2          | R22, logic and     |           |          |         |          |        |                  |
+|     |              | timing sign-off    |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R24 | ``vce_lane`` | ECO on the routed  | +51.0     | 0        | +9.8    | 0        | 0      | 5,709 um2 cells, |
+|     | release 2.0  | database, sign-off |           |          |         |          |        | 30.2 spares      |
+|     | development  |                    |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R25 | top,         | ECO on the routed  | +12.7     | 0        | +2.5    | 0        | 0      | 2,540 um2 cells, |
+|     | release 2.0  | database, sign-off |           |          |         |          |        | 66.2 spares      |
+|     | development  | (grid and ir fail) |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R26 | top, PDN fix | see its record     |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R27 | top, trial   | clock tree, early  | n/a       | n/a      | n/a     | n/a      | n/a    | 191 sinks        |
+|     |              | sinks delayed,     |           |          |         |          |        | delayed          |
+|     |              | stopped            |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
 
 2. Records
 ==========
@@ -128,3 +147,6 @@ judges in its sampled windows.
   three survivors: ``runs/mutants_seed2.rst``
 * The release 1.2 run (R20 to R22) and its release steps:
   ``runs/r20_r22_release_1_2.rst``
+* The spare trial R23 on copies of release 1.2: ``runs/r23_spare_trial.rst``
+* The release 2.0 development runs R24 to R27:
+  ``runs/r24_r27_release_2_0_development.rst``

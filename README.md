@@ -26,36 +26,44 @@ release 1.2 run (R20 to R22) made the same pictures again.
 
 ## Status
 
-Release 1.2 is signed off and is the hand-off. One `make signoff THREADS=10`
-from an empty build folder, in a clean clone of commit 9384d08 that was not
-moved during the run, rebuilt both levels of release 1.1 from synthesis
-(runs R20 and R21), made the ECO on the rebuilt top (R22), and read SIGNOFF
-PASS from the machine's `signoff` command for `vce_lane`, `coquimbo_vce`
-and `coquimbo_vce_eco`, with every own check of the run passing. It took
-4 h 36 min. `signoff run --release` then read SIGNOFF PASS for all three
-configurations from the project's checkout, and the hand-off of R22 reads
-back in every session (runs/r20_r22_release_1_2.rst). Releases 1.0, 1.1 and
-1.2 are described in `doc/release.rst`, with the commit of each.
+Release 1.2 is the hand-off. Release 2.0, the next base, is built in
+`main` but not yet signed off: its release run has not been made.
 
-Release 1.2 is the first functional change, made as an ECO on the released
-top: `VCE_ID` becomes 0x56434502, and `DROP_COUNT` clears when read and
-saturates at 0xFFFF (*Coquimbo-VCE specification*, section 9). `rtl/` stays
-at its release 1.1 content. The RTL and bench changes are patches in `eco/`,
-which `make eco-source` applies to a copy in `build/eco/source`. `make
-eco-synth` synthesizes that copy with the top's own script for equivalence,
-and `make eco-layout` adds 116 gates in a window beside the register block
-of the top's final database (`flow/coquimbo_vce/drop_count_eco.tcl`). The
-ECO has its own sign-off configuration, `signoff/coquimbo_vce_eco.toml`,
-with a `[frozen]` table on the released top and goals on the cells and nets
-it changes. It added 116 logic cells, removed, moved and resized none, and
-rerouted 269 nets. The paths through the new cells have 80.8 ps of setup
-slack at SS and 46.7 ps of hold. The trial R19, the same ECO on the release
-1.1 databases, gave the same figures (runs/r19_drop_count_eco.rst).
+Release 2.0 takes release 1.2's function into the RTL (`DROP_COUNT` clears
+when read and saturates, *Coquimbo-VCE specification*, section 6.4), gives
+`VCE_ID` the value 0x56434520 with a metal revision field from four tie cell
+pairs (`rtl/vce_revision.v`), and adds spare cell groups to both levels
+after global placement (`flow/common/spares.tcl`, specification section
+10). The development runs R24 (partition) and R25 (top) were built from
+synthesis with the spares (runs/r24_r27_release_2_0_development.rst):
 
-The ECO stage times the paths through its new cells and stops on a miss,
-but has no repair step, since nothing has missed. A change that misses there
-needs sizing written into the stage script (*Coquimbo-VCE specification*,
-section 9.4).
+* `vce_lane` read SIGNOFF PASS with 28 checks: 23 spare groups, every cell
+  within 22.0 um of one, utilization 54.6%, setup +51.0 ps and hold +9.8 ps.
+* `coquimbo_vce` read SIGNOFF FAIL on `grid` and `ir`: the 16 supply pins
+  of the revision cells were on no net, because the PDN's `global_connect`
+  skips `dont_touch` cells. The PDN script now releases them around it, and
+  the top's rerun R26 with that fix is recorded in the run record. Its 51
+  spare groups (2.61% of the cell area) cover every cell within 23.8 um,
+  154 spare gates and 11 spare flops lie near the register block, and the
+  revision field reads 0x56434520 with each bit movable.
+* Every own check that was run on R24 and R25 passed except the clock
+  report at SS, which read 103.0 ps of skew over both levels under OCV
+  against the limit of 100 ps. Two registers of the top's core group came
+  out about 20 ps ahead of the rest of the top. A first fix (trial R27)
+  moved too many sinks and was taken out again. This stays open.
+
+Release 1.2 was signed off by one `make signoff THREADS=10` from an empty
+build folder, in a clean clone of commit 9384d08 that was not moved during
+the run (runs R20 to R22, 4 h 36 min), and `signoff run --release` read
+SIGNOFF PASS for `vce_lane`, `coquimbo_vce` and `coquimbo_vce_eco`
+(runs/r20_r22_release_1_2.rst). It was the first functional change, made
+as an ECO on the released top of release 1.1: `VCE_ID` became 0x56434502
+and `DROP_COUNT` cleared when read and saturated at 0xFFFF (specification,
+section 9). The ECO's patches, stage and configuration are those of commit
+9384d08, and `doc/release.rst` says how each release is rebuilt from its own
+commit. The ECO added 116 logic cells, removed, moved and resized none, and
+rerouted 269 nets, with 80.8 ps of setup slack at SS and 46.7 ps of hold
+through the new cells.
 
 Release 1.1 is the hand-off before it, signed off by its own release run
 (runs R17 and R18, runs/r16_r18_release_1_1.rst). `make` still builds it,
