@@ -22,7 +22,9 @@ The routed partition alone is in `runs/vce_lane_routed.png`, and the top's
 static drop map in `runs/coquimbo_vce_drop_vdd.png`. The release 1.2 ECO's
 window, with its new cells highlighted, is in `runs/coquimbo_vce_eco_window.png`,
 and the ECO'd top's drop map in `runs/coquimbo_vce_eco_drop_vdd.png`. The
-release 1.2 run (R20 to R22) made the same pictures again.
+release 1.2 run (R20 to R22) made the same pictures again. The top's cells of the release 2.0
+development run R25, with its spare groups highlighted, are in
+`runs/coquimbo_vce_spares.png` (`make pictures`).
 
 ## Status
 
