@@ -174,6 +174,44 @@ for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
 }
 
+# ----------------------------------------------------------------------------
+# Early sinks
+# ----------------------------------------------------------------------------
+# The tree builder can hang a few sinks of a large group right below its
+# tap, 30 to 45 ps ahead of the group's mean (R25: a register of the
+# coefficient bank and the core reset synchronizer in the core group, which
+# set the skew to the partition registers). Such a sink gets delay buffers
+# of its own in front of its clock pin. The core group's arrivals also lie
+# in two clusters about 23 ps apart, so only a sink more than 1.25 stages
+# ahead of the mean is taken (trial R27 took every sink a stage ahead, 191
+# of them).
+set early 0
+dict for {group sinks} $groups {
+    if {[llength $sinks] < 2} continue
+    set mean [group_mean $sinks slow]
+    foreach pin $sinks {
+        set arrival [clock_arrival_ps $pin slow]
+        if {$arrival eq "" || $mean - $arrival <= 1.25 * $stage_ps} continue
+        set stages [expr {round(($mean - $arrival) / $stage_ps)}]
+        set slash [string last / $pin]
+        set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+        lassign [clock_pin_center $iterm] x y
+        for {set step 0} {$step < $stages} {incr step} {
+            set net [$iterm getNet]
+            set buffer [clock_buffer clock_early_$early BUFx2_ASAP7_75t_L $x $y]
+            clock_connect $buffer A $net
+            set out [clock_net clock_early_${early}_out]
+            clock_connect $buffer Y $out
+            clock_move $iterm $out
+            incr early
+        }
+        utl::report [format "post_cts: %s %s %.1f ps ahead of its group, %d stages" $group $pin [expr {$mean - $arrival}] $stages]
+    }
+}
+if {$early} {
+    estimate_parasitics -placement
+}
+
 detailed_placement
 estimate_parasitics -placement
 
