@@ -654,11 +654,12 @@ section 10).
 9.2 State
 ---------
 
-No release run of 2.0 has been made. The development runs R24 to R27
-(runs/r24_r27_release_2_0_development.rst) gave SIGNOFF PASS for the
+No release run of 2.0 has been made. The development runs R24 to R28
+(runs/r24_r28_release_2_0_development.rst) gave SIGNOFF PASS for the
 partition and SIGNOFF FAIL for the top on the revision cells' supply pins,
-which the PDN script now connects. The skew over both levels read 103.0 ps
-at SS under OCV in R25, against the limit of 100 ps, and stays open. The
+which the PDN script now connects (R26). The skew over both levels read
+103.0 ps at SS under OCV in R25, against the limit of 100 ps, and 84.8 ps in
+trial R28 with the tree step's delay for early sinks. The
 release run is one ``make signoff THREADS=10`` from an empty build folder
 in a clean clone of one commit, followed by ``signoff run --release`` on
 both configurations and ``make handoff`` with its checks, as for release

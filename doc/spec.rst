@@ -1659,6 +1659,19 @@ flop without a clock or off the chains still fails them.
 10.4 Sizes
 ----------
 
-Cell counts and areas are given for the function and the spares apart. The
-figures of the release 2.0 development runs are those of runs/r24_r25_release_2_0_trial.rst.
+Cell counts and areas are given for the function and the spares apart, as
+measured in the development runs R24 and R25
+(runs/r24_r28_release_2_0_development.rst).
+
++------------------+---------------------+-------------------+----------------------+
+| Level            | Cells, function     | Spare groups      | Spare cells          |
++==================+=====================+===================+======================+
+| ``vce_lane``     | 43,348 placed,      | 23 plain          | 368 cells, 30.2 um2, |
+|                  | 5,679 um2           |                   | 0.53% of cell area   |
++------------------+---------------------+-------------------+----------------------+
+| ``coquimbo_vce`` | 16,919 placed,      | 11 core, 36       | 808 cells, 66.2 um2, |
+|                  | 2,474 um2           | plain, 4 narrow   | 2.61% of cell area   |
++------------------+---------------------+-------------------+----------------------+
+
+The partition's utilization reads 54.6% with the spares and 54.3% without.
 

@@ -113,11 +113,17 @@ judges in its sampled windows.
 |     | release 2.0  | database, sign-off |           |          |         |          |        | 66.2 spares      |
 |     | development  | (grid and ir fail) |           |          |         |          |        |                  |
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
-| R26 | top, PDN fix | see its record     |           |          |         |          |        |                  |
+| R26 | top, PDN fix | ECO on the routed  | +12.7     | 0        | +2.5    | 0        | 0      | equal to R25     |
+|     |              | database, sign-off |           |          |         |          |        |                  |
+|     |              | (grid, ir pass)    |           |          |         |          |        |                  |
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
 | R27 | top, trial   | clock tree, early  | n/a       | n/a      | n/a     | n/a      | n/a    | 191 sinks        |
 |     |              | sinks delayed,     |           |          |         |          |        | delayed          |
 |     |              | stopped            |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R28 | top, trial   | early sinks over   | +5.6      | 0        | +2.8    | 0        | 0      | 2 sinks delayed, |
+|     |              | 1.25 stages        | (flat)    |          | (flat)  |          |        | skew 84.8 ps     |
+|     |              | delayed, timed     |           |          |         |          |        |                  |
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
 
 2. Records
@@ -148,5 +154,5 @@ judges in its sampled windows.
 * The release 1.2 run (R20 to R22) and its release steps:
   ``runs/r20_r22_release_1_2.rst``
 * The spare trial R23 on copies of release 1.2: ``runs/r23_spare_trial.rst``
-* The release 2.0 development runs R24 to R27:
-  ``runs/r24_r27_release_2_0_development.rst``
+* The release 2.0 development runs R24 to R28:
+  ``runs/r24_r28_release_2_0_development.rst``

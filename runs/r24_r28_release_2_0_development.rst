@@ -1,10 +1,10 @@
 ..
    ===========================================================================
-   r24_r27_release_2_0_development.rst : release 2.0 development runs
+   r24_r28_release_2_0_development.rst : release 2.0 development runs
    ===========================================================================
 
 ===============================================
-R24 to R27: release 2.0 development runs
+R24 to R28: release 2.0 development runs
 ===============================================
 
 1. Runs
@@ -34,6 +34,10 @@ below, and R26 and R27 were made in clones of their own.
 +-----+--------------+-------------------------------------------------------+---------------+
 | R27 | top          | trial of a delay for early leaf sinks on R25's        | 444882e and   |
 |     |              | placement, stopped after the tree (section 5)         | the trial     |
++-----+--------------+-------------------------------------------------------+---------------+
+| R28 | top          | the same with a threshold of 1.25 stages, routed and  | 444882e and   |
+|     |              | timed: skew 84.8 ps at SS (section 5)                 | 10b830f's     |
+|     |              |                                                       | post_cts.tcl  |
 +-----+--------------+-------------------------------------------------------+---------------+
 
 The partition's run took three starts. The first was stopped after two
@@ -236,6 +240,25 @@ rerouted nets and worst slack of +8.07 and +3.02 ps. The top's flow
 therefore gives the same result at both thread counts here, and a release
 run repeats R25 unless the flow changes.
 
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  levels       0 of 1 items passed
+           fail vce_lane: no run of its own has judged this GDS
+   FAIL  record       16 of 20 items passed
+           fail cell_area_um2: 2540.4, recorded as 2462.7 (within 49.3)
+           fail excepted_endpoints: 334, recorded as 230 (within 0.02)
+           fail power_mw: 18.713, recorded as 190.58 (within 3.81)
+           fail synth_cells: 13606, recorded as 13322 (within 266)
+   SIGNOFF FAIL coquimbo_vce (not signed off): 27 passed; failed: levels, record
+
+The supply pins of the revision cells are connected, and grid and ir pass.
+The two failures come from the clone alone: it held no sign-off run of the
+partition, which the levels check and the partitions' share of the power
+need (4 x 43 mW), and its ``runs/signoff.csv`` was that of release 1.2,
+from before R25 was recorded.
+
 5. Skew over both levels
 ========================
 
@@ -261,13 +284,48 @@ delay buffer of its own, on R25's placement with the tree built again. The
 core group's arrivals lie in two clusters about 23 ps apart, so the rule
 took 191 sinks of that group, and the group's latest sink moved from 411.3
 to 429.7 ps. The trial was stopped after the tree, and the rule was taken
-out of the flow again (commit 1698dba). The skew stays open for the next
-run.
+out of the flow again (commit 1698dba).
+
+Trial R28 took the rule again with a threshold of 1.25 stages (25 ps), on
+R25's placement with the tree built again, and was routed, repaired and
+timed (``signoff run --only timing``, then the clock report and flat
+timing, with R24's partition run). The rule took only the two early
+registers:
+
+.. code-block:: text
+
+   post_cts: core u_reset.u_sync_core_reset.stage1$_DFF_P_/CLK 29.5 ps ahead of its group, 1 stages
+   post_cts: core u_coef_bank.bank_write\[1\]$_SDFF_PN0_/CLK 43.7 ps ahead of its group, 2 stages
+   post_cts: slow core      751 sinks, mean 402.5, from 395.5 to 408.4 ps
+   ok   skew: 84.8 ps under OCV between u_lane2/column[9].u_accumulate/energy[0]$_DFF_P_/CLK
+        and u_rx_retime0.lane_symbol[9]$_DFF_P_/CLK after 6.1 ps of common-path credit, limit 100 ps
+   ok   skew: 78.5 ps under OCV between u_lane0/u_control/write_term_2[1]$_DFF_P_/CLK
+        and u_readout.write_data[16]$_DFFE_PP_/CLK after 3.0 ps of common-path credit, limit 100 ps
+
++------------------------------+---------------------+---------------------+---------------------+
+| Figure                       | R18 (release 1.1)   | R25                 | R28                 |
++==============================+=====================+=====================+=====================+
+| skew under OCV, SS           | 94.5 ps             | 103.0 ps            | 84.8 ps             |
++------------------------------+---------------------+---------------------+---------------------+
+| skew under OCV, FF           | 85.9 ps             | not read            | 78.5 ps             |
++------------------------------+---------------------+---------------------+---------------------+
+| insertion, SS                | 422.3 ps            | 408.6 ps            | 410.5 ps            |
++------------------------------+---------------------+---------------------+---------------------+
+| flat setup, func SS          | +13.2 ps            | +12.7 ps            | +5.6 ps             |
++------------------------------+---------------------+---------------------+---------------------+
+| flat hold, func FF           | +1.1 ps             | +2.6 ps             | +2.8 ps             |
++------------------------------+---------------------+---------------------+---------------------+
+
+The rule is in the flow from commit 10b830f. R28 carries the revision
+cells' supply fault of R25, since it was built from R25's floorplan, and it
+had no whole sign-off run. Its flat timing was read in func only, where
+setup fell to +5.6 ps: the delayed registers launch paths a stage later.
 
 6. Not run or unchecked
 =======================
 
 * No release run of 2.0 was made, and ``signoff run --release`` was not run.
+  No database has both the PDN fix and the clock rule yet.
 * The hand-off of release 2.0 (``make handoff``, its read-back, drop-in and
   the budget sheet) was not built.
 * The own checks of section 3.3 were run one by one in the clone, not by

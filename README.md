@@ -37,22 +37,24 @@ when read and saturates, *Coquimbo-VCE specification*, section 6.4), gives
 pairs (`rtl/vce_revision.v`), and adds spare cell groups to both levels
 after global placement (`flow/common/spares.tcl`, specification section
 10). The development runs R24 (partition) and R25 (top) were built from
-synthesis with the spares (runs/r24_r27_release_2_0_development.rst):
+synthesis with the spares (runs/r24_r28_release_2_0_development.rst):
 
 * `vce_lane` read SIGNOFF PASS with 28 checks: 23 spare groups, every cell
   within 22.0 um of one, utilization 54.6%, setup +51.0 ps and hold +9.8 ps.
 * `coquimbo_vce` read SIGNOFF FAIL on `grid` and `ir`: the 16 supply pins
   of the revision cells were on no net, because the PDN's `global_connect`
   skips `dont_touch` cells. The PDN script now releases them around it, and
-  the top's rerun R26 with that fix is recorded in the run record. Its 51
+  the top's rerun R26 with that fix passes both checks. Its 51
   spare groups (2.61% of the cell area) cover every cell within 23.8 um,
   154 spare gates and 11 spare flops lie near the register block, and the
   revision field reads 0x56434520 with each bit movable.
 * Every own check that was run on R24 and R25 passed except the clock
   report at SS, which read 103.0 ps of skew over both levels under OCV
   against the limit of 100 ps. Two registers of the top's core group came
-  out about 20 ps ahead of the rest of the top. A first fix (trial R27)
-  moved too many sinks and was taken out again. This stays open.
+  out about 20 ps ahead of the rest of the top. The tree step now gives
+  such outliers delay buffers of their own, and trial R28 on R25's
+  placement read 84.8 ps at SS and 78.5 ps at FF. No run yet has the PDN
+  fix and this rule together, and no release run of 2.0 has been made.
 
 Release 1.2 was signed off by one `make signoff THREADS=10` from an empty
 build folder, in a clean clone of commit 9384d08 that was not moved during
