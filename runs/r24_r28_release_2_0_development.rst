@@ -228,6 +228,19 @@ The synthesized cells and the excepted endpoints grow with the
 +-------------------------------+------------------------------------------------------------+
 | unit proof of ``DROP_COUNT``  | pass, and both bad cases fail                              |
 +-------------------------------+------------------------------------------------------------+
+| scan flush                    | pass at both levels                                        |
++-------------------------------+------------------------------------------------------------+
+| partition port budgets        | pass over the four placements, pin latency 135.4 to 136.5  |
+|                               | ps at SS                                                   |
++-------------------------------+------------------------------------------------------------+
+| bad inputs of the own checks, | pass (each bad input fails as it must)                     |
+| views, drop-in                |                                                            |
++-------------------------------+------------------------------------------------------------+
+| drop-in, read latency,        | pass                                                       |
+| four-state check, proofs      |                                                            |
++-------------------------------+------------------------------------------------------------+
+| drop map                      | not run: R25's ir check gave no voltage file               |
++-------------------------------+------------------------------------------------------------+
 
 4. Top with the PDN fix, R26
 ============================
