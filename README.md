@@ -212,9 +212,9 @@ spare cell rules on the placed partition (`make check-spares-placed`), the
 partition views of the placed partition,
 the top's synthesis and
 `signoff run --early` on the top netlist. It ends with a line
-`ci: N passed, N failed`. A CI run took 17.9 minutes on this machine (6 of
-6 steps passed, in a fresh clone with an empty HOME, beside other work that
-kept the load at about 14 on 15 cores), most of it in the partition flow.
+`ci: N passed, N failed`. A CI run took 15.8 minutes on this machine (6 of
+6 steps passed, in a fresh clone of commit 10b830f with an empty HOME,
+beside other work), most of it in the partition flow.
 
 ## Layout
 
