@@ -19,7 +19,8 @@ STAMP_vce_lane_SETTINGS     = ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
 
 STAMP_coquimbo_vce_OPTIONS  = --work $(TOP_WORK)
 STAMP_coquimbo_vce_ORFS     = $(TOP_ORFS)
-STAMP_coquimbo_vce_SETTINGS = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+STAMP_coquimbo_vce_SETTINGS = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_BUDGET_HOLD_MARGIN=$(TOP_ECO_BUDGET_HOLD_MARGIN) \
+                              ECO_BUDGET_BUFFER=$(TOP_ECO_BUDGET_BUFFER)
 
 # ============================================================================
 # Macros for the level targets

@@ -186,8 +186,9 @@ TABLES = {
                         "$(UTILS_DIR)/def2stream.py",
                   settings="GDS_ALLOW_EMPTY KLAYOUT_VERSION"),
             Stage("eco", ECO,
-                  files="flow/common/eco.tcl flow/coquimbo_vce/eco.sdc",
-                  settings="ECO_HOLD_MARGIN"),
+                  files="flow/common/eco.tcl flow/coquimbo_vce/eco.sdc flow/coquimbo_vce/eco_budgets.tcl "
+                        "constraints/vce_lane.sdc TOP_LANE_CLOCK_SLOW TOP_LANE_CLOCK_FAST",
+                  settings="ECO_HOLD_MARGIN ECO_BUDGET_HOLD_MARGIN ECO_BUDGET_BUFFER"),
         ]),
 }
 

@@ -51,6 +51,12 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
+# A level's own step after the repair, such as the top's hold against the
+# partition output budgets (flow/coquimbo_vce/eco_budgets.tcl)
+if {[info exists ::env(ECO_AFTER_REPAIR)] && $::env(ECO_AFTER_REPAIR) ne ""} {
+    source $::env(ECO_AFTER_REPAIR)
+}
+
 # repair_design can leave a slew pin: in the top trial R15 a BUFx2 that
 # drives two partition pins 150 um apart kept 330.9 ps against 320 ps. Each
 # slew pin that is left gets its driver one size up, where the driver is a

@@ -99,6 +99,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE           = $(SDC_FILE)
 export TOP_LANE_LIB_SLOW      = $(VCE_LANE_LIB_SS)
 export TOP_LANE_CLOCK_SLOW    = $(LANE_VIEWS)/vce_lane_slow.clock
+export TOP_LANE_CLOCK_FAST    = $(LANE_VIEWS)/vce_lane_fast.clock
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 # Hold is repaired in full only on the routed database, with the extracted
