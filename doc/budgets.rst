@@ -177,6 +177,18 @@ about 17.5 ps and 27.5 ps of hold to repair at func FF. The scan_out minimum
 rests on the func figure until the partition's shift session times its
 inside.
 
+The partition repairs its side of every budget in its own flow, since its
+SDC holds the budgets. The top's SDC times each partition output from the
+partition view's own arcs, which change later than the min budget allows,
+so the top's hold repair alone does not hold the top's side of the output
+budgets. The top's ECO stage therefore takes the outside hold of every
+readout and scan_out output at SS and FF as section 5 does, and puts a
+delay buffer in front of each output under 6 ps
+(``flow/coquimbo_vce/eco_budgets.tcl``). Without that step the release 2.0
+run (R30) read -2.6 ps at SS on the readout outputs of ``u_lane1``; with it,
+trial R31 read +2.2 ps (runs/r29_r30_release_2_0.rst). The outside of the
+input groups is not taken by the stage.
+
 3. Top ports
 ============
 

@@ -648,19 +648,36 @@ section 10).
 | ECO stage                    | nets beside changed cells are rerouted, and once more in  |
 |                              | a wider window if detailed routing stops (DRT-1231)       |
 +------------------------------+-----------------------------------------------------------+
+| top's ECO stage              | a delay buffer in front of each partition output whose    |
+|                              | hold against the partition's min budget falls short of 6  |
+|                              | ps at either corner                                       |
+|                              | (``flow/coquimbo_vce/eco_budgets.tcl``)                   |
++------------------------------+-----------------------------------------------------------+
 | release 1.2 ECO machinery    | retired from ``main``, rebuilt from 9384d08 (section 8)   |
 +------------------------------+-----------------------------------------------------------+
 
 9.2 State
 ---------
 
-No release run of 2.0 has been made. The development runs R24 to R28
-(runs/r24_r28_release_2_0_development.rst) gave SIGNOFF PASS for the
-partition and SIGNOFF FAIL for the top on the revision cells' supply pins,
-which the PDN script now connects (R26). The skew over both levels read
-103.0 ps at SS under OCV in R25, against the limit of 100 ps, and 84.8 ps in
-trial R28 with the tree step's delay for early sinks. The
-release run is one ``make signoff THREADS=10`` from an empty build folder
-in a clean clone of one commit, followed by ``signoff run --release`` on
+Release 2.0 is not signed off. Its release run was one ``make signoff
+THREADS=8`` from an empty build folder in a clean clone of commit 544d53e
+that was not moved during the run (R29 partition, R30 top, 06:19 to 09:56
+UTC, 3 h 37 min; runs/r29_r30_release_2_0.rst). Eight threads were taken
+because the development runs R24 and R26 had been made at eight. Both
+levels read SIGNOFF PASS in the run and in ``signoff run --release`` from
+the project's checkout on the run's databases, and every own check passed
+but the budget check, which read -2.6 ps of outside hold at SS on the
+readout outputs of ``u_lane1``. ``make signoff`` therefore exited with
+status 2.
+
+The hand-off of R29 and R30 was built (35 files, release 2.0 in the
+manifest) and reads back in all 22 sessions, with its bad inputs failing.
+It is not released, and the budget sheet keeps the figures of release 1.2.
+
+The top's ECO stage now meets the top's side of the partition output
+budgets (section 9.1). Trial R31 ran that stage alone on a copy of R30: 27
+outputs got a buffer, the budget check passed with +2.2 ps and the top read
+SIGNOFF PASS. Release 2.0 needs a new release
+run from a commit with that stage, followed by ``signoff run --release`` on
 both configurations and ``make handoff`` with its checks, as for release
 1.2 (section 7.3).
