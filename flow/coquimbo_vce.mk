@@ -90,7 +90,7 @@ coquimbo_vce-eco-run:
 	ECO_IN=$(TOP_RESULTS)/6_final.odb ECO_OUT=$(TOP_FINAL)/6_1_fill.odb \
 	ECO_SDC=$(CURDIR)/flow/coquimbo_vce/eco.sdc ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
 	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_REPORTS=$(TOP_WORK)/reports/asap7/coquimbo_vce/eco \
-	ECO_AFTER_REPAIR=$(CURDIR)/flow/coquimbo_vce/eco_budgets.tcl ECO_LANE_SDC=$(CURDIR)/constraints/vce_lane.sdc \
+	ECO_LANE_SDC=$(CURDIR)/constraints/vce_lane.sdc \
 	ECO_LANE_CLOCKS='slow=$(LANE_VIEWS)/vce_lane_slow.clock fast=$(LANE_VIEWS)/vce_lane_fast.clock' \
 	ECO_BUDGET_HOLD_MARGIN=$(TOP_ECO_BUDGET_HOLD_MARGIN) ECO_BUDGET_BUFFER=$(TOP_ECO_BUDGET_BUFFER) \
 	    $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco

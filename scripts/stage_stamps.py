@@ -186,7 +186,7 @@ TABLES = {
                         "$(UTILS_DIR)/def2stream.py",
                   settings="GDS_ALLOW_EMPTY KLAYOUT_VERSION"),
             Stage("eco", ECO,
-                  files="flow/common/eco.tcl flow/coquimbo_vce/eco.sdc flow/coquimbo_vce/eco_budgets.tcl "
+                  files="flow/common/eco.tcl flow/coquimbo_vce/eco.sdc ECO_AFTER_REPAIR "
                         "constraints/vce_lane.sdc TOP_LANE_CLOCK_SLOW TOP_LANE_CLOCK_FAST",
                   settings="ECO_HOLD_MARGIN ECO_BUDGET_HOLD_MARGIN ECO_BUDGET_BUFFER"),
         ]),
@@ -375,11 +375,17 @@ def check_table(level, table, variables, settings):
         raise StampError("; ".join(problems))
 
 
-def check_sources(level, stages, inputs):
+def check_sources(level, stages, inputs, variables):
     """Every project file that a listed Tcl or SDC file sources must be an
-    input of the same stage or of an earlier one."""
+    input of the same stage or of an earlier one. A file sourced by a
+    config.mk setting ($::env(NAME)) is followed when a stage of the level
+    lists that setting among its files; where the level sets it nowhere, the
+    line does not run (config.mk cannot set a variable that no stage lists,
+    check_table)."""
     known = set()
+    listed = set()
     for stage in stages:
+        listed.update(entry for entry in stage.files if VARIABLE.match(entry))
         names = [name for kind, name, value in inputs[stage.name] if kind in ("file", "missing")]
         known.update(os.path.basename(name) for name in names)
         for name in names:
@@ -398,6 +404,12 @@ def check_sources(level, stages, inputs):
                                          f"{level} {stage.name} or an earlier stage")
                     continue
                 sourced = re.findall(r"[\w.-]+\.(?:tcl|sdc)", match.group(1))
+                setting = re.fullmatch(r"\$::env\(([A-Z][A-Z0-9_]*)\)", match.group(1).strip())
+                if not sourced and setting:
+                    if setting.group(1) in listed or not variables.get(setting.group(1)):
+                        continue
+                    raise StampError(f"{name}:{number} sources the setting {setting.group(1)}, which no stage "
+                                     f"of {level} up to {stage.name} lists among its files")
                 if not sourced:
                     raise StampError(f"{name}:{number} sources a file that cannot be followed: {line.strip()}")
                 if sourced[-1] not in known:
@@ -553,7 +565,7 @@ def gather(arguments, table):
     before = predecessors(stages, variables, folders)
     inputs = {stage.name: [("after", before[stage.name] or "-", "-")] + stage_inputs(stage, variables)
               for stage in stages}
-    check_sources(arguments.level, stages, inputs)
+    check_sources(arguments.level, stages, inputs, variables)
     return stages, inputs, folders
 
 

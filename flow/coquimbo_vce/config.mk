@@ -107,6 +107,9 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 # input paths reads about 23 ps more pessimistic than sign-off, so repair
 # there takes only what lies beyond that.
 export HOLD_SLACK_MARGIN      = -20
+# The ECO stage's own step after its hold repair: the top's side of the
+# partition output budgets (flow/coquimbo_vce/eco_budgets.tcl)
+export ECO_AFTER_REPAIR       = $(TOP_FLOW_DIR)/eco_budgets.tcl
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------------

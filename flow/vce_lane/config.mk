@@ -18,6 +18,9 @@ export LANE_FLOW LANE_ROOT
 # change to a top-only module leaves the partition's stages as they are
 LANE_DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                        $(LANE_ROOT)/designs/vce_lane.json)
+ifeq ($(strip $(LANE_DESIGN_FILES)),)
+$(error no module files read from $(LANE_ROOT)/designs/vce_lane.json)
+endif
 export VERILOG_FILES ?= $(addprefix $(LANE_ROOT)/,$(LANE_DESIGN_FILES))
 
 # The flow reads the mode-free form of the SDC. SDC_FILE is unset after the

@@ -87,7 +87,7 @@ class Tree:
     def build(self, breaking):
         shutil.rmtree(self.work, ignore_errors=True)
         self.repo.mkdir(parents=True)
-        for folder in ("rtl", "constraints", "flow"):
+        for folder in ("rtl", "constraints", "flow", "designs"):
             shutil.copytree(REPO / folder, self.repo / folder)
         (self.repo / "scripts").mkdir()
         shutil.copy(REPO / "scripts" / "stage_stamps.py", self.repo / "scripts")
