@@ -404,12 +404,20 @@ after them is the check's +2.2 ps plus the same.
 | hold buffers, top            | 4.92%               | 4.92%               |
 +------------------------------+---------------------+---------------------+
 
+Commit 4af687f then moved the hook's setting (``ECO_AFTER_REPAIR``) from
+the make recipe into the top's ``config.mk``, so that the stage stamps
+follow it. The top's ECO stage was started once more in that form on a
+copy of R30 (/var/cache/coquimbo/dev24, 4 threads) and stopped after the
+step had printed the same four lines as above; it was not routed.
+
 R31 ran ``make check-budgets``, ``check-flat-timing``, ``check-clocks``,
-``check-targets``, ``check-spares`` and ``check-revision``, and each
-passed; the spares' figures are those of R30 but the cell area, and the
-coverage's worst cell is unchanged at 23.76 um. The scan flush, the
-hand-off and its read-back, drop-in, the drop map and ``signoff run
---release`` were not run on R31. The stage does not take the outside of the
+``check-targets``, ``check-spares``, ``check-revision`` and
+``check-scan``, and each passed; the spares' figures are those of R30 but
+the cell area, and the coverage's worst cell is unchanged at 23.76 um.
+``make handoff handoff-readback`` in a folder of its own gave 35 files
+(release 2.0 in the manifest), and the read-back passed in all 22 sessions,
+with the block model within 0.94 ps of setup and 0.73 ps of hold. Drop-in, the drop map and ``signoff run --release`` were not run
+on R31. The stage does not take the outside of the
 partition's input groups (rx, control, scan_in), which read 18.7 ps or more
 in R30. The 6 ps margin rests on the reference difference measured in this
 run alone.

@@ -59,7 +59,7 @@ folder in a clean clone of commit 544d53e that was not moved during the run
 
 The top's ECO stage now also takes the top's side of every partition output
 budget at both corners and puts a delay buffer in front of each output that
-falls short of 6 ps (`flow/coquimbo_vce/eco_budgets.tcl`, commit 6fbffa6).
+falls short of 6 ps (`flow/coquimbo_vce/eco_budgets.tcl`, commits 6fbffa6 and 4af687f).
 Trial R31 ran that stage alone on a copy of R30: 27 outputs of `u_lane1`
 got a buffer, the budget check passes with +2.2 ps, and the top reads
 SIGNOFF PASS (29 checks) with flat timing, clocks, targets, spares and the
@@ -223,8 +223,8 @@ spare cell rules on the placed partition (`make check-spares-placed`), the
 partition views of the placed partition,
 the top's synthesis and
 `signoff run --early` on the top netlist. It ends with a line
-`ci: N passed, N failed`. A CI run took 15.8 minutes on this machine (6 of
-6 steps passed, in a fresh clone of commit 10b830f with an empty HOME,
+`ci: N passed, N failed`. A CI run took 15.0 minutes on this machine (6 of
+6 steps passed, in a fresh clone of commit 4af687f with an empty HOME,
 beside other work), most of it in the partition flow.
 
 ## Layout
