@@ -184,10 +184,11 @@ so the top's hold repair alone does not hold the top's side of the output
 budgets. The top's ECO stage therefore takes the outside hold of every
 readout and scan_out output at SS and FF as section 5 does, and puts a
 delay buffer in front of each output under 6 ps
-(``flow/coquimbo_vce/eco_budgets.tcl``). Without that step the release 2.0
-run (R30) read -2.6 ps at SS on the readout outputs of ``u_lane1``; with it,
-trial R31 read +2.2 ps (runs/r29_r30_release_2_0.rst). The outside of the
-input groups is not taken by the stage.
+(``flow/coquimbo_vce/eco_budgets.tcl``). Without that step the first
+release 2.0 run (R30) read -2.6 ps at SS on the readout outputs of
+``u_lane1``; with it, trial R31 and the release 2.0 run R33 read +2.2 ps
+(runs/r29_r30_release_2_0.rst, runs/r32_r33_release_2_0.rst). The outside
+of the input groups is not taken by the stage.
 
 3. Top ports
 ============

@@ -391,9 +391,11 @@ findings E1 to E5 ran on trial R19, the ECO on the release 1.1 top (R18)
 made in a development build folder, and again in the release run of 1.2
 (R20 to R22), where every figure below came out the same and the bench's
 ``drop_clear`` log equals R19's line for line. The checks of findings F1
-to F6 ran in the release run of 2.0 (R29 partition, R30 top), whose
+to F6 ran in the first release run of 2.0 (R29 partition, R30 top), whose
 ``make signoff`` failed on the partition port budgets alone
-(runs/r29_r30_release_2_0.rst).
+(runs/r29_r30_release_2_0.rst), and again in the release run of 2.0 (R32
+partition, R33 top), whose ``make signoff`` passed, with the same figures
+(runs/r32_r33_release_2_0.rst).
 
 +-----+----------------------------------------------------------------------+---------------+
 | ID  | Result                                                               | Run           |
@@ -489,15 +491,15 @@ to F6 ran in the release run of 2.0 (R29 partition, R30 top), whose
 |     | hold false path of the ring crossing), recorded under                |               |
 |     | ``coquimbo_vce_eco``.                                                |               |
 +-----+----------------------------------------------------------------------+---------------+
-| F1  | 154 spare gates (11 NAND4 and 11 NOR4 among them) and 11 spare flops | R30           |
+| F1  | 154 spare gates (11 NAND4 and 11 NOR4 among them) and 11 spare flops | R30, R33      |
 |     | lie in 11 complete core groups within 50 um of the centroids of      |               |
 |     | ``u_regs`` and ``u_ring_node`` (``make check-spares``). Without one  |               |
 |     | core group 140 gates remain, and the check fails on the missing      |               |
 |     | group; taken against ``u_rx_retime0`` it fails on the near count     |               |
 |     | (``make check-spares-bad``).                                         |               |
 +-----+----------------------------------------------------------------------+---------------+
-| F2  | All 23 and 51 spare flops are SDFHx1 (cell rule of ``make            | R29, R30      |
-|     | check-spares``), and the scan check passes with each spare flop off  |               |
+| F2  | All 23 and 51 spare flops are SDFHx1 (cell rule of ``make            | R29, R30,     |
+|     | check-spares``), and the scan check passes with each spare flop off  | R32, R33      |
 |     | the chains and tied by its group; it fails on a spare flop on the    |               |
 |     | clock (``make check-bad-inputs``). The scan flush of release 2.1 is  |               |
 |     | not run, since release 2.1 does not exist yet.                       |               |
@@ -506,20 +508,20 @@ to F6 ran in the release run of 2.0 (R29 partition, R30 top), whose
 |     | belongs to release 2.1. The spares are placed FIRM in                |               |
 |     | ``flow/common/spares.tcl``; no check reads their status.             |               |
 +-----+----------------------------------------------------------------------+---------------+
-| F4  | Every logic cell lies within 25 um of a complete group: worst 22.03  | R29, R30, CI  |
-|     | um in the partition and 23.76 um at the top, on the placed and the   |               |
+| F4  | Every logic cell lies within 25 um of a complete group: worst 22.03  | R29, R30,     |
+|     | um in the partition and 23.76 um at the top, on the placed and the   | R32, R33, CI  |
 |     | final databases, and on the placed partition in CI (``make           |               |
 |     | check-spares-placed``).                                              |               |
 +-----+----------------------------------------------------------------------+---------------+
-| F5  | The four pairs stand abutted under their own names, ``dont_touch``,  | R30           |
+| F5  | The four pairs stand abutted under their own names, ``dont_touch``,  | R30, R33      |
 |     | TIELO on the bit's net and TIEHI open; the final netlist reads       |               |
 |     | 0x56434520 and each moved copy its bit set (``make check-revision``).|               |
 |     | A split pair, a renamed cell and a read against revision 1 fail      |               |
 |     | (``make check-revision-bad``). 757 spare gates and ties and 51 tie   |               |
 |     | nets are ``dont_touch`` and the 51 flops free.                       |               |
 +-----+----------------------------------------------------------------------+---------------+
-| F6  | The port specification's ``VCE_ID`` row and section 5.5 give the     | bench, R30    |
-|     | split; the bench reads 0x56434520 at the end of every run, and the   |               |
+| F6  | The port specification's ``VCE_ID`` row and section 5.5 give the     | bench, R30,   |
+|     | split; the bench reads 0x56434520 at the end of every run, and the   | R33           |
 |     | final netlist reads it too (``make check-revision``).                |               |
 +-----+----------------------------------------------------------------------+---------------+
 

@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   release.rst : contents, rebuild and open items of releases 1.0 to 1.2
+   release.rst : contents, rebuild and open items of releases 1.0 to 2.0
    ===========================================================================
 
 =========================
@@ -8,9 +8,10 @@ Coquimbo-VCE releases
 =========================
 
 Sections 1 to 5 describe release 1.0 (commit d188fd3), section 6 release
-1.1 (commit df6e0e2), and section 7 release 1.2 (commit 9384d08), the first
-functional ECO, which is the current hand-off. Each of them is rebuilt from
-its own commit (section 8).
+1.1 (commit df6e0e2), section 7 release 1.2 (commit 9384d08), the first
+functional ECO, and section 9 release 2.0 (commit 837ef5b), a new base with
+spare cells, which is the current hand-off. Each of them is rebuilt from
+its own commit (sections 8 and 9.3).
 
 1. Design
 =========
@@ -618,6 +619,8 @@ release 1.1 top nor the ECO'd top. The commits and steps are listed below.
 |          |             | ``make signoff`` runs on the release 1.1 top   |                              |
 |          |             | that it builds first                           |                              |
 +----------+-------------+------------------------------------------------+------------------------------+
+| 2.0      | 837ef5b     | section 9.3                                    | R24 to R33                   |
++----------+-------------+------------------------------------------------+------------------------------+
 
 The run records of every release stay in ``runs/``, with the pictures of
 the release 1.2 ECO (``runs/coquimbo_vce_eco_window.png`` and
@@ -656,28 +659,100 @@ section 10).
 | release 1.2 ECO machinery    | retired from ``main``, rebuilt from 9384d08 (section 8)   |
 +------------------------------+-----------------------------------------------------------+
 
-9.2 State
----------
+9.2 Release run
+---------------
 
-Release 2.0 is not signed off. Its release run was one ``make signoff
-THREADS=8`` from an empty build folder in a clean clone of commit 544d53e
-that was not moved during the run (R29 partition, R30 top, 06:19 to 09:56
-UTC, 3 h 37 min; runs/r29_r30_release_2_0.rst). Eight threads were taken
-because the development runs R24 and R26 had been made at eight. Both
-levels read SIGNOFF PASS in the run and in ``signoff run --release`` from
-the project's checkout on the run's databases, and every own check passed
-but the budget check, which read -2.6 ps of outside hold at SS on the
-readout outputs of ``u_lane1``. ``make signoff`` therefore exited with
-status 2.
+Release 2.0 is signed off. Its release run was one ``make signoff
+THREADS=8`` from an empty build folder in a clean clone of commit 837ef5b
+that was not moved during the run (*Coquimbo-VCE runs*, R32 partition and
+R33 top, 11:59 to 15:39 UTC on 2026-12-25, 3 h 40 min, record
+runs/r32_r33_release_2_0.rst). It exited 0: both levels read SIGNOFF PASS
+(28 and 29 checks) and every own check passed, the spare rules, the
+revision field and the partition port budgets among them. The steps of
+section 9.3 followed on the run's databases, from the project's checkout at
+the same commit, and each gave what it must.
 
-The hand-off of R29 and R30 was built (35 files, release 2.0 in the
-manifest) and reads back in all 22 sessions, with its bad inputs failing.
-It is not released, and the budget sheet keeps the figures of release 1.2.
++----------------------------------------------+----------------------------+--------------------------+
+| Check                                        | Expected                   | Release 2.0              |
++==============================================+============================+==========================+
+| ``make signoff`` (step 1)                    | exit 0                     | exit 0, 3 h 40 min       |
++----------------------------------------------+----------------------------+--------------------------+
+| Hand-off (step 2)                            | views with release 2.0 in  | 35 files                 |
+|                                              | the manifest               |                          |
++----------------------------------------------+----------------------------+--------------------------+
+| Hand-off read-back, timing models and flat   | 10 ps                      | pass in all 22 sessions, |
+| timing (step 3)                              |                            | block model within       |
+|                                              |                            | 1.05 ps                  |
++----------------------------------------------+----------------------------+--------------------------+
+| Hand-off bad inputs (step 3) and drop-in bad | each fails                 | each fails               |
+| inputs (step 1)                              |                            |                          |
++----------------------------------------------+----------------------------+--------------------------+
+| Budget sheet (step 4)                        | no miss                    | no miss; readout outside |
+|                                              |                            | hold +2.2 ps             |
++----------------------------------------------+----------------------------+--------------------------+
+| ``signoff run --release`` (step 5)           | SIGNOFF PASS               | SIGNOFF PASS, 29 and 30  |
+|                                              |                            | checks                   |
++----------------------------------------------+----------------------------+--------------------------+
 
-The top's ECO stage now meets the top's side of the partition output
-budgets (section 9.1). Trial R31 ran that stage alone on a copy of R30: 27
-outputs got a buffer, the budget check passed with +2.2 ps and the top read
-SIGNOFF PASS. Release 2.0 needs a new release
-run from a commit with that stage, followed by ``signoff run --release`` on
-both configurations and ``make handoff`` with its checks, as for release
-1.2 (section 7.3).
+The hand-off of release 2.0 holds 35 files. Its budget sheet is
+*Coquimbo-VCE budget sheet*, measured on R32 and R33.
+
+The first release run of 2.0, from commit 544d53e (R29 and R30,
+runs/r29_r30_release_2_0.rst), missed the budget check by -2.6 ps of
+outside hold at SS on the readout outputs of ``u_lane1``: the top's ECO
+stage repaired hold against the partition views and never against the
+partition's min budget. The top's ECO step on the output budgets (section
+9.1) was added after it, judged by trial R31 on a copy of R30, and R33
+repeats R31's final netlist.
+
+9.3 Rebuilding release 2.0
+--------------------------
+
+Release 2.0 is built from a clean checkout of commit 837ef5b with an empty
+``build/`` folder, by the steps below in this order. Step 1 runs in the
+checkout of the release commit; steps 2 to 5 ran in a checkout of the same
+commit beside the locked limits, with ``build/`` linked to the build folder
+of step 1, since the lock check reads not applicable elsewhere.
+
++-------+--------------------------------------------------+----------------------------------------------------+
+| Step  | Command                                          | Makes                                              |
++=======+==================================================+====================================================+
+| 1     | ``make signoff THREADS=8``                       | both levels from the sources to GDS with their     |
+|       |                                                  | spares and ECO stages, both sign-off runs, every   |
+|       |                                                  | own check with its bad inputs (proofs, spares,     |
+|       |                                                  | revision field, budgets and drop-in among them),   |
+|       |                                                  | the drop map, the pictures and the pin tables      |
++-------+--------------------------------------------------+----------------------------------------------------+
+| 2     | ``make handoff HANDOFF_WORK=DIR``                | the views of the block, with release 2.0 in the    |
+|       |                                                  | manifest, in a folder of their own                 |
++-------+--------------------------------------------------+----------------------------------------------------+
+| 3     | ``make handoff-readback handoff-bad-inputs``     | the read-back of every view, and its bad inputs    |
+|       | ``HANDOFF_WORK=DIR``                             |                                                    |
++-------+--------------------------------------------------+----------------------------------------------------+
+| 4     | ``make handoff-budgets check-budgets``           | the budget sheet's measured column, copied into    |
+|       | ``HANDOFF_BUDGET_RUNS="R32 and R33"``            | ``doc/budgets_measured.rst``                       |
++-------+--------------------------------------------------+----------------------------------------------------+
+| 5     | ``signoff run signoff/LEVEL.toml --release``     | the release verdict of ``vce_lane`` and            |
+|       | ``-j 4 --out build/signoff_release/LEVEL``       | ``coquimbo_vce``                                   |
++-------+--------------------------------------------------+----------------------------------------------------+
+
+Steps 2, 3 and 5 can run beside the own checks of step 1 once both levels
+are routed; step 4 waits for step 1, which builds the budget check's
+models in ``build/handoff``.
+
+9.4 Open items
+--------------
+
+* ``channel_fences`` stays in ``signoff/pending`` as in section 5.
+* The top's ECO step on the budgets takes the partition's output groups
+  only. The input groups' outside hold reads 18.7 ps or more without it.
+* The step's 6 ps margin rests on the difference between the partition
+  views' clock insertion and the budget check's reference (3.75 ps at SS,
+  3.56 ps at FF), measured in trial R31. The readout's outside hold is
+  +2.2 ps in R33.
+* The spares' ``FIRM`` placement status is set by the spare script, and no
+  check reads it.
+* The frozen check of a metal-only release (*Coquimbo-VCE design review*,
+  F3) cannot run until release 2.1 exists.
+* What was not checked for integration is listed in *Coquimbo-VCE
+  integration notes*, section 11, as for release 1.0.

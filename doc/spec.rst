@@ -1674,4 +1674,6 @@ measured in the development runs R24 and R25
 +------------------+---------------------+-------------------+----------------------+
 
 The partition's utilization reads 54.6% with the spares and 54.3% without.
+The release run of 2.0 (*Coquimbo-VCE runs*, R32 and R33) reads the same
+spare groups, cells, areas and shares, and the same utilization.
 

@@ -139,6 +139,15 @@ judges in its sampled windows.
 |     |              | sign-off (budget   |           |          |         |          |        | buffers          |
 |     |              | check +2.2 ps)     |           |          |         |          |        |                  |
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R32 | ``vce_lane`` | ECO on the routed  | +51.0     | 0        | +9.8    | 0        | 0      | 5,709 um2 cells, |
+|     | release 2.0  | database, sign-off |           |          |         |          |        | 30.2 spares      |
+|     | run          |                    |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R33 | top,         | ECO on the routed  | +5.6      | 0        | +2.9    | 0        | 0      | 2,538 um2 cells, |
+|     | release 2.0  | database, sign-off |           |          |         |          |        | 66.2 spares      |
+|     | run          | (budget check      |           |          |         |          |        |                  |
+|     |              | +2.2 ps)           |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
 
 2. Records
 ==========
@@ -170,5 +179,7 @@ judges in its sampled windows.
 * The spare trial R23 on copies of release 1.2: ``runs/r23_spare_trial.rst``
 * The release 2.0 development runs R24 to R28:
   ``runs/r24_r28_release_2_0_development.rst``
-* The release 2.0 run (R29 and R30), its release steps and the top trial
-  R31 on the partition output budgets: ``runs/r29_r30_release_2_0.rst``
+* The first release 2.0 run (R29 and R30), its release steps and the top
+  trial R31 on the partition output budgets: ``runs/r29_r30_release_2_0.rst``
+* The release 2.0 run (R32 and R33) and its release steps:
+  ``runs/r32_r33_release_2_0.rst``

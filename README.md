@@ -11,59 +11,59 @@ over a slotted ring on its own clock. The block is implemented in ASAP7 with
 OpenROAD-flow-scripts at 1.1 GHz as a strip between the lane receive DSP
 (north) and the equalizer (south).
 
-![Top level as routed, run R30](runs/coquimbo_vce_routed.png)
+![Top level as routed, run R33](runs/coquimbo_vce_routed.png)
 
-The picture shows the routed top of the release 2.0 run (R30): the four
+The picture shows the routed top of the release 2.0 run (R33): the four
 partitions as placed from their abstract, the top core with the two
 coefficient banks between them, the north and south channels (the south one
 holds the stream queues and the response repeaters), and the top's signals
 and clock trunk over the partitions on M6 and M7. Supply straps are hidden.
-The routed partition alone (R29) is in `runs/vce_lane_routed.png`, the top's
-static drop map of R30 in `runs/coquimbo_vce_drop_vdd.png`, and the top's
+The routed partition alone (R32) is in `runs/vce_lane_routed.png`, the top's
+static drop map of R33 in `runs/coquimbo_vce_drop_vdd.png`, and the top's
 cells with its 51 spare groups highlighted in `runs/coquimbo_vce_spares.png`
-(`make pictures`, which R30 made again byte for byte equal to R25's). The
-release 1.2 ECO's window, with its new cells highlighted, is in
-`runs/coquimbo_vce_eco_window.png`, and the ECO'd top's drop map in
-`runs/coquimbo_vce_eco_drop_vdd.png`; no later commit remakes those two.
+(`make pictures`; the partition and spares pictures came out byte for byte
+equal to those of R29 and R30). The release 1.2 ECO's window, with its new
+cells highlighted, is in `runs/coquimbo_vce_eco_window.png`, and the ECO'd
+top's drop map in `runs/coquimbo_vce_eco_drop_vdd.png`; no later commit
+remakes those two.
 
 ## Status
 
-Release 1.2 is the hand-off. Release 2.0, the next base, is built in
-`main`, and its release run has been made, but it is not signed off: one
-own check, the partition port budgets, missed.
+Release 2.0 is signed off and is the hand-off. Release 1.2 is the hand-off
+before it.
 
 Release 2.0 takes release 1.2's function into the RTL (`DROP_COUNT` clears
 when read and saturates, *Coquimbo-VCE specification*, section 6.4), gives
 `VCE_ID` the value 0x56434520 with a metal revision field from four tie cell
 pairs (`rtl/vce_revision.v`), and adds spare cell groups to both levels
 after global placement (`flow/common/spares.tcl`, specification section
-10). Its release run was one `make signoff THREADS=8` from an empty build
-folder in a clean clone of commit 544d53e that was not moved during the run
-(runs R29 and R30, 3 h 37 min, runs/r29_r30_release_2_0.rst):
+10), so that release 2.1 can be a metal-only change. Its release run was
+one `make signoff THREADS=8` from an empty build folder in a clean clone of
+commit 837ef5b that was not moved during the run (runs R32 and R33, 3 h 40
+min, exit 0, runs/r32_r33_release_2_0.rst):
 
 * `vce_lane` read SIGNOFF PASS with 28 checks and `coquimbo_vce` with 29,
-  and `signoff run --release` read SIGNOFF PASS for both (29 and 30 checks).
-* Spares: 23 groups in the partition (0.53% of its cell area, every cell
-  within 22.0 um of a group) and 51 at the top (2.61%, within 23.8 um), with
-  154 spare gates and 11 spare flops near the register block. The revision
-  field reads 0x56434520 in the final netlist, and each moved bit reads set.
-* Every own check passed but one: the budget check (`make check-budgets`)
-  read an outside hold of -2.6 ps at SS on the readout outputs of `u_lane1`,
-  the top's side of the partition's min budget. Flat timing, which times
-  the same paths against the partition itself, passes with +5.6 ps setup
-  and +2.8 ps hold. The top's ECO stage repaired hold against the partition
-  views and never against the budget.
-* The hand-off of R29 and R30 was built and reads back in all 22 sessions,
-  with its bad inputs failing as they must. It is not released, and the
-  budget sheet keeps release 1.2's figures.
+  and every own check of the run passed, the spare rules, the revision
+  field and the partition port budgets among them. `signoff run --release`
+  then read SIGNOFF PASS for both (29 and 30 checks).
+* Spares: 23 groups in the partition (0.53% of its cell area, every logic
+  cell within 22.0 um of a group) and 51 at the top (2.61%, within 23.8
+  um), with 154 spare gates and 11 spare flops near the register block. The
+  revision field reads 0x56434520 in the final netlist, and each moved bit
+  reads set.
+* The hand-off of release 2.0 (35 files, release 2.0 in its manifest) reads
+  back in all 22 sessions, with its bad inputs failing as they must, and the
+  budget sheet's measured column is that of R32 and R33.
 
-The top's ECO stage now also takes the top's side of every partition output
-budget at both corners and puts a delay buffer in front of each output that
-falls short of 6 ps (`flow/coquimbo_vce/eco_budgets.tcl`, commits 6fbffa6 and 4af687f).
-Trial R31 ran that stage alone on a copy of R30: 27 outputs of `u_lane1`
-got a buffer, the budget check passes with +2.2 ps, and the top reads
-SIGNOFF PASS (29 checks) with flat timing, clocks, targets, spares and the
-revision field passing. A new release run of 2.0 is needed with it.
+The first release run of 2.0 (R29 and R30, commit 544d53e,
+runs/r29_r30_release_2_0.rst) missed one own check: the budget check read
+an outside hold of -2.6 ps at SS on the readout outputs of `u_lane1`, the
+top's side of the partition's min budget, because the top's ECO stage
+repaired hold against the partition views only. The top's ECO stage now
+also takes the top's side of every partition output budget at both corners
+and puts a delay buffer in front of each output that falls short of 6 ps
+(`flow/coquimbo_vce/eco_budgets.tcl`). In R33 it buffered 27 outputs of
+`u_lane1`, and the budget check reads +2.2 ps.
 
 Release 1.2 was signed off by one `make signoff THREADS=10` from an empty
 build folder, in a clean clone of commit 9384d08 that was not moved during
@@ -123,17 +123,17 @@ The table below gives the targets of the specification against release run 3
 of release 1.0 (commit d188fd3, runs R09 and R12), against the release 1.1
 run (commit df6e0e2, runs R17 and R18), against the release 1.2 run
 (commit 9384d08, runs R20 to R22, where R22 is the ECO'd top) and against
-the release 2.0 run (commit 544d53e, runs R29 and R30), which missed the
-port budgets and is not signed off. The records are in `runs/`.
+the release 2.0 run (commit 837ef5b, runs R32 and R33). The records are in
+`runs/`.
 
-| Target | Limit | Release 1.0 (R09, R12) | Release 1.1 (R17, R18) | Release 1.2 (R20 to R22) | Release 2.0 run, not signed off (R29, R30) |
+| Target | Limit | Release 1.0 (R09, R12) | Release 1.1 (R17, R18) | Release 1.2 (R20 to R22) | Release 2.0 (R32, R33) |
 |---|---|---|---|---|---|
-| Sign-off, `vce_lane` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks (R20) | SIGNOFF PASS, 28 checks (R29); `--release` 29 checks |
-| Sign-off, `coquimbo_vce` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (R21); `coquimbo_vce_eco`: SIGNOFF PASS, 30 checks (R22) | SIGNOFF PASS, 29 checks (R30); `--release` 30 checks |
+| Sign-off, `vce_lane` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks (R20) | SIGNOFF PASS, 28 checks (R32); `--release` 29 checks |
+| Sign-off, `coquimbo_vce` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (R21); `coquimbo_vce_eco`: SIGNOFF PASS, 30 checks (R22) | SIGNOFF PASS, 29 checks (R33); `--release` 30 checks |
 | Core clock, setup at SS | 909 ps, WNS >= 0 | +32.1 ps partition, +8.6 ps top | +45.3 ps partition, +13.2 ps top | +45.3 ps partition, +13.2 ps top; +80.8 ps through the new cells | +51.0 ps partition, +5.6 ps top |
-| Hold, SS and FF | WNS >= 0 | +7.5 ps partition, +1.5 ps top | +9.8 ps partition, +1.1 ps top | +9.8 ps partition, +1.2 ps top | +9.8 ps partition, +2.8 ps top |
-| Flat timing over both levels, func and shift at SS and FF | WNS >= 0 | met: setup +2.5 ps, hold +1.4 ps | met: setup +13.2 ps (func SS), hold +1.1 ps (shift FF) | met: setup +13.2 ps (func SS), hold +1.2 ps (func and shift FF) | met: setup +5.6 ps (func SS), hold +2.8 ps (func FF) |
-| Partition port budgets, both sides of every group, SS and FF, func and shift, four placements | slack >= 0 | not checked (half a period each side) | met (`make check-budgets`) | met (`make check-budgets`) | **missed**: top's side of the readout hold -2.6 ps at SS (`u_lane1`); +2.2 ps in trial R31 |
+| Hold, SS and FF | WNS >= 0 | +7.5 ps partition, +1.5 ps top | +9.8 ps partition, +1.1 ps top | +9.8 ps partition, +1.2 ps top | +9.8 ps partition, +2.9 ps top |
+| Flat timing over both levels, func and shift at SS and FF | WNS >= 0 | met: setup +2.5 ps, hold +1.4 ps | met: setup +13.2 ps (func SS), hold +1.1 ps (shift FF) | met: setup +13.2 ps (func SS), hold +1.2 ps (func and shift FF) | met: setup +5.6 ps (func SS), hold +2.9 ps (func FF) |
+| Partition port budgets, both sides of every group, SS and FF, func and shift, four placements | slack >= 0 | not checked (half a period each side) | met (`make check-budgets`) | met (`make check-budgets`) | met (`make check-budgets`); top's side of the readout hold +2.2 ps (-2.6 ps in the first 2.0 run, R30) |
 | Partition views against the partition netlist, SS, TT and FF, setup and hold | within 10 ps | not checked | within 5.9 ps | within 5.9 ps | within 5.15 ps |
 | Read latency, every lane | 7 cycles | 4 cycles | 5 cycles | 5 cycles, released and patched copy | 5 cycles |
 | Estimate period (`bench_estimate_cycles`) | 22,528 cycles | 22,528 at T = 12 | 22,528 | 22,528 | 22,528 |
@@ -141,7 +141,7 @@ port budgets and is not signed off. The records are in `runs/`.
 | Partition utilization (cells over core less banks) | 53% +- 2 | 53.9% | 54.2% | 54.2% | 54.6% (54.3% without spares) |
 | SLVT share | at most 32% | 25.4% partition, 0% top | 25.2% partition, 0% top | 25.2% partition, 0% top | 24.9% partition, 0% top |
 | Top channels | at most 12 um | 6 to 10 um | 6 to 10 um | 6 to 10 um | 6 to 10 um |
-| Clock insertion | 595 ps | 408.4 ps at SS, 266.0 ps at FF | 422.3 ps at SS, 279.0 ps at FF | 422.3 ps at SS, 279.0 ps at FF | 410.5 ps at SS, 268.4 ps at FF |
+| Clock insertion | 595 ps | 408.4 ps at SS, 266.0 ps at FF | 422.3 ps at SS, 279.0 ps at FF | 422.3 ps at SS, 279.0 ps at FF | 410.6 ps at SS, 268.4 ps at FF |
 | Skew over both levels, under 5% OCV | 100 ps | 98.9 ps at SS, 80.5 ps at FF | 94.5 ps at SS, 85.9 ps at FF | 94.5 ps at SS, 85.9 ps at FF | 84.8 ps at SS, 78.5 ps at FF |
 | Partition pins, spread | within 15 ps | 1.0 ps at SS | 2.0 ps at SS (147.5 to 149.5 ps) | pin latency 137.8 to 139.9 ps at SS (`make check-budgets`) | pin latency 135.5 to 136.5 ps at SS (`make check-budgets`) |
 | Clock-pin slew at TT | 60 ps | met | 49.6 ps partition, 44.0 ps top | met (sign-off's clocks check) | met (sign-off's clocks check) |
