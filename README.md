@@ -223,9 +223,9 @@ spare cell rules on the placed partition (`make check-spares-placed`), the
 partition views of the placed partition,
 the top's synthesis and
 `signoff run --early` on the top netlist. It ends with a line
-`ci: N passed, N failed`. A CI run took 15.0 minutes on this machine (6 of
-6 steps passed, in a fresh clone of commit 4af687f with an empty HOME,
-beside other work), most of it in the partition flow.
+`ci: N passed, N failed`. A CI run took 12.0 minutes on this machine (6 of
+6 steps passed, in a fresh clone of commit c7b466b with an empty HOME), most
+of it in the partition flow.
 
 ## Layout
 
