@@ -46,6 +46,7 @@ ci test:
 include flow/stamps.mk
 -include flow/vce_lane.mk
 -include flow/coquimbo_vce.mk
+-include flow/coquimbo_vce_eco.mk
 -include flow/handoff.mk
 include scripts/checks.mk
 include scripts/grid.mk
