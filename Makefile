@@ -52,6 +52,7 @@ include scripts/checks.mk
 include scripts/grid.mk
 include scripts/spares.mk
 include proofs/proofs.mk
+include proofs/eco_proofs.mk
 include scripts/read_latency.mk
 include scripts/revision.mk
 

@@ -21,9 +21,10 @@ outputs of the block are not defined while their valid is low, unless stated.
 Port timing budgets are referred to the mean clock arrival at the
 registers behind the port, not to the clock pin of the block.
 
-This document describes releases 1.1, 1.2 and 2.0 of the block. They differ
-only in ``VCE_ID`` and ``DROP_COUNT`` (sections 5.3 and 5.4), and every other
-rule holds for all three. Release 2.0 keeps the ``DROP_COUNT`` of release 1.2.
+This document describes releases 1.1, 1.2, 2.0 and 2.1 of the block. They
+differ only in ``VCE_ID`` and ``DROP_COUNT`` (sections 5.3 to 5.6), and every
+other rule holds for all four. Release 2.0 keeps the ``DROP_COUNT`` of release
+1.2, and release 2.1 adds the ``DROP_LOST`` flag in its bit 16.
 
 2. Top-level ports
 ==================
@@ -258,6 +259,7 @@ Addresses not listed give an ERROR response.
 | 0x00    | ``VCE_ID``      | RO       | 0x56434501 (1.1) | block identifier; bits 7:0 are the revision |
 |         |                 |          | 0x56434502 (1.2) | (section 5.5)                               |
 |         |                 |          | 0x56434520 (2.0) |                                             |
+|         |                 |          | 0x56434521 (2.1) |                                             |
 +---------+-----------------+----------+------------------+---------------------------------------------+
 | 0x01    | ``LANE_ENABLE`` | RW       | 0x0              | bit L enables lane L; bits 31:4 read 0      |
 +---------+-----------------+----------+------------------+---------------------------------------------+
@@ -266,7 +268,9 @@ Addresses not listed give an ERROR response.
 +---------+-----------------+----------+------------------+---------------------------------------------+
 | 0x14+L  | ``DROP_COUNT``  | RO (1.1) | 0x0              | bits 15:0 count the estimates that          |
 |         |                 | RC (1.2, |                  | partition L dropped (``est_dropped``);      |
-|         |                 | 2.0)     |                  | 31:16 read 0 (section 5.4)                  |
+|         |                 | 2.0,     |                  | 31:16 read 0 up to release 2.0 (section     |
+|         |                 | 2.1)     |                  | 5.4). In release 2.1 bit 16 is              |
+|         |                 |          |                  | ``DROP_LOST`` and 31:17 read 0 (section 5.6)|
 +---------+-----------------+----------+------------------+---------------------------------------------+
 
 RC is read-only and cleared by the read. A write to a RO or RC register is
@@ -371,11 +375,77 @@ numbers. The revisions are listed below.
 +-----------+----------+---------------------------------------------------+
 | 0x20      | 2.0      | all layers, base 2 with metal revision 0          |
 +-----------+----------+---------------------------------------------------+
-| 0x21 to   |          | metal revisions 1 to 15 of base 2                 |
+| 0x21      | 2.1      | metal and via layers, metal revision 1 of base 2  |
++-----------+----------+---------------------------------------------------+
+| 0x22 to   |          | metal revisions 2 to 15 of base 2                 |
 | 0x2F      |          |                                                   |
 +-----------+----------+---------------------------------------------------+
 
 The value is fixed by the layout and is not changed by a reset.
+
+5.6 Lost drop flag
+------------------
+
+Release 2.1 adds ``DROP_LOST`` to each ``DROP_COUNT`` register, so that
+software can see a drop that a saturated count could not take. The count
+keeps the rules of section 5.4. ``SET_COUNT`` and every other register are
+as in release 2.0. The fields of ``DROP_COUNT`` L in release 2.1 are listed
+below.
+
++-------+---------------+--------+-------------------------------------------------+
+| Bits  | Field         | Reset  | Function                                        |
++=======+===============+========+=================================================+
+| 31:17 | reserved      | 0      | read 0                                          |
++-------+---------------+--------+-------------------------------------------------+
+| 16    | ``DROP_LOST`` | 0      | a drop of lane L has met a count of 0xFFFF and  |
+|       |               |        | was not counted, since the last performed read  |
+|       |               |        | of the lane                                     |
++-------+---------------+--------+-------------------------------------------------+
+| 15:0  | count         | 0x0000 | drops of lane L, saturating at 0xFFFF           |
++-------+---------------+--------+-------------------------------------------------+
+
+``DROP_LOST`` of lane L is set at the edge at which a drop of the lane meets
+a count of 0xFFFF and no read of the lane is performed. The count then
+stays at 0xFFFF. A read of ``DROP_COUNT`` L performed at core edge r returns
+in bit 16 the flag as it was before edge r, and the flag is cleared at edge
+r together with the count. A drop on edge r is added to the cleared count
+(section 5.4), so it sets no flag even at a count of 0xFFFF. Only a
+performed read of the lane's own address clears the flag, and a core reset
+clears it. The flag is therefore 1 only while the count is 0xFFFF, and the two
+are cleared together, so a read with the flag set returns 0x0001FFFF. Such a
+read tells software that the values read from the lane add up to fewer drops
+than there were.
+
+The outcomes in release 2.1, wherever a request meets a drop or a reset on
+one flag, are listed below. The flag and count are those of lane L, read at
+edge r.
+
++---------------------------------------------+----------------------------------------------+
+| Case                                        | Outcome                                      |
++=============================================+==============================================+
+| drop at a count of 0xFFFF, no read of the   | the count stays at 0xFFFF, and the flag is 1 |
+| lane at that edge                           | after that edge                              |
++---------------------------------------------+----------------------------------------------+
+| read with the flag set, no drop at edge r   | returns 0x0001FFFF, and the flag and count   |
+|                                             | are 0 after edge r                           |
++---------------------------------------------+----------------------------------------------+
+| read and a drop on the same edge r at a     | returns 0xFFFF with bit 16 as it was before  |
+| count of 0xFFFF                             | edge r. After edge r the flag is 0 and the   |
+|                                             | count 1, and the next read returns the drop  |
++---------------------------------------------+----------------------------------------------+
+| write to ``DROP_COUNT`` L, or an access to  | the flag is set as without the access, and a |
+| another address, with a drop at a count of  | write is answered with ERROR                 |
+| 0xFFFF on the same edge                     |                                              |
++---------------------------------------------+----------------------------------------------+
+| ring reset alone with a read of             | a read that the core has performed has       |
+| ``DROP_COUNT`` L in flight                  | cleared the flag with the count, and the     |
+|                                             | value read is lost with the response         |
+|                                             | (section 7.2). A read that the core does not |
+|                                             | perform leaves the flag unchanged.           |
++---------------------------------------------+----------------------------------------------+
+| core reset alone, with or without a read in | the flag is 0 after the reset                |
+| flight                                      |                                              |
++---------------------------------------------+----------------------------------------------+
 
 6. Lane enable
 ==============
@@ -445,7 +515,8 @@ are dropped, any request or response held by the node is lost, and the
 request to the core is low, which returns the core side of the handshake to
 idle. A request that the core was already performing completes in the core,
 and its response is lost. From release 1.2 on, such a read of ``DROP_COUNT``
-has cleared the count (section 5.4). ``ring_in`` is ignored at the first two
+has cleared the count (section 5.4), and in release 2.1 also its
+``DROP_LOST`` flag (section 5.6). ``ring_in`` is ignored at the first two
 rising edges of ``ring_clk`` at which ``ring_rst_n`` is sampled high, and
 taken from the third. Until the node then sees the acknowledge from the core
 low, it is busy and answers BUSY. The core domain is not affected by a ring
@@ -574,8 +645,12 @@ The outcome wherever two requests meet on one resource is given below.
 | the same lane                               | counts the drop. From release 1.2 on, a read |
 |                                             | at edge m+9 leaves the count at 1, see 5.4   |
 +---------------------------------------------+----------------------------------------------+
-| write, ring reset or core reset against     | see the table of section 5.4                 |
-| ``DROP_COUNT`` from release 1.2 on          |                                              |
+| write, ring reset or core reset against     | see the table of section 5.4, and that of    |
+| ``DROP_COUNT`` from release 1.2 on          | section 5.6 for ``DROP_LOST`` in release 2.1 |
++---------------------------------------------+----------------------------------------------+
+| ring read of ``DROP_COUNT`` and a drop that | in release 2.1 the drop is counted in the    |
+| meets a count of 0xFFFF on the same edge    | cleared count and sets no ``DROP_LOST``, see |
+|                                             | section 5.6                                  |
 +---------------------------------------------+----------------------------------------------+
 | reads against a bank swap                   | cannot meet, since the readout bank is held  |
 |                                             | until the release                            |

@@ -732,7 +732,12 @@ The RTL changes made after the freeze are listed below with their reasons.
 The partition, the outlines and the pin positions are unchanged by them.
 Release 1.2 did not change the frozen RTL, and its change was a patch that
 the build applied to a copy (section 9.4). Release 2.0 is a new base made on
-all layers, and it takes that change into the RTL.
+all layers, and it takes that change into the RTL. Release 2.1 is metal
+revision 1 of release 2.0 and leaves the RTL of release 2.0 as it is. Its
+change is again a patch that the build applies to a copy, and it is made in
+the metal and via layers of the release 2.0 top alone, with the spare cells
+and the revision field of section 10. No cell is added, removed or moved,
+and the partition is not touched.
 
 +----------------------------+------------------------------------------------------------+
 | Change                     | Reason                                                     |
@@ -758,6 +763,18 @@ all layers, and it takes that change into the RTL.
 |                            | revision has a tie-low and a tie-high cell side by side,   |
 |                            | so that a metal-only change can set it by moving the bit's |
 |                            | net from one to the other.                                 |
++----------------------------+------------------------------------------------------------+
+| Release 2.1: bit 16 of     | A drop that meets a count of 0xFFFF is not counted, and    |
+| ``DROP_COUNT`` is          | release 2.0 gives no sign of it, so a lost drop is         |
+| ``DROP_LOST``, set by a    | invisible to software. A count that reads 0xFFFF may hold  |
+| drop that the saturated    | every drop or may have lost some. The flag tells the two   |
+| count does not take        | apart (port specification, section 5.6). Each lane takes   |
+| (``vce_regs``)             | one flop and the gates of its set and clear, which are     |
+|                            | mapped onto spare cells near the register block.           |
++----------------------------+------------------------------------------------------------+
+| Release 2.1: ``VCE_ID``    | Software must tell the metal revision from its base. Bit 0 |
+| reads 0x56434521           | of the metal revision moves from its tie-low to its        |
+| (``vce_revision``)         | tie-high cell, and bits 1 to 3 stay.                       |
 +----------------------------+------------------------------------------------------------+
 
 7. Clock tree
