@@ -4,8 +4,8 @@
 
 # Usage: openroad -no_init -gui -exit scripts/layout_picture.tcl
 # with PICTURE_ODB, PICTURE_PNG and PICTURE_WIDTH (pixels) in the environment,
-# and optionally PICTURE_AREA (x0 y0 x1 y1 in um) and PICTURE_HIGHLIGHT (an
-# instance name pattern)
+# and optionally PICTURE_AREA (x0 y0 x1 y1 in um) and PICTURE_HIGHLIGHT (a
+# list of instance name patterns)
 
 read_db $::env(PICTURE_ODB)
 
@@ -23,6 +23,8 @@ if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
 # A highlighted picture shows cells alone, so that the wires hide nothing
 if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
     gui::set_display_controls "Nets/*" visible false
-    select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+    foreach pattern $::env(PICTURE_HIGHLIGHT) {
+        select -type Inst -name $pattern -highlight 0
+    }
 }
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)

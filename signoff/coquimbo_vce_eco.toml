@@ -8,11 +8,13 @@ name    = "coquimbo_vce_eco"
 
 [vars]
 lane_views = "build/flow/vce_lane/views"
+eco_work   = "build/eco"
+eco_synth  = "build/eco/synth"
 
 [files]
-synth = "build/eco/synth/results/asap7/coquimbo_vce/base/1_2_yosys.v"
-odb   = "build/eco/flow/results/asap7/coquimbo_vce/metal_1/6_final.odb"
-gds   = "build/eco/flow/results/asap7/coquimbo_vce/metal_1/6_final.gds"
+synth = "$eco_synth/results/asap7/coquimbo_vce/base/1_2_yosys.v"
+odb   = "$eco_work/flow/results/asap7/coquimbo_vce/metal_1/6_final.odb"
+gds   = "$eco_work/flow/results/asap7/coquimbo_vce/metal_1/6_final.gds"
 
 # ---------------------------------------------------------------- frozen
 # The start is the release 2.0 top as make builds it. Every cell, fill
