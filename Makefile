@@ -54,6 +54,7 @@ include scripts/spares.mk
 include proofs/proofs.mk
 include proofs/eco_proofs.mk
 include scripts/read_latency.mk
+include scripts/eco_source_checks.mk
 include scripts/revision.mk
 
 # ---------------------------------------------------------------- sign-off

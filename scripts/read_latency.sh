@@ -5,6 +5,8 @@
 #
 # Usage: scripts/read_latency.sh [-t TEST]... [FILE.sv]...
 # A FILE.sv given here stands in for the file of the same name in tb/.
+# READ_LATENCY_SOURCE names another folder that holds rtl/, tb/ and
+# tests/cases (a patched copy), with the files of the design file.
 # READ_LATENCY_JOBS sets the build threads (3).
 # Exit status 0 on pass, 1 on a failed run or lane, 2 if the check can't run.
 
@@ -12,6 +14,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 work=${READ_LATENCY_DIR:-build/read_latency}
+source=""
 tests=()
 replacements=()
 while [ $# -gt 0 ]; do
@@ -34,6 +37,13 @@ for tool in verilator python3 timeout; do
 done
 mkdir -p "$work" || exit 2
 work=$(cd "$work" && pwd) || exit 2
+if [ -n "${READ_LATENCY_SOURCE:-}" ]; then
+    source=$(cd "$READ_LATENCY_SOURCE" 2> /dev/null && pwd)/
+    if [ "$source" = "/" ]; then
+        echo "READ LATENCY FAIL: source folder $READ_LATENCY_SOURCE not found"
+        exit 2
+    fi
+fi
 
 # ---------------------------------------------------------------- sources
 design=designs/coquimbo_vce.json
@@ -43,9 +53,10 @@ if [ $? -ne 0 ] || [ -z "$rtl" ]; then
     exit 2
 fi
 mapfile -t sources <<< "$rtl"
+sources=("${sources[@]/#/$source}")
 
 bench=()
-for file in tb/coquimbo_vce_tb.sv tb/vce_read_latency.sv; do
+for file in "$source"tb/coquimbo_vce_tb.sv "$source"tb/vce_read_latency.sv; do
     for replacement in "${replacements[@]+"${replacements[@]}"}"; do
         if [ "$(basename "$replacement")" = "$(basename "$file")" ]; then
             file=$replacement
@@ -56,10 +67,10 @@ done
 for replacement in "${replacements[@]+"${replacements[@]}"}"; do
     case "$(basename "$replacement")" in
         coquimbo_vce_tb.sv|vce_read_latency.sv) ;;
-        *) echo "READ LATENCY FAIL: $replacement replaces no bench file in tb/"; exit 2 ;;
+        *) echo "READ LATENCY FAIL: $replacement replaces no bench file in ${source}tb/"; exit 2 ;;
     esac
 done
-for file in "${sources[@]}" "${bench[@]}" rtl/models/fakeram7_128x64.v tb/models/vce_tie_cells.v; do
+for file in "${sources[@]}" "${bench[@]}" "$source"rtl/models/fakeram7_128x64.v "$source"tb/models/vce_tie_cells.v; do
     if [ ! -f "$file" ]; then
         echo "READ LATENCY FAIL: $file not found"
         exit 2
@@ -84,7 +95,7 @@ MODEL
 rm -rf "$work/obj"
 verilator --binary --timing --assert -j "${READ_LATENCY_JOBS:-3}" -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps --top-module coquimbo_vce_tb -Mdir "$work/obj" \
-    "${sources[@]}" rtl/models/fakeram7_128x64.v tb/models/vce_tie_cells.v "$work/icg_model.v" "${bench[@]}" \
+    "${sources[@]}" "$source"rtl/models/fakeram7_128x64.v "$source"tb/models/vce_tie_cells.v "$work/icg_model.v" "${bench[@]}" \
     > "$work/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$work/obj/Vcoquimbo_vce_tb" ]; then
     tail -n 40 "$work/build.log"
@@ -100,7 +111,8 @@ failed=0
 worst=(0 0 0 0)
 for test in "${tests[@]}"; do
     log=$work/$test.log
-    timeout --kill-after=10 300 "$work/obj/Vcoquimbo_vce_tb" "+test=$test" > "$log" 2>&1
+    # The bench reads tests/cases from the folder that it starts in.
+    ( cd "${source:-.}" && timeout --kill-after=10 300 "$work/obj/Vcoquimbo_vce_tb" "+test=$test" ) > "$log" 2>&1
     status=$?
     grep -E '^(read latency|BENCH FAIL)' "$log" | sed "s/^/$test: /"
 

@@ -5,12 +5,14 @@
 #
 # Usage: scripts/xcheck.sh [-D DEFINE]... [FILE.v]...
 # A FILE.v given here stands in for the file of the same name in rtl/.
+# XCHECK_SOURCE names another folder that holds rtl/ and tb/ (a patched copy).
 # Exit status 0 on pass, 1 on an unknown output, 2 if the check can't run.
 
 set -u
 cd "$(dirname "$0")/.."
 
 work=${XCHECK_DIR:-build/xcheck}
+source=${XCHECK_SOURCE:+$XCHECK_SOURCE/}
 defines=()
 replacements=()
 while [ $# -gt 0 ]; do
@@ -27,7 +29,8 @@ for tool in iverilog vvp; do
     fi
 done
 mkdir -p "$work" || exit 2
-for file in rtl/coquimbo_vce.v rtl/models/fakeram7_128x64.v tb/models/vce_tie_cells.v tb/vce_xcheck_tb.sv; do
+for file in "$source"rtl/coquimbo_vce.v "$source"rtl/models/fakeram7_128x64.v "$source"tb/models/vce_tie_cells.v \
+    "$source"tb/vce_xcheck_tb.sv; do
     if [ ! -f "$file" ]; then
         echo "XCHECK FAIL: $file not found"
         exit 2
@@ -36,7 +39,7 @@ done
 
 # ---------------------------------------------------------------- sources
 sources=()
-for file in rtl/*.v; do
+for file in "$source"rtl/*.v; do
     for replacement in "${replacements[@]+"${replacements[@]}"}"; do
         if [ "$(basename "$replacement")" = "$(basename "$file")" ]; then
             file=$replacement
@@ -45,8 +48,8 @@ for file in rtl/*.v; do
     sources+=("$file")
 done
 for replacement in "${replacements[@]+"${replacements[@]}"}"; do
-    if [ ! -f "rtl/$(basename "$replacement")" ] || [ ! -f "$replacement" ]; then
-        echo "XCHECK FAIL: $replacement replaces no file in rtl/"
+    if [ ! -f "${source}rtl/$(basename "$replacement")" ] || [ ! -f "$replacement" ]; then
+        echo "XCHECK FAIL: $replacement replaces no file in ${source}rtl/"
         exit 2
     fi
 done
@@ -67,7 +70,8 @@ MODEL
 
 # ---------------------------------------------------------------- run
 iverilog -g2012 -o "$work/xcheck.vvp" -s vce_xcheck_tb "${defines[@]+"${defines[@]}"}" \
-    "${sources[@]}" rtl/models/fakeram7_128x64.v tb/models/vce_tie_cells.v "$work/icg_model.v" tb/vce_xcheck_tb.sv \
+    "${sources[@]}" "$source"rtl/models/fakeram7_128x64.v "$source"tb/models/vce_tie_cells.v "$work/icg_model.v" \
+    "$source"tb/vce_xcheck_tb.sv \
     > "$work/build.log" 2>&1
 if [ $? -ne 0 ]; then
     cat "$work/build.log"
