@@ -56,6 +56,7 @@ include proofs/eco_proofs.mk
 include scripts/read_latency.mk
 include scripts/eco_source_checks.mk
 include scripts/revision.mk
+include scripts/eco_checks.mk
 
 # ---------------------------------------------------------------- sign-off
 # Both levels from the sources to GDS, the partition's views one corner a

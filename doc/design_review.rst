@@ -335,6 +335,61 @@ static drop.
 |     | change.                            |            |                                    |                                    |
 +-----+------------------------------------+------------+------------------------------------+------------------------------------+
 
+Findings H1 to H6 come from the review of release 2.1, the first metal
+revision of release 2.0: the ``DROP_LOST`` flag and ``VCE_ID`` 0x56434521,
+made in the metal and via layers of the release 2.0 top with its spare cells
+(*Coquimbo-VCE specification*, section 6.4). No fault was found in the flag's
+rules against the same-edge, saturation and reset rules of the drop counter,
+or in the timing, clock and floorplan scripts, which already time a used
+spare flop as a sink and hold it to the chains.
+
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| ID  | Failing case                       | Severity   | Fix, or reason for none            | Covered by                         |
++=====+====================================+============+====================================+====================================+
+| H1  | Too few four-input spares. Four    | serious    | The final netlist of release 2.0   | The bill in the stage report and   |
+|     | 16-input all-ones terms mapped     |            | is searched first for nets that    | the run record, and the spare      |
+|     | from the count flops' QN outputs   |            | carry the needed functions, and a  | check on the ECO'd top naming      |
+|     | take 16 NOR4 and 4 NAND4, against  |            | bill of the patch by master is     | every used cell                    |
+|     | 11 of each near the register       |            | checked against the free spares    |                                    |
+|     | block.                             |            | near the register block before any |                                    |
+|     |                                    |            | cell is used.                      |                                    |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| H2  | Read data bits 16, 17, 22, 25, 26, | serious    | Where release 2.0 merged them, bit | ``equiv`` against the patched      |
+|     | 28 and 30 have one next state in   |            | 16 gets a spare flop of its own    | RTL's synthesis, and the unit      |
+|     | release 2.0, so one flop may hold  |            | with clock, scan and reset, and    | proof of the whole read word with  |
+|     | them all. A flag put into that     |            | the ring node's bit-16 input moves | the flag set                       |
+|     | flop's data input would return     |            | onto it. Its output net keeps a    |                                    |
+|     | bits 17 to 30 as ones.             |            | name that the read data's crossing |                                    |
+|     |                                    |            | entry matches.                     |                                    |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| H3  | The base comparison has no         | serious    | Digests of the final top netlist   | ``make eco-base-check``, and       |
+|     | reference. No digest of the        |            | and DEF, with the build folder's   | ``make eco-base-check-bad`` on a   |
+|     | release 2.0 netlist, DEF or hand-  |            | path set aside, and the sha256     | base with one cell moved           |
+|     | off is kept, so release 2.1 could  |            | list of the release 2.0 hand-off   |                                    |
+|     | not show that it stands on the     |            | are kept with their generator. The |                                    |
+|     | handed-off base.                   |            | ECO stage compares its base with   |                                    |
+|     |                                    |            | them and stops on a difference.    |                                    |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| H4  | The group tie is a TIELO, so a     | minor      | An unused input of a used spare    | ``equiv`` and the spare check's    |
+|     | NAND4 used with three inputs or an |            | goes to the tie only where 0       | list                               |
+|     | OAI21 without B gives a constant.  |            | leaves the function intact, and    |                                    |
+|     |                                    |            | otherwise to one of the gate's own |                                    |
+|     |                                    |            | signals.                           |                                    |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| H5  | Spare gates, tie nets and revision | minor      | The stage releases ``dont_touch``  | The sign-off grid check and the    |
+|     | pairs are ``dont_touch``, and      |            | on the cells and nets that it      | spare check on the ECO'd top       |
+|     | commands that skip such cells      |            | rewires and sets it again once     |                                    |
+|     | leave them unconnected.            |            | they are routed.                   |                                    |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+| H6  | The router's ECO pass also moves   | minor      | Each used flop's clock leaf is     | ``make check-budgets`` and ``make  |
+|     | neighbouring wires and clock       |            | chosen by measured arrival and     | check-clocks`` on the ECO'd top    |
+|     | trunks, and a metal-only change    |            | slew. Budgets, skew and partition  |                                    |
+|     | cannot add delay buffers, while    |            | pin latencies are read after the   |                                    |
+|     | the readout outside hold is +2.2   |            | first routed trial, and the        |                                    |
+|     | ps, top hold +2.9 ps and skew 84.8 |            | changed nets are routed with every |                                    |
+|     | ps.                                |            | other net held if they moved.      |                                    |
++-----+------------------------------------+------------+------------------------------------+------------------------------------+
+
 2. Notes
 ========
 

@@ -6,6 +6,7 @@
 #   SPARE_ODB          placed or final database of either level
 #   SPARE_NEAR_UNITS   instance prefixes of the register block and the ring
 #                      node (top only); empty leaves the count near them out
+#   SPARE_ECO_LIST     list of the spares that a metal change used (optional)
 # Each rule prints one PASS or FAIL line with its figure. Any FAIL, or an
 # input that can't be read, ends the run with a non-zero exit status.
 
@@ -80,6 +81,52 @@ if {[info exists ::env(SPARE_NEAR_UNITS)]} {
     set near_units $::env(SPARE_NEAR_UNITS)
 }
 puts "spare_check: [$block getName] from $odb"
+
+# ============================================================================
+# ECO list
+# ============================================================================
+
+# One line for each used spare: name, master, function and its connected
+# pins as PIN=net, with nets under their database names. Any line that
+# can't be read stops the check.
+set eco_list ""
+set eco_used [dict create]
+if {[info exists ::env(SPARE_ECO_LIST)]} {
+    set eco_list $::env(SPARE_ECO_LIST)
+    if {$eco_list eq "" || ![file readable $eco_list] || [catch {open $eco_list} handle]} {
+        cannot_read "cannot read ECO list '$eco_list'"
+    }
+    set line_number 0
+    while {[gets $handle line] >= 0} {
+        incr line_number
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        set fields [split $line \t]
+        if {[llength $fields] != 4} {
+            cannot_read "$eco_list line $line_number has [llength $fields] fields, not spare, master, function and pins"
+        }
+        lassign $fields spare master function pin_text
+        if {![string match spare_* $spare] || $master eq ""} {
+            cannot_read "$eco_list line $line_number: '$spare' '$master' is not a spare and its master"
+        }
+        if {[dict exists $eco_used $spare]} {
+            cannot_read "$eco_list line $line_number: $spare is listed twice"
+        }
+        set pins [dict create]
+        foreach item [split $pin_text " "] {
+            if {$item eq ""} continue
+            if {![regexp {^([A-Za-z0-9_]+)=(\S+)$} $item -> pin net]} {
+                cannot_read "$eco_list line $line_number: '$item' is not PIN=net"
+            }
+            if {[dict exists $pins $pin]} {
+                cannot_read "$eco_list line $line_number: pin $pin of $spare is listed twice"
+            }
+            dict set pins $pin $net
+        }
+        dict set eco_used $spare [dict create master $master function $function pins $pins]
+    }
+    close $handle
+    puts "spare_check: ECO list $eco_list with [dict size $eco_used] used spares"
+}
 
 # Distances are kept in half database units, so that every cell centre is
 # a whole number.
@@ -168,6 +215,7 @@ proc open_output {iterm} {
 
 set groups {}
 set group_kinds [dict create core 0 plain 0 narrow 0]
+set tie_nets [dict create]
 foreach index [lsort -integer [dict keys $members]] {
     set group [format spare_%02d $index]
     set cells [dict get $members $index]
@@ -224,6 +272,7 @@ foreach index [lsort -integer [dict keys $members]] {
             set tie_net "NULL"
         }
     }
+    dict set tie_nets $index $tie_net
     if {$tie_net ne "NULL"} {
         if {[llength [$tie_net getBTerms]]} {
             lappend faults "${group}_low reaches a port"
@@ -238,19 +287,22 @@ foreach index [lsort -integer [dict keys $members]] {
         }
     }
 
-    # Pins: inputs on the tie net, outputs open
-    foreach cell $cells {
-        set inst [lindex $cell 2]
-        foreach iterm [$inst getITerms] {
-            set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] in {POWER GROUND}} continue
-            set pin "[$inst getName]/[$mterm getName]"
-            if {[$mterm getIoType] eq "INPUT"} {
-                if {$tie_net eq "NULL" || [$iterm getNet] ne $tie_net} {
-                    lappend faults "$pin is not on ${group}_low"
+    # Pins: inputs on the tie net, outputs open. With an ECO list they are
+    # judged against the list further down.
+    if {$eco_list eq ""} {
+        foreach cell $cells {
+            set inst [lindex $cell 2]
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                set pin "[$inst getName]/[$mterm getName]"
+                if {[$mterm getIoType] eq "INPUT"} {
+                    if {$tie_net eq "NULL" || [$iterm getNet] ne $tie_net} {
+                        lappend faults "$pin is not on ${group}_low"
+                    }
+                } elseif {$inst ne [lindex $tie 2] && ![open_output $iterm]} {
+                    lappend faults "$pin is not open"
                 }
-            } elseif {$inst ne [lindex $tie 2] && ![open_output $iterm]} {
-                lappend faults "$pin is not open"
             }
         }
     }
@@ -313,6 +365,102 @@ set figure [format "%d complete of %d (%d core, %d plain, %d narrow), %d spare c
     $group_count {*}[dict values $group_kinds] [llength $spare_cells]]
 listed $incomplete
 rule [expr {![llength $incomplete] && [llength $groups]}] groups $figure
+
+# ============================================================================
+# Spares against the ECO list
+# ============================================================================
+
+# A listed spare has exactly the listed master and connections, and every
+# other spare is free: its inputs on its group's tie net, its output open.
+set free_spares [dict create]
+if {$eco_list ne ""} {
+    set wrong {}
+    set found [dict create]
+    set used 0
+    set used_flops 0
+    set others 0
+    foreach cell $spare_cells {
+        lassign $cell inst index kind number
+        set name [$inst getName]
+        set faults {}
+        if {[dict exists $eco_used $name]} {
+            dict set found $name 1
+            set entry [dict get $eco_used $name]
+            set pins [dict get $entry pins]
+            if {$kind eq "tie"} {
+                lappend faults "a group tie is listed"
+            }
+            set master [[$inst getMaster] getName]
+            if {$master ne [dict get $entry master]} {
+                lappend faults "is $master, listed [dict get $entry master]"
+            }
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                set pin [$mterm getName]
+                set net [$iterm getNet]
+                set actual [expr {$net eq "NULL" ? "" : [$net getName]}]
+                if {[dict exists $pins $pin]} {
+                    set wanted [dict get $pins $pin]
+                    dict unset pins $pin
+                    if {$actual eq ""} {
+                        lappend faults "$pin open, listed $wanted"
+                    } elseif {$actual ne $wanted} {
+                        lappend faults "$pin on $actual, listed $wanted"
+                    }
+                } elseif {$actual ne ""} {
+                    lappend faults "$pin on $actual, not listed"
+                }
+            }
+            dict for {pin wanted} $pins {
+                lappend faults "no pin $pin, listed on $wanted"
+            }
+            if {[llength $faults]} {
+                lappend wrong "$name ([dict get $entry function]): [join $faults {; }]"
+                continue
+            }
+            incr used
+            if {$kind eq "sdff"} {
+                incr used_flops
+            }
+            continue
+        }
+        if {$kind eq "tie"} continue
+        incr others
+
+        set group [format spare_%02d $index]
+        set tie_net [expr {[dict exists $tie_nets $index] ? [dict get $tie_nets $index] : "NULL"}]
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set pin [$mterm getName]
+            set net [$iterm getNet]
+            if {[$mterm getIoType] eq "INPUT"} {
+                if {$tie_net eq "NULL" || $net ne $tie_net} {
+                    lappend faults "$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not ${group}_low"
+                }
+            } elseif {![open_output $iterm]} {
+                lappend faults "$pin on [$net getName], not open"
+            }
+        }
+        if {[llength $faults]} {
+            lappend wrong "$name (not listed): [join $faults {; }]"
+        } else {
+            dict set free_spares $name 1
+        }
+    }
+    dict for {name entry} $eco_used {
+        if {![dict exists $found $name]} {
+            lappend wrong "$name ([dict get $entry function]): listed, but no spare cell has this name"
+        }
+    }
+    # Every fault is named here, since the list is what the change is signed by
+    foreach item [lsort $wrong] {
+        puts "  miss $item"
+    }
+    rule [expr {![llength $wrong]}] eco [format "%d of %d listed spares connected as listed (%d flops), %d of %d other spares tied and open, %d wrong" \
+        $used [dict size $eco_used] $used_flops [dict size $free_spares] $others [llength $wrong]]
+}
 
 # ============================================================================
 # Coverage
@@ -433,6 +581,7 @@ if {![llength $near_units]} {
         lappend centroids [list $unit [expr {$sum_x / double($count)}] [expr {$sum_y / double($count)}] $count]
     }
     set reach [expr {2 * $near_limit * $dbu}]
+    set near_groups {}
     set near_count [dict create groups 0 sdff 0]
     foreach kind $gate_kinds {
         dict set near_count $kind 0
@@ -450,6 +599,7 @@ if {![llength $near_units]} {
             }
         }
         if {!$inside} continue
+        lappend near_groups $group
         dict incr near_count groups
         foreach cell $cells {
             set kind [lindex $cell 0]
@@ -469,6 +619,32 @@ if {![llength $near_units]} {
     rule $verdict near [format "%d gates (%d NAND4, %d NOR4) and %d flops in %d complete groups with every cell within %.0f um of the centroid of each of %s, at least %d gates with both four-input forms and %d flops" \
         $gates [dict get $near_count nand4] [dict get $near_count nor4] $flops [dict get $near_count groups] \
         $near_limit [join $near_units { and }] $near_gates $near_flops]
+
+    # What a further metal change still has, as a figure without a bar
+    if {$eco_list ne ""} {
+        set free_masters [dict create]
+        set free_gates 0
+        set free_flops 0
+        foreach kind [concat $gate_kinds sdff] {
+            foreach group $near_groups {
+                foreach cell [lindex $group 4] {
+                    lassign $cell cell_kind number inst
+                    if {$cell_kind ne $kind || ![dict exists $free_spares [$inst getName]]} continue
+                    dict incr free_masters [[$inst getMaster] getName]
+                    if {$kind eq "sdff"} {
+                        incr free_flops
+                    } else {
+                        incr free_gates
+                    }
+                }
+            }
+        }
+        puts [format "NOTE free near: %d gates and %d flops still tied and open in the %d groups of the count near %s" \
+            $free_gates $free_flops [dict get $near_count groups] [join $near_units { and }]]
+        dict for {master count} $free_masters {
+            puts [format "  free %-22s %3d" $master $count]
+        }
+    }
 }
 
 # ============================================================================

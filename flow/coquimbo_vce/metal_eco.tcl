@@ -440,6 +440,10 @@ note [format "before: worst setup %.1f ps, worst hold %.1f ps (flow mode, both c
 # Rewiring
 # ============================================================================
 
+# The global router follows every change from here, new nets included
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -start_incremental
+
 # dont_touch is released on the cells and nets rewired here, and set again
 # once they are routed
 set released_cells {}
@@ -633,8 +637,6 @@ dict for {name function} $reused {
 # Route
 # ============================================================================
 
-source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -start_incremental
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -644,8 +646,15 @@ dict for {name net} $touched {
 note "nets given new wires: [dict size $touched]"
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_REPORTS)/metal_eco_drc.rpt -verbose 1 -droute_end_iter 64
-if {![design_is_routed]} {
-    error "eco: nets left unrouted"
+set unrouted {}
+dict for {name net} $touched {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted $name
+    }
+}
+if {[llength $unrouted] || ![design_is_routed -verbose]} {
+    write_db $::env(ECO_OUT).unrouted
+    error "eco: nets left unrouted, of those rewired: $unrouted"
 }
 
 foreach inst $released_cells {
