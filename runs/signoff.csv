@@ -17,6 +17,24 @@ coquimbo_vce,setup_slack_ns,0.005613
 coquimbo_vce,synth_cells,13606
 coquimbo_vce,timed_endpoints,16166
 coquimbo_vce,wire_length_um,194860
+coquimbo_vce_eco,bench_cycles,52489
+coquimbo_vce_eco,bench_drain_cycles,6214
+coquimbo_vce_eco,bench_estimate_cycles,22528
+coquimbo_vce_eco,bench_sustained_end_ns,46942
+coquimbo_vce_eco,bench_sustained_start_ns,331
+coquimbo_vce_eco,cell_area_um2,2538.25
+coquimbo_vce_eco,core_area_um2,65580.2
+coquimbo_vce_eco,die_area_um2,66391.6
+coquimbo_vce_eco,excepted_endpoints,344
+coquimbo_vce_eco,exceptions,11
+coquimbo_vce_eco,hold_slack_ns,0.002848
+coquimbo_vce_eco,max_delays_ns,0.9
+coquimbo_vce_eco,period_ns,0.909
+coquimbo_vce_eco,power_mw,190.744
+coquimbo_vce_eco,setup_slack_ns,0.006075
+coquimbo_vce_eco,synth_cells,13687
+coquimbo_vce_eco,timed_endpoints,16186
+coquimbo_vce_eco,wire_length_um,195482
 vce_lane,bench_cycles,52489
 vce_lane,bench_drain_cycles,6214
 vce_lane,bench_estimate_cycles,22528

@@ -25,6 +25,11 @@ keep   = ["base_layers", "placement", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
 
 # ---------------------------------------------------------------- goals
+# No cell changes in a metal-only release. The stage rewires 71 nets (31
+# spare outputs, the spares' inputs, their group ties, the chain links, the
+# clock leaves and the revision bit), and trial R37 rerouted those alone;
+# the bound leaves as many again for neighbours that the router's pass may
+# move (runs/r34_r37_metal_eco_trials.rst).
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -40,6 +45,10 @@ max    = 0
 [[goal]]
 figure = "cells_resized"
 max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 140
 
 # ---------------------------------------------------------------- modes
 [[mode]]
