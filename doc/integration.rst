@@ -312,21 +312,26 @@ data, so test patterns must follow the netlist. Only these two modes are
 specified and timed, and the budgets of the scan ports in both are given in
 *Coquimbo-VCE budget sheet*, section 3.
 
-Run R10 stitched and simulated the chains as follows.
+The chains were stitched and simulated as follows in run R10, in the release
+2.0 run (R33) and in trial R37 of release 2.1, where the five spare flops that
+the metal change uses each join the nearest chain.
 
-+--------------------------------------------+------------------------------------+
-| Figure                                     | Value                              |
-+============================================+====================================+
-| scan chains                                | 8                                  |
-+--------------------------------------------+------------------------------------+
-| flops in one chain                         | 1,844 to 1,849                     |
-+--------------------------------------------+------------------------------------+
-| scan flops on the chains, whole block      | 14,757                             |
-+--------------------------------------------+------------------------------------+
-| shift cycles for one load                  | 1,849, about 18.5 us at 100 MHz    |
-+--------------------------------------------+------------------------------------+
-| flush of every chain (``make check-scan``) | passes                             |
-+--------------------------------------------+------------------------------------+
++------------------------------------------+-----------------+-----------------+------------------+
+| Figure                                   | R10             | R33 (2.0)       | R37 (2.1 trial)  |
++==========================================+=================+=================+==================+
+| scan chains                              | 8               | 8               | 8                |
++------------------------------------------+-----------------+-----------------+------------------+
+| flops in one chain                       | 1,844 to 1,849  | 1,870 to 1,875  | 1,870 to 1,875   |
++------------------------------------------+-----------------+-----------------+------------------+
+| scan flops on the chains, whole block    | 14,757          | 14,965          | 14,970           |
++------------------------------------------+-----------------+-----------------+------------------+
+| shift cycles for one load                | 1,849           | 1,875           | 1,875            |
++------------------------------------------+-----------------+-----------------+------------------+
+| flush of every chain (``make check-      | passes          | passes          | passes           |
+| scan``)                                  |                 |                 |                  |
++------------------------------------------+-----------------+-----------------+------------------+
+
+One load takes 18.75 us at 100 MHz in releases 2.0 and 2.1.
 
 8. Register ring
 ================

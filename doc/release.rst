@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   release.rst : contents, rebuild and open items of releases 1.0 to 2.0
+   release.rst : contents, rebuild and open items of releases 1.0 to 2.1
    ===========================================================================
 
 =========================
@@ -11,7 +11,8 @@ Sections 1 to 5 describe release 1.0 (commit d188fd3), section 6 release
 1.1 (commit df6e0e2), section 7 release 1.2 (commit 9384d08), the first
 functional ECO, and section 9 release 2.0 (commit 837ef5b), a new base with
 spare cells, which is the current hand-off. Each of them is rebuilt from
-its own commit (sections 8 and 9.3).
+its own commit (sections 8 and 9.3). Section 10 describes release 2.1, the
+first metal revision of release 2.0, which has not had its release run yet.
 
 1. Design
 =========
@@ -756,3 +757,87 @@ models in ``build/handoff``.
   F3) cannot run until release 2.1 exists.
 * What was not checked for integration is listed in *Coquimbo-VCE
   integration notes*, section 11, as for release 1.0.
+
+10. Release 2.1
+===============
+
+10.1 Changes
+------------
+
+Release 2.1 is the first metal revision of release 2.0. It adds the
+``DROP_LOST`` flag and moves ``VCE_ID`` to 0x56434521 in the metal and via
+layers of the release 2.0 top alone, with 31 of its spare cells, and leaves
+every cell, the partition, the outlines, the pins, the clock plan and the
+partition budgets as in release 2.0 (*Coquimbo-VCE specification*, section
+6.4). As for release 1.2, the base's RTL and scripts stay at release 2.0, so
+that make rebuilds release 2.0's databases, and the change is a script on
+them with its RTL and test changes as patches in ``eco/``.
+
+The changes are listed below.
+
++--------------------------------+-----------------------------------------------------------+
+| Change                         | Where                                                     |
++================================+===========================================================+
+| ``DROP_LOST`` in bit 16 of     | ``eco/vce_regs.patch``, the bench and model patches, the  |
+| each ``DROP_COUNT``            | unit proof patch (``make check-proof-eco``)               |
++--------------------------------+-----------------------------------------------------------+
+| ``VCE_ID`` 0x56434521          | ``eco/vce_regs.patch`` on ``rtl/vce_revision.v``; bit 0's |
+|                                | net moved to its TIEHI by the ECO stage (``make eco-      |
+|                                | check-revision``)                                         |
++--------------------------------+-----------------------------------------------------------+
+| base comparison                | ``eco/base_2_0.digests`` from R33 and                     |
+|                                | ``scripts/eco/base_digest.py`` (``make eco-base-check``)  |
++--------------------------------+-----------------------------------------------------------+
+| metal-only ECO stage           | ``flow/coquimbo_vce/metal_eco.tcl`` on release 2.0's      |
+|                                | final top, existing nets by                               |
+|                                | ``scripts/eco/net_search.py``, flow variant ``metal_1``   |
+|                                | (``make eco-layout``)                                     |
++--------------------------------+-----------------------------------------------------------+
+| sign-off of the ECO'd top      | ``signoff/coquimbo_vce_eco.toml``, ``[frozen]`` with      |
+|                                | ``base_layers``, ``placement``, ``pins``, ``pin_order``   |
+|                                | and ``outline`` kept, M8 and M9 held, no ``except``       |
++--------------------------------+-----------------------------------------------------------+
+| own checks of the ECO'd top    | every own check of release 2.0 with ``ECO_CHECK_VARS``,   |
+|                                | and the cell, spare, revision and block LEF checks        |
+|                                | (``make eco-check-cells``, ``eco-check-spares``, ``eco-   |
+|                                | check-revision``, ``eco-check-lef``)                      |
++--------------------------------+-----------------------------------------------------------+
+
+10.2 Trials
+-----------
+
+The stage was judged on copies of R33 in a development build folder
+(*Coquimbo-VCE runs*, R34 to R37, runs/r34_r37_metal_eco_trials.rst): the
+revision bit alone, then lane 0's flag with the bit-16 flop, then the whole
+change twice. R37 is the stage's final form. The release run of 2.1 has not
+been made.
+
+10.3 Rebuilding release 2.1
+---------------------------
+
+Release 2.1 is built from a clean checkout of its release commit with an
+empty ``build/`` folder, by the steps below in this order. Release 2.0 is
+rebuilt from commit 837ef5b as section 9.3 gives, and the base of step 1
+must read the digests of that release run, or the ECO stops.
+
++-------+--------------------------------------------------+-----------------------------------------------------------+
+| Step  | Command                                          | Makes                                                     |
++=======+==================================================+===========================================================+
+| 1     | ``make signoff THREADS=8``                       | both levels of release 2.0 from the sources to GDS, the   |
+|       |                                                  | base comparison, the patched copy and its synthesis, the  |
+|       |                                                  | metal-only ECO, the sign-off runs of ``vce_lane``,        |
+|       |                                                  | ``coquimbo_vce`` and ``coquimbo_vce_eco``, and the own    |
+|       |                                                  | checks of both tops and of the patched copy               |
++-------+--------------------------------------------------+-----------------------------------------------------------+
+| 2     | ``make eco-handoff eco-handoff-readback eco-     | the views of the ECO'd block with release 2.1 in the      |
+|       | handoff-bad-inputs eco-check-lef``               | manifest in ``build/eco/handoff``, their read-back and    |
+|       |                                                  | bad inputs, and the block LEF against release 2.0's       |
++-------+--------------------------------------------------+-----------------------------------------------------------+
+| 3     | ``signoff run signoff/LEVEL.toml --release -j 4  | the release verdict of ``vce_lane``, ``coquimbo_vce`` and |
+|       | --out build/signoff_release/LEVEL``              | ``coquimbo_vce_eco``                                      |
++-------+--------------------------------------------------+-----------------------------------------------------------+
+
+10.4 Open items
+---------------
+
+OPEN_PLACEHOLDER

@@ -32,6 +32,26 @@ remakes those two.
 Release 2.0 is signed off and is the hand-off. Release 1.2 is the hand-off
 before it.
 
+Release 2.1, the first metal revision of release 2.0, is built and judged
+but not released: it has had trials (R34 to R37,
+runs/r34_r37_metal_eco_trials.rst) and no release run yet. It adds the
+`DROP_LOST` flag in bit 16 of each `DROP_COUNT` and reads `VCE_ID`
+0x56434521, made in the metal and via layers of the release 2.0 top with
+31 of its spare cells (5 flops) and the revision pair of bit 0, by
+`flow/coquimbo_vce/metal_eco.tcl` on the top that the base comparison has
+shown to be release 2.0's (`make eco-base-check`, `eco/base_2_0.digests`).
+In trial R37, `coquimbo_vce_eco` reads SIGNOFF OPEN with 29 checks passed,
+`frozen` among them with `base_layers`, `placement`, `pins`, `pin_order`,
+`outline`, M8 and M9 kept and no `except`, and `equiv` and `rtl` against
+the patched RTL. The two open items are rows of `signoff/pending` that
+start with `tool:`. Sign-off's frozen figures count the revision pair of
+bit 0 as one cell added and one removed, while its `placement` and
+`base_layers` items read 0 changes. `make eco-check-cells`, which compares
+every cell's name, master and place in the two DEFs, stands in for those
+two goals and reads 0 added, removed, moved and resized. Until the
+command's count changes, `coquimbo_vce_eco` cannot read SIGNOFF PASS, and
+release 2.1 is not signed off.
+
 Release 2.0 takes release 1.2's function into the RTL (`DROP_COUNT` clears
 when read and saturates, *Coquimbo-VCE specification*, section 6.4), gives
 `VCE_ID` the value 0x56434520 with a metal revision field from four tie cell
@@ -209,8 +229,10 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs, in parallel: `signoff run --only lock,design,bench,coverage,mutants`
-at both levels; the unit proof of `DROP_COUNT` on the register block with
-its bad inputs (`make check-proof-regs check-proof-regs-bad`); the
+at both levels and on release 2.1's patched copy (`coquimbo_vce_eco`); the
+unit proof of `DROP_COUNT` on the register block with its bad inputs (`make
+check-proof-regs check-proof-regs-bad`), and that of `DROP_LOST` on the
+patched copy (`make check-proof-eco check-proof-eco-bad`); the
 four-state Icarus check of the control outputs (`scripts/xcheck.sh`) and
 the same check without reset, where it must fail (`make xcheck xcheck-bad`);
 the read latency of every lane
@@ -254,7 +276,7 @@ of it in the partition flow.
 | `make vce_lane-synth`, `-floorplan`, `-global-place`, `-place`, `-cts`, `-route`, `-final`, `-abstract` | partition flow stages and views |
 | `make vce_lane-eco` | the partition's ECO stage on its routed database (flow variant `eco`) |
 | `make coquimbo_vce-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-final`, `-eco` | top flow stages and its ECO stage |
-| `make signoff` | both levels from the sources to GDS, views, a whole `signoff run` of `vce_lane` and `coquimbo_vce`, the own checks below with their bad inputs, the drop map, pictures and pin tables |
+| `make signoff` | both levels from the sources to GDS, views, the release 2.1 ECO on release 2.0's top, a whole `signoff run` of `vce_lane`, `coquimbo_vce` and `coquimbo_vce_eco`, the own checks below with their bad inputs on both tops, the checks of the patched copy, the drop map, pictures and pin tables |
 | `make check-flat-timing`, `check-clocks` | flat timing across both levels, and clock insertion and skew at every flop and SRAM pin, at SS and FF, from the sign-off runs' netlists and parasitics |
 | `make check-targets`, `check-scan` | utilization, channels, SLVT and hold-buffer share; the scan shift simulation of every chain at both levels |
 | `make check-spares`, `check-spares-placed` | the spare cell rules (`scripts/spare_check.tcl`) on the final databases of both levels, and on the placed partition |
@@ -272,6 +294,12 @@ of it in the partition flow.
 | `make handoff-budgets` | the measured column of the budget sheet (`build/handoff/budgets_measured.rst`): clock latency to the partition pins, port references, and the worst slack of each port group on both sides of the partition boundary |
 | `make check-dropin`, `check-dropin-bad` | the block and partition LEF against the frozen pin tables, and on a copy with one pin moved |
 | `make stamps-status-LEVEL`, `check-stamps` | which flow stages a run would keep or redo, and the cases of the stage stamps |
+| `make eco-source`, `eco-synth` | the patched copy of release 2.1 in `build/eco/source` (release 2.0's RTL, bench, model, cases and proofs with `eco/*.patch` applied) and its synthesis, the reference of `equiv` for the ECO'd top |
+| `make eco-base-check`, `eco-base-check-bad` | the final top netlist and DEF against the release 2.0 digests in `eco/base_2_0.digests`, and the check on a base with one cell moved |
+| `make eco-layout` | the release 2.1 metal-only ECO (`flow/coquimbo_vce/metal_eco.tcl`) on release 2.0's top, after the base comparison, through the flow's report and GDS stages (flow variant `metal_1`) |
+| `make eco-check-cells`, `eco-check-spares`, `eco-check-revision` and their `-bad` forms | every cell's name, master and place against release 2.0; every spare on the stage's list and connected as listed, or tied and open; the revision pairs and `VCE_ID` at metal revision 1 |
+| `make check-proof-eco`, `eco-xcheck`, `eco-check-read-latency` and their `-bad` forms | the unit proof of `DROP_COUNT` and `DROP_LOST`, the four-state check and the read latency on the patched copy |
+| `make eco-handoff`, `eco-handoff-readback`, `eco-check-lef`, `eco-picture` | the hand-off of release 2.1 in `build/eco/handoff`, its read-back, its block LEF against release 2.0's, and the picture of the ECO's window |
 | `make pictures`, `pin-tables` | layout pictures in `runs/` (needs ImageMagick `convert`) and the pin tables in `doc/` |
 | `make drop-map` | the top's static drop map of VDD (`runs/coquimbo_vce_drop_vdd.png`) from the voltage file of its sign-off run |
 
