@@ -450,7 +450,10 @@ to F6 ran in the first release run of 2.0 (R29 partition, R30 top), whose
 ``make signoff`` failed on the partition port budgets alone
 (runs/r29_r30_release_2_0.rst), and again in the release run of 2.0 (R32
 partition, R33 top), whose ``make signoff`` passed, with the same figures
-(runs/r32_r33_release_2_0.rst).
+(runs/r32_r33_release_2_0.rst). The checks of findings H1 to H6 ran on the
+trials R34 to R37 of release 2.1 on copies of R33, in a development build
+folder (runs/r34_r37_metal_eco_trials.rst); release 2.1 has had no release
+run yet.
 
 +-----+----------------------------------------------------------------------+---------------+
 | ID  | Result                                                               | Run           |
@@ -579,6 +582,43 @@ partition, R33 top), whose ``make signoff`` passed, with the same figures
 |     | split; the bench reads 0x56434520 at the end of every run, and the   | R33           |
 |     | final netlist reads it too (``make check-revision``).                |               |
 +-----+----------------------------------------------------------------------+---------------+
+| H1  | Each lane's increment enable is an existing net, so the saturated    | R37           |
+|     | drop needs no all-ones term. The bill takes 15 NAND2, 8 NOR2, 1 INV, |               |
+|     | 1 AOI22, 1 NOR4 and 5 flops of 154 gates and 11 flops near the       |               |
+|     | register block, and the spare check on the ECO'd top names all 31    |               |
+|     | used cells (``make eco-check-spares``).                              |               |
++-----+----------------------------------------------------------------------+---------------+
+| H2  | R33 holds bits 16, 17, 22, 25, 26, 28 and 30 in                      | R36, R37, CI  |
+|     | ``u_regs.ring_read_data[28]``. Bit 16 has a spare flop of its own,   |               |
+|     | and ``equiv``, ``rtl`` and ``crossings`` pass on the ECO'd top. The  |               |
+|     | unit proof asserts the whole read word with the flag set (``make     |               |
+|     | check-proof-eco``), and fails on the flag read on bit 17 (``make     |               |
+|     | check-proof-eco-bad``).                                              |               |
++-----+----------------------------------------------------------------------+---------------+
+| H3  | ``eco/base_2_0.digests`` holds R33's netlist and DEF digests and the | R33, R31      |
+|     | 35 hand-off digests. ``make eco-base-check`` passes on R33 and on    |               |
+|     | trial R31's top, and fails on a base with one cell moved (``make     |               |
+|     | eco-base-check-bad``). Not yet run inside a release run of 2.1.      |               |
++-----+----------------------------------------------------------------------+---------------+
+| H4  | No unused input of a used spare is on its tie. The AOI22 takes the   | R37           |
+|     | read of 0x00 on both B inputs and the NOR4 all four lane terms, and  |               |
+|     | ``equiv`` passes.                                                    |               |
++-----+----------------------------------------------------------------------+---------------+
+| H5  | The stage set ``dont_touch`` again on 28 cells and 7 nets. The spare | R37           |
+|     | check reads 757 gates and ties and 51 tie nets ``dont_touch`` and    |               |
+|     | the flops free, and the revision check reads both cells of bit 0     |               |
+|     | ``dont_touch``. The sign-off grid check passes.                      |               |
++-----+----------------------------------------------------------------------+---------------+
+| H6  | Each used flop's leaf lies within 5 ps of the counters' median       | R37           |
+|     | arrival (384.9 to 391.8 ps against 389.5 ps). Skew over both levels  |               |
+|     | reads 84.8 ps at SS and 78.5 ps at FF and insertion 410.6 ps and     |               |
+|     | 268.4 ps, as in release 2.0 (``make check-clocks``). The budget      |               |
+|     | check passes with the readout's outside hold at +2.2 ps and the      |               |
+|     | partition pin latency at 135.5 to 136.5 ps at SS, as in release 2.0, |               |
+|     | and the router's pass moved port slacks by 0.7 ps at most, so no net |               |
+|     | was routed with the others held (``make check-budgets``).            |               |
++-----+----------------------------------------------------------------------+---------------+
+
 
 The partition was grown from the plan's 24,000 cells to 39,942 synthesized
 (T = 12), on an outline of 137 x 85.05 um against the planned 138 x 86 um.

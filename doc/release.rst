@@ -840,4 +840,15 @@ must read the digests of that release run, or the ECO stops.
 10.4 Open items
 ---------------
 
-OPEN_PLACEHOLDER
+* The release run of 2.1 has not been made: one ``make signoff`` from an
+  empty build folder in a clean clone of one commit, with base and ECO
+  built in it, then the steps of section 10.3.
+* ``coquimbo_vce_eco`` reads SIGNOFF OPEN in trial R37 on two rows of
+  ``signoff/pending`` that start with ``tool:``. Sign-off's frozen figures
+  count the revision pair of bit 0 as one cell added and one removed, while
+  its ``placement`` and ``base_layers`` items read 0 changes, and ``make
+  eco-check-cells`` stands in. While they stand, ``signoff run --release``
+  cannot pass for ``coquimbo_vce_eco``, and release 2.1 is not signed off.
+* The budget sheet's measured column stays that of release 2.0 (R32 and
+  R33) until the release run of 2.1 rewrites it.
+* ``channel_fences`` stays in ``signoff/pending`` as in section 5.

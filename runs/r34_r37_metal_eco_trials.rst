@@ -127,14 +127,123 @@ R37 is the stage's final form. Its stage report:
 4. Sign-off and own checks of R37
 =================================
 
-SIGNOFF_R37_PLACEHOLDER
+A whole ``signoff run signoff/coquimbo_vce_eco.toml --record -j 8`` on R37
+read SIGNOFF OPEN with 29 checks passed and one open: ``goals``, whose
+``cells_added`` and ``cells_removed`` read 1 each against a bound of 0.
+Both stand in ``signoff/pending`` under rows that start with ``tool:``. The
+``frozen`` items ``placement`` and ``base_layers`` read 0 changes, the
+frozen check's own netlists hold both cells of the revision pair, and
+``make eco-check-cells``, which compares every component of the two DEFs,
+reads "added 0, removed 0, moved 0, resized 0". The figures went into
+runs/signoff.csv. An earlier whole run on the same database read a stale
+patched copy, whose bench still expected 0x56434520, and failed the bench,
+coverage, mutants, gatesim, power and ir checks for it; it is not counted.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 67 s
+   PASS  equiv        6 of 6 items passed, 95 s
+   PASS  rtl          6 of 6 items passed, 276 s
+   OPEN  goals        6 of 8 items passed, 0 s
+           fail cells_added: 1 (at most 0) [open: tool: ...]
+           fail cells_removed: 1 (at most 0) [open: tool: ...]
+   SIGNOFF OPEN coquimbo_vce_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+
+The own checks of release 2.0 ran on R37 with the sign-off run's netlist and
+parasitics, as follows.
+
++--------------------------------------+------------------------------------------------------+
+| Check                                | Result on R37                                        |
++======================================+======================================================+
+| ``make eco-check-cells``, ``-bad``   | 0 cells added, removed, moved or resized in 83,658;  |
+|                                      | a copy with one cell moved fails                     |
++--------------------------------------+------------------------------------------------------+
+| ``make eco-check-spares``, ``-bad``  | 31 of 31 listed spares connected as listed, 726      |
+|                                      | others tied and open; 128 gates and 6 flops still    |
+|                                      | free near the register block; a spare tied again, a  |
+|                                      | changed list, a renamed spare, the release 2.0 top   |
+|                                      | and a missing list fail                              |
++--------------------------------------+------------------------------------------------------+
+| ``make eco-check-revision``,         | pairs at metal revision 1, bit 0 on its TIEHI and    |
+| ``-bad``                             | the TIELO open, bits 1 to 3 as in release 2.0;       |
+|                                      | 0x56434521 read from the netlist; release 2.0 at     |
+|                                      | metal revision 1 fails                               |
++--------------------------------------+------------------------------------------------------+
+| ``make check-flat-timing``           | func SS setup +6.1 ps, hold +5.6 ps; func FF hold    |
+|                                      | +3.1 ps; shift FF hold +2.8 ps                       |
++--------------------------------------+------------------------------------------------------+
+| ``make check-clocks``                | insertion 410.6 ps at SS and 268.4 ps at FF, skew    |
+|                                      | 84.8 ps and 78.5 ps under OCV                        |
++--------------------------------------+------------------------------------------------------+
+| ``make check-targets``               | utilization 54.6%, hold buffers 5.05% of the top's   |
+|                                      | area without spares                                  |
++--------------------------------------+------------------------------------------------------+
+| ``make check-scan``                  | 8 chains of 1,870 to 1,875 flops, 14,970 scan flops, |
+|                                      | 138 spare flops off the chains, flush passes         |
++--------------------------------------+------------------------------------------------------+
+| ``make check-grid-vias``             | pass at both levels                                  |
++--------------------------------------+------------------------------------------------------+
+| ``make drop-map``                    | worst 11.7 mV (1.67%) of VDD                         |
++--------------------------------------+------------------------------------------------------+
+| ``make eco-check-lef``               | block LEF of release 2.1 equal to release 2.0's      |
++--------------------------------------+------------------------------------------------------+
+| patched copy                         | unit proof with ten bad inputs, four-state check,    |
+|                                      | read latency (5 cycles) and their bad inputs pass    |
++--------------------------------------+------------------------------------------------------+
+| ``make check-budgets``               | pass in all four placements, func and shift, SS and  |
+|                                      | FF; readout outside hold +2.2 ps and partition pin   |
+|                                      | latency 135.5 to 136.5 ps at SS, as in release 2.0;  |
+|                                      | port slacks moved by 0.7 ps at most                  |
++--------------------------------------+------------------------------------------------------+
+| hand-off                             | 35 views with release 2.1 in the manifest; read-back |
+|                                      | passes in all 22 sessions; drop-in and the five bad  |
+|                                      | inputs pass                                          |
++--------------------------------------+------------------------------------------------------+
 
 5. Before and after
 ===================
 
-FIGURES_PLACEHOLDER
+The table gives sign-off's figures of R37 against those of R33, the
+release 2.0 top.
+
++--------------------------------+----------------------+--------------------------------+
+| Figure                         | R33 (2.0)            | R37                            |
++================================+======================+================================+
+| setup slack, SS                | +5.6 ps              | +6.1 ps                        |
++--------------------------------+----------------------+--------------------------------+
+| hold slack, worst corner       | +2.9 ps              | +2.8 ps                        |
++--------------------------------+----------------------+--------------------------------+
+| cell area                      | 2,538.2 um2          | 2,538.2 um2                    |
++--------------------------------+----------------------+--------------------------------+
+| power                          | 190.73 mW            | 190.74 mW                      |
++--------------------------------+----------------------+--------------------------------+
+| static drop, VDD and VSS       | 1.67% and 1.77%      | 1.67% and 1.77%                |
++--------------------------------+----------------------+--------------------------------+
+| excepted endpoints             | 334                  | 344                            |
++--------------------------------+----------------------+--------------------------------+
+| skew under OCV, SS and FF      | 84.8 and 78.5 ps     | 84.8 and 78.5 ps               |
++--------------------------------+----------------------+--------------------------------+
+| nets rerouted                  | n/a                  | 71 (bound 140)                 |
++--------------------------------+----------------------+--------------------------------+
+| layers changed                 | n/a                  | M1 to M7 and their vias; M8    |
+|                                |                      | and M9 unchanged               |
++--------------------------------+----------------------+--------------------------------+
+
+Sign-off counts ten more excepted endpoints than in R33, and the five used
+flops add ten data and scan inputs; the list of excepted endpoints was not
+read to match them one by one.
 
 6. What failed or went unchecked
 ================================
 
-UNCHECKED_PLACEHOLDER
+* The release run of 2.1 has not been made. Every figure here comes from a
+  development build folder whose ``flow/`` is that of the release 2.0 run.
+* ``coquimbo_vce_eco`` reads SIGNOFF OPEN, not PASS, on the two ``tool:``
+  rows, and ``signoff run --release`` cannot pass while they stand.
+* The spare list is written by the stage before routing, and nothing ties
+  the list to the database it describes but the folder.
+* The nets that the router rerouted were not compared one by one with those
+  that the stage rewired; the frozen figure equals the stage's count (71).
+* Trial R35 was judged against the whole patched RTL, so its ``equiv`` and
+  ``rtl`` failures on the three missing flags were expected and say nothing
+  of lane 0's flag.

@@ -148,6 +148,24 @@ judges in its sampled windows.
 |     | run          | (budget check      |           |          |         |          |        |                  |
 |     |              | +2.2 ps)           |           |          |         |          |        |                  |
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R34 | top, trial   | revision bit       | +5.6      | 0        | +2.9    | 0        | 0      | 2,538 um2 cells, |
+|     | on R33       | alone, logic and   |           |          |         |          |        | no cell changed  |
+|     |              | timing             |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R35 | top, trial   | lane 0's flag and  | +5.6      | 0        | +2.8    | 0        | 0      | 2,538 um2 cells, |
+|     | on R33       | the bit-16 flop,   |           |          |         |          |        | 13 spares used   |
+|     |              | logic and timing   |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R36 | top, trial   | whole change,      | +6.3      | 0        | +2.8    | 0        | 0      | 2,538 um2 cells, |
+|     | on R33       | logic and timing   |           |          |         |          |        | 31 spares used   |
+|     |              | (rtl fails on bit  |           |          |         |          |        |                  |
+|     |              | 16)                |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R37 | top, trial   | whole change,      | +6.1      | 0        | +2.8    | 0        | 0      | 2,538 um2 cells, |
+|     | on R33       | whole sign-off     |           |          |         |          |        | 31 spares used   |
+|     |              | (OPEN on two tool: |           |          |         |          |        |                  |
+|     |              | rows)              |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
 
 2. Records
 ==========
@@ -183,3 +201,5 @@ judges in its sampled windows.
   trial R31 on the partition output budgets: ``runs/r29_r30_release_2_0.rst``
 * The release 2.0 run (R32 and R33) and its release steps:
   ``runs/r32_r33_release_2_0.rst``
+* The release 2.1 trials R34 to R37 on copies of R33:
+  ``runs/r34_r37_metal_eco_trials.rst``

@@ -225,9 +225,11 @@ foreach inst $near_spares {
 # ============================================================================
 
 # Each row is a gate: label, spare kind, inputs as pin and source, where a
-# source is an existing net, a label, or a flop's label with .QN. Flops keep
-# the polarity of the patched RTL's synthesis: D takes the next state, QN
-# gives its complement.
+# source is an existing net, a label, or a flop's label with .QN. The flag
+# flops keep the polarity of the patched RTL's synthesis: D takes the next
+# state, QN gives its complement. The bit-16 flop takes the complement, so
+# that its QN net carries the bit under the read data's register name, as
+# the crossing entry and the comparison with the RTL read it.
 set flops {}
 set gates {}
 set lanes [expr {$part eq "all" ? {0 1 2 3} : ($part eq "lane0" ? {0} : {})}]
@@ -348,14 +350,14 @@ if {[llength $lanes]} {
         lappend terms [lindex $terms 0]
     }
     lappend gates [list read16_none nor4 $place [list A [lindex $terms 0] B [lindex $terms 1] C [lindex $terms 2] D [lindex $terms 3]]]
-    lappend gates [list read16_hold nor2 $place [list A read16.QN B [existing_net perform true $place]]]
     set identifier [existing_net read_id true $place]
-    lappend gates [list read16_kept nor2 $place [list A read16_hold B $identifier]]
-    set reset_n [existing_net core_reset_n inverted $place]
-    lappend gates [list read16_next aoi22 $place [list A1 read16_kept A2 read16_none B1 $reset_n B2 $reset_n]]
+    lappend gates [list read16_kept_n aoi22 $place \
+        [list A1 read16.QN A2 [existing_net perform inverted $place] B1 $identifier B2 $identifier]]
+    lappend gates [list read16_set nand2 $place [list A read16_kept_n B read16_none]]
+    lappend gates [list read16_next nand2 $place [list A read16_set B [existing_net core_reset_n true $place]]]
     set cut_place [centre [$ring_cut getInst]]
-    lappend gates [list ring16_select_n inv $cut_place [list A $select]]
-    lappend gates [list ring16_load nor2 $cut_place [list A read16.QN B ring16_select_n]]
+    lappend gates [list ring16_load_n nand2 $cut_place [list A read16.QN B $select]]
+    lappend gates [list ring16_load inv $cut_place [list A ring16_load_n]]
 }
 
 # Bill by kind

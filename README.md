@@ -22,10 +22,11 @@ The routed partition alone (R32) is in `runs/vce_lane_routed.png`, the top's
 static drop map of R33 in `runs/coquimbo_vce_drop_vdd.png`, and the top's
 cells with its 51 spare groups highlighted in `runs/coquimbo_vce_spares.png`
 (`make pictures`; the partition and spares pictures came out byte for byte
-equal to those of R29 and R30). The release 1.2 ECO's window, with its new
-cells highlighted, is in `runs/coquimbo_vce_eco_window.png`, and the ECO'd
-top's drop map in `runs/coquimbo_vce_eco_drop_vdd.png`; no later commit
-remakes those two.
+equal to those of R29 and R30). The window of the release 2.1 metal-only
+ECO, with its 31 used spares highlighted, is in
+`runs/coquimbo_vce_eco_window.png`, and the ECO'd top's drop map in
+`runs/coquimbo_vce_eco_drop_vdd.png`, both of trial R37 (`make eco-picture`, and `make
+drop-map` on the ECO'd top's voltages).
 
 ## Status
 
@@ -245,8 +246,8 @@ spare cell rules on the placed partition (`make check-spares-placed`), the
 partition views of the placed partition,
 the top's synthesis and
 `signoff run --early` on the top netlist. It ends with a line
-`ci: N passed, N failed`. A CI run took 12.0 minutes on this machine (6 of
-6 steps passed, in a fresh clone of commit c7b466b with an empty HOME), most
+`ci: N passed, N failed`. A CI run took 11.0 minutes on this machine (8 of
+8 steps passed, in a fresh clone of commit 549980f with an empty HOME), most
 of it in the partition flow.
 
 ## Layout
