@@ -200,6 +200,12 @@ parasitics, as follows.
 |                                      | inputs pass                                          |
 +--------------------------------------+------------------------------------------------------+
 
+R37 repeats. ``make eco-layout TOP_THREADS=8`` in a clean clone of commit
+4b05d15 with an empty ``build/eco`` and the same release 2.0 ``flow/``
+folder passed the base comparison, ran the stage and wrote a final netlist
+and DEF equal to R37's once the build folder's path is set aside, with the
+same spare list; run again, it kept the layout on its stamp.
+
 5. Before and after
 ===================
 
