@@ -204,7 +204,11 @@ R37 repeats. ``make eco-layout TOP_THREADS=8`` in a clean clone of commit
 4b05d15 with an empty ``build/eco`` and the same release 2.0 ``flow/``
 folder passed the base comparison, ran the stage and wrote a final netlist
 and DEF equal to R37's once the build folder's path is set aside, with the
-same spare list; run again, it kept the layout on its stamp.
+same spare list; run again, it kept the layout on its stamp. A whole
+``signoff run signoff/coquimbo_vce_eco.toml -j 8`` in that clone, after
+``make eco-synth``, read SIGNOFF OPEN on the same two rows, with ``record``
+passing all 20 figures against runs/signoff.csv (the lock reads not
+applicable outside the project's checkout).
 
 5. Before and after
 ===================
