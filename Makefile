@@ -66,7 +66,8 @@ include scripts/eco_checks.mk
 # first), the same checks on the ECO'd top with its spare and revision
 # checks, and the checks of the patched copy. Every step runs even when an
 # earlier verdict is not PASS, and the target fails at the end if any of
-# them failed.
+# them failed. A configuration fails the target unless its verdict is
+# SIGNOFF PASS: the command exits 0 on OPEN as well.
 CONFIGS := $(LEVELS) coquimbo_vce_eco
 
 BASE_CHECKS := vce_lane-check-views vce_lane-check-views-bad check-flat-timing check-clocks check-targets check-scan \
@@ -97,6 +98,7 @@ signoff:
 	for config in $(CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) --out $(BUILD)/signoff/$$config || failed=1; \
 	done; \
+	$(MAKE) --no-print-directory signoff-verdicts || failed=1; \
 	for check in $(BASE_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
@@ -106,6 +108,20 @@ signoff:
 	done; \
 	for check in $(ECO_SOURCE_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	exit $$failed
+
+# The verdict of each configuration's last run in build/signoff, read from
+# its report: the target fails unless every one is SIGNOFF PASS, since the
+# command exits 0 on an OPEN verdict as well. A missing report fails.
+.PHONY: signoff-verdicts
+signoff-verdicts:
+	@failed=0; \
+	for config in $(CONFIGS); do \
+	    report=$(BUILD)/signoff/$$config/report.json; \
+	    verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $$report 2>/dev/null); \
+	    if [ "$$verdict" = PASS ]; then echo "PASS  verdict of $$config: SIGNOFF PASS"; \
+	    else echo "FAIL  verdict of $$config: $${verdict:-no report in $$report}"; failed=1; fi; \
 	done; \
 	exit $$failed
 
