@@ -452,8 +452,9 @@ to F6 ran in the first release run of 2.0 (R29 partition, R30 top), whose
 partition, R33 top), whose ``make signoff`` passed, with the same figures
 (runs/r32_r33_release_2_0.rst). The checks of findings H1 to H6 ran on the
 trials R34 to R37 of release 2.1 on copies of R33, in a development build
-folder (runs/r34_r37_metal_eco_trials.rst); release 2.1 has had no release
-run yet.
+folder (runs/r34_r37_metal_eco_trials.rst), and again in the release run of
+2.1 (R38 partition, R39 top, R40 ECO'd top, runs/r38_r40_release_2_1.rst),
+where R40 equals R37 and every figure below came out the same.
 
 +-----+----------------------------------------------------------------------+---------------+
 | ID  | Result                                                               | Run           |
@@ -557,13 +558,18 @@ run yet.
 |     | (``make check-spares-bad``).                                         |               |
 +-----+----------------------------------------------------------------------+---------------+
 | F2  | All 23 and 51 spare flops are SDFHx1 (cell rule of ``make            | R29, R30,     |
-|     | check-spares``), and the scan check passes with each spare flop off  | R32, R33      |
-|     | the chains and tied by its group; it fails on a spare flop on the    |               |
-|     | clock (``make check-bad-inputs``). The scan flush of release 2.1 is  |               |
-|     | not run, since release 2.1 does not exist yet.                       |               |
+|     | check-spares``), and the scan check passes with each spare flop off  | R32, R33,     |
+|     | the chains and tied by its group; it fails on a spare flop on the    | R37, R40      |
+|     | clock (``make check-bad-inputs``). On the ECO'd top the scan flush   |               |
+|     | passes with the five used flops on the chains (14,970 scan flops,    |               |
+|     | chains of 1,870 to 1,875).                                           |               |
 +-----+----------------------------------------------------------------------+---------------+
-| F3  | Not run: the ``[frozen]`` check with ``keep`` and no ``except``      | none yet      |
-|     | belongs to release 2.1. The spares are placed FIRM in                |               |
+| F3  | The ``[frozen]`` check with ``base_layers``, ``placement``,          | R37, R40      |
+|     | ``pins``, ``pin_order`` and ``outline`` kept, M8 and M9 held and no  |               |
+|     | ``except`` passes its 7 items on the ECO'd top. Its figures count    |               |
+|     | the revision pair of bit 0 as one cell added and one removed, which  |               |
+|     | stands in ``signoff/pending`` as a ``tool:`` row, and ``make         |               |
+|     | eco-check-cells`` reads 0 changes. The spares are placed FIRM in     |               |
 |     | ``flow/common/spares.tcl``; no check reads their status.             |               |
 +-----+----------------------------------------------------------------------+---------------+
 | F4  | Every logic cell lies within 25 um of a complete group: worst 22.03  | R29, R30,     |
@@ -582,34 +588,34 @@ run yet.
 |     | split; the bench reads 0x56434520 at the end of every run, and the   | R33           |
 |     | final netlist reads it too (``make check-revision``).                |               |
 +-----+----------------------------------------------------------------------+---------------+
-| H1  | Each lane's increment enable is an existing net, so the saturated    | R37           |
+| H1  | Each lane's increment enable is an existing net, so the saturated    | R37, R40      |
 |     | drop needs no all-ones term. The bill takes 15 NAND2, 8 NOR2, 1 INV, |               |
 |     | 1 AOI22, 1 NOR4 and 5 flops of 154 gates and 11 flops near the       |               |
 |     | register block, and the spare check on the ECO'd top names all 31    |               |
 |     | used cells (``make eco-check-spares``).                              |               |
 +-----+----------------------------------------------------------------------+---------------+
-| H2  | R33 holds bits 16, 17, 22, 25, 26, 28 and 30 in                      | R36, R37, CI  |
-|     | ``u_regs.ring_read_data[28]``. Bit 16 has a spare flop of its own,   |               |
+| H2  | R33 holds bits 16, 17, 22, 25, 26, 28 and 30 in                      | R36, R37,     |
+|     | ``u_regs.ring_read_data[28]``. Bit 16 has a spare flop of its own,   | R40, CI       |
 |     | and ``equiv``, ``rtl`` and ``crossings`` pass on the ECO'd top. The  |               |
 |     | unit proof asserts the whole read word with the flag set (``make     |               |
 |     | check-proof-eco``), and fails on the flag read on bit 17 (``make     |               |
 |     | check-proof-eco-bad``).                                              |               |
 +-----+----------------------------------------------------------------------+---------------+
-| H3  | ``eco/base_2_0.digests`` holds R33's netlist and DEF digests and the | R33, R31      |
-|     | 35 hand-off digests. ``make eco-base-check`` passes on R33 and on    |               |
-|     | trial R31's top, and fails on a base with one cell moved (``make     |               |
-|     | eco-base-check-bad``). Not yet run inside a release run of 2.1.      |               |
+| H3  | ``eco/base_2_0.digests`` holds R33's netlist and DEF digests and the | R33, R31, R39 |
+|     | 35 hand-off digests. ``make eco-base-check`` passes on R33, on trial |               |
+|     | R31's top and on R39, the base rebuilt in the release 2.1 run, and   |               |
+|     | fails on a base with one cell moved (``make eco-base-check-bad``).   |               |
 +-----+----------------------------------------------------------------------+---------------+
-| H4  | No unused input of a used spare is on its tie. The AOI22 takes the   | R37           |
+| H4  | No unused input of a used spare is on its tie. The AOI22 takes the   | R37, R40      |
 |     | read of 0x00 on both B inputs and the NOR4 all four lane terms, and  |               |
 |     | ``equiv`` passes.                                                    |               |
 +-----+----------------------------------------------------------------------+---------------+
-| H5  | The stage set ``dont_touch`` again on 28 cells and 7 nets. The spare | R37           |
+| H5  | The stage set ``dont_touch`` again on 28 cells and 7 nets. The spare | R37, R40      |
 |     | check reads 757 gates and ties and 51 tie nets ``dont_touch`` and    |               |
 |     | the flops free, and the revision check reads both cells of bit 0     |               |
 |     | ``dont_touch``. The sign-off grid check passes.                      |               |
 +-----+----------------------------------------------------------------------+---------------+
-| H6  | Each used flop's leaf lies within 5 ps of the counters' median       | R37           |
+| H6  | Each used flop's leaf lies within 5 ps of the counters' median       | R37, R40      |
 |     | arrival (384.9 to 391.8 ps against 389.5 ps). Skew over both levels  |               |
 |     | reads 84.8 ps at SS and 78.5 ps at FF and insertion 410.6 ps and     |               |
 |     | 268.4 ps, as in release 2.0 (``make check-clocks``). The budget      |               |

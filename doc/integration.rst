@@ -314,7 +314,8 @@ specified and timed, and the budgets of the scan ports in both are given in
 
 The chains were stitched and simulated as follows in run R10, in the release
 2.0 run (R33) and in trial R37 of release 2.1, where the five spare flops that
-the metal change uses each join the nearest chain.
+the metal change uses each join the nearest chain. The release 2.1 run (R40)
+read the same figures as R37.
 
 +------------------------------------------+-----------------+-----------------+------------------+
 | Figure                                   | R10             | R33 (2.0)       | R37 (2.1 trial)  |

@@ -12,7 +12,8 @@ Sections 1 to 5 describe release 1.0 (commit d188fd3), section 6 release
 functional ECO, and section 9 release 2.0 (commit 837ef5b), a new base with
 spare cells, which is the current hand-off. Each of them is rebuilt from
 its own commit (sections 8 and 9.3). Section 10 describes release 2.1, the
-first metal revision of release 2.0, which has not had its release run yet.
+first metal revision of release 2.0, which has had its release run (commit
+ff3e941) and is not signed off (section 10.4).
 
 1. Design
 =========
@@ -754,7 +755,8 @@ models in ``build/handoff``.
 * The spares' ``FIRM`` placement status is set by the spare script, and no
   check reads it.
 * The frozen check of a metal-only release (*Coquimbo-VCE design review*,
-  F3) cannot run until release 2.1 exists.
+  F3) could not run on release 2.0 itself; it ran on release 2.1 (R37 and
+  R40, section 10).
 * What was not checked for integration is listed in *Coquimbo-VCE
   integration notes*, section 11, as for release 1.0.
 
@@ -803,14 +805,29 @@ The changes are listed below.
 |                                | check-revision``, ``eco-check-lef``)                      |
 +--------------------------------+-----------------------------------------------------------+
 
-10.2 Trials
------------
+10.2 Trials and release run
+---------------------------
 
 The stage was judged on copies of R33 in a development build folder
 (*Coquimbo-VCE runs*, R34 to R37, runs/r34_r37_metal_eco_trials.rst): the
 revision bit alone, then lane 0's flag with the bit-16 flop, then the whole
-change twice. R37 is the stage's final form. The release run of 2.1 has not
-been made.
+change twice. R37 is the stage's final form.
+
+The release run of 2.1 was one ``make signoff THREADS=8`` from an empty
+build folder in a clean clone of commit ff3e941 that was not moved during
+the run (runs R38 to R40, runs/r38_r40_release_2_1.rst), 4 h 24 min wall, exit
+status 0. It rebuilt release 2.0's partition (R38) and top (R39), whose
+final netlist and DEF passed the base comparison, and ran the stage on R39
+(R40). R40's final netlist and DEF equal R37's. ``vce_lane`` and
+``coquimbo_vce`` read SIGNOFF PASS, and ``--release`` SIGNOFF PASS.
+``coquimbo_vce_eco`` reads SIGNOFF OPEN with 29 checks passed and, under
+``--release``, SIGNOFF FAIL with 30 checks passed: ``goals`` fails on the
+two ``tool:`` rows of section 10.4 alone. Every own check passed. The exit status of 0 came from the
+command's exit status, which is 0 on OPEN as well; ``make signoff`` now also
+reads each configuration's verdict (``make signoff-verdicts``) and fails
+unless all three read SIGNOFF PASS. The hand-off of release
+2.1 reads back in all 22 sessions, and the budget sheet's measured column
+is that of R38 and R40.
 
 10.3 Rebuilding release 2.1
 ---------------------------
@@ -830,8 +847,18 @@ must read the digests of that release run, or the ECO stops.
 |       |                                                  | checks of both tops and of the patched copy               |
 +-------+--------------------------------------------------+-----------------------------------------------------------+
 | 2     | ``make eco-handoff eco-handoff-readback eco-     | the views of the ECO'd block with release 2.1 in the      |
-|       | handoff-bad-inputs eco-check-lef``               | manifest in ``build/eco/handoff``, their read-back and    |
-|       |                                                  | bad inputs, and the block LEF against release 2.0's       |
+|       | handoff-bad-inputs eco-check-lef``               | manifest in ``build/eco/handoff`` (in the release run,    |
+|       |                                                  | ``ECO_HANDOFF_WORK=build/eco/handoff_release``, a folder  |
+|       |                                                  | of their own), their read-back and bad inputs, and the    |
+|       |                                                  | block LEF against release 2.0's                           |
++-------+--------------------------------------------------+-----------------------------------------------------------+
+| 2a    | ``make handoff-budgets check-budgets``           | the budget sheet's measured column on the ECO'd top,      |
+|       | ``HANDOFF_WORK=build/eco/handoff_release``       | copied into ``doc/budgets_measured.rst``                  |
+|       | ``HANDOFF_TOP_FINAL=build/eco/flow/results/``    |                                                           |
+|       | ``asap7/coquimbo_vce/metal_1``                   |                                                           |
+|       | ``HANDOFF_TOP_SIGNOFF=build/signoff/``           |                                                           |
+|       | ``coquimbo_vce_eco HANDOFF_RELEASE=2.1``         |                                                           |
+|       | ``HANDOFF_BUDGET_RUNS="R38 and R40"``            |                                                           |
 +-------+--------------------------------------------------+-----------------------------------------------------------+
 | 3     | ``signoff run signoff/LEVEL.toml --release -j 4  | the release verdict of ``vce_lane``, ``coquimbo_vce`` and |
 |       | --out build/signoff_release/LEVEL``              | ``coquimbo_vce_eco``                                      |
@@ -840,15 +867,13 @@ must read the digests of that release run, or the ECO stops.
 10.4 Open items
 ---------------
 
-* The release run of 2.1 has not been made: one ``make signoff`` from an
-  empty build folder in a clean clone of one commit, with base and ECO
-  built in it, then the steps of section 10.3.
-* ``coquimbo_vce_eco`` reads SIGNOFF OPEN in trial R37 on two rows of
-  ``signoff/pending`` that start with ``tool:``. Sign-off's frozen figures
-  count the revision pair of bit 0 as one cell added and one removed, while
-  its ``placement`` and ``base_layers`` items read 0 changes, and ``make
-  eco-check-cells`` stands in. While they stand, ``signoff run --release``
-  cannot pass for ``coquimbo_vce_eco``, and release 2.1 is not signed off.
-* The budget sheet's measured column stays that of release 2.0 (R32 and
-  R33) until the release run of 2.1 rewrites it.
+* ``coquimbo_vce_eco`` reads SIGNOFF OPEN in the release run (R40) and
+  SIGNOFF FAIL under ``--release`` on two rows of ``signoff/pending`` that
+  start with ``tool:``. Sign-off's frozen figures count the revision pair
+  of bit 0 as one cell added and one removed, while its ``placement`` and
+  ``base_layers`` items read 0 changes. The two cells are the only ones
+  whose entry in the frozen check's netlists changes between no connection
+  and one. ``make eco-check-cells`` stands in. signoff 1.6d gave the same
+  count on R37 and R40. While the rows stand, release 2.1 is not signed
+  off, and release 2.0 stays the hand-off.
 * ``channel_fences`` stays in ``signoff/pending`` as in section 5.

@@ -166,6 +166,19 @@ judges in its sampled windows.
 |     |              | (OPEN on two tool: |           |          |         |          |        |                  |
 |     |              | rows)              |           |          |         |          |        |                  |
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R38 | ``vce_lane`` | ECO on the routed  | +51.0     | 0        | +9.8    | 0        | 0      | 5,709 um2 cells, |
+|     | release 2.1  | database, sign-off |           |          |         |          |        | as R32           |
+|     | run (base)   |                    |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R39 | top,         | ECO on the routed  | +5.6      | 0        | +2.9    | 0        | 0      | 2,538 um2 cells, |
+|     | release 2.1  | database, sign-off |           |          |         |          |        | as R33 (base     |
+|     | run (base)   |                    |           |          |         |          |        | comparison)      |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R40 | top,         | metal-only ECO on  | +6.1      | 0        | +2.8    | 0        | 0      | 2,538 um2 cells, |
+|     | release 2.1  | R39, sign-off      |           |          |         |          |        | 31 spares used,  |
+|     | run          | (OPEN on two tool: |           |          |         |          |        | as R37           |
+|     |              | rows)              |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
 
 2. Records
 ==========
@@ -203,3 +216,5 @@ judges in its sampled windows.
   ``runs/r32_r33_release_2_0.rst``
 * The release 2.1 trials R34 to R37 on copies of R33:
   ``runs/r34_r37_metal_eco_trials.rst``
+* The release 2.1 run (R38 to R40) and its release steps:
+  ``runs/r38_r40_release_2_1.rst``

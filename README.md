@@ -25,33 +25,60 @@ cells with its 51 spare groups highlighted in `runs/coquimbo_vce_spares.png`
 equal to those of R29 and R30). The window of the release 2.1 metal-only
 ECO, with its 31 used spares highlighted, is in
 `runs/coquimbo_vce_eco_window.png`, and the ECO'd top's drop map in
-`runs/coquimbo_vce_eco_drop_vdd.png`, both of trial R37 (`make eco-picture`, and `make
-drop-map` on the ECO'd top's voltages).
+`runs/coquimbo_vce_eco_drop_vdd.png`, both of trial R37, which the release 2.1 run (R40) wrote again byte for
+byte (`make eco-picture`, and `make drop-map` on the ECO'd top's voltages).
 
 ## Status
 
 Release 2.0 is signed off and is the hand-off. Release 1.2 is the hand-off
 before it.
 
-Release 2.1, the first metal revision of release 2.0, is built and judged
-but not released: it has had trials (R34 to R37,
-runs/r34_r37_metal_eco_trials.rst) and no release run yet. It adds the
-`DROP_LOST` flag in bit 16 of each `DROP_COUNT` and reads `VCE_ID`
-0x56434521, made in the metal and via layers of the release 2.0 top with
-31 of its spare cells (5 flops) and the revision pair of bit 0, by
-`flow/coquimbo_vce/metal_eco.tcl` on the top that the base comparison has
-shown to be release 2.0's (`make eco-base-check`, `eco/base_2_0.digests`).
-In trial R37, `coquimbo_vce_eco` reads SIGNOFF OPEN with 29 checks passed,
-`frozen` among them with `base_layers`, `placement`, `pins`, `pin_order`,
-`outline`, M8 and M9 kept and no `except`, and `equiv` and `rtl` against
-the patched RTL. The two open items are rows of `signoff/pending` that
-start with `tool:`. Sign-off's frozen figures count the revision pair of
-bit 0 as one cell added and one removed, while its `placement` and
-`base_layers` items read 0 changes. `make eco-check-cells`, which compares
-every cell's name, master and place in the two DEFs, stands in for those
-two goals and reads 0 added, removed, moved and resized. Until the
-command's count changes, `coquimbo_vce_eco` cannot read SIGNOFF PASS, and
-release 2.1 is not signed off.
+Release 2.1, the first metal revision of release 2.0, has had its release
+run but is not signed off: `coquimbo_vce_eco` reads SIGNOFF OPEN on two
+rows of `signoff/pending` that start with `tool:`, and `signoff run
+--release` fails on them. It adds the `DROP_LOST` flag in bit 16 of each
+`DROP_COUNT` and reads `VCE_ID` 0x56434521, made in the metal and via
+layers of the release 2.0 top with 31 of its spare cells (5 flops) and the
+revision pair of bit 0, by `flow/coquimbo_vce/metal_eco.tcl` on the top
+that the base comparison has shown to be release 2.0's (`make
+eco-base-check`, `eco/base_2_0.digests`). Its release run was one `make
+signoff THREADS=8` from an empty build folder in a clean clone of commit
+ff3e941 that was not moved during the run (runs R38 to R40, 4 h 24 min,
+exit 0, runs/r38_r40_release_2_1.rst):
+
+* The base rebuilt as release 2.0: the top's final netlist and DEF match
+  the digests of R33, and the partition's views and LEF equal R32's byte
+  for byte. `vce_lane` and `coquimbo_vce` read SIGNOFF PASS (28 and 29
+  checks), and `signoff run --release` SIGNOFF PASS (29 and 30).
+* `coquimbo_vce_eco` reads SIGNOFF OPEN with 29 checks passed, `frozen`
+  among them with `base_layers`, `placement`, `pins`, `pin_order`,
+  `outline`, M8 and M9 kept and no `except`, and `equiv` and `rtl` against
+  the patched RTL. Under `--release` it reads SIGNOFF FAIL with 30 checks
+  passed and `goals` failed. Sign-off's frozen figures count the revision
+  pair of bit 0 as one cell added and one removed, while its `placement`
+  and `base_layers` items read 0 changes; the two cells are the only ones
+  whose netlist entry changes between no connection and one. `make
+  eco-check-cells`, which compares every cell's name, master and place in
+  the two DEFs, stands in for those two goals and reads 0 added, removed,
+  moved and resized. Until the command's count changes, release 2.1 cannot
+  be signed off.
+* Every own check passed, on R38 and R39 as in release 2.0 and on the
+  ECO'd top R40: flat timing (setup +6.1 ps, hold +2.8 ps), clocks (84.8 ps
+  of skew at SS), the budgets in all four placements, read latency, the
+  scan flush of all 14,970 flops, supply vias, drop-in, targets, the
+  revision (0x56434521), the cells against release 2.0 and the spares (31
+  used as listed; 128 gates and 6 flops still free near the register
+  block), each with its bad inputs. The exit status of 0 came from the
+  command's exit status, which is 0 on OPEN as well; `make signoff` now
+  also reads each verdict (`make signoff-verdicts`), which fails on this
+  run's `coquimbo_vce_eco`.
+* The hand-off of release 2.1 (35 files, release 2.1 in its manifest)
+  reads back in all 22 sessions, its bad inputs fail as they must, its
+  block LEF equals release 2.0's, and the budget sheet's measured column is
+  that of R38 and R40 (`doc/budgets_measured.rst`).
+
+The trials of the stage, R34 to R37 on copies of R33, are in
+runs/r34_r37_metal_eco_trials.rst; R40 equals R37.
 
 Release 2.0 takes release 1.2's function into the RTL (`DROP_COUNT` clears
 when read and saturates, *Coquimbo-VCE specification*, section 6.4), gives
@@ -130,7 +157,8 @@ session, with the block model's timing within 1.36 ps and every port slack
 unchanged (runs/r17_r18_handoff_sdc.rst). Drop-in and the bad inputs pass.
 The budget sheet passed in the release steps and was not made again.
 
-One row stands in `signoff/pending`, the project's own:
+At release 1.1 one row stood in `signoff/pending`, the project's own, and
+it still stands:
 `channel_fences`, the stream queues and retiming registers, which no fence
 that the placers accept holds in their channels (runs/r10_top_closure.rst).
 
@@ -143,38 +171,40 @@ section 6.4 gives its reason. Outlines and pins are unchanged.
 The table below gives the targets of the specification against release run 3
 of release 1.0 (commit d188fd3, runs R09 and R12), against the release 1.1
 run (commit df6e0e2, runs R17 and R18), against the release 1.2 run
-(commit 9384d08, runs R20 to R22, where R22 is the ECO'd top) and against
-the release 2.0 run (commit 837ef5b, runs R32 and R33). The records are in
-`runs/`.
+(commit 9384d08, runs R20 to R22, where R22 is the ECO'd top), against
+the release 2.0 run (commit 837ef5b, runs R32 and R33) and against the
+release 2.1 run (commit ff3e941, runs R38 to R40, where R38 and R39 are
+release 2.0's partition and top rebuilt and R40 the ECO'd top; release 2.1
+is not signed off). The records are in `runs/`.
 
-| Target | Limit | Release 1.0 (R09, R12) | Release 1.1 (R17, R18) | Release 1.2 (R20 to R22) | Release 2.0 (R32, R33) |
-|---|---|---|---|---|---|
-| Sign-off, `vce_lane` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks (R20) | SIGNOFF PASS, 28 checks (R32); `--release` 29 checks |
-| Sign-off, `coquimbo_vce` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (R21); `coquimbo_vce_eco`: SIGNOFF PASS, 30 checks (R22) | SIGNOFF PASS, 29 checks (R33); `--release` 30 checks |
-| Core clock, setup at SS | 909 ps, WNS >= 0 | +32.1 ps partition, +8.6 ps top | +45.3 ps partition, +13.2 ps top | +45.3 ps partition, +13.2 ps top; +80.8 ps through the new cells | +51.0 ps partition, +5.6 ps top |
-| Hold, SS and FF | WNS >= 0 | +7.5 ps partition, +1.5 ps top | +9.8 ps partition, +1.1 ps top | +9.8 ps partition, +1.2 ps top | +9.8 ps partition, +2.9 ps top |
-| Flat timing over both levels, func and shift at SS and FF | WNS >= 0 | met: setup +2.5 ps, hold +1.4 ps | met: setup +13.2 ps (func SS), hold +1.1 ps (shift FF) | met: setup +13.2 ps (func SS), hold +1.2 ps (func and shift FF) | met: setup +5.6 ps (func SS), hold +2.9 ps (func FF) |
-| Partition port budgets, both sides of every group, SS and FF, func and shift, four placements | slack >= 0 | not checked (half a period each side) | met (`make check-budgets`) | met (`make check-budgets`) | met (`make check-budgets`); top's side of the readout hold +2.2 ps (-2.6 ps in the first 2.0 run, R30) |
-| Partition views against the partition netlist, SS, TT and FF, setup and hold | within 10 ps | not checked | within 5.9 ps | within 5.9 ps | within 5.15 ps |
-| Read latency, every lane | 7 cycles | 4 cycles | 5 cycles | 5 cycles, released and patched copy | 5 cycles |
-| Estimate period (`bench_estimate_cycles`) | 22,528 cycles | 22,528 at T = 12 | 22,528 | 22,528 | 22,528 |
-| Outline (`die_area_um2`) | 137 x 85.05 um, 632 x 105.05 um | 11,652 and 66,392 um2 | 11,652 and 66,392 um2 | 11,652 and 66,392 um2, unchanged (`frozen`) | 11,652 and 66,392 um2, unchanged |
-| Partition utilization (cells over core less banks) | 53% +- 2 | 53.9% | 54.2% | 54.2% | 54.6% (54.3% without spares) |
-| SLVT share | at most 32% | 25.4% partition, 0% top | 25.2% partition, 0% top | 25.2% partition, 0% top | 24.9% partition, 0% top |
-| Top channels | at most 12 um | 6 to 10 um | 6 to 10 um | 6 to 10 um | 6 to 10 um |
-| Clock insertion | 595 ps | 408.4 ps at SS, 266.0 ps at FF | 422.3 ps at SS, 279.0 ps at FF | 422.3 ps at SS, 279.0 ps at FF | 410.6 ps at SS, 268.4 ps at FF |
-| Skew over both levels, under 5% OCV | 100 ps | 98.9 ps at SS, 80.5 ps at FF | 94.5 ps at SS, 85.9 ps at FF | 94.5 ps at SS, 85.9 ps at FF | 84.8 ps at SS, 78.5 ps at FF |
-| Partition pins, spread | within 15 ps | 1.0 ps at SS | 2.0 ps at SS (147.5 to 149.5 ps) | pin latency 137.8 to 139.9 ps at SS (`make check-budgets`) | pin latency 135.5 to 136.5 ps at SS (`make check-budgets`) |
-| Clock-pin slew at TT | 60 ps | met | 49.6 ps partition, 44.0 ps top | met (sign-off's clocks check) | met (sign-off's clocks check) |
-| Hold buffers | under 8% of cell area | 2.89% partition, 5.12% top | 3.52% partition, 5.30% top | 3.52% partition, 5.27% top | 3.58% partition, 4.92% top |
-| Static IR drop | 1% partition, 2% top | 0.21%; top 1.65% VDD, 1.75% VSS | 0.19%; top 1.67% VDD, 1.77% VSS | 0.19%; top 1.67% VDD, 1.77% VSS | 0.18%; top 1.67% VDD, 1.77% VSS |
-| DRC | no marker | none in the sampled windows | none in the sampled windows | none in the sampled windows | none in the sampled windows |
-| Supply vias against the width rules | every via | pass at both levels (`make check-grid-vias`) | pass at both levels (`make check-grid-vias`) | pass at both levels, on the ECO'd top | pass at both levels |
-| Drop-in: block and partition LEF against the frozen pin tables | unchanged | pass (`make check-dropin`) | pass (`make check-dropin`) | pass on the ECO'd block (`make check-dropin`) | pass |
-| Coverage, both levels | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (patched copy) | 100% and 100% |
-| Mutants, both levels | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20 at the top | 30 of 30 and 18 of 20 at the top | 30 of 30 and 18 of 20 (patched copy) | 30 of 30 and 18 of 20 at the top |
-| Scan flush of every chain | all 8 chains | pass at both levels | pass at both levels | pass at both levels, on the ECO'd top | pass at both levels |
-| Spare cells (specification, section 10) | under 3% of cell area; every logic cell within 25 um of a group; 140 gates and 8 flops near the register block | none | none | none | 0.53% partition and 2.61% top; within 22.0 and 23.8 um; 154 gates and 11 flops (`make check-spares`) |
+| Target | Limit | Release 1.0 (R09, R12) | Release 1.1 (R17, R18) | Release 1.2 (R20 to R22) | Release 2.0 (R32, R33) | Release 2.1 (R38 to R40) |
+|---|---|---|---|---|---|---|
+| Sign-off, `vce_lane` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks (R20) | SIGNOFF PASS, 28 checks (R32); `--release` 29 checks | SIGNOFF PASS, 28 checks (R38); `--release` 29 checks |
+| Sign-off, `coquimbo_vce` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (R21); `coquimbo_vce_eco`: SIGNOFF PASS, 30 checks (R22) | SIGNOFF PASS, 29 checks (R33); `--release` 30 checks | SIGNOFF PASS, 29 checks (R39); `--release` 30 checks; `coquimbo_vce_eco`: SIGNOFF OPEN, 29 checks passed, on two `tool:` rows (R40); `--release` FAIL on the same rows, 30 checks passed |
+| Core clock, setup at SS | 909 ps, WNS >= 0 | +32.1 ps partition, +8.6 ps top | +45.3 ps partition, +13.2 ps top | +45.3 ps partition, +13.2 ps top; +80.8 ps through the new cells | +51.0 ps partition, +5.6 ps top | +51.0 ps partition, +6.1 ps top |
+| Hold, SS and FF | WNS >= 0 | +7.5 ps partition, +1.5 ps top | +9.8 ps partition, +1.1 ps top | +9.8 ps partition, +1.2 ps top | +9.8 ps partition, +2.9 ps top | +9.8 ps partition, +2.8 ps top |
+| Flat timing over both levels, func and shift at SS and FF | WNS >= 0 | met: setup +2.5 ps, hold +1.4 ps | met: setup +13.2 ps (func SS), hold +1.1 ps (shift FF) | met: setup +13.2 ps (func SS), hold +1.2 ps (func and shift FF) | met: setup +5.6 ps (func SS), hold +2.9 ps (func FF) | met: setup +6.1 ps (func SS), hold +2.8 ps (shift FF) |
+| Partition port budgets, both sides of every group, SS and FF, func and shift, four placements | slack >= 0 | not checked (half a period each side) | met (`make check-budgets`) | met (`make check-budgets`) | met (`make check-budgets`); top's side of the readout hold +2.2 ps (-2.6 ps in the first 2.0 run, R30) | met (`make check-budgets`); top's side of the readout hold +2.2 ps |
+| Partition views against the partition netlist, SS, TT and FF, setup and hold | within 10 ps | not checked | within 5.9 ps | within 5.9 ps | within 5.15 ps | within 5.15 ps (release 2.0's views) |
+| Read latency, every lane | 7 cycles | 4 cycles | 5 cycles | 5 cycles, released and patched copy | 5 cycles | 5 cycles (patched copy) |
+| Estimate period (`bench_estimate_cycles`) | 22,528 cycles | 22,528 at T = 12 | 22,528 | 22,528 | 22,528 | 22,528 |
+| Outline (`die_area_um2`) | 137 x 85.05 um, 632 x 105.05 um | 11,652 and 66,392 um2 | 11,652 and 66,392 um2 | 11,652 and 66,392 um2, unchanged (`frozen`) | 11,652 and 66,392 um2, unchanged | 11,652 and 66,392 um2, unchanged (`frozen`) |
+| Partition utilization (cells over core less banks) | 53% +- 2 | 53.9% | 54.2% | 54.2% | 54.6% (54.3% without spares) | 54.6% (partition of release 2.0) |
+| SLVT share | at most 32% | 25.4% partition, 0% top | 25.2% partition, 0% top | 25.2% partition, 0% top | 24.9% partition, 0% top | 24.9% partition, 0% top |
+| Top channels | at most 12 um | 6 to 10 um | 6 to 10 um | 6 to 10 um | 6 to 10 um | 6 to 10 um |
+| Clock insertion | 595 ps | 408.4 ps at SS, 266.0 ps at FF | 422.3 ps at SS, 279.0 ps at FF | 422.3 ps at SS, 279.0 ps at FF | 410.6 ps at SS, 268.4 ps at FF | 410.6 ps at SS, 268.4 ps at FF |
+| Skew over both levels, under 5% OCV | 100 ps | 98.9 ps at SS, 80.5 ps at FF | 94.5 ps at SS, 85.9 ps at FF | 94.5 ps at SS, 85.9 ps at FF | 84.8 ps at SS, 78.5 ps at FF | 84.8 ps at SS, 78.5 ps at FF |
+| Partition pins, spread | within 15 ps | 1.0 ps at SS | 2.0 ps at SS (147.5 to 149.5 ps) | pin latency 137.8 to 139.9 ps at SS (`make check-budgets`) | pin latency 135.5 to 136.5 ps at SS (`make check-budgets`) | pin latency 135.5 to 136.5 ps at SS (`make check-budgets`) |
+| Clock-pin slew at TT | 60 ps | met | 49.6 ps partition, 44.0 ps top | met (sign-off's clocks check) | met (sign-off's clocks check) | met (sign-off's clocks check) |
+| Hold buffers | under 8% of cell area | 2.89% partition, 5.12% top | 3.52% partition, 5.30% top | 3.52% partition, 5.27% top | 3.58% partition, 4.92% top | 3.58% partition, 4.92% top |
+| Static IR drop | 1% partition, 2% top | 0.21%; top 1.65% VDD, 1.75% VSS | 0.19%; top 1.67% VDD, 1.77% VSS | 0.19%; top 1.67% VDD, 1.77% VSS | 0.18%; top 1.67% VDD, 1.77% VSS | 0.18%; top 1.67% VDD, 1.77% VSS |
+| DRC | no marker | none in the sampled windows | none in the sampled windows | none in the sampled windows | none in the sampled windows | none in the sampled windows |
+| Supply vias against the width rules | every via | pass at both levels (`make check-grid-vias`) | pass at both levels (`make check-grid-vias`) | pass at both levels, on the ECO'd top | pass at both levels | pass at both levels, on the ECO'd top |
+| Drop-in: block and partition LEF against the frozen pin tables | unchanged | pass (`make check-dropin`) | pass (`make check-dropin`) | pass on the ECO'd block (`make check-dropin`) | pass | pass on the ECO'd block; block LEF equal to release 2.0's (`make eco-check-lef`) |
+| Coverage, both levels | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (patched copy) | 100% and 100% | 100% and 100% partition; 99.7% and 99.6% top (patched copy) |
+| Mutants, both levels | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20 at the top | 30 of 30 and 18 of 20 at the top | 30 of 30 and 18 of 20 (patched copy) | 30 of 30 and 18 of 20 at the top | 30 of 30 and 18 of 20 at the top (patched copy) |
+| Scan flush of every chain | all 8 chains | pass at both levels | pass at both levels | pass at both levels, on the ECO'd top | pass at both levels | pass at both levels, on the ECO'd top (14,970 flops, chains of 1,870 to 1,875) |
+| Spare cells (specification, section 10) | under 3% of cell area; every logic cell within 25 um of a group; 140 gates and 8 flops near the register block | none | none | none | 0.53% partition and 2.61% top; within 22.0 and 23.8 um; 154 gates and 11 flops (`make check-spares`) | 31 used (5 flops); 128 gates and 6 flops still free near the register block (`make eco-check-spares`) |
 
 `TERMS_PER_PASS` is 12, and the estimate period follows as 2,048 x 11 =
 22,528 cycles, which the locked limit now states (runs/r03_lane_terms_per_pass.rst).
@@ -278,6 +308,7 @@ of it in the partition flow.
 | `make vce_lane-eco` | the partition's ECO stage on its routed database (flow variant `eco`) |
 | `make coquimbo_vce-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-final`, `-eco` | top flow stages and its ECO stage |
 | `make signoff` | both levels from the sources to GDS, views, the release 2.1 ECO on release 2.0's top, a whole `signoff run` of `vce_lane`, `coquimbo_vce` and `coquimbo_vce_eco`, the own checks below with their bad inputs on both tops, the checks of the patched copy, the drop map, pictures and pin tables |
+| `make signoff-verdicts` | the verdict of each configuration's last run in `build/signoff/`, from its report; fails unless `vce_lane`, `coquimbo_vce` and `coquimbo_vce_eco` all read SIGNOFF PASS (`make signoff` runs it, since the command exits 0 on OPEN as well) |
 | `make check-flat-timing`, `check-clocks` | flat timing across both levels, and clock insertion and skew at every flop and SRAM pin, at SS and FF, from the sign-off runs' netlists and parasitics |
 | `make check-targets`, `check-scan` | utilization, channels, SLVT and hold-buffer share; the scan shift simulation of every chain at both levels |
 | `make check-spares`, `check-spares-placed` | the spare cell rules (`scripts/spare_check.tcl`) on the final databases of both levels, and on the placed partition |
@@ -332,8 +363,12 @@ the read latency of every lane (`scripts/read_latency.sh`); and the
 partition views against the partition netlist (`vce_lane-check-views`).
 The static drop is judged by `signoff` itself at each level against the
 split of the specification (1% partition, 2% top), with each SRAM at 1.5 mW.
-Each own check has a bad input on which it is seen to fail. No row of
-`signoff/pending` starts with `tool:`. The top's sign-off reads one Liberty
+Each own check has a bad input on which it is seen to fail. Two rows of
+`signoff/pending` start with `tool:`, both in the release 2.1 configuration
+`coquimbo_vce_eco`: the frozen figures `cells_added` and `cells_removed`
+count the revision pair of bit 0 as changed cells, and `make
+eco-check-cells`, which compares every cell's name, master and place in the
+two tops' DEFs, stands in for them (`scripts/eco/cell_compare.py`). The top's sign-off reads one Liberty
 file a corner for the partition; each such view holds the late and the early
 output arcs side by side under complementary conditions on the clock pin
 (`scripts/handoff/merge_views.py`), since the timer keeps only one arc of a
