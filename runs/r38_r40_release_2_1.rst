@@ -162,8 +162,6 @@ eco-check-cells`` reads 0 cells added, removed, moved and resized. The lock
 reads not applicable in the clone, which has no copy of the locked limits
 beside it.
 
-The own checks of the run, as it printed them:
-
 The run printed 204 lines that start with PASS and none with FAIL; 61 of
 the PASS lines are bad inputs that failed as they must. The checks and
 their results:
@@ -239,7 +237,8 @@ limits, with ``build/`` linked to the clone's build folder.
 |                                              |                            | ``tool:`` rows                 |
 +----------------------------------------------+----------------------------+--------------------------------+
 | ``make eco-handoff``                         | views with release 2.1 in  | 35 files, manifest "release    |
-| ``ECO_HANDOFF_WORK=build/eco/handoff_release`` | the manifest             | 2.1", 1,263 s                  |
+| ``ECO_HANDOFF_WORK=``                        | the manifest               | 2.1", 1,263 s                  |
+| ``build/eco/handoff_release``                |                            |                                |
 +----------------------------------------------+----------------------------+--------------------------------+
 | ``make eco-handoff-readback``                | every session passes       | pass in all 22 sessions, 313 s |
 +----------------------------------------------+----------------------------+--------------------------------+
