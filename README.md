@@ -276,8 +276,8 @@ spare cell rules on the placed partition (`make check-spares-placed`), the
 partition views of the placed partition,
 the top's synthesis and
 `signoff run --early` on the top netlist. It ends with a line
-`ci: N passed, N failed`. A CI run took 10.7 minutes on this machine (8 of
-8 steps passed, in a fresh clone of commit 4b05d15 with an empty HOME), most
+`ci: N passed, N failed`. A CI run took 11.3 minutes on this machine (8 of
+8 steps passed, in a fresh clone of commit ed0f065 with an empty HOME), most
 of it in the partition flow.
 
 ## Layout
