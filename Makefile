@@ -46,45 +46,28 @@ ci test:
 include flow/stamps.mk
 -include flow/vce_lane.mk
 -include flow/coquimbo_vce.mk
--include flow/coquimbo_vce_eco.mk
 -include flow/handoff.mk
 include scripts/checks.mk
 include scripts/grid.mk
 include scripts/spares.mk
 include proofs/proofs.mk
-include proofs/eco_proofs.mk
 include scripts/read_latency.mk
-include scripts/eco_source_checks.mk
 include scripts/revision.mk
-include scripts/eco_checks.mk
 
 # ---------------------------------------------------------------- sign-off
 # Both levels from the sources to GDS, the partition's views one corner a
-# session, then the release 2.1 metal-only ECO on release 2.0's top (after
-# the base comparison), a whole sign-off run of each configuration, the
-# project's own checks of release 2.0 (the partition views read back
-# first), the same checks on the ECO'd top with its spare and revision
-# checks, and the checks of the patched copy. Every step runs even when an
+# session, a whole sign-off run of each level, and the project's own checks
+# (the partition views read back first). Every step runs even when an
 # earlier verdict is not PASS, and the target fails at the end if any of
-# them failed. A configuration fails the target unless its verdict is
-# SIGNOFF PASS: the command exits 0 on OPEN as well.
-CONFIGS := $(LEVELS) coquimbo_vce_eco
+# them failed. A level fails the target unless its verdict is SIGNOFF PASS:
+# the command exits 0 on OPEN as well.
+CONFIGS := $(LEVELS)
 
 BASE_CHECKS := vce_lane-check-views vce_lane-check-views-bad check-flat-timing check-clocks check-targets check-scan \
                check-bad-inputs check-budgets check-read-latency check-read-latency-bad check-grid-vias \
                check-grid-vias-bad drop-map check-dropin check-dropin-bad check-spares check-spares-bad \
                check-revision check-revision-bad check-proof-regs check-proof-regs-bad check-proofs check-proofs-bad \
                xcheck xcheck-bad pictures pin-tables
-ECO_CHECKS  := eco-check-cells eco-check-cells-bad check-flat-timing check-clocks check-targets check-scan check-grid-vias drop-map check-budgets \
-               check-dropin eco-check-lef eco-check-spares eco-check-spares-bad eco-check-revision \
-               eco-check-revision-bad eco-picture
-ECO_SOURCE_CHECKS := check-proof-eco check-proof-eco-bad eco-xcheck eco-xcheck-bad eco-check-read-latency \
-                     eco-check-read-latency-bad
-ECO_CHECK_VARS = CHECK_TOP_OUT=$(CURDIR)/$(BUILD)/signoff/coquimbo_vce_eco CHECK_TOP_ODB=$(ECO_DATABASE) \
-                 CHECK_WORK=$(CURDIR)/$(BUILD)/checks/eco GRID_TOP_ODB=$(ECO_DATABASE) \
-                 GRID_WORK=$(CURDIR)/$(BUILD)/checks/eco/grid \
-                 DROP_VOLTAGES=$(BUILD)/signoff/coquimbo_vce_eco/ir/VDD.voltage.csv DROP_NAME=coquimbo_vce_eco \
-                 $(ECO_HANDOFF_VARS)
 
 signoff:
 	$(MAKE) vce_lane-final LANE_CORES=$(THREADS)
@@ -92,21 +75,12 @@ signoff:
 	$(MAKE) vce_lane-abstract LANE_CORES=$(THREADS)
 	$(MAKE) coquimbo_vce-final TOP_THREADS=$(THREADS)
 	$(MAKE) coquimbo_vce-eco TOP_THREADS=$(THREADS)
-	$(MAKE) eco-synth TOP_THREADS=$(THREADS)
-	$(MAKE) eco-layout TOP_THREADS=$(THREADS)
 	@failed=0; \
 	for config in $(CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) --out $(BUILD)/signoff/$$config || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory signoff-verdicts || failed=1; \
 	for check in $(BASE_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed=1; \
-	done; \
-	for check in $(ECO_CHECKS); do \
-	    echo "eco: $$check on the ECO'd top"; \
-	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || failed=1; \
-	done; \
-	for check in $(ECO_SOURCE_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	exit $$failed

@@ -109,9 +109,9 @@ check-proof-regs:
 	for task in prove cover; do \
 	    start=$$(date +%s); \
 	    if $(call PROOF_RUN,$(PROOF_ROOT)/proofs,$(PROOF_REGS)/drop_$${task},vce_regs_drop.sby,$${task}); then \
-	        echo "PASS  DROP_COUNT of the register block ($${task}, $$(( $$(date +%s) - start )) s)"; \
+	        echo "PASS  DROP_COUNT and DROP_LOST of the register block ($${task}, $$(( $$(date +%s) - start )) s)"; \
 	    else \
-	        echo "FAIL  DROP_COUNT of the register block ($${task}), see $(PROOF_REGS)/drop_$${task}.log"; failed=1; \
+	        echo "FAIL  DROP_COUNT and DROP_LOST of the register block ($${task}), see $(PROOF_REGS)/drop_$${task}.log"; failed=1; \
 	    fi; \
 	done; \
 	grep -h -E 'DONE|successful proof' $(PROOF_REGS)/drop_prove.log $(PROOF_REGS)/drop_cover.log | \
@@ -119,12 +119,23 @@ check-proof-regs:
 	echo "      $$(grep -c 'Reached cover' $(PROOF_REGS)/drop_cover.log) covers reached"; \
 	exit $$failed
 
+# $(1) run name, $(2) sed script, $(3) description, $(4) expected line
+PROOF_REGS_BAD = $(call PROOF_BAD_COPY,$(PROOF_REGS)/bad/$(1),vce_regs.v,$(2),vce_regs_drop) && \
+    $(call PROOF_MUST_FAIL,$(call PROOF_RUN,$(PROOF_REGS)/bad/$(1)/proofs,$(PROOF_REGS)/bad/drop_$(1),vce_regs_drop.sby,prove),$(3),$(4),$(PROOF_REGS)/bad/drop_$(1).log)
+
 # The wrapping counter must fail at step 1, the first edge after the start
-# at any count, and not after 65,535 drops.
+# at any count, and not after 65,535 drops. Each DROP_LOST case must fail on
+# the assertion of its own rule.
 check-proof-regs-bad:
 	@rm -rf $(PROOF_REGS)/bad
-	@$(call PROOF_BAD_COPY,$(PROOF_REGS)/bad/wrap,vce_regs.v,bad_regs_drop_wrap.sed,vce_regs_drop)
-	@$(call PROOF_MUST_FAIL,$(call PROOF_RUN,$(PROOF_REGS)/bad/wrap/proofs,$(PROOF_REGS)/bad/drop_wrap,vce_regs_drop.sby,prove),DROP_COUNT proof on a wrapping count,failed assertion .* step 1$$,$(PROOF_REGS)/bad/drop_wrap.log)
-	@$(call PROOF_BAD_COPY,$(PROOF_REGS)/bad/clear,vce_regs.v,bad_regs_drop_clear.sed,vce_regs_drop)
-	@$(call PROOF_MUST_FAIL,$(call PROOF_RUN,$(PROOF_REGS)/bad/clear/proofs,$(PROOF_REGS)/bad/drop_clear,vce_regs_drop.sby,prove),DROP_COUNT proof on a read that clears to 0,failed assertion,$(PROOF_REGS)/bad/drop_clear.log)
-	@grep -h 'failed assertion' $(PROOF_REGS)/bad/drop_wrap.log $(PROOF_REGS)/bad/drop_clear.log | sed -e 's/^SBY [0-9:]* //' -e 's/^/      /'
+	@$(call PROOF_REGS_BAD,wrap,bad_regs_drop_wrap.sed,DROP_COUNT proof on a wrapping count,failed assertion .* step 1$$)
+	@$(call PROOF_REGS_BAD,clear,bad_regs_drop_clear.sed,DROP_COUNT proof on a read that clears to 0,failed assertion)
+	@$(call PROOF_REGS_BAD,lost_read_edge,bad_regs_lost_read_edge.sed,DROP_LOST proof on a flag set by a drop on the read's edge,failed assertion .*\.lost_read at)
+	@$(call PROOF_REGS_BAD,lost_read_keep,bad_regs_lost_read_keep.sed,DROP_LOST proof on a flag that a read does not clear,failed assertion .*\.lost_read at)
+	@$(call PROOF_REGS_BAD,lost_other_read,bad_regs_lost_other_read.sed,DROP_LOST proof on a flag cleared by a read of any lane,failed assertion .*\.lost_hold at)
+	@$(call PROOF_REGS_BAD,lost_reset,bad_regs_lost_reset.sed,DROP_LOST proof on a flag that a core reset does not clear,failed assertion .*\.lost_reset at)
+	@$(call PROOF_REGS_BAD,lost_any_drop,bad_regs_lost_any_drop.sed,DROP_LOST proof on a flag set without saturation,failed assertion .*\.lost_hold at)
+	@$(call PROOF_REGS_BAD,lost_never_set,bad_regs_lost_never_set.sed,DROP_LOST proof on a flag that is never set,failed assertion .*\.lost_set at)
+	@$(call PROOF_REGS_BAD,lost_bit17,bad_regs_lost_bit17.sed,DROP_LOST proof on the flag read on bit 17,failed assertion .*\.read_word at)
+	@$(call PROOF_REGS_BAD,lost_bits16_17,bad_regs_lost_bits16_17.sed,DROP_LOST proof on the flag read on bits 16 and 17,failed assertion .*\.read_word at)
+	@grep -h 'failed assertion' $(PROOF_REGS)/bad/drop_*.log | sed -e 's/^SBY [0-9:]* //' -e 's/^/      /'

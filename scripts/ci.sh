@@ -44,10 +44,6 @@ step function_lane signoff run signoff/vce_lane.toml --only "$function_checks" -
 step proof_regs make --no-print-directory check-proof-regs check-proof-regs-bad
 step xcheck make --no-print-directory xcheck xcheck-bad
 step read_latency make --no-print-directory check-read-latency check-read-latency-bad
-# Release 2.1's patched copy, each step in a copy of its own
-step function_eco bash -c "make --no-print-directory eco-source && \
-    signoff run signoff/coquimbo_vce_eco.toml --only $function_checks -j 3 --out build/signoff/ci_function_eco"
-step proof_eco make --no-print-directory check-proof-eco check-proof-eco-bad ECO_SOURCE=$PWD/build/ci/eco_source_proof
 # The top is synthesized on partition views written from the placed
 # partition of this run, so it waits for the partition flow. The thread
 # count is in every stage's stamp, so each call is given the same one.

@@ -98,7 +98,7 @@ done
 # ---------------------------------------------------------------- netlists
 # The netlist as it is, then one copy for each bit with its net moved to the
 # other cell of its pair, which must read that bit inverted.
-base=$(( 0x56434520 | metal ))
+base=$(( 0x56434530 | metal ))
 runs=(base)
 netlists=("$top_netlist")
 expects=("$(printf %08x $base)")
