@@ -71,7 +71,8 @@
       "+test=ring",
       "+test=windows",
       "+test=rotation",
-      "+test=drop_clear"
+      "+test=drop_clear",
+      "+test=readout_wait"
     ]
   },
   "spec": "doc/spec.rst",

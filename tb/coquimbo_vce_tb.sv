@@ -1690,6 +1690,96 @@ module coquimbo_vce_tb;
             interval_end(lane);
     endtask
 
+    // A set that waits for its stream keeps its lane's coefficient region
+    // (Coquimbo-VCE specification, 4.2). Lane 1 alone, with coef1_ready low:
+    // the set of estimate 0 waits on the port, the set of estimate 1 waits
+    // behind it and estimate 2 is held in the partition. The stream is then
+    // opened for set 0 alone, at edge D3 - 1,575 (D_k samples the last word
+    // of estimate k), so that estimate 2 is read while estimate 3 ends and
+    // its last division comes a few cycles after D3, and it is opened for
+    // good at D3 + 300. Estimate 3 must stay pending until set 2 goes live.
+    // The estimates alternate between two variants of one pattern, so a set
+    // that mixes two estimates or carries another one fails beat by beat,
+    // and every estimate that ends must give one set or one drop.
+    task automatic run_readout_wait();
+        longint open_words;
+        longint last_words;
+        longint end_words;
+        int     ended;
+        int     set_count;
+        int     drop_count;
+        int     early;
+
+        early = 1575;
+        void'($value$plusargs("wait_open=%d", early));
+        max_cycles = 125000;
+        bg_pct = 20;
+        lane_setup(1, CHAN1, 0, READY_LOW, 0);
+        for (int k = 0; k < 3; k++) begin
+            switch_word[1][k] = longint'(ESTIMATE_WORDS) * (k + 1);
+            switch_case[1][k] = (k % 2 == 0) ? CHAN1_B : CHAN1;
+        end
+        schedule[1][0] = CHAN1;
+        schedule[1][1] = CHAN1_B;
+        schedule[1][2] = CHAN1;
+        schedule[1][3] = CHAN1_B;
+        schedule_on[1]    = 1'b1;
+        spacing_check[1]  = 1'b0;
+        interval_check[1] = 1'b0;
+
+        set_lanes(4'h2);
+        ring_read_expect(ADDR_ENABLE, 32'h00000002);
+        wait_clk(4);
+        arm_lanes(4'h2);
+
+        // words counted at the falling edge before D3 and before D4
+        last_words = longint'(ESTIMATE_WORDS) * 4 + OVERLAP;
+        open_words = last_words - early;
+        while (valid_words[1] - arm_lane_words[1] < open_words) begin
+            @(posedge clk);
+            #(period_ns / 4.0);
+        end
+        if (sets[1] != 0 || !coef_valid[1] || !coef_first[1])
+            fail($sformatf("lane 1: %0d sets, beat 0 of set 0 not waiting on the port before D3", sets[1]));
+        ready_mode[1] = READY_ALWAYS;
+        while (sets[1] < 1) begin
+            @(posedge clk);
+            #(period_ns / 4.0);
+            if (valid_words[1] - arm_lane_words[1] > last_words) begin
+                fail("lane 1: set 0 not taken before D3");
+                break;
+            end
+        end
+        ready_mode[1] = READY_LOW;
+        $display("lane 1: set 0 taken %0d words before D3", last_words - (valid_words[1] - arm_lane_words[1]));
+
+        while (valid_words[1] - arm_lane_words[1] < last_words + 300) begin
+            @(posedge clk);
+            #(period_ns / 4.0);
+        end
+        ready_mode[1] = READY_ALWAYS;
+
+        // sets 1 to 3 at once, set 4 after estimate 4, well before estimate 5 ends
+        wait_sets(1, 4, 4000);
+        end_words = longint'(ESTIMATE_WORDS) * 5 + OVERLAP;
+        while (valid_words[1] - arm_lane_words[1] < end_words + 4000)
+            @(posedge clk);
+        ended = int'((valid_words[1] - arm_lane_words[1] - OVERLAP) / ESTIMATE_WORDS);
+        read_counters(1, set_count, drop_count);
+        $display("lane 1: %0d estimates ended, %0d sets, SET_COUNT %0d, DROP_COUNT %0d",
+                 ended, sets[1], set_count, drop_count);
+        if (ended != 5)
+            fail($sformatf("lane 1: %0d estimates ended at the check, expected 5", ended));
+        if (sets[1] + drop_count != ended || set_count != sets[1])
+            fail($sformatf("lane 1: %0d estimates ended, %0d sets taken, SET_COUNT %0d, DROP_COUNT %0d",
+                           ended, sets[1], set_count, drop_count));
+        if (drop_count != 0)
+            fail($sformatf("lane 1: DROP_COUNT %0d, no partition held its bank at the end of an estimate", drop_count));
+        for (int lane = 0; lane < LANES; lane++)
+            if (lane != 1)
+                check_counters(lane, 0, 0);
+    endtask
+
     // Register ring under heavy traffic, busy and lost requests, and the
     // core reset against requests at drifting clock phases
     task automatic run_ring();
@@ -2164,6 +2254,7 @@ module coquimbo_vce_tb;
             "windows":     run_windows();
             "rotation":    run_rotation();
             "drop_clear":  run_drop_clear();
+            "readout_wait": run_readout_wait();
             default:       fail($sformatf("unknown test %s", test_name));
         endcase
         ring_read_expect(ADDR_ID, VCE_ID);
