@@ -86,7 +86,11 @@ module vce_readout (
 
     // A disabled lane gets its bank back at once, also for a late est_done.
     assign discard_now = (pending | done_seen) & ~enable;
-    assign candidates  = pending & enable & ~job_busy & ~set_waiting;
+
+    // A lane's free coefficient region is taken from its pick until its set
+    // goes live: job_busy up to the edge of the last division, set_complete
+    // in the cycle after it, and set_waiting from the next edge on.
+    assign candidates  = pending & enable & ~job_busy & ~set_complete & ~set_waiting;
 
     always @(*) begin
         pick      = 4'd0;
