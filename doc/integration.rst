@@ -265,13 +265,18 @@ low and are taken through a two-flop synchronizer on their own clock.
 +----------------+-----------+--------------+------------------------+----------------------------+
 | ``ring_rst_n`` | west, M4  | ``ring_clk`` | at the second          | ``ring_in`` is taken from  |
 |                |           |              | ``ring_clk`` edge that | the third ``ring_clk``     |
-|                |           |              | samples the pin low    | edge that samples the pin  |
-|                |           |              |                        | high                       |
+|                |           |              | samples the pin low;   | edge that samples the pin  |
+|                |           |              | the slot sampled at    | high                       |
+|                |           |              | that edge is still     |                            |
+|                |           |              | handled, and slots are |                            |
+|                |           |              | dropped from the next  |                            |
+|                |           |              | edge                   |                            |
 +----------------+-----------+--------------+------------------------+----------------------------+
 
 Both pins may be asserted and released at any time, but they act at clock
 edges, so their clock must run while they are low. ``rst_n`` must stay low for
-at least two ``clk`` cycles. The path from each pin to its first synchronizer
+at least two ``clk`` cycles, and ``ring_rst_n`` for at least two ``ring_clk``
+cycles. The path from each pin to its first synchronizer
 stage is bounded as the budget sheet states, with no hold check.
 
 Each domain can be reset alone, and no order is required between the two. A
@@ -369,9 +374,8 @@ BUSY to a second one.
 ``make handoff`` builds the views below in ``build/handoff/`` from the final
 databases of both levels and from the extraction and netlists of their
 sign-off runs, so it runs after ``make signoff``. The manifest names
-release 2.0 (``HANDOFF_RELEASE``). The views of releases 1.1 and 1.2 are
-built from the commits of those releases (*Coquimbo-VCE releases*, section
-8). C stands for the corners SS, TT and FF, and M for the modes ``func``
+release 3.0 (``HANDOFF_RELEASE``). The views of earlier releases are built
+from the commits of those releases (*Coquimbo-VCE releases*). C stands for the corners SS, TT and FF, and M for the modes ``func``
 and ``shift``.
 
 +--------------------------------+------------------------------+--------------------------------------+

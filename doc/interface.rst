@@ -21,10 +21,15 @@ outputs of the block are not defined while their valid is low, unless stated.
 Port timing budgets are referred to the mean clock arrival at the
 registers behind the port, not to the clock pin of the block.
 
-This document describes releases 1.1, 1.2, 2.0 and 2.1 of the block. They
-differ only in ``VCE_ID`` and ``DROP_COUNT`` (sections 5.3 to 5.6), and every
-other rule holds for all four. Release 2.0 keeps the ``DROP_COUNT`` of release
-1.2, and release 2.1 adds the ``DROP_LOST`` flag in its bit 16.
+This document describes releases 1.1, 1.2, 2.0, 2.1 and 3.0 of the block.
+They differ in ``VCE_ID`` and ``DROP_COUNT`` (sections 5.3 to 5.6). Release
+2.0 keeps the ``DROP_COUNT`` of release 1.2, release 2.1 adds the
+``DROP_LOST`` flag in its bit 16, and release 3.0 has the function of release
+2.1. Release 3.0 keeps every other rule of this document. The releases before
+it break one rule of section 4.2 under back-pressure: when a lane's set waits
+for its stream, an estimate that ends while the estimate before it is divided
+can be written over the waiting set, so that a mixed set is sent or an
+estimate is lost without a drop being counted.
 
 2. Top-level ports
 ==================
@@ -239,7 +244,8 @@ response waits for the first empty slot.
 The node passes an absorbed request to the core over a four-phase
 request and acknowledge handshake through two-flop synchronizers. The
 response is OK with the read data (zero for a write), or ERROR for an
-unmapped address or a write to a read-only register. Read data and status
+unmapped address or a write to a read-only register. ERROR and BUSY
+responses carry data zero. Read data and status
 are held stable by the core while the acknowledge is high, and the
 address, write bit and write data by the node while the request is high.
 The node sends the response only after it has seen the acknowledge fall
@@ -260,16 +266,20 @@ Addresses not listed give an ERROR response.
 |         |                 |          | 0x56434502 (1.2) | (section 5.5)                               |
 |         |                 |          | 0x56434520 (2.0) |                                             |
 |         |                 |          | 0x56434521 (2.1) |                                             |
+|         |                 |          | 0x56434530 (3.0) |                                             |
 +---------+-----------------+----------+------------------+---------------------------------------------+
 | 0x01    | ``LANE_ENABLE`` | RW       | 0x0              | bit L enables lane L; bits 31:4 read 0      |
 +---------+-----------------+----------+------------------+---------------------------------------------+
 | 0x10+L  | ``SET_COUNT``   | RO       | 0x0              | bits 15:0 count the sets of lane L closed   |
 |         |                 |          |                  | by ``coefL_last``, modulo 2^16; 31:16 read 0|
+|         |                 |          |                  | A set whose ``coefL_last`` transfers at     |
+|         |                 |          |                  | edge c is counted at edge c+1, so a read    |
+|         |                 |          |                  | performed at edge c+2 or later includes it  |
 +---------+-----------------+----------+------------------+---------------------------------------------+
 | 0x14+L  | ``DROP_COUNT``  | RO (1.1) | 0x0              | bits 15:0 count the estimates that          |
-|         |                 | RC (1.2, |                  | partition L dropped (``est_dropped``);      |
-|         |                 | 2.0,     |                  | 31:16 read 0 up to release 2.0 (section     |
-|         |                 | 2.1)     |                  | 5.4). In release 2.1 bit 16 is              |
+|         |                 | RC (1.2  |                  | partition L dropped (``est_dropped``);      |
+|         |                 | on)      |                  | 31:16 read 0 up to release 2.0 (section     |
+|         |                 |          |                  | 5.4). From release 2.1 on bit 16 is         |
 |         |                 |          |                  | ``DROP_LOST`` and 31:17 read 0 (section 5.6)|
 +---------+-----------------+----------+------------------+---------------------------------------------+
 
@@ -293,11 +303,11 @@ edge.
 edge at which the top samples ``est_dropped`` of partition L (section 8.3).
 A read performed at edge m+9 or earlier returns the count without that drop,
 and a read performed at edge m+10 or later includes it. This holds in every
-release. Release 1.2 changed the counter as follows, and release 2.0 keeps
-the counter of release 1.2.
+release. Release 1.2 changed the counter as follows, and every later release
+keeps the counter of release 1.2.
 
 +-----------------+------------------------------------+------------------------------------+
-| Behaviour       | Release 1.1                        | Releases 1.2 and 2.0               |
+| Behaviour       | Release 1.1                        | Release 1.2 on                     |
 +=================+====================================+====================================+
 | count           | modulo 2^16                        | saturates at 0xFFFF                |
 +-----------------+------------------------------------+------------------------------------+
@@ -380,17 +390,21 @@ numbers. The revisions are listed below.
 | 0x22 to   |          | metal revisions 2 to 15 of base 2                 |
 | 0x2F      |          |                                                   |
 +-----------+----------+---------------------------------------------------+
+| 0x30      | 3.0      | all layers, base 3 with metal revision 0          |
++-----------+----------+---------------------------------------------------+
+| 0x31 to   |          | metal revisions 1 to 15 of base 3                 |
+| 0x3F      |          |                                                   |
++-----------+----------+---------------------------------------------------+
 
 The value is fixed by the layout and is not changed by a reset.
 
 5.6 Lost drop flag
 ------------------
 
-Release 2.1 adds ``DROP_LOST`` to each ``DROP_COUNT`` register, so that
-software can see a drop that a saturated count could not take. The count
-keeps the rules of section 5.4. ``SET_COUNT`` and every other register are
-as in release 2.0. The fields of ``DROP_COUNT`` L in release 2.1 are listed
-below.
+From release 2.1 on, each ``DROP_COUNT`` register holds ``DROP_LOST``, so
+that software can see a drop that a saturated count could not take. The
+count keeps the rules of section 5.4. The fields of ``DROP_COUNT`` L are
+listed below.
 
 +-------+---------------+--------+-------------------------------------------------+
 | Bits  | Field         | Reset  | Function                                        |
@@ -416,8 +430,8 @@ are cleared together, so a read with the flag set returns 0x0001FFFF. Such a
 read tells software that the values read from the lane add up to fewer drops
 than there were.
 
-The outcomes in release 2.1, wherever a request meets a drop or a reset on
-one flag, are listed below. The flag and count are those of lane L, read at
+The outcomes wherever a request meets a drop or a reset on one flag are
+listed below. The flag and count are those of lane L, read at
 edge r.
 
 +---------------------------------------------+----------------------------------------------+
@@ -451,7 +465,9 @@ edge r.
 ==============
 
 ``LANE_ENABLE[L]`` drives ``cfg_enable`` of partition L through a fixed
-pipeline. Clearing it aborts the estimate being accumulated, and setting it
+pipeline. A ``LANE_ENABLE`` write performed at edge w is sampled by the
+streams at edge w+1 and by partition L as ``cfg_enable`` at edge w+2.
+Clearing it aborts the estimate being accumulated, and setting it
 starts a new estimate at term group 0.
 
 Bank ownership never changes with ``cfg_enable``. A partition holds its
@@ -465,8 +481,8 @@ is disabled.
 * An estimate being read is read to the end and released as usual, and
   its coefficients are discarded.
 * A set that is written but not yet being sent is discarded.
-* A set being sent stops after the beat on the port is transferred, with no
-  ``coefL_last`` unless that beat was beat 31.
+* A set being sent stops after the beat on the port after edge w is
+  transferred, with no ``coefL_last`` unless that beat was beat 31.
 
 An estimate that finishes after the lane is enabled again is handled
 normally, even while an older one is still being discarded.
@@ -486,8 +502,8 @@ through two register stages in the top and their own port register, so all
 four leave reset in the same cycle. A reset of the core alone does the
 following.
 
-* ``coefL_valid``, ``coefL_first`` and ``coefL_last`` are low while in
-  reset, and a set in progress is cut.
+* ``coefL_valid``, ``coefL_first`` and ``coefL_last`` are low from the edge
+  after the core enters reset, and a set in progress is cut.
 * All registers return to their reset values, so every lane is disabled,
   and every lane input is ignored until its lane is enabled again.
 * The coefficient banks keep their contents, which are never sent again.
@@ -509,13 +525,15 @@ Between the two the response is either.
 7.2 Ring reset
 --------------
 
-``ring_rst_n`` is taken through a two-flop synchronizer on ``ring_clk``.
-While the node is in reset, ``ring_out_valid`` is low, slots at ``ring_in``
+``ring_rst_n`` is taken through a two-flop synchronizer on ``ring_clk``, and
+must stay low for at least two ``ring_clk`` cycles. The slot sampled at the
+second edge that samples ``ring_rst_n`` low is still handled, and slots are
+dropped from the next edge. While the node is in reset, ``ring_out_valid`` is low, slots at ``ring_in``
 are dropped, any request or response held by the node is lost, and the
 request to the core is low, which returns the core side of the handshake to
 idle. A request that the core was already performing completes in the core,
 and its response is lost. From release 1.2 on, such a read of ``DROP_COUNT``
-has cleared the count (section 5.4), and in release 2.1 also its
+has cleared the count (section 5.4), and from release 2.1 on also its
 ``DROP_LOST`` flag (section 5.6). ``ring_in`` is ignored at the first two
 rising edges of ``ring_clk`` at which ``ring_rst_n`` is sampled high, and
 taken from the third. Until the node then sees the acknowledge from the core
@@ -646,11 +664,11 @@ The outcome wherever two requests meet on one resource is given below.
 |                                             | at edge m+9 leaves the count at 1, see 5.4   |
 +---------------------------------------------+----------------------------------------------+
 | write, ring reset or core reset against     | see the table of section 5.4, and that of    |
-| ``DROP_COUNT`` from release 1.2 on          | section 5.6 for ``DROP_LOST`` in release 2.1 |
+| ``DROP_COUNT`` from release 1.2 on          | section 5.6 for ``DROP_LOST`` from 2.1 on    |
 +---------------------------------------------+----------------------------------------------+
-| ring read of ``DROP_COUNT`` and a drop that | in release 2.1 the drop is counted in the    |
-| meets a count of 0xFFFF on the same edge    | cleared count and sets no ``DROP_LOST``, see |
-|                                             | section 5.6                                  |
+| ring read of ``DROP_COUNT`` and a drop that | from release 2.1 on the drop is counted in   |
+| meets a count of 0xFFFF on the same edge    | the cleared count and sets no ``DROP_LOST``, |
+|                                             | see section 5.6                              |
 +---------------------------------------------+----------------------------------------------+
 | reads against a bank swap                   | cannot meet, since the readout bank is held  |
 |                                             | until the release                            |
@@ -669,7 +687,10 @@ The outcome wherever two requests meet on one resource is given below.
 +---------------------------------------------+----------------------------------------------+
 | several lanes finished at once              | the normalizer takes them in rotation, the   |
 |                                             | first pending lane after the one last read;  |
-|                                             | each lane's sets stay in estimate order      |
+|                                             | each lane's sets stay in estimate order.     |
+|                                             | After a core reset the rotation starts at    |
+|                                             | lane 0, and so does the round robin of the   |
+|                                             | stream reads                                 |
 +---------------------------------------------+----------------------------------------------+
 
 10. Scan

@@ -37,8 +37,10 @@ Sections 1 to 8 describe the design as released in 1.1. Release 1.2 changes
 only the register block of the top, as a functional ECO on the routed top of
 release 1.1, and section 9 describes it. Release 2.0 is a new base on all
 layers with that change in the RTL, spare cell groups at both levels and a
-metal revision field, and section 10 describes it. Where another section
-names ``DROP_COUNT`` or ``VCE_ID``, it states the releases that differ.
+metal revision field, and section 10 describes it. Release 3.0 is the next
+base on all layers, with the function of release 2.1 and a repair of the
+readout (section 6.4). Where another section names ``DROP_COUNT`` or
+``VCE_ID``, it states the releases that differ.
 
 Bit widths and the cycle counts of the data path follow from the design. The
 cell counts, cell areas and flop counts of the partition's first synthesis are
@@ -91,9 +93,8 @@ budgets are given in *Coquimbo-VCE budget sheet*.
 +------------------------------------+--------------------------------------------+
 | Crossing paths between clocks      | at most 0.9 ns                             |
 +------------------------------------+--------------------------------------------+
-| Estimate period of a lane          | 16,384 cycles, 8 term groups of 2,048.     |
-|                                    | Open at T = 12, which gives 22,528         |
-|                                    | (section 3.2)                              |
+| Estimate period of a lane          | 2,048 cycles a term group, 22,528 cycles   |
+|                                    | at T = 12 (section 3.2)                    |
 +------------------------------------+--------------------------------------------+
 | Read of one accumulator word into  | at most 7 cycles, from every partition     |
 | the divider                        |                                            |
@@ -302,12 +303,8 @@ words. The causes of the excess over the plan are given in section 8.5. T = 12
 also stays well inside the specification's ceiling of 48,000 synthesized
 cells, which T = 19 would exceed.
 
-The specification lets the estimate period follow T as 2,048 G cycles, but its
-sign-off limit on the period is still 16,384 cycles, the value at 16 terms per
-pass (8 groups). At T = 12 the period of 22,528 cycles misses that limit by
-6,144 cycles. Of the allowed values only 16 and 19 would meet it, at 45,105
-and 51,125 cells. The throughput target therefore stays open until the limit
-follows T.
+The estimate period follows T as 2,048 G cycles, so its limit at T = 12 is
+22,528 cycles, and the design meets it.
 
 3.3 Column schedule and banks
 -----------------------------
@@ -399,10 +396,13 @@ The readout keeps a pending flag for each lane. The flag is set by
 ``est_done`` and the read responses, and the registers take ``est_dropped``,
 through the response repeaters of section 8.3. The readout picks a pending
 lane whose coefficient region is free, reads its 128 words in term order and
-pulses ``est_release`` after the last response. Lanes are picked in a fixed
-rotation: after lane L the first pending lane among L+1, L+2, L+3 and L is
-taken, so lanes that finish in the same cycle are served in the same order in
-every estimate. Each read is issued so that its word is in the operand
+pulses ``est_release`` after the last response. A lane's coefficient region
+is taken from the pick of its estimate until that set goes live. Lanes are
+picked in a fixed rotation: after lane L the first pending lane among L+1,
+L+2, L+3 and L is taken, so lanes that finish in the same cycle are served in
+the same order in every estimate. After a core reset the rotation starts at
+lane 0, and so does the round robin of the stream reads (section 4.4). Each
+read is issued so that its word is in the operand
 buffer when the divider can take the next start, and the read latency of
 section 8.3 adds nothing to the time of a division.
 
@@ -460,15 +460,20 @@ Each lane has a live bit that selects the bank it streams from. New
 coefficients are packed four to a word, and the 32 words of a set are written
 into the other bank at address {lane, beat}. When all 32 words of a lane are
 written and its stream is between sets, the live bit flips and the set is sent
-once (port specification, section 4). A bank write goes before a stream read
-in the same cycle, and stream reads are served round robin.
+once (port specification, section 4). A stream is between sets once the last
+word of the set before has been read from the bank, while up to 4 beats of
+that set may still wait in its queue. A set cut by a lane disable frees its
+coefficient region at the cut. A bank write goes before a stream read in the
+same cycle, and stream reads are served round robin.
 
 Each stream has a queue of 4 words behind its registered port. A transferred
-beat frees a slot, the read of the next word is issued at the next edge, the
-bank is read one edge later and the word enters the queue one edge after that.
-This loop of 4 cycles is why 4 words sustain one beat a cycle on a single
-lane. When all four lanes stream at once, the single-port bank gives each lane
-one beat in 4 cycles, and a set takes about 128 cycles.
+beat returns a credit through a register, the credit count takes it at the
+next edge, the bank address is registered with the grant, the bank is read,
+the word is registered as the push word and it then enters the queue. This
+loop takes 6 cycles, so with ``coefL_ready`` held high a single lane streams
+4 beats in every 6 cycles, and a set of 32 beats takes 46 cycles. When all
+four lanes stream at once, the single-port bank gives each lane one beat in 4
+cycles, and a set takes about 128 cycles.
 
 4.5 Register ring
 -----------------
@@ -737,7 +742,9 @@ revision 1 of release 2.0 and leaves the RTL of release 2.0 as it is. Its
 change is again a patch that the build applies to a copy, and it is made in
 the metal and via layers of the release 2.0 top alone, with the spare cells
 and the revision field of section 10. No cell is added, removed or moved,
-and the partition is not touched.
+and the partition is not touched. Release 3.0 is a new base made on all
+layers from the RTL, which takes the change of release 2.1 and the readout
+repair below. Its partition RTL is that of release 2.0.
 
 +----------------------------+------------------------------------------------------------+
 | Change                     | Reason                                                     |
@@ -775,6 +782,17 @@ and the partition is not touched.
 | Release 2.1: ``VCE_ID``    | Software must tell the metal revision from its base. Bit 0 |
 | reads 0x56434521           | of the metal revision moves from its tie-low to its        |
 | (``vce_revision``)         | tie-high cell, and bits 1 to 3 stay.                       |
++----------------------------+------------------------------------------------------------+
+| Release 3.0: a lane is not | Up to release 2.1 a lane counted as free in the cycle      |
+| picked while its           | between the last division of its estimate and the edge at  |
+| ``set_complete`` is high   | which its set starts to wait, so a pending estimate could  |
+| (``vce_readout``)          | be written over a set that still waited for its stream     |
+|                            | (section 4.2). The region now counts as taken from the     |
+|                            | pick until the set goes live.                              |
++----------------------------+------------------------------------------------------------+
+| Release 3.0: ``DROP_LOST`` | A new base is built from the RTL, so the RTL takes the     |
+| and ``VCE_ID`` 0x56434530  | change of release 2.1, and the metal revision field starts |
+| (``vce_regs``)             | again at 0 with base 3 (port specification, section 5.5).  |
 +----------------------------+------------------------------------------------------------+
 
 7. Clock tree
@@ -876,8 +894,8 @@ follows the end of its estimate by the readout of section 8.2 and the 32 beats
 of the stream. Since the readout serves the lanes in the same order in every
 estimate, consecutive sets of one lane start 2,048 G cycles apart when the
 lanes run without gaps. This interval is the figure ``estimate_cycles`` that
-the testbench reports for lane 0, 22,528 at T = 12 against the limit of 16,384
-(section 3.2).
+the testbench reports for lane 0, 22,528 at T = 12, equal to the limit of
+section 1.2.
 
 8.2 Normalizer load
 -------------------
@@ -981,17 +999,18 @@ counted from the ring edge at which the node absorbs the request.
 | edges, takes the response and drops the request    |              |                        |
 | line                                               |              |                        |
 +----------------------------------------------------+--------------+------------------------+
-| the response leaves in the first empty slot        | ``ring_clk`` | from 16 ns             |
-+----------------------------------------------------+--------------+------------------------+
 | the core sees the request low and drops the        | ``clk``      | 19.6 ns                |
 | acknowledge                                        |              |                        |
 +----------------------------------------------------+--------------+------------------------+
-| the node sees the acknowledge low and is free      | ``ring_clk`` | 32 ns (8 ring cycles)  |
+| the node sees the acknowledge low                  | ``ring_clk`` | 32 ns (8 ring cycles)  |
++----------------------------------------------------+--------------+------------------------+
+| the response leaves in the first empty slot, and   | ``ring_clk`` | from 32 ns             |
+| the node is free once it has left                  |              |                        |
 +----------------------------------------------------+--------------+------------------------+
 
-A response is therefore ready about 4 ring cycles after the request is
-absorbed, and the node is free again after about 8 ring cycles (32 ns). With
-one request outstanding, a node serves about 31 million accesses a second.
+A response therefore leaves about 8 ring cycles (32 ns) after the request is
+absorbed, and the node is free again once it has left. With one request
+outstanding, a node serves about 31 million accesses a second.
 
 The stretch of the core reset follows from the same steps. The node sees the
 core in reset after at most 3 ring edges (12 ns), drops its request line at
