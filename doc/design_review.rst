@@ -341,7 +341,10 @@ made in the metal and via layers of the release 2.0 top with its spare cells
 (*Coquimbo-VCE specification*, section 6.4). No fault was found in the flag's
 rules against the same-edge, saturation and reset rules of the drop counter,
 or in the timing, clock and floorplan scripts, which already time a used
-spare flop as a sink and hold it to the chains.
+spare flop as a sink and hold it to the chains. Release 3.0 is laid out on
+all layers from RTL that holds the flag, so F3 and H1 to H6 concern the
+metal-only change of release 2.1 alone, and their checks run at its commit,
+ff3e941.
 
 +-----+------------------------------------+------------+------------------------------------+------------------------------------+
 | ID  | Failing case                       | Severity   | Fix, or reason for none            | Covered by                         |
