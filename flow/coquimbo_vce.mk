@@ -69,7 +69,10 @@ coquimbo_vce-report:
 # ============================================================================
 
 # Slew, setup and hold repair with the final report's parasitics, written as
-# the flow variant "eco", whose final report and GDS the flow then makes
+# the flow variant "eco", whose final report and GDS the flow then makes.
+# The first pass times the nets that it changes on estimated wires, and the
+# second repairs what the routed result still misses, with the extraction of
+# the first pass's final report.
 TOP_FINAL            = $(TOP_WORK)/results/asap7/coquimbo_vce/eco
 TOP_ECO_HOLD_MARGIN ?= 3
 # Outside hold wanted at each partition output after the repair
@@ -83,15 +86,22 @@ coquimbo_vce-eco:
 	$(call STAMP_KEPT,coquimbo_vce,eco) || $(MAKE) --no-print-directory coquimbo_vce-eco-run
 	$(call STAMP_RECORD,coquimbo_vce,eco)
 
-coquimbo_vce-eco-run:
-	mkdir -p $(TOP_FINAL) $(TOP_WORK)/logs/asap7/coquimbo_vce/eco $(TOP_WORK)/reports/asap7/coquimbo_vce/eco
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_1_fill.sdc
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/5_route.sdc
-	ECO_IN=$(TOP_RESULTS)/6_final.odb ECO_OUT=$(TOP_FINAL)/6_1_fill.odb \
-	ECO_SDC=$(CURDIR)/flow/coquimbo_vce/eco.sdc ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+# $(1) input database, $(2) its parasitics, $(3) log name
+TOP_ECO_PASS = ECO_IN=$(1) ECO_OUT=$(TOP_FINAL)/6_1_fill.odb \
+	ECO_SDC=$(CURDIR)/flow/coquimbo_vce/eco.sdc ECO_SPEF=$(2) \
 	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_REPORTS=$(TOP_WORK)/reports/asap7/coquimbo_vce/eco \
 	ECO_LANE_SDC=$(CURDIR)/constraints/vce_lane.sdc \
 	ECO_LANE_CLOCKS='slow=$(LANE_VIEWS)/vce_lane_slow.clock fast=$(LANE_VIEWS)/vce_lane_fast.clock' \
 	ECO_BUDGET_HOLD_MARGIN=$(TOP_ECO_BUDGET_HOLD_MARGIN) ECO_BUDGET_BUFFER=$(TOP_ECO_BUDGET_BUFFER) \
-	    $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	    $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(3)
+
+coquimbo_vce-eco-run:
+	mkdir -p $(TOP_FINAL) $(TOP_WORK)/logs/asap7/coquimbo_vce/eco $(TOP_WORK)/reports/asap7/coquimbo_vce/eco
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/5_route.sdc
+	$(call TOP_ECO_PASS,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,6_0_eco)
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
+	cp $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_0_routed.odb
+	cp $(TOP_FINAL)/6_final.spef $(TOP_FINAL)/6_0_routed.spef
+	$(call TOP_ECO_PASS,$(TOP_FINAL)/6_0_routed.odb,$(TOP_FINAL)/6_0_routed.spef,6_0_eco_routed)
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds

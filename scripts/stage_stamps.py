@@ -186,7 +186,7 @@ TABLES = {
                         "$(UTILS_DIR)/def2stream.py",
                   settings="GDS_ALLOW_EMPTY KLAYOUT_VERSION"),
             Stage("eco", ECO,
-                  files="flow/common/eco.tcl flow/coquimbo_vce/eco.sdc ECO_AFTER_REPAIR "
+                  files="flow/common/eco.tcl flow/coquimbo_vce/eco.sdc flow/coquimbo_vce.mk ECO_AFTER_REPAIR "
                         "constraints/vce_lane.sdc TOP_LANE_CLOCK_SLOW TOP_LANE_CLOCK_FAST",
                   settings="ECO_HOLD_MARGIN ECO_BUDGET_HOLD_MARGIN ECO_BUDGET_BUFFER"),
         ]),
