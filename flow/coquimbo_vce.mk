@@ -70,9 +70,11 @@ coquimbo_vce-report:
 
 # Slew, setup and hold repair with the final report's parasitics, written as
 # the flow variant "eco", whose final report and GDS the flow then makes.
-# The first pass times the nets that it changes on estimated wires, and the
-# second repairs what the routed result still misses, with the extraction of
-# the first pass's final report.
+# A net that a repair changes loses its extracted parasitics and is timed
+# without wires, so the first pass can leave setup misses that only its
+# routed result shows. The second pass repairs that result with the
+# extraction of the first pass's final report, and its setup repair changes
+# cell sizes alone, which keep every net as extracted.
 TOP_FINAL            = $(TOP_WORK)/results/asap7/coquimbo_vce/eco
 TOP_ECO_HOLD_MARGIN ?= 3
 # Outside hold wanted at each partition output after the repair
@@ -86,8 +88,10 @@ coquimbo_vce-eco:
 	$(call STAMP_KEPT,coquimbo_vce,eco) || $(MAKE) --no-print-directory coquimbo_vce-eco-run
 	$(call STAMP_RECORD,coquimbo_vce,eco)
 
-# $(1) input database, $(2) its parasitics, $(3) log name
-TOP_ECO_PASS = ECO_IN=$(1) ECO_OUT=$(TOP_FINAL)/6_1_fill.odb \
+TOP_ECO_SIZING = -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+
+# $(1) input database, $(2) its parasitics, $(3) log name, $(4) setup repair options
+TOP_ECO_PASS = ECO_IN=$(1) ECO_OUT=$(TOP_FINAL)/6_1_fill.odb ECO_SETUP_OPTIONS='$(4)' \
 	ECO_SDC=$(CURDIR)/flow/coquimbo_vce/eco.sdc ECO_SPEF=$(2) \
 	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_REPORTS=$(TOP_WORK)/reports/asap7/coquimbo_vce/eco \
 	ECO_LANE_SDC=$(CURDIR)/constraints/vce_lane.sdc \
@@ -103,5 +107,5 @@ coquimbo_vce-eco-run:
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
 	cp $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_0_routed.odb
 	cp $(TOP_FINAL)/6_final.spef $(TOP_FINAL)/6_0_routed.spef
-	$(call TOP_ECO_PASS,$(TOP_FINAL)/6_0_routed.odb,$(TOP_FINAL)/6_0_routed.spef,6_0_eco_routed)
+	$(call TOP_ECO_PASS,$(TOP_FINAL)/6_0_routed.odb,$(TOP_FINAL)/6_0_routed.spef,6_0_eco_routed,$(TOP_ECO_SIZING))
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -48,7 +48,11 @@ remove_fillers
 global_route -start_incremental
 
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0 -verbose
+# ECO_SETUP_OPTIONS can hold the setup repair to moves that keep every net,
+# such as -skip_pin_swap and -skip_buffering: a net that a move changes
+# loses its extracted parasitics and is then timed without wires.
+set setup_options [expr {[info exists ::env(ECO_SETUP_OPTIONS)] ? $::env(ECO_SETUP_OPTIONS) : ""}]
+repair_timing -setup -setup_margin 0 {*}$setup_options -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # A level's own step after the repair, such as the top's hold against the
