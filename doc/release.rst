@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   release.rst : contents, rebuild and open items of releases 1.0 to 2.1
+   release.rst : contents, rebuild and open items of releases 1.0 to 3.0
    ===========================================================================
 
 =========================
@@ -9,11 +9,12 @@ Coquimbo-VCE releases
 
 Sections 1 to 5 describe release 1.0 (commit d188fd3), section 6 release
 1.1 (commit df6e0e2), section 7 release 1.2 (commit 9384d08), the first
-functional ECO, and section 9 release 2.0 (commit 837ef5b), a new base with
-spare cells, which is the current hand-off. Each of them is rebuilt from
-its own commit (sections 8 and 9.3). Section 10 describes release 2.1, the
-first metal revision of release 2.0, which has had its release run (commit
-ff3e941) and is not signed off (section 10.4).
+functional ECO, section 9 release 2.0 (commit 837ef5b), a new base with
+spare cells, and section 10 release 2.1 (commit ff3e941), the first metal
+revision of release 2.0, which is not signed off (section 10.4). Section 11
+describes release 3.0, the next base on all layers, which is not signed
+off yet (section 11.4), so release 2.0 stays the hand-off. Each release is
+rebuilt from its own commit.
 
 1. Design
 =========
@@ -875,5 +876,108 @@ must read the digests of that release run, or the ECO stops.
   whose entry in the frozen check's netlists changes between no connection
   and one. ``make eco-check-cells`` stands in. signoff 1.6d gave the same
   count on R37 and R40. While the rows stand, release 2.1 is not signed
-  off, and release 2.0 stays the hand-off.
+  off.
 * ``channel_fences`` stays in ``signoff/pending`` as in section 5.
+
+11. Release 3.0
+===============
+
+11.1 Changes
+------------
+
+Release 3.0 is a new base made on all layers from the RTL. It holds the
+function of release 2.1 and one repair of the readout, and keeps the
+outlines, the pins, the clock plan, the partition budgets, the spare rules
+and every target of release 2.0. The partition's RTL is that of release 2.0.
+The changes are listed below.
+
++--------------------------------+-----------------------------------------------------------+
+| Change                         | Where                                                     |
++================================+===========================================================+
+| a lane's coefficient region is | ``rtl/vce_readout.v``; the bench run ``readout_wait``     |
+| taken from the pick of its     | (*Coquimbo-VCE specification*, sections 4.2 and 6.4)      |
+| estimate until its set goes    |                                                           |
+| live                           |                                                           |
++--------------------------------+-----------------------------------------------------------+
+| ``DROP_LOST`` in bit 16 of     | ``rtl/vce_regs.v``, the bench, the model and the unit     |
+| each ``DROP_COUNT``            | proof (``make check-proof-regs check-proof-regs-bad``)    |
++--------------------------------+-----------------------------------------------------------+
+| ``VCE_ID`` 0x56434530, every   | ``rtl/vce_regs.v`` (``make check-revision``)              |
+| revision bit on its tie-low    |                                                           |
+| cell                           |                                                           |
++--------------------------------+-----------------------------------------------------------+
+| a second repair pass in the    | ``flow/coquimbo_vce.mk``, on the routed result of the     |
+| top's ECO stage                | first pass with its own extraction                        |
++--------------------------------+-----------------------------------------------------------+
+| ``make signoff`` and CI        | ``Makefile``, ``scripts/ci.sh``; the files of the release |
+| without the release 2.1 ECO    | 2.1 ECO stay in the tree and run at commit ff3e941        |
++--------------------------------+-----------------------------------------------------------+
+| hand-off manifest              | release 3.0 (``flow/handoff.mk``)                         |
++--------------------------------+-----------------------------------------------------------+
+
+11.2 Release run
+----------------
+
+Release 3.0 has no release run that passes yet (*Coquimbo-VCE runs*, R41 to
+R44, runs/r41_r44_release_3_0.rst). One ``make signoff THREADS=8`` from an
+empty build folder in a clean clone of commit 0bd99fe built the partition
+(R41), which reads SIGNOFF PASS with the figures of release 2.0, and the top
+(R42), which read SIGNOFF FAIL on ``slack`` (-10.5 ps at SS in ``func``, on
+five endpoints of ``u_stream3.coef_data``) and on ``record``. The same
+clone, moved to commit 5e9788e with its build folder kept, redid the top's
+ECO stage with a second repair pass (R43) and read FAIL on ``slack`` alone
+(-10.0 ps). The second pass of commit 58d4e73 repairs setup by cell sizes
+alone, and its trial on a copy of R43's first pass (R44) passes ``slack``
+with +5.7 ps. The release run at a commit with that flow is still to be
+made.
+
+11.3 Rebuilding release 3.0
+---------------------------
+
+Release 3.0 is built from a clean checkout of its release commit with an
+empty ``build/`` folder, by the steps below in this order. Steps 2
+to 5 run in a checkout of the same commit beside the locked limits, with
+``build/`` linked to the build folder of step 1, since the lock check reads
+not applicable elsewhere.
+
++-------+--------------------------------------------------+----------------------------------------------------+
+| Step  | Command                                          | Makes                                              |
++=======+==================================================+====================================================+
+| 1     | ``make signoff THREADS=8``                       | both levels from the sources to GDS with their     |
+|       |                                                  | spares and ECO stages, both sign-off runs, every   |
+|       |                                                  | own check with its bad inputs, the drop map, the   |
+|       |                                                  | pictures and the pin tables                        |
++-------+--------------------------------------------------+----------------------------------------------------+
+| 2     | ``make handoff HANDOFF_WORK=DIR``                | the views of the block, with release 3.0 in the    |
+|       |                                                  | manifest, in a folder of their own                 |
++-------+--------------------------------------------------+----------------------------------------------------+
+| 3     | ``make handoff-readback handoff-bad-inputs``     | the read-back of every view, and its bad inputs    |
+|       | ``HANDOFF_WORK=DIR``                             |                                                    |
++-------+--------------------------------------------------+----------------------------------------------------+
+| 4     | ``make handoff-budgets check-budgets``           | the budget sheet's measured column, copied into    |
+|       | ``HANDOFF_BUDGET_RUNS="R41 and R42"``            | ``doc/budgets_measured.rst``                       |
++-------+--------------------------------------------------+----------------------------------------------------+
+| 5     | ``signoff run signoff/LEVEL.toml --release``     | the release verdict of ``vce_lane`` and            |
+|       | ``-j 4 --out build/signoff_release/LEVEL``       | ``coquimbo_vce``                                   |
++-------+--------------------------------------------------+----------------------------------------------------+
+
+Steps 2, 3 and 5 can run beside the own checks of step 1 once both levels
+are signed off; step 4 waits for step 1, which builds the budget check's
+models in ``build/handoff``.
+
+11.4 Open items
+---------------
+
+* Release 3.0 is not signed off: the top missed setup by 10.0 ps in R43,
+  and the flow of commit 58d4e73 has passed ``slack`` in trial R44 only.
+  Until its release run passes, release 2.0 stays the hand-off, and the
+  integration notes and the budget sheet give release 2.0's figures.
+* The slew and hold repairs of the top's second ECO pass still add buffers
+  that the repair times without wires (two of each in R44).
+* ``channel_fences`` stays in ``signoff/pending`` as in section 5. The
+  worst paths of R42 and R43 start at ``coef3_ready`` and end in
+  ``u_stream3``, which lay outside its channel in R10. Its place in R43 was
+  not checked.
+* The two ``tool:`` rows of ``signoff/pending`` belong to release 2.1's
+  configuration ``coquimbo_vce_eco`` (section 10.4), which release 3.0 does
+  not run.

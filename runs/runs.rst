@@ -179,6 +179,23 @@ judges in its sampled windows.
 |     | run          | (OPEN on two tool: |           |          |         |          |        | as R37           |
 |     |              | rows)              |           |          |         |          |        |                  |
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R41 | ``vce_lane`` | ECO on the routed  | +51.0     | 0        | +9.8    | 0        | 0      | 5,709 um2 cells, |
+|     | release 3.0  | database, sign-off |           |          |         |          |        | as R32           |
+|     | run          |                    |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R42 | top,         | ECO on the routed  | -10.5     | -0.029   | +2.1    | 0        | 0      | 2,556 um2 cells  |
+|     | release 3.0  | database, sign-off |           |          |         |          |        |                  |
+|     | run          | (FAIL)             |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R43 | top, second  | ECO, second pass   | -10.0     | -0.030   | +2.5    | 0        | 0      | 2,557 um2 cells  |
+|     | ECO pass     | on the routed      |           |          |         |          |        |                  |
+|     |              | result, sign-off   |           |          |         |          |        |                  |
+|     |              | (FAIL)             |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R44 | top, trial   | second pass by     | +5.7      | 0        | +2.5    | 0        | 0      | 2,557 um2 cells  |
+|     | on R43's     | cell sizes,        |           |          |         |          |        |                  |
+|     | first pass   | sign-off           |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
 
 2. Records
 ==========
@@ -218,3 +235,5 @@ judges in its sampled windows.
   ``runs/r34_r37_metal_eco_trials.rst``
 * The release 2.1 run (R38 to R40) and its release steps:
   ``runs/r38_r40_release_2_1.rst``
+* The first release 3.0 runs (R41 to R43) and the trial R44 of the top's
+  second ECO pass: ``runs/r41_r44_release_3_0.rst``
