@@ -907,7 +907,8 @@ The changes are listed below.
 | cell                           |                                                           |
 +--------------------------------+-----------------------------------------------------------+
 | a second repair pass in the    | ``flow/coquimbo_vce.mk``, on the routed result of the     |
-| top's ECO stage                | first pass with its own extraction                        |
+| top's ECO stage                | first pass with its own extraction, setup by cell sizes   |
+|                                | alone (``ECO_SETUP_OPTIONS`` of ``flow/common/eco.tcl``)  |
 +--------------------------------+-----------------------------------------------------------+
 | ``make signoff`` and CI        | ``Makefile``, ``scripts/ci.sh``; the files of the release |
 | without the release 2.1 ECO    | 2.1 ECO stay in the tree and run at commit ff3e941        |
@@ -915,8 +916,8 @@ The changes are listed below.
 | hand-off manifest              | release 3.0 (``flow/handoff.mk``)                         |
 +--------------------------------+-----------------------------------------------------------+
 
-11.2 Release run
-----------------
+11.2 Runs
+---------
 
 Release 3.0 has no release run that passes yet (*Coquimbo-VCE runs*, R41 to
 R44, runs/r41_r44_release_3_0.rst). One ``make signoff THREADS=8`` from an
@@ -972,6 +973,9 @@ models in ``build/handoff``.
   and the flow of commit 58d4e73 has passed ``slack`` in trial R44 only.
   Until its release run passes, release 2.0 stays the hand-off, and the
   integration notes and the budget sheet give release 2.0's figures.
+* The spare check fails on R43's top: one logic cell, ``wire5601``, lies
+  27.35 um from its nearest spare group against 25 um (*Coquimbo-VCE
+  specification*, section 10). Its cause was not traced.
 * The slew and hold repairs of the top's second ECO pass still add buffers
   that the repair times without wires (two of each in R44).
 * ``channel_fences`` stays in ``signoff/pending`` as in section 5. The

@@ -142,9 +142,121 @@ without wires.
 4. Sign-off and own checks
 ==========================
 
-@@CHECKS@@
+The verdicts of R41, R42 and R43, and of the trial R44's sign-off run:
+
+.. code-block:: text
+
+   SIGNOFF PASS vce_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL coquimbo_vce (not signed off): 27 passed; failed: slack, record; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL coquimbo_vce (not signed off): 28 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL coquimbo_vce (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The first line is R41 (and again in R43, with the same figures), the second
+R42, the third R43 and the last R44. R44's ``levels`` and ``record`` fail
+because the development build holds no sign-off run of the partition: the
+check of levels finds none, and the top's power, which takes the
+partition's from that run, reads 18.7 mW against 190.7 mW recorded. Every
+other check of R44 passes, ``slack`` among them:
+
+.. code-block:: text
+
+   R43  setup/func/SS  -0.00997 ns, coef3_ready to u_stream3.coef_data[21]; 5 endpoints miss
+   R44  setup          +5.7 ps; hold +2.5 ps
+
+R41's figures equal those of release 2.0's partition (R32) in
+``runs/signoff.csv``: setup +50.985 ps, hold +9.775 ps, 39,963 synthesized
+cells, 5,709 um2 of cells. The top's sign-off figures of R43: cell area
+2,556.7 um2 (2,538.2 in R33), power 190.72 mW, static drop 1.67% on VDD
+and 1.77% on VSS, no DRC marker in the sampled windows, coverage 99.7% of
+lines and 99.6% of branches, mutants 30 of 30 and 18 of 20.
+
+The own checks of R43 that ran before the session's stop:
+
++--------------------------------------+------------------------------------------------------+
+| Check                                | Result on R41 and R43                                |
++======================================+======================================================+
+| ``make vce_lane-check-views``,       | within 5.15 ps at SS, TT and FF; the fast view read  |
+| ``-bad``                             | at SS fails                                          |
++--------------------------------------+------------------------------------------------------+
+| ``make check-flat-timing``           | **fails**: func SS setup -10.0 ps (TNS -29.7 ps, 5   |
+|                                      | endpoints); func FF hold +2.6 ps, shift FF hold +2.5 |
+|                                      | ps, every other figure met                           |
++--------------------------------------+------------------------------------------------------+
+| ``make check-clocks``                | insertion 413.9 ps at SS and 270.9 ps at FF, skew    |
+|                                      | 91.2 ps and 82.8 ps under OCV; partition pins 145.1  |
+|                                      | to 147.9 ps at SS                                    |
++--------------------------------------+------------------------------------------------------+
+| ``make check-targets``               | utilization 54.6%, SLVT 24.9% and 0%, hold buffers   |
+|                                      | 3.58% and 4.91%, channels 6 to 10 um                 |
++--------------------------------------+------------------------------------------------------+
+| ``make check-scan``                  | 8 chains of 1,870 to 1,875 flops at the top and 366  |
+|                                      | to 367 in the partition, flush passes                |
++--------------------------------------+------------------------------------------------------+
+| ``make check-bad-inputs``            | each of the flat timing, clock, target and scan      |
+|                                      | checks fails on its bad inputs                       |
++--------------------------------------+------------------------------------------------------+
+| ``make check-budgets``               | pass in all four placements, func and shift, SS and  |
+|                                      | FF; partition pins 135.1 to 137.8 ps at SS; the      |
+|                                      | readout's outside hold +2.1 ps                       |
++--------------------------------------+------------------------------------------------------+
+| ``make check-read-latency``, ``-bad``| every lane read within 5 cycles; the limit of 4 and  |
+|                                      | a raised ``scan_en`` fail                            |
++--------------------------------------+------------------------------------------------------+
+| ``make check-grid-vias``, ``-bad``   | pass at both levels; a 96 nm landing and a missing   |
+|                                      | database fail                                        |
++--------------------------------------+------------------------------------------------------+
+| ``make check-dropin``, ``-bad``      | both abstracts as the frozen pin tables; ``clk``     |
+|                                      | moved and a missing abstract fail                    |
++--------------------------------------+------------------------------------------------------+
+| ``make check-spares``, ``-bad``      | **fails at the top**: 1 of 17,127 logic cells,       |
+|                                      | ``wire5601``, lies 27.35 um from its nearest group   |
+|                                      | (``spare_49``) against 25 um; the partition passes,  |
+|                                      | and the four bad inputs fail                         |
++--------------------------------------+------------------------------------------------------+
+| ``make check-revision``, ``-bad``    | pairs as built; ``VCE_ID`` 0x56434530 read from the  |
+|                                      | final netlist and each moved bit read set; the three |
+|                                      | bad inputs fail                                      |
++--------------------------------------+------------------------------------------------------+
+| ``make check-proof-regs``, ``-bad``  | prove and cover pass; the two count cases and the    |
+|                                      | eight ``DROP_LOST`` cases fail                       |
++--------------------------------------+------------------------------------------------------+
+| ``make check-proofs``                | the stream queue proof (prove and cover) passed; the |
+|                                      | rest of the target was cut by the session's stop     |
++--------------------------------------+------------------------------------------------------+
+
+The proofs' bad inputs, the four-state check, the drop map, the pictures
+and the pin tables did not run before the session's stop.
+
+
+
+As a trial of the release steps, ``make handoff handoff-readback
+handoff-bad-inputs`` ran on R41 and R43 in a folder of their own, from a
+checkout of commit 5e9788e beside the locked limits. It wrote the 35 files
+with release 3.0 in the manifest, the read-back passed in all 22 sessions,
+and the five bad inputs failed as they must. The partition's LEF, its six
+timing views and six SDCs, and the block LEF equal release 2.0's by the
+digests in ``eco/base_2_0.digests`` (14 of 14).
 
 5. What failed or went unchecked
 ================================
 
-@@MISSES@@
+* Release 3.0 is not signed off. ``coquimbo_vce`` reads SIGNOFF FAIL on
+  ``slack`` in R43, and flat timing misses the same five endpoints. No
+  release run has been made with the flow of commit 58d4e73, and its trial
+  R44 ran on a copy in a development build, with its second pass on six
+  threads where the release runs use eight.
+* The spare check fails on R43's top: one logic cell, ``wire5601``, lies
+  27.35 um from its nearest spare group against the rule of 25 um. Where
+  the cell lies and which stage placed it were not traced.
+* R42's run was stopped before its own checks, and R43's own checks were
+  cut by the session's stop where the table of section 4 ends.
+* The 42 more excepted endpoints than in release 2.0 were not matched one
+  by one with the registers that release 3.0 adds or moves.
+* The slew and hold repairs of the second ECO pass still add buffers, which
+  the repair times without wires (two of each in R44).
+* The place of ``u_stream3``, at the end of the worst paths, was not
+  compared with its channel (``channel_fences``).
+* The hand-off was built from R43 in a folder of its own as a trial of the
+  release steps. It is not a hand-off, since R43 is not signed off, and
+  the budget sheet's measured column was not rewritten from it.
+

@@ -56,7 +56,10 @@ Its runs so far (runs/r41_r44_release_3_0.rst):
   the routed result. `vce_lane` reads SIGNOFF PASS and `coquimbo_vce`
   SIGNOFF FAIL on `slack` alone, -10.0 ps on the same endpoints. The repair
   times every net that it changes without wires, so a pin swap looked like
-  17 ps of gain that the routed result did not keep. @@OWN@@
+  17 ps of gain that the routed result did not keep. The own checks of R43
+  that ran before the session's stop passed, except flat timing, which
+  misses the same five endpoints, and the spare rule at the top, where one
+  buffer lies 27.35 um from its nearest spare group against 25 um.
 * R44: trial of commit 58d4e73, whose second pass repairs setup by cell
   sizes alone, on a copy of R43's first pass in a development build. Its
   sign-off run reads `slack` passed, setup +5.7 ps and hold +2.5 ps, and
@@ -84,7 +87,7 @@ specification states.
 | 1.2 | 9384d08 | 0x56434502 | functional ECO on 1.1 | signed off | `runs/r20_r22_release_1_2.rst` |
 | 2.0 | 837ef5b | 0x56434520 | all layers, spare cells, revision field | signed off | `runs/r32_r33_release_2_0.rst` |
 | 2.1 | ff3e941 | 0x56434521 | metal-only ECO on 2.0 | not signed off: two `tool:` rows | `runs/r38_r40_release_2_1.rst` |
-| 3.0 | not yet | 0x56434530 | all layers | not signed off: top setup -10.0 ps in R43 | `runs/r41_r44_release_3_0.rst` |
+| 3.0 | not yet | 0x56434530 | all layers | not signed off: top setup -10.0 ps and one cell out of spare reach in R43 | `runs/r41_r44_release_3_0.rst` |
 
 The files of the release 2.1 metal-only ECO stay in the tree, and no make
 target, CI step or sign-off run of release 3.0 includes them: `eco/` (the
@@ -117,9 +120,9 @@ records.
 | Core clock, setup at SS | 909 ps, WNS >= 0 | +51.0 ps partition, +5.6 ps top | +51.0 ps partition, **-10.0 ps top** (R43); +5.7 ps top in trial R44 |
 | Hold, SS and FF | WNS >= 0 | +9.8 ps partition, +2.9 ps top | +9.8 ps partition, +2.5 ps top |
 | Flat timing over both levels, func and shift at SS and FF | WNS >= 0 | met: setup +5.6 ps (func SS), hold +2.9 ps (func FF) | **missed**: setup -10.0 ps (func SS, 5 endpoints); hold +2.5 ps (shift FF) |
-| Partition port budgets, both sides of every group, SS and FF, func and shift, four placements | slack >= 0 | met (`make check-budgets`); top's side of the readout hold +2.2 ps (-2.6 ps in the first 2.0 run, R30) | @@budgets@@ |
+| Partition port budgets, both sides of every group, SS and FF, func and shift, four placements | slack >= 0 | met (`make check-budgets`); top's side of the readout hold +2.2 ps (-2.6 ps in the first 2.0 run, R30) | met (`make check-budgets`); top's side of the readout hold +2.1 ps |
 | Partition views against the partition netlist, SS, TT and FF, setup and hold | within 10 ps | within 5.15 ps | within 5.15 ps |
-| Read latency, every lane | 7 cycles | 5 cycles | 5 cycles |
+| Read latency, every lane | 7 cycles | 5 cycles | 5 cycles (on the RTL, `make check-read-latency`) |
 | Estimate period (`bench_estimate_cycles`) | 22,528 cycles | 22,528 | 22,528 |
 | Outline (`die_area_um2`) | 137 x 85.05 um, 632 x 105.05 um | 11,652 and 66,392 um2, unchanged | 11,652 and 66,392 um2, unchanged |
 | Partition utilization (cells over core less banks) | 53% +- 2 | 54.6% (54.3% without spares) | 54.6% (54.3% without spares) |
@@ -127,17 +130,17 @@ records.
 | Top channels | at most 12 um | 6 to 10 um | 6 to 10 um |
 | Clock insertion | 595 ps | 410.6 ps at SS, 268.4 ps at FF | 413.9 ps at SS, 270.9 ps at FF |
 | Skew over both levels, under 5% OCV | 100 ps | 84.8 ps at SS, 78.5 ps at FF | 91.2 ps at SS, 82.8 ps at FF |
-| Partition pins, spread | within 15 ps | pin latency 135.5 to 136.5 ps at SS (`make check-budgets`) | @@pins@@ |
+| Partition pins, spread | within 15 ps | pin latency 135.5 to 136.5 ps at SS (`make check-budgets`) | pin latency 135.1 to 137.8 ps at SS (`make check-budgets`) |
 | Clock-pin slew at TT | 60 ps | met (sign-off's clocks check) | met (sign-off's clocks check) |
 | Hold buffers | under 8% of cell area | 3.58% partition, 4.92% top | 3.58% partition, 4.91% top |
 | Static IR drop | 1% partition, 2% top | 0.18%; top 1.67% VDD, 1.77% VSS | 0.18%; top 1.67% VDD, 1.77% VSS |
 | DRC | no marker | none in the sampled windows | none in the sampled windows |
-| Supply vias against the width rules | every via | pass at both levels | @@vias@@ |
-| Drop-in: block and partition LEF against the frozen pin tables | unchanged | pass | @@dropin@@ |
+| Supply vias against the width rules | every via | pass at both levels | pass at both levels |
+| Drop-in: block and partition LEF against the frozen pin tables | unchanged | pass | pass; block and partition LEF equal to release 2.0's |
 | Coverage, both levels | 90% of lines and branches | 100% and 100% | 100% and 100% partition; 99.7% and 99.6% top |
 | Mutants, both levels | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20 at the top | 30 of 30 and 18 of 20 at the top |
-| Scan flush of every chain | all 8 chains | pass at both levels | @@scan@@ |
-| Spare cells (specification, section 10) | under 3% of cell area; every logic cell within 25 um of a group; 140 gates and 8 flops near the register block | 0.53% partition and 2.61% top; within 22.0 and 23.8 um; 154 gates and 11 flops (`make check-spares`) | @@spares@@ |
+| Scan flush of every chain | all 8 chains | pass at both levels | pass at both levels (14,970 flops, chains of 1,870 to 1,875) |
+| Spare cells (specification, section 10) | under 3% of cell area; every logic cell within 25 um of a group; 140 gates and 8 flops near the register block | 0.53% partition and 2.61% top; within 22.0 and 23.8 um; 154 gates and 11 flops (`make check-spares`) | **missed** at the top: 1 of 17,127 logic cells 27.35 um from a group (`make check-spares`); the partition as in 2.0 |
 
 `TERMS_PER_PASS` is 12, and the estimate period follows as 2,048 x 11 =
 22,528 cycles, which the locked limit now states (runs/r03_lane_terms_per_pass.rst).
@@ -205,7 +208,9 @@ copy with one pin moved and on a copy with a spare flop on the clock, where
 it must fail), the spare cell rules on the placed partition (`make
 check-spares-placed`), the partition views of the placed partition, the top's
 synthesis and `signoff run --early` on the top netlist. It ends with a line
-`ci: N passed, N failed`. @@CI@@
+`ci: N passed, N failed`. A CI run took 13.9 minutes on this machine (6 of
+6 steps passed, in a fresh clone of commit 8130086 with an empty HOME,
+while other runs shared the machine), most of it in the partition flow.
 
 ## Layout
 
