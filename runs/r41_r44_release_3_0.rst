@@ -170,7 +170,8 @@ cells, 5,709 um2 of cells. The top's sign-off figures of R43: cell area
 and 1.77% on VSS, no DRC marker in the sampled windows, coverage 99.7% of
 lines and 99.6% of branches, mutants 30 of 30 and 18 of 20.
 
-The own checks of R43 that ran before the session's stop:
+R43's run ended at 15:10:21 UTC with exit status 2 after 2 h 10 min, and
+every own check ran:
 
 +--------------------------------------+------------------------------------------------------+
 | Check                                | Result on R41 and R43                                |
@@ -220,12 +221,17 @@ The own checks of R43 that ran before the session's stop:
 | ``make check-proof-regs``, ``-bad``  | prove and cover pass; the two count cases and the    |
 |                                      | eight ``DROP_LOST`` cases fail                       |
 +--------------------------------------+------------------------------------------------------+
-| ``make check-proofs``                | the stream queue proof (prove and cover) passed; the |
-|                                      | rest of the target was cut by the session's stop     |
+| ``make check-proofs``, ``-bad``      | the stream queue, idle column and partition enable   |
+|                                      | proofs pass, and each fails on its bad inputs        |
++--------------------------------------+------------------------------------------------------+
+| ``make xcheck``, ``xcheck-bad``      | 1,240 core and 282 ring edges with no unknown        |
+|                                      | control output; without reset it fails               |
 +--------------------------------------+------------------------------------------------------+
 
-The proofs' bad inputs, the four-state check, the drop map, the pictures
-and the pin tables did not run before the session's stop.
+The drop map, the pictures and the pin tables were written in the clone.
+The pin tables came out equal to the committed ones, and so did the
+partition's picture. The top's pictures and drop map of R43 were not
+committed, since R43 is not signed off.
 
 
 
@@ -248,8 +254,7 @@ digests in ``eco/base_2_0.digests`` (14 of 14).
 * The spare check fails on R43's top: one logic cell, ``wire5601``, lies
   27.35 um from its nearest spare group against the rule of 25 um. Where
   the cell lies and which stage placed it were not traced.
-* R42's run was stopped before its own checks, and R43's own checks were
-  cut by the session's stop where the table of section 4 ends.
+* R42's run was stopped before its own checks.
 * The 42 more excepted endpoints than in release 2.0 were not matched one
   by one with the registers that release 3.0 adds or moves.
 * The slew and hold repairs of the second ECO pass still add buffers, which

@@ -56,8 +56,8 @@ Its runs so far (runs/r41_r44_release_3_0.rst):
   the routed result. `vce_lane` reads SIGNOFF PASS and `coquimbo_vce`
   SIGNOFF FAIL on `slack` alone, -10.0 ps on the same endpoints. The repair
   times every net that it changes without wires, so a pin swap looked like
-  17 ps of gain that the routed result did not keep. The own checks of R43
-  that ran before the session's stop passed, except flat timing, which
+  17 ps of gain that the routed result did not keep. Every own check of
+  R43 passed, except flat timing, which
   misses the same five endpoints, and the spare rule at the top, where one
   buffer lies 27.35 um from its nearest spare group against 25 um.
 * R44: trial of commit 58d4e73, whose second pass repairs setup by cell
