@@ -187,6 +187,16 @@ foreach {x0 x1} $channel_edges {
     set x [expr {($x0 + $x1) / 2}]
     lappend ::spare_lines [list $x $lane_y0 $x $lane_y1 2]
 }
+# The centre channel, 56 um wide, has the core groups in its west half
+# around the register block. Its east edge gets a line of its own, 3 um off
+# the partition: repair_design puts buffers of the nets that cross u_lane2
+# over the partition, and legalization moves them to the nearest row, at
+# that edge (in R43 wire5601 came from 386.3 um to 340.9 um, 27.35 um from
+# the nearest group). Three groups along the partition's 85 um leave at most
+# 14.2 um to a group in y, and the line points' search reach of 3 um and
+# the 3 um offset keep it within the 23.5 um reach.
+set centre_x [expr {[lindex $lane_boxes 2 0] - 3.0}]
+lappend ::spare_lines [list $centre_x $lane_y0 $centre_x $lane_y1 3]
 
 set lane_top   $lane_y1
 set trunk_y    [expr {$lane_top - 5.0}]
