@@ -187,6 +187,7 @@ TABLES = {
                   settings="GDS_ALLOW_EMPTY KLAYOUT_VERSION"),
             Stage("eco", ECO,
                   files="flow/common/eco.tcl flow/coquimbo_vce/eco.sdc flow/coquimbo_vce.mk ECO_AFTER_REPAIR "
+                        "flow/coquimbo_vce/eco_budgets.tcl flow/coquimbo_vce/eco_slew_vt.tcl "
                         "constraints/vce_lane.sdc TOP_LANE_CLOCK_SLOW TOP_LANE_CLOCK_FAST",
                   settings="ECO_HOLD_MARGIN ECO_BUDGET_HOLD_MARGIN ECO_BUDGET_BUFFER"),
         ]),

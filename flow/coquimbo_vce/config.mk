@@ -107,9 +107,10 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 # input paths reads about 23 ps more pessimistic than sign-off, so repair
 # there takes only what lies beyond that.
 export HOLD_SLACK_MARGIN      = -20
-# The ECO stage's own step after its hold repair: the top's side of the
-# partition output budgets (flow/coquimbo_vce/eco_budgets.tcl)
-export ECO_AFTER_REPAIR       = $(TOP_FLOW_DIR)/eco_budgets.tcl
+# The ECO stage's own steps after its hold repair: the top's side of the
+# partition output budgets (flow/coquimbo_vce/eco_budgets.tcl) and LVT for
+# a slew pin's driver of the largest RVT size (eco_slew_vt.tcl)
+export ECO_AFTER_REPAIR       = $(TOP_FLOW_DIR)/eco_after_repair.tcl
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------------

@@ -1,9 +1,9 @@
 # ============================================================================
 # eco_budgets.tcl : hold of the top's side of the partition output budgets
 # ============================================================================
-# Sourced by flow/common/eco.tcl after its hold repair (ECO_AFTER_REPAIR),
-# in the ECO session of the top, with both corners, the SDC and the
-# extracted parasitics loaded.
+# Sourced by flow/coquimbo_vce/eco_after_repair.tcl (ECO_AFTER_REPAIR of
+# flow/common/eco.tcl) after the ECO's hold repair, in the ECO session of
+# the top, with both corners, the SDC and the extracted parasitics loaded.
 #
 # The top's SDC times each partition output from the partition view's own
 # early arc, so the ECO's hold repair meets hold against what the partition
