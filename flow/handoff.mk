@@ -39,8 +39,9 @@ HANDOFF_SRAM_LEF        ?= $(HANDOFF_PLATFORM)/lef/fakeram7_128x64.lef
 # Views
 # ============================================================================
 
-H  := $(HANDOFF_WORK)
-HW := $(HANDOFF_WORK)/work
+# Absolute, since the bad inputs link files from H into folders below HW
+H  := $(abspath $(HANDOFF_WORK))
+HW := $(abspath $(HANDOFF_WORK))/work
 
 HANDOFF_LANE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(H)/vce_lane_$(corner).lib)
 HANDOFF_TOP_LIBS  := $(foreach corner,$(HANDOFF_CORNERS),$(H)/coquimbo_vce_$(corner).lib)
