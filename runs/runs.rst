@@ -196,6 +196,19 @@ judges in its sampled windows.
 |     | on R43's     | cell sizes,        |           |          |         |          |        |                  |
 |     | first pass   | sign-off           |           |          |         |          |        |                  |
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R45 | ``vce_lane`` | ECO on the routed  | +51.0     | 0        | +9.8    | 0        | 0      | 5,709 um2 cells, |
+|     | release 3.0  | database, sign-off |           |          |         |          |        | as R41           |
+|     | run          |                    |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R46 | top, spare   | ECO on the routed  | +6.3      | 0        | +2.8    | 0        | 0      | 2,557 um2 cells, |
+|     | line, from   | database, sign-off |           |          |         |          |        | 54 spare groups  |
+|     | global       | (FAIL, one slew    |           |          |         |          |        |                  |
+|     | placement    | pin)               |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R47 | top,         | ECO on the routed  | +6.3      | 0        | +2.8    | 0        | 0      | 2,557 um2 cells, |
+|     | release 3.0  | database, sign-off |           |          |         |          |        | 54 spare groups  |
+|     | run          |                    |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
 
 2. Records
 ==========
@@ -237,3 +250,5 @@ judges in its sampled windows.
   ``runs/r38_r40_release_2_1.rst``
 * The first release 3.0 runs (R41 to R43) and the trial R44 of the top's
   second ECO pass: ``runs/r41_r44_release_3_0.rst``
+* The release 3.0 run (R45 to R47) and its release steps:
+  ``runs/r45_r47_release_3_0.rst``

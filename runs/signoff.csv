@@ -4,19 +4,19 @@ coquimbo_vce,bench_drain_cycles,6214
 coquimbo_vce,bench_estimate_cycles,22528
 coquimbo_vce,bench_sustained_end_ns,46942
 coquimbo_vce,bench_sustained_start_ns,331
-coquimbo_vce,cell_area_um2,2538.25
+coquimbo_vce,cell_area_um2,2556.65
 coquimbo_vce,core_area_um2,65580.2
 coquimbo_vce,die_area_um2,66391.6
 coquimbo_vce,excepted_endpoints,376
 coquimbo_vce,exceptions,11
-coquimbo_vce,hold_slack_ns,0.002866
+coquimbo_vce,hold_slack_ns,0.002829
 coquimbo_vce,max_delays_ns,0.9
 coquimbo_vce,period_ns,0.909
-coquimbo_vce,power_mw,190.734
-coquimbo_vce,setup_slack_ns,0.005613
-coquimbo_vce,synth_cells,13606
+coquimbo_vce,power_mw,190.722
+coquimbo_vce,setup_slack_ns,0.006251
+coquimbo_vce,synth_cells,13826
 coquimbo_vce,timed_endpoints,16186
-coquimbo_vce,wire_length_um,194860
+coquimbo_vce,wire_length_um,196442
 coquimbo_vce_eco,bench_cycles,52489
 coquimbo_vce_eco,bench_drain_cycles,6214
 coquimbo_vce_eco,bench_estimate_cycles,22528
