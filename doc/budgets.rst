@@ -43,9 +43,9 @@ the partition flops, at 400 ps after the block pin.
 
 The latency at the partition clock pin is one figure with its tolerance, and
 the partition port budgets of section 2 hold for every placement within it.
-Run R12 measured 135.4 to 136.4 ps at SS over the four placements, 1.0 ps
-apart. ``make check-budgets`` measures the latency at each placement in both
-modes at SS and FF, and fails when the four differ by more than 15 ps.
+``make check-budgets`` measures the latency at each placement in both
+modes at SS and FF, and fails when the four differ by more than 15 ps. The
+measured latencies are in section 5.
 
 2. Partition ports
 ==================
@@ -196,21 +196,11 @@ of the input groups is not taken by the stage.
 The top ports carry the budgets of the specification, counted from the mean
 clock arrival at the registers behind each port, planned at 400 ps after the
 block clock pin. The reference is the mean clock arrival at the top's own
-registers, the same figure in the top run, in flat timing and here. Run R12
-measures it as follows.
-
-+-------------+--------------------+--------------------+------------------------------------+
-| Clock       | SS                 | FF                 | Registers                          |
-+=============+====================+====================+====================================+
-| ``clk``     | 348.9 ps           | 206.5 ps           | 2,948 of the top                   |
-+-------------+--------------------+--------------------+------------------------------------+
-| ``ring_clk``| 285.3 ps           | 176.7 ps           | 103 of the ring node               |
-+-------------+--------------------+--------------------+------------------------------------+
-
-The mean over every register of the block, the partitions' included, is
-359.3 ps at SS and 226.3 ps at FF; it is not the reference of any port.
-The partition clock pins are 145.3 to 146.3 ps after the block pin at SS and
-93.2 to 94.4 ps at FF. The clock insertion is therefore not part of the port checks.
+registers, the same figure in the top run, in flat timing and here. Its
+measured value at SS and FF, with the latency of the partition clock pins,
+is in section 5. The mean over every register of the block, the partitions'
+included, is not the reference of any port. The clock insertion is
+therefore not part of the port checks.
 Chip integration times the lane data and the coefficient streams against this
 internal arrival, not against the clock pin. The budgets are listed below,
 with the share left inside the block.
@@ -305,8 +295,9 @@ lane input pins of the partitions read untimed in shift, behind the clock
 gates of the retiming registers.
 
 A group that holds a figure can still hold ports that no path times, and the
-check lists them in a note. On runs R13 and R14 these are the 52 readout
-pins that the top leaves unconnected (the sign and pad bits of ``rd_data``)
-and, in shift, one top port of the group of every other port.
+check lists them in a note. On runs R45 and R47 it notes up to 52 ports
+of the readout group's outside with no timed path, and the partition's
+``rd_data[0]``, ``rd_data[1]``, ``rd_data[2]``, ``rd_data[22]`` and
+``rd_data[23]``, which tie cells drive and no path times.
 
 .. include:: budgets_measured.rst

@@ -26,11 +26,12 @@ The register ring enters on the west edge and leaves on the east edge. The
 function of every port and register is specified in *Coquimbo-VCE ports and
 registers*, and the timing budget of every port in *Coquimbo-VCE budget sheet*.
 
-The partition reads SIGNOFF PASS from the sign-off command with the stages
-of run R09, and the block with those of run R12, both in release run 3.
-The measured figures below come from these two runs, and each table of them
-names its run once. What stays
-open and what was not checked are listed in section 11.
+This document describes release 3.0 (commit d70e969). In its release run
+the partition (run R45) and the block (run R47) read SIGNOFF PASS from the
+sign-off command, and the release verdict (``signoff run --release``)
+passes at both levels. The measured figures below come from these two
+runs, and each table of them names its run once.
+What stays open and what was not checked are listed in section 11.
 
 2. Outline and pins
 ===================
@@ -67,7 +68,7 @@ orientation R0.
 +--------+-------+------------------------------------------+---------+----------------+
 
 The block has 1,428 signal pins and the two supply pins of section 3. In the
-block abstract of run R10 every signal pin is a rectangle at the outline,
+block abstract of run R47 every signal pin is a rectangle at the outline,
 0.024 um wide and 0.24 um deep, on M5 along the north and south edges and on
 M4 along the east and west edges.
 
@@ -79,7 +80,7 @@ M4 along the east and west edges.
 
 The block has one supply, VDD and VSS, and no other power domain. Its supply
 pins are the M9 straps of its own grid, 44 for each rail. In the block
-abstract of run R10 they run north to south over the core height, from
+abstract of run R47 they run north to south over the core height, from
 y = 0.531 to 104.499 um, and are 1.6 um wide. Each rail repeats every 14.4 um.
 The first VSS strap starts at x = 5.74 um and the first VDD strap at
 x = 8.94 um, so the two rails alternate 3.2 um apart.
@@ -130,27 +131,27 @@ supply on its own M5 straps, which the top reaches from M6.
 The static drop limit of 3% of each rail (21 mV at 0.70 V) is counted from the
 M9 supply pins to every cell. It is shared as 2% in the top and 1% in each
 partition (*Coquimbo-VCE budget sheet*, section 4). The chip's own drop above
-the M9 pins is not part of it. Runs R09 (partition) and R12 (block) measured
-the following at the typical corner, with the activity of the testbench's
-sustained workload.
+the M9 pins is not part of it. Runs R45 (partition) and R47 (block)
+measured the following at the typical corner, with the activity of the
+testbench's sustained workload.
 
 +----------------------------------------+----------------------------+--------+
 | Figure                                 | Value                      | Limit  |
 +========================================+============================+========+
-| block power at TT, sustained workload  | 188.3 mW (estimate)        |        |
+| block power at TT, sustained workload  | 190.7 mW (estimate)        |        |
 +----------------------------------------+----------------------------+--------+
-| partition power at TT, each            | 42.55 mW (estimate)        |        |
+| partition power at TT, each            | 43.0 mW (estimate)         |        |
 +----------------------------------------+----------------------------+--------+
-| static drop in the top, VDD            | 11.6 mV, 1.65% (estimate)  | 2%     |
+| static drop in the top, VDD            | 11.7 mV, 1.67% (estimate)  | 2%     |
 +----------------------------------------+----------------------------+--------+
-| static drop in the top, VSS            | 12.3 mV, 1.75% (estimate)  | 2%     |
+| static drop in the top, VSS            | 12.4 mV, 1.77% (estimate)  | 2%     |
 +----------------------------------------+----------------------------+--------+
-| static drop in a partition             | 0.21% (estimate)           | 1%     |
+| static drop in a partition             | 0.18% (estimate)           | 1%     |
 +----------------------------------------+----------------------------+--------+
 
 Every figure of this table takes each SRAM at 1.5 mW and is an estimate for
-that reason (section 10). The drop of the two levels adds up to at most 1.96%
-of the 3%. It peaks at the partition centres and at the banks of the top core.
+that reason (section 10). The drop of the two levels adds up to at most 1.94%
+of the 3%.
 
 4. Routing layers and blockages
 ===============================
@@ -200,24 +201,24 @@ registers and banks hang on leaf trees matched to the partition flops
 5.2 Insertion and port reference
 --------------------------------
 
-Run R12 measured the clock of the routed block as follows, with every latency
-counted from the block pin (release run 3, clock report and flat timing).
+Run R47 measured the clock of the routed block as follows, with every latency
+counted from the block pin (clock report, flat timing and the budget check).
 
 +------------------------------------------+-------------------+-------------------+--------------------+
 | Figure                                   | SS                | FF                | Limit              |
 +==========================================+===================+===================+====================+
-| ``clk`` to the four partition clock pins | 145.3 to 146.3 ps | 93.2 to 94.4 ps   | equal within 15 ps |
+| ``clk`` to the four partition clock pins | 135.1 to 137.8 ps | 87.7 to 90.0 ps   | equal within 15 ps |
 +------------------------------------------+-------------------+-------------------+--------------------+
-| largest insertion, ``clk`` to any flop   | 408.4 ps          | 266.0 ps          | 595 ps             |
+| largest insertion, ``clk`` to any flop   | 410.1 ps          | 270.9 ps          | 595 ps             |
 | or SRAM clock pin                        |                   |                   |                    |
 +------------------------------------------+-------------------+-------------------+--------------------+
-| skew over both levels under 5% OCV       | 98.9 ps (52.8 ps) | 80.5 ps (53.1 ps) | 100 ps             |
+| skew over both levels under 5% OCV       | 87.6 ps (41.3 ps) | 83.5 ps (55.0 ps) | 100 ps             |
 | (nominal)                                |                   |                   |                    |
 +------------------------------------------+-------------------+-------------------+--------------------+
-| port reference of ``clk``, mean arrival  | 348.9 ps          | 206.5 ps          |                    |
-| at the top's 2,948 registers             |                   |                   |                    |
+| port reference of ``clk``, mean arrival  | 361.4 ps          | 214.3 ps          |                    |
+| at the top's 3,161 registers             |                   |                   |                    |
 +------------------------------------------+-------------------+-------------------+--------------------+
-| port reference of ``ring_clk``, mean     | 285.3 ps          | 176.7 ps          |                    |
+| port reference of ``ring_clk``, mean     | 310.6 ps          | 193.9 ps          |                    |
 | arrival at the ring node's 103 registers |                   |                   |                    |
 +------------------------------------------+-------------------+-------------------+--------------------+
 
@@ -233,11 +234,11 @@ every port in both modes, with the driver and load they assume, are given in
 *Coquimbo-VCE budget sheet*, section 3, and chip timing must use the same
 reference. An input must not change before the reference and must be stable
 no later than its input delay after it. A lane input must therefore be stable
-by 320 ps after the reference, which is 668.9 ps after the edge at the clock
-pin at SS. An output does not change before the reference and is valid no
-later than its share inside the block after it. A coefficient output is
-therefore valid 544 ps after the reference, or 892.9 ps after the edge at the
-clock pin at SS.
+by 320 ps after the reference, which is 681.4 ps after the edge at the clock
+pin at SS in R47. An output does not change before the reference and is
+valid no later than its share inside the block after it. A coefficient
+output is therefore valid 544 ps after the reference, or 905.4 ps after the
+edge at the clock pin at SS.
 
 For the chip's clock tree, ``clk`` is a sink whose own insertion is the
 reference, and the port registers of the neighbours are balanced to it. The
@@ -317,27 +318,24 @@ data, so test patterns must follow the netlist. Only these two modes are
 specified and timed, and the budgets of the scan ports in both are given in
 *Coquimbo-VCE budget sheet*, section 3.
 
-The chains were stitched and simulated as follows in run R10, in the release
-2.0 run (R33) and in trial R37 of release 2.1, where the five spare flops that
-the metal change uses each join the nearest chain. The release 2.1 run (R40)
-read the same figures as R37.
+The chains were stitched and simulated as follows in run R47.
 
-+------------------------------------------+-----------------+-----------------+------------------+
-| Figure                                   | R10             | R33 (2.0)       | R37 (2.1 trial)  |
-+==========================================+=================+=================+==================+
-| scan chains                              | 8               | 8               | 8                |
-+------------------------------------------+-----------------+-----------------+------------------+
-| flops in one chain                       | 1,844 to 1,849  | 1,870 to 1,875  | 1,870 to 1,875   |
-+------------------------------------------+-----------------+-----------------+------------------+
-| scan flops on the chains, whole block    | 14,757          | 14,965          | 14,970           |
-+------------------------------------------+-----------------+-----------------+------------------+
-| shift cycles for one load                | 1,849           | 1,875           | 1,875            |
-+------------------------------------------+-----------------+-----------------+------------------+
-| flush of every chain (``make check-      | passes          | passes          | passes           |
-| scan``)                                  |                 |                 |                  |
-+------------------------------------------+-----------------+-----------------+------------------+
++------------------------------------------+-----------------+
+| Figure                                   | R47             |
++==========================================+=================+
+| scan chains                              | 8               |
++------------------------------------------+-----------------+
+| flops in one chain                       | 1,870 to 1,875  |
++------------------------------------------+-----------------+
+| scan flops on the chains, whole block    | 14,970          |
++------------------------------------------+-----------------+
+| shift cycles for one load                | 1,875           |
++------------------------------------------+-----------------+
+| flush of every chain (``make check-      | passes          |
+| scan``)                                  |                 |
++------------------------------------------+-----------------+
 
-One load takes 18.75 us at 100 MHz in releases 2.0 and 2.1.
+One load takes 18.75 us at 100 MHz.
 
 8. Register ring
 ================
@@ -461,7 +459,7 @@ block SDC that holds ``u_lane0/rd_data[0]`` again, and must see the read-back
 fail on each. It also holds ``u_lane2/rd_data[1]`` at 1, against its tie,
 and must see ``block_sdc.tcl`` refuse it. ``make check-dropin-bad`` moves one
 pin of the abstract and must see the drop-in check fail. The state of the
-hand-off on the databases of R09 and R12 is given in section 11.
+hand-off on the databases of R45 and R47 is given in section 11.
 
 10. SRAM models
 ===============
@@ -508,41 +506,41 @@ not judged in full or stay open. The open ones are also rows of
 +==================+==============================================================+
 | LVS              | The flow's ``make lvs`` fails as installed and was not run.  |
 |                  | The sign-off command's own LVS check passes at both levels,  |
-|                  | but the kit has no LVS deck. In run R10 it traced the GDS    |
-|                  | metal and vias to the cells' pins without extracting a       |
-|                  | device, took the SRAMs as their LEF pins and traced the      |
+|                  | but the kit has no LVS deck. In runs R45 and R47 it traced   |
+|                  | the GDS metal and vias to the cells' pins without extracting |
+|                  | a device, took the SRAMs as their LEF pins and traced the    |
 |                  | partitions only to their pins.                               |
 +------------------+--------------------------------------------------------------+
 | DRC              | Judged in sampled windows only, 141 of the top's 704 windows |
-|                  | (R12) and 36 of the partition's 126 (R09). Sign-off accepts  |
+|                  | (R47) and 36 of the partition's 126 (R45). Sign-off accepts  |
 |                  | the rule classes that a stock ASAP7 block also breaks. The   |
 |                  | whole layout has not been checked.                           |
 +------------------+--------------------------------------------------------------+
-| Hand-off models  | Met. Each model reads within 1.3 ps of flat timing or of its |
-|                  | level's netlist at SS, TT and FF (section 9), on the R09     |
-|                  | partition and the R12 block. The values hold for inputs      |
+| Hand-off models  | Met. Each model reads within 1.50 ps of flat timing or of    |
+|                  | its level's netlist at SS, TT and FF (section 9), on the R45 |
+|                  | partition and the R47 block. The values hold for inputs      |
 |                  | driven as the budget assumes (section 9), and the SRAM paths |
 |                  | inside them rest on the typical view (section 10).           |
 +------------------+--------------------------------------------------------------+
-| Partition views  | Open inside the block. The flow's partition views, by which  |
-|                  | the top's sign-off times the partitions, read the            |
-|                  | partition's outputs up to 11.3 ps (setup, SS) and 17.8 ps    |
-|                  | (hold) more optimistic than its netlist. Flat timing meets   |
-|                  | setup and hold, and the hand-off models of section 9 are not |
+| Partition views  | Met. The flow's partition views, by which the top's          |
+|                  | sign-off times the partitions, read within 5.15 ps of the    |
+|                  | partition's netlist at SS, TT and FF, setup and hold         |
+|                  | (``make vce_lane-check-views``, R45).                        |
++------------------+--------------------------------------------------------------+
+| Flat timing      | Met. Flat timing of R47 with the partitions of R45 meets     |
+|                  | setup and hold in ``func`` and ``shift`` at SS and FF (setup |
+|                  | +6.3 ps at func SS, hold +2.8 ps at shift FF).               |
++------------------+--------------------------------------------------------------+
+| Stream queues    | Open inside the block. No fence that the placers accept was  |
+|                  | found for the stream queues, so they are not held in their   |
+|                  | channels. In the top's global placement of R46, which R47    |
+|                  | kept, 37 of the 273 registers of ``u_stream0`` and 46 of     |
+|                  | those of ``u_stream3`` lie in their channels. The block      |
+|                  | signs off with them where they are, and the pins are not     |
 |                  | affected.                                                    |
 +------------------+--------------------------------------------------------------+
-| Flat hold        | Met. Flat timing of R12 with the partitions of R09 meets     |
-|                  | setup and hold in ``func`` and ``shift`` at SS and FF (hold  |
-|                  | +1.4 ps at least, shift FF), where R10 missed hold by 3.1 ps |
-|                  | on ``scan_in[5]``.                                           |
-+------------------+--------------------------------------------------------------+
-| Stream queues    | Open inside the block. ``u_stream0`` and ``u_stream3`` lie   |
-|                  | outside their channels in R10, because no fence that the     |
-|                  | placers accept was found. The block signs off with them      |
-|                  | where they are, and the pins are not affected.               |
-+------------------+--------------------------------------------------------------+
 | TT timing        | The budget sheet gives the port reference at SS and FF only. |
-|                  | The TT constraints of section 9 were built on R12 and read   |
+|                  | The TT constraints of section 9 were built on R47 and read   |
 |                  | back, but no TT figure was copied into the budget sheet.     |
 +------------------+--------------------------------------------------------------+
 | Scan capture and | A capture with ``test_mode`` high and ``scan_en`` low is     |
@@ -556,7 +554,7 @@ not judged in full or stay open. The open ones are also rows of
 |                  | block's M9 pins. Dynamic drop and the chip's own drop above  |
 |                  | the pins were not analysed, and the power comes from an      |
 |                  | activity run without cell delays, so glitch power is left    |
-|                  | out (R10).                                                   |
+|                  | out.                                                         |
 +------------------+--------------------------------------------------------------+
 | SRAMs            | Typical view only, no layout, power taken as 1.5 mW each     |
 |                  | (section 10).                                                |
@@ -566,8 +564,12 @@ not judged in full or stay open. The open ones are also rows of
 |                  | receive DSP and the equalizer, nor its M9 pins joined to a   |
 |                  | chip grid.                                                   |
 +------------------+--------------------------------------------------------------+
-| Rebuild          | The figures come from release run 3, one ``make signoff``    |
-|                  | from a clean checkout of commit d188fd3 beside a kept build  |
-|                  | folder, whose stamps kept every flow stage (R09 partition,   |
-|                  | R12 block). No run from an empty build folder was made.      |
+| Rebuild          | The figures come from the release run of release 3.0, one    |
+|                  | ``make signoff THREADS=8`` in a clean clone of commit        |
+|                  | d70e969 with the build folder of the runs before it. Its     |
+|                  | stamps kept every stage whose inputs had not changed, and    |
+|                  | each kept stage was made from an empty build folder at       |
+|                  | commit 0bd99fe (*Coquimbo-VCE releases*, section 11.2). No   |
+|                  | single run from an empty build folder was made at commit     |
+|                  | d70e969.                                                     |
 +------------------+--------------------------------------------------------------+

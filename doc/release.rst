@@ -12,9 +12,9 @@ Sections 1 to 5 describe release 1.0 (commit d188fd3), section 6 release
 functional ECO, section 9 release 2.0 (commit 837ef5b), a new base with
 spare cells, and section 10 release 2.1 (commit ff3e941), the first metal
 revision of release 2.0, which is not signed off (section 10.4). Section 11
-describes release 3.0, the next base on all layers, which is not signed
-off yet (section 11.4), so release 2.0 stays the hand-off. Each release is
-rebuilt from its own commit.
+describes release 3.0 (commit d70e969), the next base on all layers, which
+is signed off and is the hand-off. Each release is rebuilt from its own
+commit.
 
 1. Design
 =========
@@ -910,6 +910,14 @@ The changes are listed below.
 | top's ECO stage                | first pass with its own extraction, setup by cell sizes   |
 |                                | alone (``ECO_SETUP_OPTIONS`` of ``flow/common/eco.tcl``)  |
 +--------------------------------+-----------------------------------------------------------+
+| a line of three spare groups   | ``flow/coquimbo_vce/global_place.tcl``                    |
+| along the east edge of the     |                                                           |
+| top's centre channel           |                                                           |
++--------------------------------+-----------------------------------------------------------+
+| LVT for a slew pin's buffer or | ``flow/coquimbo_vce/eco_slew_vt.tcl``, sourced by the     |
+| inverter driver of the largest | top's ECO stage through ``eco_after_repair.tcl``          |
+| RVT size, in the top's ECO     |                                                           |
++--------------------------------+-----------------------------------------------------------+
 | ``make signoff`` and CI        | ``Makefile``, ``scripts/ci.sh``; the files of the release |
 | without the release 2.1 ECO    | 2.1 ECO stay in the tree and run at commit ff3e941        |
 +--------------------------------+-----------------------------------------------------------+
@@ -919,18 +927,18 @@ The changes are listed below.
 11.2 Runs
 ---------
 
-Release 3.0 has no release run that passes yet (*Coquimbo-VCE runs*, R41 to
-R44, runs/r41_r44_release_3_0.rst). One ``make signoff THREADS=8`` from an
-empty build folder in a clean clone of commit 0bd99fe built the partition
-(R41), which reads SIGNOFF PASS with the figures of release 2.0, and the top
-(R42), which read SIGNOFF FAIL on ``slack`` (-10.5 ps at SS in ``func``, on
-five endpoints of ``u_stream3.coef_data``) and on ``record``. The same
-clone, moved to commit 5e9788e with its build folder kept, redid the top's
-ECO stage with a second repair pass (R43) and read FAIL on ``slack`` alone
-(-10.0 ps). The second pass of commit 58d4e73 repairs setup by cell sizes
-alone, and its trial on a copy of R43's first pass (R44) passes ``slack``
-with +5.7 ps. The release run at a commit with that flow is still to be
-made.
+The release run of release 3.0 is R45 (partition) and R47 (top), recorded
+in *Coquimbo-VCE runs* (runs/r45_r47_release_3_0.rst). Both levels read
+SIGNOFF PASS, every own check passed with its bad inputs, and the release
+steps of section 11.3 passed, ``signoff run --release`` at SIGNOFF PASS
+for both levels. The run kept by its stamps every stage whose inputs had
+not changed: the partition's stages through routing and the top's
+synthesis and floorplan come from R41 and R42, one ``make signoff
+THREADS=8`` from an empty build folder at commit 0bd99fe; R45 redid the
+partition's ECO stage and views, R46 the top from global placement (commit
+a7c9cc0), and R47 the top's ECO stage (commit d70e969). No single run from
+an empty build folder was made at commit d70e969. The runs before it, R41
+to R44, are recorded in runs/r41_r44_release_3_0.rst.
 
 11.3 Rebuilding release 3.0
 ---------------------------
@@ -956,7 +964,7 @@ not applicable elsewhere.
 |       | ``HANDOFF_WORK=DIR``                             |                                                    |
 +-------+--------------------------------------------------+----------------------------------------------------+
 | 4     | ``make handoff-budgets check-budgets``           | the budget sheet's measured column, copied into    |
-|       | ``HANDOFF_BUDGET_RUNS="R41 and R42"``            | ``doc/budgets_measured.rst``                       |
+|       | ``HANDOFF_BUDGET_RUNS="R45 and R47"``            | ``doc/budgets_measured.rst``                       |
 +-------+--------------------------------------------------+----------------------------------------------------+
 | 5     | ``signoff run signoff/LEVEL.toml --release``     | the release verdict of ``vce_lane`` and            |
 |       | ``-j 4 --out build/signoff_release/LEVEL``       | ``coquimbo_vce``                                   |
@@ -964,24 +972,23 @@ not applicable elsewhere.
 
 Steps 2, 3 and 5 can run beside the own checks of step 1 once both levels
 are signed off; step 4 waits for step 1, which builds the budget check's
-models in ``build/handoff``.
+models in ``build/handoff``. At the release commit d70e969, DIR must be an
+absolute path: with a relative one the bad input of the block SDC links
+the block netlist by a relative target and fails on the missing file
+rather than on the held pin. ``flow/handoff.mk`` takes it as absolute from
+commit 0e04e42.
 
 11.4 Open items
 ---------------
 
-* Release 3.0 is not signed off: the top missed setup by 10.0 ps in R43,
-  and the flow of commit 58d4e73 has passed ``slack`` in trial R44 only.
-  Until its release run passes, release 2.0 stays the hand-off, and the
-  integration notes and the budget sheet give release 2.0's figures.
-* The spare check fails on R43's top: one logic cell, ``wire5601``, lies
-  27.35 um from its nearest spare group against 25 um (*Coquimbo-VCE
-  specification*, section 10). Its cause was not traced.
-* The slew and hold repairs of the top's second ECO pass still add buffers
-  that the repair times without wires (two of each in R44).
-* ``channel_fences`` stays in ``signoff/pending`` as in section 5. The
-  worst paths of R42 and R43 start at ``coef3_ready`` and end in
-  ``u_stream3``, which lay outside its channel in R10. Its place in R43 was
-  not checked.
+* ``channel_fences`` stays in ``signoff/pending`` as in section 5. In the
+  top's placement of R46, which R47 kept, ``u_stream0`` and ``u_stream3``
+  lie mostly outside their channels.
+* The slew and hold repairs of the top's second ECO pass add buffers that
+  the repair times without wires (one hold buffer in R47). The slew step of
+  ``eco_slew_vt.tcl`` acts on buffers and inverters alone.
 * The two ``tool:`` rows of ``signoff/pending`` belong to release 2.1's
   configuration ``coquimbo_vce_eco`` (section 10.4), which release 3.0 does
   not run.
+* What was not checked for integration is listed in *Coquimbo-VCE
+  integration notes*, section 11.

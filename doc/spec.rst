@@ -1638,7 +1638,8 @@ halo is taken at the nearest row, where legalization will put it.
 |                  | register block and the ring node, groups along the mid rows | um     |
 |                  | of the north and south channels every 2 (r - h) plus a      |        |
 |                  | group's length, where h is half the channel's height, two   |        |
-|                  | along each channel beside a partition, then a group         |        |
+|                  | along each channel beside a partition, three along the      |        |
+|                  | centre channel 3 um west of ``u_lane2``, then a group       |        |
 |                  | wherever a cell is still uncovered                          |        |
 +------------------+-------------------------------------------------------------+--------+
 
@@ -1696,8 +1697,8 @@ flop without a clock or off the chains still fails them.
 ----------
 
 Cell counts and areas are given for the function and the spares apart, as
-measured in the development runs R24 and R25
-(runs/r24_r28_release_2_0_development.rst).
+measured in the release 3.0 run, R45 and R47
+(runs/r45_r47_release_3_0.rst).
 
 +------------------+---------------------+-------------------+----------------------+
 | Level            | Cells, function     | Spare groups      | Spare cells          |
@@ -1705,11 +1706,9 @@ measured in the development runs R24 and R25
 | ``vce_lane``     | 43,348 placed,      | 23 plain          | 368 cells, 30.2 um2, |
 |                  | 5,679 um2           |                   | 0.53% of cell area   |
 +------------------+---------------------+-------------------+----------------------+
-| ``coquimbo_vce`` | 16,919 placed,      | 11 core, 36       | 808 cells, 66.2 um2, |
-|                  | 2,474 um2           | plain, 4 narrow   | 2.61% of cell area   |
+| ``coquimbo_vce`` | 17,090 placed,      | 11 core, 39       | 856 cells, 70.1 um2, |
+|                  | 2,486 um2           | plain, 4 narrow   | 2.74% of cell area   |
 +------------------+---------------------+-------------------+----------------------+
 
 The partition's utilization reads 54.6% with the spares and 54.3% without.
-The release run of 2.0 (*Coquimbo-VCE runs*, R32 and R33) reads the same
-spare groups, cells, areas and shares, and the same utilization.
 
