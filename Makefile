@@ -49,6 +49,7 @@ include flow/stamps.mk
 -include flow/handoff.mk
 include scripts/checks.mk
 include scripts/grid.mk
+include scripts/gaps.mk
 include scripts/spares.mk
 include proofs/proofs.mk
 include scripts/read_latency.mk
@@ -63,7 +64,7 @@ include scripts/revision.mk
 # the command exits 0 on OPEN as well.
 CONFIGS := $(LEVELS)
 
-BASE_CHECKS := vce_lane-check-views vce_lane-check-views-bad check-flat-timing check-clocks check-targets check-scan \
+BASE_CHECKS := vce_lane-check-views vce_lane-check-views-bad check-short-gaps check-short-gaps-bad check-flat-timing check-clocks check-targets check-scan \
                check-bad-inputs check-budgets check-read-latency check-read-latency-bad check-grid-vias \
                check-grid-vias-bad drop-map check-dropin check-dropin-bad check-spares check-spares-bad \
                check-revision check-revision-bad check-proof-regs check-proof-regs-bad check-proofs check-proofs-bad \

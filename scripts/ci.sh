@@ -44,6 +44,7 @@ step function_lane signoff run signoff/vce_lane.toml --only "$function_checks" -
 step proof_regs make --no-print-directory check-proof-regs check-proof-regs-bad
 step xcheck make --no-print-directory xcheck xcheck-bad
 step read_latency make --no-print-directory check-read-latency check-read-latency-bad
+step short_gaps make --no-print-directory check-short-gaps-bad
 # The top is synthesized on partition views written from the placed
 # partition of this run, so it waits for the partition flow. The thread
 # count is in every stage's stamp, so each call is given the same one.

@@ -111,8 +111,11 @@ foreach side {west east} x [list $west_x $east_x] pair {{0 1} {2 3}} {
     }
 }
 
-# Trunk wires at double width and spacing on M6 and M7
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Trunk wires on M6 and M7 at three times the minimum width and twice the
+# minimum spacing. The ASAP7 design rule manual (section 3.16, M6.W.3 and
+# M7.W.3) forbids a width that is an even multiple of the minimum, so double
+# width is not drawable; 0.096 um is the nearest odd multiple above it.
+create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
