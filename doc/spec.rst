@@ -713,6 +713,15 @@ mesh above them, whose M9 straps are the block supply pins. The split of the
 drop limit between the two levels and the pitch of each layer are derived in
 section 8.6.
 
+The ASAP7 design rule manual spaces an M1 to M3 edge of 36 nm or less by
+25 nm from a longer edge and by 27 to 31 nm from another short one (section
+3.12, rules S.2 to S.5). The platform's technology LEF gives the router an
+end-of-line rule of 18 nm for edges under 25 nm only, and the supply grid's
+M2 to M5 via stacks have M3 landings 34 nm tall. ``make check-short-gaps``
+measures these gaps and the other length-dependent spacing rules over each
+level's whole GDS (``scripts/short_edge_gaps.py``); what it finds is listed
+with the release figures in the README.
+
 6.4 RTL freeze
 --------------
 
@@ -802,8 +811,11 @@ repair below. Its partition RTL is that of release 2.0.
 -------------
 
 The top clock runs from the pin at the middle of the north edge to a root
-buffer in the top core, and from there as an H-tree on M6 and M7 at double
-width and spacing. The tree splits east and west to points in the 8 um
+buffer in the top core, and from there as an H-tree on M6 and M7 at three
+times the minimum width (0.096 um) and twice the minimum spacing. Double
+width is not drawn, since the ASAP7 design rule manual (section 3.16, rules
+M6.W.3 and M7.W.3) forbids a width that is an even multiple of the minimum.
+The tree splits east and west to points in the 8 um
 channels between the partitions of each pair (x = 147 and 485 um), 169 um from
 the root. From each point, two branches of 72.5 um reach the clock pins at the
 middle of the partitions' north edges. Each partition pin is thus about 242 um

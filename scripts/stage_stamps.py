@@ -137,8 +137,7 @@ TABLES = {
             Stage("cts", CTS,
                   files="PRE_CTS_TCL POST_CTS_TCL LANE_SDC",
                   settings="SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN"),
-            Stage("route", ROUTE,
-                  files="PRE_DETAIL_ROUTE_TCL"),
+            Stage("route", ROUTE),
             Stage("finish", FINISH,
                   files="RCX_RULES GDSOAS_FILES KLAYOUT_TECH_FILE $(UTILS_DIR)/def2stream.py",
                   settings="KLAYOUT_VERSION"),
@@ -181,7 +180,7 @@ TABLES = {
                         "TOP_LANE_CLOCK_SLOW",
                   settings="SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN"),
             Stage("route", ROUTE,
-                  files="PRE_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL"),
+                  files="PRE_GLOBAL_ROUTE_TCL"),
             Stage("finish", FINISH,
                   files="PRE_FINAL_REPORT_TCL RCX_RULES ADDITIONAL_GDS GDSOAS_FILES KLAYOUT_TECH_FILE "
                         "$(UTILS_DIR)/def2stream.py",

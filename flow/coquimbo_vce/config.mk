@@ -125,7 +125,3 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl
 # Global route
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
-
-# The M2 and M3 short-edge spacing of the design rule manual, added to the
-# database's technology before detailed routing (flow/common/eol_rules.tcl)
-export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/eol_rules.tcl

@@ -106,7 +106,3 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M5
-
-# The M2 and M3 short-edge spacing of the design rule manual, added to the
-# database's technology before detailed routing (flow/common/eol_rules.tcl)
-export PRE_DETAIL_ROUTE_TCL  = $(LANE_ROOT)/flow/common/eol_rules.tcl
