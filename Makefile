@@ -5,6 +5,8 @@
 SHELL        := /bin/bash
 BUILD        := build
 THREADS      ?= 8
+# The partition's thread count, in its stages' stamps; THREADS by default
+LANE_THREADS ?= $(THREADS)
 SIGNOFF      := signoff
 LEVELS       := vce_lane coquimbo_vce
 export TMPDIR := /tmp
@@ -71,9 +73,9 @@ BASE_CHECKS := vce_lane-check-views vce_lane-check-views-bad check-short-gaps ch
                xcheck xcheck-bad pictures pin-tables
 
 signoff:
-	$(MAKE) vce_lane-final LANE_CORES=$(THREADS)
-	$(MAKE) vce_lane-eco LANE_CORES=$(THREADS)
-	$(MAKE) vce_lane-abstract LANE_CORES=$(THREADS)
+	$(MAKE) vce_lane-final LANE_CORES=$(LANE_THREADS)
+	$(MAKE) vce_lane-eco LANE_CORES=$(LANE_THREADS)
+	$(MAKE) vce_lane-abstract LANE_CORES=$(LANE_THREADS)
 	$(MAKE) coquimbo_vce-final TOP_THREADS=$(THREADS)
 	$(MAKE) coquimbo_vce-eco TOP_THREADS=$(THREADS)
 	@failed=0; \
