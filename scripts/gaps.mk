@@ -13,7 +13,9 @@ GAP_WORK   ?= $(GAP_ROOT)/build/checks/gaps
 GAP_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GAP_LANE_GDS ?= $(GAP_ROOT)/build/flow/vce_lane/results/asap7/vce_lane/eco/6_final.gds
 GAP_TOP_GDS  ?= $(GAP_ROOT)/build/flow/coquimbo_vce/results/asap7/coquimbo_vce/eco/6_final.gds
-GAP_CHECK = $(GAP_PYTHON) $(GAP_ROOT)/scripts/short_edge_gaps.py $(1) --markers $(2).markers > $(2).log 2>&1
+# The partition has no metal above M5
+GAP_LANE_LAYERS ?= M1,M2,M3,M4,M5
+GAP_CHECK = $(GAP_PYTHON) $(GAP_ROOT)/scripts/short_edge_gaps.py $(1) --markers $(2).markers $(3) > $(2).log 2>&1
 
 .PHONY: check-short-gaps check-short-gaps-bad
 
@@ -22,11 +24,12 @@ check-short-gaps:
 	@failed=0; \
 	for level in vce_lane coquimbo_vce; do \
 	    gds=$$([ $$level = vce_lane ] && echo $(GAP_LANE_GDS) || echo $(GAP_TOP_GDS)); \
+	    layers=$$([ $$level = vce_lane ] && echo --layers $(GAP_LANE_LAYERS)); \
 	    log=$(GAP_WORK)/$${level}; \
-	    $(call GAP_CHECK,$${gds},$${log}); status=$$?; \
+	    $(call GAP_CHECK,$${gds},$${log},$${layers}); status=$$?; \
 	    if [ $$status -eq 0 ]; then echo "PASS  short-edge gaps $${level}"; \
 	    else echo "FAIL  short-edge gaps $${level} (exit $$status), see $${log}.log"; failed=1; fi; \
-	    grep -E '^GAP (FAIL|ERROR|PASS [0-9]+ of)' $${log}.log | cut -c1-110 | sed 's/^/      /'; \
+	    grep -E '^GAP (FAIL|ERROR|note|PASS [0-9]+ of)' $${log}.log | cut -c1-110 | sed 's/^/      /'; \
 	done; \
 	exit $$failed
 
