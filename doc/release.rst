@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   release.rst : contents, rebuild and open items of releases 1.0 to 3.0
+   release.rst : contents, rebuild and open items of releases 1.0 to 3.1
    ===========================================================================
 
 =========================
@@ -12,9 +12,10 @@ Sections 1 to 5 describe release 1.0 (commit d188fd3), section 6 release
 functional ECO, section 9 release 2.0 (commit 837ef5b), a new base with
 spare cells, and section 10 release 2.1 (commit ff3e941), the first metal
 revision of release 2.0, which is not signed off (section 10.4). Section 11
-describes release 3.0 (commit d70e969), the next base on all layers, which
-is signed off and is the hand-off. Each release is rebuilt from its own
-commit.
+describes release 3.0 (commit d70e969), the next base on all layers, and
+section 12 release 3.1 (commit d71a934), release 3.0 rebuilt on all layers
+with the clock trunk at a drawable width, which is signed off and is the
+hand-off. Each release is rebuilt from its own commit.
 
 1. Design
 =========
@@ -989,6 +990,86 @@ commit 0e04e42.
   ``eco_slew_vt.tcl`` acts on buffers and inverters alone.
 * The two ``tool:`` rows of ``signoff/pending`` belong to release 2.1's
   configuration ``coquimbo_vce_eco`` (section 10.4), which release 3.0 does
+  not run.
+* What was not checked for integration is listed in *Coquimbo-VCE
+  integration notes*, section 11.
+
+12. Release 3.1
+===============
+
+12.1 Changes
+------------
+
+Release 3.1 is release 3.0 made again on all layers. The top's clock trunk
+rule of release 3.0 drew M6 and M7 at twice the minimum width, 0.064 um,
+which rules M6.W.3 and M7.W.3 of the ASAP7 design rule manual (section
+3.16) forbid; the sign-off deck reads sampled windows only and did not
+reach the trunk. The RTL, the constraints, ``VCE_ID`` (0x56434530), the
+outlines, the pins, the clock plan, the budgets and every target are those
+of release 3.0.
+
++--------------------------------+-----------------------------------------------------------+
+| Change                         | Where                                                     |
++================================+===========================================================+
+| the clock trunk on M6 and M7   | ``flow/coquimbo_vce/pre_cts.tcl`` (*Coquimbo-VCE          |
+| at 0.096 um, three minimum     | specification*, section 7.1)                              |
+| widths, spacing twice the      |                                                           |
+| minimum                        |                                                           |
++--------------------------------+-----------------------------------------------------------+
+| the gaps at short edges over   | ``scripts/short_edge_gaps.py``, ``scripts/gaps.mk``       |
+| the whole GDS of both levels   | (``make check-short-gaps check-short-gaps-bad``), a CI    |
+|                                | step (specification, section 6.3)                         |
++--------------------------------+-----------------------------------------------------------+
+| the partition's thread count   | ``Makefile`` (``LANE_THREADS``)                           |
+| apart from the top's in        |                                                           |
+| ``make signoff``               |                                                           |
++--------------------------------+-----------------------------------------------------------+
+| hand-off manifest              | release 3.1 (``flow/handoff.mk``)                         |
++--------------------------------+-----------------------------------------------------------+
+
+12.2 Runs
+---------
+
+The release run of release 3.1 is R49 (partition) and R50 (top), recorded
+in *Coquimbo-VCE runs* (runs/r48_r51_release_3_1.rst), one build from an
+empty build folder. R49 made the partition's stages at six threads in a
+clean clone of commit 4416794, whose partition inputs equal those of
+d71a934; R50 moved the clone to commit d71a934 and ran ``make signoff
+THREADS=8 LANE_THREADS=6``, which kept every partition stage by its stamps
+and made the top from synthesis. Both levels read SIGNOFF PASS. Every own
+check passed with its bad inputs but ``check-short-gaps`` (section 12.4).
+R48, a run with an end-of-line rule for the router, was stopped, and trial
+R51 took that rule through the partition's routing.
+
+12.3 Rebuilding release 3.1
+---------------------------
+
+Release 3.1 is built from a clean checkout of commit d71a934 with an empty
+``build/`` folder, by the steps of section 11.3 with step 1 as ``make
+signoff THREADS=8 LANE_THREADS=6`` (the partition at six threads and the
+top at eight, as in R49 and R50) and step 4 with
+``HANDOFF_BUDGET_RUNS="R49 and R50"``. ``make signoff`` exits with status
+2 (make's status for a failed recipe), since ``check-short-gaps`` fails
+(section 12.4).
+
+12.4 Open items
+---------------
+
+* ``make check-short-gaps`` fails on M3.S.2 at both levels: 6,430 gaps of
+  21.0 nm in the partition and 26,409 in the block, against 25 nm. Each is
+  the 34 nm side of an M3 landing of the supply grid's M2-M5 via stacks
+  beside a signal wire on the next M3 track. The platform's technology LEF
+  gives the router 18 nm there. With an end-of-line rule of 25 nm on M2 and
+  M3 the partition's routing had no such gap (trial R51), but its ECO stage
+  then found no access point for a scan-enable pin, and the top was not
+  built on it. The other rules of the check have no gap under their limit.
+* The sign-off deck reads 141 of the top's 704 windows and 36 of the
+  partition's 126 in each run. A second draw of the top's windows
+  (``--seed 5``), which reads the window of release 3.0's M7.W.3 marker,
+  found no judged marker; no other draw was run.
+* ``channel_fences`` stays in ``signoff/pending`` as in section 5.
+* The two ``tool:`` rows of ``signoff/pending`` belong to release 2.1's
+  configuration ``coquimbo_vce_eco`` (section 10.4), which release 3.1 does
   not run.
 * What was not checked for integration is listed in *Coquimbo-VCE
   integration notes*, section 11.

@@ -1709,8 +1709,8 @@ flop without a clock or off the chains still fails them.
 ----------
 
 Cell counts and areas are given for the function and the spares apart, as
-measured in the release 3.0 run, R45 and R47
-(runs/r45_r47_release_3_0.rst).
+measured in the release 3.1 run, R49 and R50
+(runs/r48_r51_release_3_1.rst).
 
 +------------------+---------------------+-------------------+----------------------+
 | Level            | Cells, function     | Spare groups      | Spare cells          |
@@ -1718,7 +1718,7 @@ measured in the release 3.0 run, R45 and R47
 | ``vce_lane``     | 43,348 placed,      | 23 plain          | 368 cells, 30.2 um2, |
 |                  | 5,679 um2           |                   | 0.53% of cell area   |
 +------------------+---------------------+-------------------+----------------------+
-| ``coquimbo_vce`` | 17,090 placed,      | 11 core, 39       | 856 cells, 70.1 um2, |
+| ``coquimbo_vce`` | 17,081 placed,      | 11 core, 39       | 856 cells, 70.1 um2, |
 |                  | 2,486 um2           | plain, 4 narrow   | 2.74% of cell area   |
 +------------------+---------------------+-------------------+----------------------+
 

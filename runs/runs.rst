@@ -209,6 +209,24 @@ judges in its sampled windows.
 |     | release 3.0  | database, sign-off |           |          |         |          |        | 54 spare groups  |
 |     | run          |                    |           |          |         |          |        |                  |
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R48 | both levels, | partition detailed | not timed | n/a      | n/a     | 0        | n/a    | stopped          |
+|     | router EOL   | route, stopped     |           |          |         |          |        | (9,588 router    |
+|     | rule         | after 3 iterations |           |          |         |          |        | violations)      |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R49 | ``vce_lane`` | ECO on the routed  | +51.0     | 0        | +9.8    | 0        | 0      | 5,709 um2 cells; |
+|     | release 3.1  | database, sign-off |           |          |         |          |        | 6,430 M3.S.2     |
+|     | run          |                    |           |          |         |          |        | gaps (own check) |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R50 | top,         | ECO on the routed  | +6.0      | 0        | +3.0    | 0        | 0      | 2,556 um2 cells; |
+|     | release 3.1  | database, sign-off |           |          |         |          |        | 26,409 M3.S.2    |
+|     | run, trunk   |                    |           |          |         |          |        | gaps (own check) |
+|     | at 3 widths  |                    |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R51 | ``vce_lane`` | finish; the ECO    | not timed | n/a      | n/a     | 0        | n/a    | no M3.S.2 gap at |
+|     | trial,       | stage failed on    |           |          |         |          |        | finish           |
+|     | router EOL   | pin access         |           |          |         |          |        |                  |
+|     | rule         |                    |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
 
 2. Records
 ==========
@@ -252,3 +270,6 @@ judges in its sampled windows.
   second ECO pass: ``runs/r41_r44_release_3_0.rst``
 * The release 3.0 run (R45 to R47) and its release steps:
   ``runs/r45_r47_release_3_0.rst``
+* The release 3.1 run (R49 and R50), the stopped run R48, the trial R51
+  with an end-of-line rule for the router, and the release steps:
+  ``runs/r48_r51_release_3_1.rst``
