@@ -96,7 +96,7 @@ signal wires on the next track. The router's end-of-line rule for M3 is
 18 nm for edges under 25 nm only. ``gcd`` routed again with an end-of-line
 rule of 25 nm (31 nm end to end) for M2 and M3 edges under 37 nm, added to
 the database's technology before detailed routing, converged to no
-violation and met every measured rule.
+violation and met every rule measured on its layers, M1 to M6.
 
 R48 took the rule into both levels. The partition's detailed route, at
 eight threads, read 29,424 violations after its first iteration, 10,761
@@ -105,8 +105,10 @@ M3; R49, without the rule, read 18,355, 4,654 and 4,126 with 51 on M3.
 R48 was stopped at 07:04 UTC and the rule withdrawn (commit ba43a51).
 
 R51 ran the same partition stages with the rule at six threads to see the
-rest. The detailed route converged: 21, then 8, then no violation, after
-9 iterations and 1 h 16 min (R49's took 8 iterations and 1 h 02 min). On its
+rest. The detailed route converged: 657, 113, 17, 8 and 8 violations
+after the fourth to eighth iterations, and none after the ninth, in
+1 h 16 min (R49's: 221, 21, 5, 5 and none after the eighth, in
+1 h 02 min). On its
 finish-stage GDS the gap check met all 14 rules of M1 to M5, with no M3.S.2
 gap. Its ECO stage then failed: after the hold repair, the router found no
 access point for ``column[0].u_correlate/rows[53]$_DFF_P_/SE`` in both of
