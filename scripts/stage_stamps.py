@@ -127,7 +127,7 @@ TABLES = {
                   tools=TOOLS["tools"]),
             Stage("floorplan", FLOORPLAN,
                   files="POST_FLOORPLAN_TCL flow/common/scan_swap.tcl MACRO_PLACEMENT_TCL TAPCELL_TCL PDN_TCL "
-                        "POST_PDN_TCL FASTROUTE_TCL",
+                        "POST_PDN_TCL flow/common/bank_vias.tcl flow/common/grid_landings.tcl FASTROUTE_TCL",
                   settings="DIE_AREA CORE_AREA LANE_BANK_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y "
                            "MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER"),
             Stage("global_place", GLOBAL_PLACE,
@@ -166,7 +166,7 @@ TABLES = {
                   tools=TOOLS["tools"]),
             Stage("floorplan", FLOORPLAN,
                   files="FOOTPRINT_TCL POST_FLOORPLAN_TCL flow/common/scan_swap.tcl TAPCELL_TCL "
-                        "POST_MACRO_PLACE_TCL PDN_TCL FASTROUTE_TCL",
+                        "POST_MACRO_PLACE_TCL PDN_TCL POST_PDN_TCL FASTROUTE_TCL",
                   settings="DIE_AREA CORE_AREA MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MACRO_PLACE_HALO "
                            "MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SKIP_REPORT_METRICS"),
             Stage("global_place", GLOBAL_PLACE,

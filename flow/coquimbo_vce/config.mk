@@ -71,6 +71,8 @@ export MACRO_ROWS_HALO_Y    = 1.08
 export MACRO_PLACE_HALO     = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/keepouts.tcl
 export PDN_TCL              = $(TOP_FLOW_DIR)/pdn.tcl
+# The grid's M3 landings are drawn 40 nm tall
+export POST_PDN_TCL         = $(PROJECT_ROOT)/flow/common/grid_landings.tcl
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -74,8 +74,9 @@ export CORE_AREA = $(LANE_MARGIN) $(LANE_MARGIN) \
 export POST_FLOORPLAN_TCL  = $(LANE_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
 export PDN_TCL             = $(LANE_FLOW)/pdn.tcl
-# pdngen's landing vias on the banks' M4 pins are replaced by legal ones
-export POST_PDN_TCL        = $(LANE_ROOT)/flow/common/bank_vias.tcl
+# pdngen's landing vias on the banks' M4 pins are replaced by legal ones,
+# and the grid's M3 landings are drawn 40 nm tall
+export POST_PDN_TCL        = $(LANE_FLOW)/post_pdn.tcl
 
 # Keep-out around each bank, in um; tapcell cuts the rows to the same edge
 export LANE_BANK_HALO     = 2.16

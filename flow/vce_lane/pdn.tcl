@@ -21,7 +21,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # Banks: the core's M5 straps cross them and drop onto their M4 rails. The
 # vias that pdngen makes here land on the whole 0.096 um pin height, which
-# M4.W.3 forbids; bank_vias.tcl (POST_PDN_TCL) replaces each by a one-row via
+# M4.W.3 forbids; bank_vias.tcl (from POST_PDN_TCL) replaces each by a one-row via
 # with 0.072 um landings.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram7_128x64 \
     -halo {0.5 0.5 0.5 0.5}
