@@ -497,9 +497,11 @@ The figures that rest on the view are therefore estimates, as listed below.
 11. What was not checked
 ========================
 
-The block and the partition are signed off, but the items below were not run,
-not judged in full or stay open. The stream queues are also a row of
-``signoff/pending``; the short-edge gaps are a miss of an own check.
+The block and the partition are not signed off: both read SIGNOFF PASS from
+the sign-off command, and the project's gap check misses M3.S.2 (the row
+Short-edge gaps below). The items below were not run, not judged in full or
+stay open. The stream queues and the short-edge gaps are rows of
+``signoff/pending``.
 
 +------------------+--------------------------------------------------------------+
 | Item             | State                                                        |

@@ -14,8 +14,10 @@ spare cells, and section 10 release 2.1 (commit ff3e941), the first metal
 revision of release 2.0, which is not signed off (section 10.4). Section 11
 describes release 3.0 (commit d70e969), the next base on all layers, and
 section 12 release 3.1 (commit d71a934), release 3.0 rebuilt on all layers
-with the clock trunk at a drawable width, which is signed off and is the
-hand-off. Each release is rebuilt from its own commit.
+with the clock trunk at a drawable width, which is the hand-off and is not
+signed off: both levels read SIGNOFF PASS from the sign-off command, and the
+project's gap check misses M3.S.2 (section 12.4). Each release is rebuilt
+from its own commit.
 
 1. Design
 =========

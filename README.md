@@ -26,8 +26,10 @@ cells with its 54 spare groups highlighted in `runs/coquimbo_vce_spares.png`
 
 ## Status
 
-Release 3.1 (commit d71a934) is signed off by the sign-off command and is
-the hand-off, with one listed miss of an own check. It is release 3.0 with
+Release 3.1 (commit d71a934) is the hand-off and is not signed off: both
+levels read SIGNOFF PASS from the sign-off command, and the project's gap
+check misses M3.S.2 (the miss below, row `short_edge_gaps` of
+`signoff/pending`). It is release 3.0 with
 the clock trunk drawn at three minimum widths (0.096 um) on M6 and M7: the
 double width of release 3.0 broke rules M6.W.3 and M7.W.3 of the ASAP7
 design rule manual (section 3.16), which the sign-off deck, run in sampled
@@ -77,7 +79,7 @@ specification states.
 | 2.0 | 837ef5b | 0x56434520 | all layers, spare cells, revision field | signed off | `runs/r32_r33_release_2_0.rst` |
 | 2.1 | ff3e941 | 0x56434521 | metal-only ECO on 2.0 | not signed off: two `tool:` rows | `runs/r38_r40_release_2_1.rst` |
 | 3.0 | d70e969 | 0x56434530 | all layers, readout repair | signed off; breaks M6.W.3 and M7.W.3 on the clock trunk | `runs/r45_r47_release_3_0.rst` (first runs: `runs/r41_r44_release_3_0.rst`) |
-| 3.1 | d71a934 | 0x56434530 | all layers, clock trunk at three minimum widths | signed off, the hand-off; misses M3.S.2 (own check) | `runs/r48_r51_release_3_1.rst` |
+| 3.1 | d71a934 | 0x56434530 | all layers, clock trunk at three minimum widths | not signed off: misses M3.S.2 (own check); the hand-off | `runs/r48_r51_release_3_1.rst` |
 
 The files of the release 2.1 metal-only ECO stay in the tree, and no make
 target, CI step or sign-off run of releases 3.0 and 3.1 includes them: `eco/` (the
