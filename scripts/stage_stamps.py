@@ -142,7 +142,7 @@ TABLES = {
                   files="RCX_RULES GDSOAS_FILES KLAYOUT_TECH_FILE $(UTILS_DIR)/def2stream.py",
                   settings="KLAYOUT_VERSION"),
             Stage("eco", ECO,
-                  files="flow/common/eco.tcl",
+                  files="flow/common/eco.tcl flow/common/landing_trim.tcl",
                   settings="ECO_HOLD_MARGIN"),
             Stage("abstract", ABSTRACT,
                   files="flow/vce_lane/abstract.tcl scripts/timing_model.tcl scripts/handoff/session.tcl "
@@ -186,7 +186,7 @@ TABLES = {
                         "$(UTILS_DIR)/def2stream.py",
                   settings="GDS_ALLOW_EMPTY KLAYOUT_VERSION"),
             Stage("eco", ECO,
-                  files="flow/common/eco.tcl flow/coquimbo_vce/eco.sdc flow/coquimbo_vce.mk ECO_AFTER_REPAIR "
+                  files="flow/common/eco.tcl flow/common/landing_trim.tcl flow/coquimbo_vce/eco.sdc flow/coquimbo_vce.mk ECO_AFTER_REPAIR "
                         "flow/coquimbo_vce/eco_budgets.tcl flow/coquimbo_vce/eco_slew_vt.tcl "
                         "constraints/vce_lane.sdc TOP_LANE_CLOCK_SLOW TOP_LANE_CLOCK_FAST",
                   settings="ECO_HOLD_MARGIN ECO_BUDGET_HOLD_MARGIN ECO_BUDGET_BUFFER"),

@@ -225,6 +225,9 @@ if {[catch {detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -ve
     detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1 -droute_end_iter $route_iterations
 }
 
+# The grid's tall M3 landings are kept 25 nm from wire ends (M3.S.2)
+source [file join [file dirname [info script]] landing_trim.tcl]
+
 # ============================================================================
 # Fill and save
 # ============================================================================
