@@ -716,11 +716,18 @@ section 8.6.
 The ASAP7 design rule manual spaces an M1 to M3 edge of 36 nm or less by
 25 nm from a longer edge and by 27 to 31 nm from another short one (section
 3.12, rules S.2 to S.5). The platform's technology LEF gives the router an
-end-of-line rule of 18 nm for edges under 25 nm only, and the supply grid's
-M2 to M5 via stacks have M3 landings 34 nm tall. ``make check-short-gaps``
-measures these gaps and the other length-dependent spacing rules over each
-level's whole GDS (``scripts/short_edge_gaps.py``); what it finds is listed
-with the release figures in the README.
+end-of-line rule of 18 nm for edges under 25 nm only. pdngen gives the
+supply grid's M2 to M5 via stacks M3 landings 34 nm tall, whose sides are
+therefore short edges beside the signal wires of the next M3 track; a
+POST_PDN hook of both levels (``flow/common/grid_landings.tcl``) draws each
+landing 40 nm tall, so that all four of its edges are long. The router keeps
+a wire end only 18 nm from the landing's top or bottom edge, so on the routed
+database each level's ECO stage draws a landing with an M3 shape of another
+net within 25 nm of one of those edges 37 nm tall, without the added 3 nm on
+that side (``flow/common/landing_trim.tcl``). ``make
+check-short-gaps`` measures these gaps and the other length-dependent
+spacing rules over each level's whole GDS (``scripts/short_edge_gaps.py``);
+what it finds is listed with the release figures in the README.
 
 6.4 RTL freeze
 --------------

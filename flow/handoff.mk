@@ -73,7 +73,7 @@ HANDOFF_STA = HANDOFF_ROOT=$(HANDOFF_ROOT) HANDOFF_PLATFORM=$(HANDOFF_PLATFORM) 
 .NOTPARALLEL: handoff handoff-readback handoff-budgets check-budgets handoff-bad-inputs
 
 # The release that the manifest names
-HANDOFF_RELEASE ?= 3.1
+HANDOFF_RELEASE ?= 3.2
 
 handoff: $(HANDOFF_FILES)
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/handoff/manifest.py $(H) $(HW)/rows.tsv $(H)/MANIFEST.csv $(HANDOFF_ROOT) \
