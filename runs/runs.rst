@@ -227,6 +227,20 @@ judges in its sampled windows.
 |     | router EOL   | pin access         |           |          |         |          |        |                  |
 |     | rule         |                    |           |          |         |          |        |                  |
 +-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R52 | ``vce_lane`` | finish; stopped in | not timed | n/a      | n/a     | 0        | n/a    | one M3.S.2 gap   |
+|     | release 3.2  | the ECO stage      |           |          |         |          |        | of 23.0 nm at    |
+|     | run, M3      |                    |           |          |         |          |        | finish           |
+|     | landings 40  |                    |           |          |         |          |        |                  |
+|     | nm tall      |                    |           |          |         |          |        |                  |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R53 | ``vce_lane`` | ECO on the routed  | +47.4     | 0        | +9.4    | 0        | 0      | 5,709 um2 cells; |
+|     | release 3.2  | database, sign-off |           |          |         |          |        | no gap under its |
+|     | run          |                    |           |          |         |          |        | rule             |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
+| R53 | top,         | ECO on the routed  | +6.0      | 0        | +3.0    | 0        | 0      | 2,558 um2 cells; |
+|     | release 3.2  | database, sign-off |           |          |         |          |        | no gap under its |
+|     | run          |                    |           |          |         |          |        | rule             |
++-----+--------------+--------------------+-----------+----------+---------+----------+--------+------------------+
 
 2. Records
 ==========
@@ -273,3 +287,5 @@ judges in its sampled windows.
 * The release 3.1 run (R49 and R50), the stopped run R48, the trial R51
   with an end-of-line rule for the router, and the release steps:
   ``runs/r48_r51_release_3_1.rst``
+* The release 3.2 run (R52 and R53) and its release steps:
+  ``runs/r52_r53_release_3_2.rst``
