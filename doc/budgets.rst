@@ -295,7 +295,7 @@ lane input pins of the partitions read untimed in shift, behind the clock
 gates of the retiming registers.
 
 A group that holds a figure can still hold ports that no path times, and the
-check lists them in a note. On runs R49 and R50 it notes up to 52 ports
+check lists them in a note. On run R53 it notes up to 52 ports
 of the readout group's outside with no timed path, and the partition's
 ``rd_data[0]``, ``rd_data[1]``, ``rd_data[2]``, ``rd_data[22]`` and
 ``rd_data[23]``, which tie cells drive and no path times.

@@ -26,11 +26,12 @@ The register ring enters on the west edge and leaves on the east edge. The
 function of every port and register is specified in *Coquimbo-VCE ports and
 registers*, and the timing budget of every port in *Coquimbo-VCE budget sheet*.
 
-This document describes release 3.1 (commit d71a934). In its release run
-the partition (run R49) and the block (run R50) read SIGNOFF PASS from the
-sign-off command, and the release verdict (``signoff run --release``)
-passes at both levels. The measured figures below come from these two
-runs, and each table of them names its run once.
+This document describes release 3.2 (commit 9cc06d5). In its release run
+(R52 and R53) the partition and the block read SIGNOFF PASS from the
+sign-off command in R53, the release verdict (``signoff run --release``)
+passes at both levels, and every check of the project's own passes. The
+measured figures below come from R53, and each table of them names its run
+once.
 What stays open and what was not checked are listed in section 11.
 
 2. Outline and pins
@@ -68,7 +69,7 @@ orientation R0.
 +--------+-------+------------------------------------------+---------+----------------+
 
 The block has 1,428 signal pins and the two supply pins of section 3. In the
-block abstract of run R50 every signal pin is a rectangle at the outline,
+block abstract of run R53 every signal pin is a rectangle at the outline,
 0.024 um wide and 0.24 um deep, on M5 along the north and south edges and on
 M4 along the east and west edges.
 
@@ -80,7 +81,7 @@ M4 along the east and west edges.
 
 The block has one supply, VDD and VSS, and no other power domain. Its supply
 pins are the M9 straps of its own grid, 44 for each rail. In the block
-abstract of run R50 they run north to south over the core height, from
+abstract of run R53 they run north to south over the core height, from
 y = 0.531 to 104.499 um, and are 1.6 um wide. Each rail repeats every 14.4 um.
 The first VSS strap starts at x = 5.74 um and the first VDD strap at
 x = 8.94 um, so the two rails alternate 3.2 um apart.
@@ -131,14 +132,14 @@ supply on its own M5 straps, which the top reaches from M6.
 The static drop limit of 3% of each rail (21 mV at 0.70 V) is counted from the
 M9 supply pins to every cell. It is shared as 2% in the top and 1% in each
 partition (*Coquimbo-VCE budget sheet*, section 4). The chip's own drop above
-the M9 pins is not part of it. Runs R49 (partition) and R50 (block)
-measured the following at the typical corner, with the activity of the
+the M9 pins is not part of it. Run R53 measured the following for the
+partition and the block at the typical corner, with the activity of the
 testbench's sustained workload.
 
 +----------------------------------------+----------------------------+--------+
 | Figure                                 | Value                      | Limit  |
 +========================================+============================+========+
-| block power at TT, sustained workload  | 190.7 mW (estimate)        |        |
+| block power at TT, sustained workload  | 190.8 mW (estimate)        |        |
 +----------------------------------------+----------------------------+--------+
 | partition power at TT, each            | 43.0 mW (estimate)         |        |
 +----------------------------------------+----------------------------+--------+
@@ -201,24 +202,24 @@ registers and banks hang on leaf trees matched to the partition flops
 5.2 Insertion and port reference
 --------------------------------
 
-Run R50 measured the clock of the routed block as follows, with every latency
+Run R53 measured the clock of the routed block as follows, with every latency
 counted from the block pin (clock report, flat timing and the budget check).
 
 +------------------------------------------+-------------------+-------------------+--------------------+
 | Figure                                   | SS                | FF                | Limit              |
 +==========================================+===================+===================+====================+
-| ``clk`` to the four partition clock pins | 136.0 to 137.7 ps | 87.6 to 88.6 ps   | equal within 15 ps |
+| ``clk`` to the four partition clock pins | 135.1 to 137.0 ps | 86.5 to 87.6 ps   | equal within 15 ps |
 +------------------------------------------+-------------------+-------------------+--------------------+
-| largest insertion, ``clk`` to any flop   | 409.8 ps          | 269.3 ps          | 595 ps             |
+| largest insertion, ``clk`` to any flop   | 409.0 ps          | 268.1 ps          | 595 ps             |
 | or SRAM clock pin                        |                   |                   |                    |
 +------------------------------------------+-------------------+-------------------+--------------------+
-| skew over both levels under 5% OCV       | 86.4 ps (41.5 ps) | 82.0 ps (53.6 ps) | 100 ps             |
+| skew over both levels under 5% OCV       | 89.8 ps (47.3 ps) | 79.2 ps (50.1 ps) | 100 ps             |
 | (nominal)                                |                   |                   |                    |
 +------------------------------------------+-------------------+-------------------+--------------------+
-| port reference of ``clk``, mean arrival  | 361.6 ps          | 213.5 ps          |                    |
+| port reference of ``clk``, mean arrival  | 361.5 ps          | 213.2 ps          |                    |
 | at the top's 3,161 registers             |                   |                   |                    |
 +------------------------------------------+-------------------+-------------------+--------------------+
-| port reference of ``ring_clk``, mean     | 293.2 ps          | 181.8 ps          |                    |
+| port reference of ``ring_clk``, mean     | 273.5 ps          | 167.6 ps          |                    |
 | arrival at the ring node's 103 registers |                   |                   |                    |
 +------------------------------------------+-------------------+-------------------+--------------------+
 
@@ -234,10 +235,10 @@ every port in both modes, with the driver and load they assume, are given in
 *Coquimbo-VCE budget sheet*, section 3, and chip timing must use the same
 reference. An input must not change before the reference and must be stable
 no later than its input delay after it. A lane input must therefore be stable
-by 320 ps after the reference, which is 681.6 ps after the edge at the clock
-pin at SS in R50. An output does not change before the reference and is
+by 320 ps after the reference, which is 681.5 ps after the edge at the clock
+pin at SS in R53. An output does not change before the reference and is
 valid no later than its share inside the block after it. A coefficient
-output is therefore valid 544 ps after the reference, or 905.6 ps after the
+output is therefore valid 544 ps after the reference, or 905.5 ps after the
 edge at the clock pin at SS.
 
 For the chip's clock tree, ``clk`` is a sink whose own insertion is the
@@ -318,10 +319,10 @@ data, so test patterns must follow the netlist. Only these two modes are
 specified and timed, and the budgets of the scan ports in both are given in
 *Coquimbo-VCE budget sheet*, section 3.
 
-The chains were stitched and simulated as follows in run R50.
+The chains were stitched and simulated as follows in run R53.
 
 +------------------------------------------+-----------------+
-| Figure                                   | R50             |
+| Figure                                   | R53             |
 +==========================================+=================+
 | scan chains                              | 8               |
 +------------------------------------------+-----------------+
@@ -372,7 +373,7 @@ BUSY to a second one.
 ``make handoff`` builds the views below in ``build/handoff/`` from the final
 databases of both levels and from the extraction and netlists of their
 sign-off runs, so it runs after ``make signoff``. The manifest names
-release 3.1 (``HANDOFF_RELEASE``). The views of earlier releases are built
+release 3.2 (``HANDOFF_RELEASE``). The views of earlier releases are built
 from the commits of those releases (*Coquimbo-VCE releases*). C stands for the corners SS, TT and FF, and M for the modes ``func``
 and ``shift``.
 
@@ -459,7 +460,7 @@ block SDC that holds ``u_lane0/rd_data[0]`` again, and must see the read-back
 fail on each. It also holds ``u_lane2/rd_data[1]`` at 1, against its tie,
 and must see ``block_sdc.tcl`` refuse it. ``make check-dropin-bad`` moves one
 pin of the abstract and must see the drop-in check fail. The state of the
-hand-off on the databases of R49 and R50 is given in section 11.
+hand-off on the databases of R53 is given in section 11.
 
 10. SRAM models
 ===============
@@ -497,10 +498,8 @@ The figures that rest on the view are therefore estimates, as listed below.
 11. What was not checked
 ========================
 
-The block and the partition are not signed off: both read SIGNOFF PASS from
-the sign-off command, and the project's gap check misses M3.S.2 (the row
-Short-edge gaps below). The items below were not run, not judged in full or
-stay open. The stream queues and the short-edge gaps are rows of
+The block and the partition are signed off, but the items below were not run,
+not judged in full or stay open. The stream queues are also a row of
 ``signoff/pending``.
 
 +------------------+--------------------------------------------------------------+
@@ -508,52 +507,52 @@ stay open. The stream queues and the short-edge gaps are rows of
 +==================+==============================================================+
 | LVS              | The flow's ``make lvs`` fails as installed and was not run.  |
 |                  | The sign-off command's own LVS check passes at both levels,  |
-|                  | but the kit has no LVS deck. In runs R49 and R50 it traced   |
-|                  | the GDS metal and vias to the cells' pins without extracting |
-|                  | a device, took the SRAMs as their LEF pins and traced the    |
+|                  | but the kit has no LVS deck. In run R53 it traced the GDS    |
+|                  | metal and vias to the cells' pins without extracting a       |
+|                  | device, took the SRAMs as their LEF pins and traced the      |
 |                  | partitions only to their pins.                               |
 +------------------+--------------------------------------------------------------+
 | DRC              | Judged in sampled windows only, 141 of the top's 704 windows |
-|                  | and 36 of the partition's 126 in each run (R49, R50). A      |
-|                  | second draw of the top's windows (``--seed 5``), which reads |
-|                  | the window of release 3.0's M7.W.3 marker, found no judged   |
+|                  | and 36 of the partition's 126 in run R53. A second draw of   |
+|                  | the top's windows (``--seed 5``) on R53, which reads the     |
+|                  | window of release 3.0's M7.W.3 marker, found no judged       |
 |                  | marker. Sign-off accepts the rule classes that a stock ASAP7 |
 |                  | block also breaks. Release 3.0's clock trunk broke M6.W.3    |
-|                  | and M7.W.3 outside the windows that its runs read; release   |
-|                  | 3.1 draws it at three minimum widths.                        |
+|                  | and M7.W.3 outside the windows that its runs read; releases  |
+|                  | 3.1 and 3.2 draw it at three minimum widths.                 |
 +------------------+--------------------------------------------------------------+
-| Short-edge gaps  | Missed. ``make check-short-gaps`` measures the               |
-|                  | length-dependent spacing rules of the ASAP7 design rule      |
-|                  | manual over the whole GDS. M3.S.2 (25 nm) has 6,430 gaps of  |
-|                  | 21.0 nm in the partition (R49) and 26,409 in the block       |
-|                  | (R50): the 34 nm sides of the supply grid's M3 via landings  |
-|                  | beside signal wires on the next track. The other 13 and 21   |
-|                  | rules have no gap under their limit.                         |
+| Short-edge gaps  | Met. ``make check-short-gaps`` measures the length-dependent |
+|                  | spacing rules of the ASAP7 design rule manual over the whole |
+|                  | GDS: in R53 no gap lies under its limit, 14 of 14 rules of   |
+|                  | M1 to M5 in the partition and 22 of 22 in the block. It does |
+|                  | not measure rules S.4 and S.5 of M4 to M7, the corner rules  |
+|                  | S.6 of M1 to M3, nor rules S.5 to S.8 of M8 and M9.          |
 +------------------+--------------------------------------------------------------+
 | Hand-off models  | Met. Each model reads within 1.29 ps of flat timing or of    |
-|                  | its level's netlist at SS, TT and FF (section 9), on the R49 |
-|                  | partition and the R50 block. The values hold for inputs      |
+|                  | its level's netlist at SS, TT and FF (section 9), on the     |
+|                  | partition and the block of R53. The values hold for inputs   |
 |                  | driven as the budget assumes (section 9), and the SRAM paths |
 |                  | inside them rest on the typical view (section 10).           |
 +------------------+--------------------------------------------------------------+
 | Partition views  | Met. The flow's partition views, by which the top's sign-off |
-|                  | times the partitions, read within 5.15 ps of the partition's |
+|                  | times the partitions, read within 5.17 ps of the partition's |
 |                  | netlist at SS, TT and FF, setup and hold (``make             |
-|                  | vce_lane-check-views``, R49).                                |
+|                  | vce_lane-check-views``, R53).                                |
 +------------------+--------------------------------------------------------------+
-| Flat timing      | Met. Flat timing of R50 with the partitions of R49 meets     |
-|                  | setup and hold in ``func`` and ``shift`` at SS and FF (setup |
-|                  | +6.0 ps at func SS, hold +3.0 ps at shift FF).               |
+| Flat timing      | Met. Flat timing of R53 meets setup and hold in ``func`` and |
+|                  | ``shift`` at SS and FF (setup +6.0 ps at func SS, hold +3.0  |
+|                  | ps at func and shift FF).                                    |
 +------------------+--------------------------------------------------------------+
 | Stream queues    | Open inside the block. No fence that the placers accept was  |
 |                  | found for the stream queues, so they are not held in their   |
-|                  | channels. In the top's global placement of R50, 37 of the    |
-|                  | 273 registers of ``u_stream0`` and 46 of those of            |
-|                  | ``u_stream3`` lie in their channels. The block signs off     |
-|                  | with them where they are, and the pins are not affected.     |
+|                  | channels. In the top's global placement of R50 (release      |
+|                  | 3.1), 37 of the 273 registers of ``u_stream0`` and 46 of     |
+|                  | those of ``u_stream3`` lay in their channels; they were not  |
+|                  | counted again in R53. The block signs off with them where    |
+|                  | they are, and the pins are not affected.                     |
 +------------------+--------------------------------------------------------------+
 | TT timing        | The budget sheet gives the port reference at SS and FF only. |
-|                  | The TT constraints of section 9 were built on R50 and read   |
+|                  | The TT constraints of section 9 were built on R53 and read   |
 |                  | back, but no TT figure was copied into the budget sheet.     |
 +------------------+--------------------------------------------------------------+
 | Scan capture and | A capture with ``test_mode`` high and ``scan_en`` low is     |
@@ -577,11 +576,11 @@ stay open. The stream queues and the short-edge gaps are rows of
 |                  | receive DSP and the equalizer, nor its M9 pins joined to a   |
 |                  | chip grid.                                                   |
 +------------------+--------------------------------------------------------------+
-| Rebuild          | The figures come from the release run of release 3.1, one    |
-|                  | build from an empty build folder: the partition's stages at  |
-|                  | six threads in a clean clone (R49), then ``make signoff      |
-|                  | THREADS=8 LANE_THREADS=6`` at commit d71a934 in the same     |
-|                  | clone (R50), which kept the partition's stages by their      |
-|                  | stamps and made the top (*Coquimbo-VCE releases*, section    |
-|                  | 12.2).                                                       |
+| Rebuild          | The figures come from the release run of release 3.2, one    |
+|                  | build from an empty build folder: ``make signoff THREADS=12  |
+|                  | LANE_THREADS=12`` in a clean clone made the partition's      |
+|                  | stages to its finish (R52), and the same command at commit   |
+|                  | c3810cf in the same clone (R53), whose stage inputs are      |
+|                  | those of 9cc06d5, kept them by their stamps and made the     |
+|                  | rest (*Coquimbo-VCE releases*, section 13.2).                |
 +------------------+--------------------------------------------------------------+

@@ -12,12 +12,14 @@ Sections 1 to 5 describe release 1.0 (commit d188fd3), section 6 release
 functional ECO, section 9 release 2.0 (commit 837ef5b), a new base with
 spare cells, and section 10 release 2.1 (commit ff3e941), the first metal
 revision of release 2.0, which is not signed off (section 10.4). Section 11
-describes release 3.0 (commit d70e969), the next base on all layers, and
+describes release 3.0 (commit d70e969), the next base on all layers,
 section 12 release 3.1 (commit d71a934), release 3.0 rebuilt on all layers
-with the clock trunk at a drawable width, which is the hand-off and is not
-signed off: both levels read SIGNOFF PASS from the sign-off command, and the
-project's gap check misses M3.S.2 (section 12.4). Each release is rebuilt
-from its own commit.
+with the clock trunk at a drawable width, which is not signed off: both
+levels read SIGNOFF PASS from the sign-off command, and the project's gap
+check misses M3.S.2 (section 12.4). Section 13 describes release 3.2
+(commit 9cc06d5), release 3.1 rebuilt on all layers with the supply grid's
+M3 via landings drawn 40 nm tall, which is signed off and is the hand-off.
+Each release is rebuilt from its own commit.
 
 1. Design
 =========
@@ -1072,6 +1074,81 @@ top at eight, as in R49 and R50) and step 4 with
 * ``channel_fences`` stays in ``signoff/pending`` as in section 5.
 * The two ``tool:`` rows of ``signoff/pending`` belong to release 2.1's
   configuration ``coquimbo_vce_eco`` (section 10.4), which release 3.1 does
+  not run.
+* What was not checked for integration is listed in *Coquimbo-VCE
+  integration notes*, section 11.
+
+13. Release 3.2
+===============
+
+13.1 Changes
+------------
+
+Release 3.2 is release 3.1 made again on all layers. Release 3.1 missed
+rule M3.S.2 of the ASAP7 design rule manual (section 3.12) beside the M3
+landings of the supply grid's M2-M5 via stacks, which pdngen draws 34 nm
+tall: their sides are short edges, and the router keeps 18 nm from them to
+the signal wire on the next track, where the rule asks 25 nm (section
+12.4). The RTL, the constraints, ``VCE_ID`` (0x56434530), the outlines, the
+pins, the clock plan, the budgets and every target are those of release
+3.1.
+
++--------------------------------+-----------------------------------------------------------+
+| Change                         | Where                                                     |
++================================+===========================================================+
+| the grid's M3 landings drawn   | ``flow/common/grid_landings.tcl``, the POST_PDN hook of   |
+| 40 nm tall at both levels, so  | the top and, after the bank vias, of the partition        |
+| that all four of their edges   | (``flow/vce_lane/post_pdn.tcl``) (*Coquimbo-VCE           |
+| are long                       | specification*, section 6.3)                              |
++--------------------------------+-----------------------------------------------------------+
+| a landing drawn 37 nm tall,    | ``flow/common/landing_trim.tcl``, sourced by              |
+| without the added 3 nm on one  | ``flow/common/eco.tcl`` after the ECO stage's detailed    |
+| side, where an M3 shape of     | route                                                     |
+| another net lies within 25 nm  |                                                           |
+| of that side                   |                                                           |
++--------------------------------+-----------------------------------------------------------+
+| the new scripts as inputs of   | ``scripts/stage_stamps.py``                               |
+| the floorplan and ECO stages   |                                                           |
++--------------------------------+-----------------------------------------------------------+
+| hand-off manifest              | release 3.2 (``flow/handoff.mk``)                         |
++--------------------------------+-----------------------------------------------------------+
+
+13.2 Runs
+---------
+
+The release run of release 3.2 is R52 and R53, recorded in *Coquimbo-VCE
+runs* (runs/r52_r53_release_3_2.rst), one build from an empty build folder
+at twelve threads. R52, ``make signoff THREADS=12 LANE_THREADS=12`` in a
+clean clone of commit 7a5ea01, made the partition's stages to its finish
+and was stopped in the partition's ECO stage, since its finish GDS held one
+M3.S.2 gap of 23.0 nm below a landing. R53 moved the clone to commit
+c3810cf, which trims such landings in the ECO stage, and ran the same
+command: it kept the partition's stages to its finish by their stamps and
+made the partition's ECO stage and views and the whole top. Both levels
+read SIGNOFF PASS, and every own check passed with its bad inputs, among
+them ``check-short-gaps`` with no gap under its rule at either level. The
+stage inputs of c3810cf are those of 9cc06d5: at 9cc06d5 the stamps keep
+every stage of both levels.
+
+13.3 Rebuilding release 3.2
+---------------------------
+
+Release 3.2 is built from a clean checkout of commit 9cc06d5 with an empty
+``build/`` folder, by the steps of section 11.3 with step 1 as ``make
+signoff THREADS=12 LANE_THREADS=12`` (both levels at twelve threads, as in
+R52 and R53) and step 4 with ``HANDOFF_BUDGET_RUNS="R52 and R53"``.
+
+13.4 Open items
+---------------
+
+* The sign-off deck reads 141 of the top's 704 windows and 36 of the
+  partition's 126 in each run. A second draw of the top's windows
+  (``--seed 5``) on R53 found no judged marker; no other draw was run.
+* The gap check does not measure rules S.4 and S.5 of M4 to M7, the corner
+  rules S.6 of M1 to M3, nor rules S.5 to S.8 of M8 and M9.
+* ``channel_fences`` stays in ``signoff/pending`` as in section 5.
+* The two ``tool:`` rows of ``signoff/pending`` belong to release 2.1's
+  configuration ``coquimbo_vce_eco`` (section 10.4), which release 3.2 does
   not run.
 * What was not checked for integration is listed in *Coquimbo-VCE
   integration notes*, section 11.

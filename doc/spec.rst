@@ -1716,17 +1716,17 @@ flop without a clock or off the chains still fails them.
 ----------
 
 Cell counts and areas are given for the function and the spares apart, as
-measured in the release 3.1 run, R49 and R50
-(runs/r48_r51_release_3_1.rst).
+measured in the release 3.2 run, R53
+(runs/r52_r53_release_3_2.rst).
 
 +------------------+---------------------+-------------------+----------------------+
 | Level            | Cells, function     | Spare groups      | Spare cells          |
 +==================+=====================+===================+======================+
-| ``vce_lane``     | 43,348 placed,      | 23 plain          | 368 cells, 30.2 um2, |
+| ``vce_lane``     | 43,352 placed,      | 23 plain          | 368 cells, 30.2 um2, |
 |                  | 5,679 um2           |                   | 0.53% of cell area   |
 +------------------+---------------------+-------------------+----------------------+
-| ``coquimbo_vce`` | 17,081 placed,      | 11 core, 39       | 856 cells, 70.1 um2, |
-|                  | 2,486 um2           | plain, 4 narrow   | 2.74% of cell area   |
+| ``coquimbo_vce`` | 17,115 placed,      | 11 core, 39       | 856 cells, 70.1 um2, |
+|                  | 2,488 um2           | plain, 4 narrow   | 2.74% of cell area   |
 +------------------+---------------------+-------------------+----------------------+
 
 The partition's utilization reads 54.6% with the spares and 54.3% without.

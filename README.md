@@ -11,55 +11,48 @@ over a slotted ring on its own clock. The block is implemented in ASAP7 with
 OpenROAD-flow-scripts at 1.1 GHz as a strip between the lane receive DSP
 (north) and the equalizer (south).
 
-![Top level as routed, run R50](runs/coquimbo_vce_routed.png)
+![Top level as routed, run R53](runs/coquimbo_vce_routed.png)
 
-The picture shows the routed top of the release 3.1 run (R50): the four
+The picture shows the routed top of the release 3.2 run (R53): the four
 partitions as placed from their abstract, the top core with the two
 coefficient banks between them, the north and south channels (the south one
 holds the stream queues and the response repeaters), and the top's signals
 and clock trunk over the partitions on M6 and M7. Supply straps are hidden.
-The routed partition alone (R49) is in `runs/vce_lane_routed.png`, the top's
-static drop map of R50 in `runs/coquimbo_vce_drop_vdd.png`, and the top's
+The routed partition alone (R53) is in `runs/vce_lane_routed.png`, the top's
+static drop map of R53 in `runs/coquimbo_vce_drop_vdd.png`, and the top's
 cells with its 54 spare groups highlighted in `runs/coquimbo_vce_spares.png`
 (`make pictures`, `make drop-map`). `runs/coquimbo_vce_eco_window.png` and
 `runs/coquimbo_vce_eco_drop_vdd.png` belong to release 2.1 (trial R37).
 
 ## Status
 
-Release 3.1 (commit d71a934) is the hand-off and is not signed off: both
-levels read SIGNOFF PASS from the sign-off command, and the project's gap
-check misses M3.S.2 (the miss below, row `short_edge_gaps` of
-`signoff/pending`). It is release 3.0 with
-the clock trunk drawn at three minimum widths (0.096 um) on M6 and M7: the
-double width of release 3.0 broke rules M6.W.3 and M7.W.3 of the ASAP7
-design rule manual (section 3.16), which the sign-off deck, run in sampled
-windows, did not reach. The RTL, the constraints, `VCE_ID` (0x56434530),
-the outlines and the pins are those of release 3.0.
+Release 3.2 (commit 9cc06d5) is signed off and is the hand-off. It is
+release 3.1 with the supply grid's M3 via landings drawn 40 nm tall, so
+that no gap that `make check-short-gaps` measures lies under its rule in
+the ASAP7 design rule manual: release 3.1 missed rule M3.S.2 (an M3 edge of
+36 nm or less 25 nm from a longer one) beside the 34 nm landings of the
+grid's M2-M5 via stacks, with 6,430 gaps of 21.0 nm in the partition and
+26,409 in the block. A POST_PDN hook of both levels draws the landings
+(`flow/common/grid_landings.tcl`), and each level's ECO stage draws a
+landing 37 nm tall where an M3 shape of another net lies within 25 nm of
+its top or bottom edge (`flow/common/landing_trim.tcl`; specification,
+section 6.3). The RTL, the constraints, `VCE_ID` (0x56434530), the outlines
+and the pins are those of release 3.1.
 
 Its release run is one build from an empty build folder
-(runs/r48_r51_release_3_1.rst): R49 made the partition's stages at six
-threads in a clean clone, and R50, `make signoff THREADS=8 LANE_THREADS=6`
-in the same clone at commit d71a934, kept them by their stamps and made the
-top. Both levels read SIGNOFF PASS in R50's run, the partition of R49 with
-28 checks (setup +51.0 ps, hold +9.8 ps) and the top with 29 (setup
-+6.0 ps, hold +3.0 ps). Every own check passed with its bad inputs but
-`check-short-gaps` (below), and the release steps (*Coquimbo-VCE
-releases*, section 12.3) passed: `signoff run --release` reads SIGNOFF PASS
-at both levels (29 and 30 checks), the 35 hand-off files read back within
-1.29 ps, and the budget check meets every group.
-
-**Miss: gaps at short edges.** `make check-short-gaps` measures the
-length-dependent spacing rules of the design rule manual over the whole
-GDS of each level. M3.S.2 (an edge of 36 nm or less 25 nm from a longer
-one) fails: 6,430 gaps of 21.0 nm in the partition and 26,409 in the block
-(the four partitions and 689 of the top's own). Each is the 34 nm side of
-an M3 landing of the supply grid's M2-M5 via stacks beside a signal wire on
-the next track; the router keeps 18 nm there, as the platform's technology
-LEF tells it. The other 13 rules of the partition and 21 of the block have
-no gap under their limit. An end-of-line rule of 25 nm for the router on M2
-and M3 cleared every gap in the partition's routing in trial R51, but the
-partition's ECO stage then found no access point for one pin, so the rule
-is not in release 3.1.
+(runs/r52_r53_release_3_2.rst): R52, `make signoff THREADS=12
+LANE_THREADS=12` in a clean clone, made the partition's stages to its
+finish, and R53, the same command in the same clone at commit c3810cf,
+whose stage inputs are those of 9cc06d5, kept them by their stamps and made
+the partition's ECO stage and views and the top. Both levels read SIGNOFF
+PASS in R53's run, the partition with 28 checks (setup +47.4 ps, hold
++9.4 ps) and the top with 29 (setup +6.0 ps, hold +3.0 ps). Every own
+check passed with its bad inputs, among them `check-short-gaps`, which met
+all 14 rules measured in the partition and all 22 in the block, and the
+release steps (*Coquimbo-VCE releases*, section 13.3) passed:
+`signoff run --release` reads SIGNOFF PASS at both levels (29 and 30
+checks), the 35 hand-off files read back within 1.29 ps, and the budget
+check meets every group.
 
 `signoff/pending` holds `channel_fences` and the two `tool:` rows of
 release 2.1.
@@ -79,10 +72,11 @@ specification states.
 | 2.0 | 837ef5b | 0x56434520 | all layers, spare cells, revision field | signed off | `runs/r32_r33_release_2_0.rst` |
 | 2.1 | ff3e941 | 0x56434521 | metal-only ECO on 2.0 | not signed off: two `tool:` rows | `runs/r38_r40_release_2_1.rst` |
 | 3.0 | d70e969 | 0x56434530 | all layers, readout repair | signed off; breaks M6.W.3 and M7.W.3 on the clock trunk | `runs/r45_r47_release_3_0.rst` (first runs: `runs/r41_r44_release_3_0.rst`) |
-| 3.1 | d71a934 | 0x56434530 | all layers, clock trunk at three minimum widths | not signed off: misses M3.S.2 (own check); the hand-off | `runs/r48_r51_release_3_1.rst` |
+| 3.1 | d71a934 | 0x56434530 | all layers, clock trunk at three minimum widths | not signed off: misses M3.S.2 (own check) | `runs/r48_r51_release_3_1.rst` |
+| 3.2 | 9cc06d5 | 0x56434530 | all layers, grid M3 landings 40 nm tall | signed off, the hand-off | `runs/r52_r53_release_3_2.rst` |
 
 The files of the release 2.1 metal-only ECO stay in the tree, and no make
-target, CI step or sign-off run of releases 3.0 and 3.1 includes them: `eco/` (the
+target, CI step or sign-off run of releases 3.0 to 3.2 includes them: `eco/` (the
 patches and the digests of the release 2.0 top), `flow/coquimbo_vce_eco.mk`,
 `flow/coquimbo_vce/metal_eco.tcl`, `scripts/eco/`, `scripts/eco_checks.mk`,
 `scripts/eco_source_checks.mk`, `proofs/eco_proofs.mk`,
@@ -100,40 +94,40 @@ pin positions of *Coquimbo-VCE partition pins* and *Coquimbo-VCE block pins*
 
 ## Targets
 
-The targets of the specification against the release 3.1 run (commit
-d71a934, runs R49 and R50), the hand-off, and against the release 3.0 run
-(commit d70e969, runs R45 and R47). The figures of earlier releases are in
+The targets of the specification against the release 3.2 run (commit
+9cc06d5, runs R52 and R53), the hand-off, and against the release 3.1 run
+(commit d71a934, runs R49 and R50). The figures of earlier releases are in
 their records.
 
-| Target | Limit | Release 3.1 (R49, R50), the hand-off | Release 3.0 (R45, R47) |
+| Target | Limit | Release 3.2 (R52, R53), the hand-off | Release 3.1 (R49, R50) |
 |---|---|---|---|
-| Sign-off, `vce_lane` | SIGNOFF PASS | SIGNOFF PASS, 28 checks (in R50's run); `--release` 29 checks | SIGNOFF PASS, 28 checks (R45, signed again in R47's run); `--release` 29 checks |
-| Sign-off, `coquimbo_vce` | SIGNOFF PASS | SIGNOFF PASS, 29 checks (R50); `--release` 30 checks | SIGNOFF PASS, 29 checks (R47); `--release` 30 checks |
-| Core clock, setup at SS | 909 ps, WNS >= 0 | +51.0 ps partition, +6.0 ps top | +51.0 ps partition, +6.3 ps top |
-| Hold, SS and FF | WNS >= 0 | +9.8 ps partition, +3.0 ps top | +9.8 ps partition, +2.8 ps top |
-| Flat timing over both levels, func and shift at SS and FF | WNS >= 0 | met: setup +6.0 ps (func SS), hold +3.0 ps (shift FF) | met: setup +6.3 ps (func SS), hold +2.8 ps (shift FF) |
-| Partition port budgets, both sides of every group, SS and FF, func and shift, four placements | slack >= 0 | met (`make check-budgets`); top's side of the readout hold +2.7 ps | met (`make check-budgets`); top's side of the readout hold +1.9 ps |
-| Partition views against the partition netlist, SS, TT and FF, setup and hold | within 10 ps | within 5.15 ps | within 5.15 ps |
+| Sign-off, `vce_lane` | SIGNOFF PASS | SIGNOFF PASS, 28 checks (R53); `--release` 29 checks | SIGNOFF PASS, 28 checks (in R50's run); `--release` 29 checks |
+| Sign-off, `coquimbo_vce` | SIGNOFF PASS | SIGNOFF PASS, 29 checks (R53); `--release` 30 checks | SIGNOFF PASS, 29 checks (R50); `--release` 30 checks |
+| Core clock, setup at SS | 909 ps, WNS >= 0 | +47.4 ps partition, +6.0 ps top | +51.0 ps partition, +6.0 ps top |
+| Hold, SS and FF | WNS >= 0 | +9.4 ps partition, +3.0 ps top | +9.8 ps partition, +3.0 ps top |
+| Flat timing over both levels, func and shift at SS and FF | WNS >= 0 | met: setup +6.0 ps (func SS), hold +3.0 ps (func and shift FF) | met: setup +6.0 ps (func SS), hold +3.0 ps (shift FF) |
+| Partition port budgets, both sides of every group, SS and FF, func and shift, four placements | slack >= 0 | met (`make check-budgets`); top's side of the readout hold +3.8 ps | met (`make check-budgets`); top's side of the readout hold +2.7 ps |
+| Partition views against the partition netlist, SS, TT and FF, setup and hold | within 10 ps | within 5.17 ps | within 5.15 ps |
 | Read latency, every lane | 7 cycles | 5 cycles (on the RTL, `make check-read-latency`) | 5 cycles (on the RTL, `make check-read-latency`) |
 | Estimate period (`bench_estimate_cycles`) | 22,528 cycles | 22,528 | 22,528 |
 | Outline (`die_area_um2`) | 137 x 85.05 um, 632 x 105.05 um | 11,652 and 66,392 um2, unchanged | 11,652 and 66,392 um2, unchanged |
 | Partition utilization (cells over core less banks) | 53% +- 2 | 54.6% (54.3% without spares) | 54.6% (54.3% without spares) |
 | SLVT share | at most 32% | 24.9% partition, 0% top | 24.9% partition, 0% top |
 | Top channels | at most 12 um | 6 to 10 um | 6 to 10 um |
-| Clock insertion | 595 ps | 409.8 ps at SS, 269.3 ps at FF | 410.1 ps at SS, 270.9 ps at FF |
-| Skew over both levels, under 5% OCV | 100 ps | 86.4 ps at SS, 82.0 ps at FF | 87.6 ps at SS, 83.5 ps at FF |
-| Partition pins, spread | within 15 ps | pin latency 136.0 to 137.7 ps at SS (`make check-budgets`) | pin latency 135.1 to 137.8 ps at SS (`make check-budgets`) |
+| Clock insertion | 595 ps | 409.0 ps at SS, 268.1 ps at FF | 409.8 ps at SS, 269.3 ps at FF |
+| Skew over both levels, under 5% OCV | 100 ps | 89.8 ps at SS, 79.2 ps at FF | 86.4 ps at SS, 82.0 ps at FF |
+| Partition pins, spread | within 15 ps | pin latency 135.1 to 137.0 ps at SS (`make check-budgets`) | pin latency 136.0 to 137.7 ps at SS (`make check-budgets`) |
 | Clock-pin slew at TT | 60 ps | met (sign-off's clocks check) | met (sign-off's clocks check) |
-| Hold buffers | under 8% of cell area | 3.58% partition, 4.92% top | 3.58% partition, 4.94% top |
+| Hold buffers | under 8% of cell area | 3.58% partition, 4.89% top | 3.58% partition, 4.92% top |
 | Static IR drop | 1% partition, 2% top | 0.18%; top 1.67% VDD, 1.77% VSS | 0.18%; top 1.67% VDD, 1.77% VSS |
-| DRC | no marker | none in the sampled windows, nor in a second draw of the top's (`--seed 5`) | none in the sampled windows; M6.W.3 and M7.W.3 broken on the clock trunk outside them |
-| Gaps at short edges (ASAP7 design rule manual, sections 3.12 to 3.18; `make check-short-gaps`) | no gap under its rule | miss: M3.S.2, 6,430 gaps of 21.0 nm in the partition and 26,409 in the block, against 25 nm; 13 of 14 and 21 of 22 rules met | not measured |
+| DRC | no marker | none in the sampled windows, nor in a second draw of the top's (`--seed 5`) | none in the sampled windows, nor in a second draw of the top's (`--seed 5`) |
+| Gaps at short edges (ASAP7 design rule manual, sections 3.12 to 3.18; `make check-short-gaps`) | no gap under its rule | no gap under its rule: 14 of 14 rules in the partition (M1 to M5), 22 of 22 in the block | miss: M3.S.2, 6,430 gaps of 21.0 nm in the partition and 26,409 in the block, against 25 nm; 13 of 14 and 21 of 22 rules met |
 | Supply vias against the width rules | every via | pass at both levels | pass at both levels |
-| Drop-in: block and partition LEF against the frozen pin tables | unchanged | pass (44 and 16 frozen pin groups, outlines as frozen) | pass; block and partition LEF equal to release 2.0's |
+| Drop-in: block and partition LEF against the frozen pin tables | unchanged | pass (44 and 16 frozen pin groups, outlines as frozen) | pass (44 and 16 frozen pin groups, outlines as frozen) |
 | Coverage, both levels | 90% of lines and branches | 100% and 100% partition; 99.7% and 99.6% top | 100% and 100% partition; 99.7% and 99.6% top |
 | Mutants, both levels | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20 at the top | 30 of 30 and 18 of 20 at the top |
 | Scan flush of every chain | all 8 chains | pass at both levels (14,970 flops, chains of 1,870 to 1,875) | pass at both levels (14,970 flops, chains of 1,870 to 1,875) |
-| Spare cells (specification, section 10) | under 3% of cell area; every logic cell within 25 um of a group; 140 gates and 8 flops near the register block | 0.53% partition and 2.74% top; within 22.03 and 23.44 um; 154 gates and 11 flops (`make check-spares`) | 0.53% partition and 2.74% top; within 22.0 and 23.44 um; 154 gates and 11 flops (`make check-spares`) |
+| Spare cells (specification, section 10) | under 3% of cell area; every logic cell within 25 um of a group; 140 gates and 8 flops near the register block | 0.53% partition and 2.74% top; within 22.03 and 23.33 um; 154 gates and 11 flops (`make check-spares`) | 0.53% partition and 2.74% top; within 22.03 and 23.44 um; 154 gates and 11 flops (`make check-spares`) |
 
 `TERMS_PER_PASS` is 12, and the estimate period follows as 2,048 x 11 =
 22,528 cycles, which the locked limit now states (runs/r03_lane_terms_per_pass.rst).
@@ -246,7 +240,7 @@ the partition flow.
 | `make check-short-gaps`, `check-short-gaps-bad` | the length-dependent spacing rules of the ASAP7 design rule manual over each level's whole final GDS (`scripts/short_edge_gaps.py`: M1 to M3 S.2 to S.5, M8 and M9 S.2 to S.4, M4 to M7 S.3; the partition on M1 to M5), and a case with a 20 nm tip-to-side and a 24 nm adjacent-track gap, where it must fail on those two rules alone, and a missing GDS |
 | `make check-proofs`, `check-proofs-bad` | the formal proofs of the stream queue, of the idle-column enables and of the partition enables through a core reset (SymbiYosys, 4 min 22 s with the bad inputs in the release 1.2 steps), and each on a bad input |
 | `make check-bad-inputs` | each own timing, clock, target and scan check on a bad input, where it must fail |
-| `make handoff`, `handoff-readback`, `handoff-bad-inputs` | the hand-off views of the block in `build/handoff/`, with release 3.1 in the manifest, their read-back against flat timing, and the read-back and the block SDC filter on bad inputs |
+| `make handoff`, `handoff-readback`, `handoff-bad-inputs` | the hand-off views of the block in `build/handoff/`, with release 3.2 in the manifest, their read-back against flat timing, and the read-back and the block SDC filter on bad inputs |
 | `make check-proof-regs`, `check-proof-regs-bad` | the unit proof of `DROP_COUNT` and `DROP_LOST` on `rtl/vce_regs.v` (clear on read, a drop on the read's edge, saturation, the flag's set and clear, writes), and the proof on a wrapping count, a clear that gives 0 and eight faults of the flag |
 | `make xcheck`, `xcheck-bad` | the four-state check of the control outputs after reset, and the check without reset, where it must fail |
 | `make check-budgets` | both sides of every partition port group against the partition SDC's budgets, at SS and FF, in `func` and `shift`, over the four placements, and the partition clock pin latencies; writes the budget sheet's measured column (`doc/budgets_measured.rst`) |
@@ -292,7 +286,7 @@ The static drop is judged by `signoff` itself at each level against the
 split of the specification (1% partition, 2% top), with each SRAM at 1.5 mW.
 Each own check has a bad input on which it is seen to fail. The two rows of
 `signoff/pending` that start with `tool:` belong to release 2.1's
-configuration `coquimbo_vce_eco`, which releases 3.0 and 3.1 do not run: the
+configuration `coquimbo_vce_eco`, which releases 3.0 to 3.2 do not run: the
 frozen figures `cells_added` and `cells_removed` count the revision pair of
 bit 0 as changed cells, and at commit ff3e941 `make eco-check-cells` stands
 in for them. The top's sign-off reads one Liberty
