@@ -197,10 +197,9 @@ copy with one pin moved and on a copy with a spare flop on the clock, where
 it must fail), the spare cell rules on the placed partition (`make
 check-spares-placed`), the partition views of the placed partition, the top's
 synthesis and `signoff run --early` on the top netlist. It ends with a line
-`ci: N passed, N failed`. A CI run took 17.4 minutes on this machine (7 of
-7 steps passed, in a fresh clone of commit d71a934 with an empty HOME, at
-low priority while the release steps shared the machine), most of it in
-the partition flow.
+`ci: N passed, N failed`. A CI run took 10.6 minutes on this machine (7 of
+7 steps passed, in a fresh clone of commit d16cbcb with an empty HOME, with
+no other run on the machine), most of it in the partition flow.
 
 ## Layout
 
