@@ -236,7 +236,9 @@ to R53's build folder, steps 2, 3 and 5 beside R53's own checks:
 |      |                                                  | passed                                             |
 +------+--------------------------------------------------+----------------------------------------------------+
 
-The commits after 9cc06d5 change documents and records only.
+The commits after 9cc06d5 change documents and records, and remove the
+``short_edge_gaps`` row of release 3.1 from ``signoff/pending``; no stage
+input.
 
 7. Open items
 =============
